@@ -1,0 +1,287 @@
+Hopak-MMT interface
+===================
+
+This note gives what is seen at the ports and registers of ``hopak_mmt``,
+fully enough to verify the block from its pins. The function and the
+arithmetic are in the specification.
+
+Ports
+-----
+
+Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output drives
+10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Clock
+     - Meaning
+   * - ``clk_adc``
+     - in
+     - south
+     -
+     - converter clock, 1,125 MHz
+   * - ``adc_rst_n``
+     - in
+     - south
+     - async
+     - converter-side reset, active low
+   * - ``adc_data[191:0]``
+     - in
+     - south
+     - ``clk_adc``
+     - 16 samples a cycle, sample ``i`` in bits ``12*i +: 12``, two's complement, oldest first, from sub-converter ``i mod 8``
+   * - ``adc_valid``
+     - in
+     - south
+     - ``clk_adc``
+     - the cycle's samples are valid
+   * - ``coef_gain[127:0]``
+     - out
+     - south
+     - ``clk_adc``
+     - gain error of sub-converter ``i`` in bits ``16*i +: 16``, signed, 16 fraction bits
+   * - ``coef_skew[127:0]``
+     - out
+     - south
+     - ``clk_adc``
+     - timing error of sub-converter ``i`` in sample periods, bits ``16*i +: 16``, signed, 16 fraction bits
+   * - ``coef_load``
+     - out
+     - south
+     - ``clk_adc``
+     - high for the first cycle in which new coefficients are on the pins
+   * - ``hclk``
+     - in
+     - north
+     -
+     - AHB-Lite clock, 250 MHz
+   * - ``hresetn``
+     - in
+     - north
+     - async
+     - register-file reset, active low
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     - north
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     - north
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - north
+     - ``hclk``
+     - interrupt, active high, level
+   * - ``scan_clk``
+     - in
+     - west
+     -
+     - scan clock, ``shift`` mode only
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - west
+     - static
+     - both 0 in functional operation
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - west
+     - ``scan_clk``
+     - chain inputs and outputs; ``scan_out`` is 0 in the RTL
+
+Registers
+---------
+
+Registers are 32 bits wide and word-aligned in a 4 KB window. Only 32-bit
+accesses (``hsize`` = 2) to an aligned address are accepted. ``hburst`` and
+``hprot`` are ignored, so a burst is taken as single transfers. Reserved
+bits read 0 and ignore writes. An access that is refused gets the two-cycle
+ERROR response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x484D_0001
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW, core
+     - 0
+     - [0] ``ENABLE``
+   * - 0x008
+     - ``BAND``
+     - RW, core
+     - 0x01FF_0000
+     - [8:0] ``LOW``, [24:16] ``HIGH``, inclusive bin limits
+   * - 0x00C
+     - ``RATIO``
+     - RW, core
+     - 0x0000_1000
+     - [15:0] ``RATIO``, Q8.8
+   * - 0x010
+     - ``AVERAGE``
+     - RW, core
+     - 0x0006_0402
+     - [3:0] ``AVERAGE`` (frames per map ``2^n``, values above 8 are taken as 8), [11:8] ``FORGET`` (values above 12 are taken as 12), [19:16] ``SHIFT``
+   * - 0x014
+     - ``FREEZE``
+     - RW, core
+     - 0x0000_0100
+     - [15:0] ``FRACTION``, Q0.16
+   * - 0x018
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [0] ``UPDATE``
+   * - 0x01C
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] ``UPDATE``, set when a status update with a new frame count arrives
+   * - 0x020
+     - ``STATUS``
+     - RO
+     - see text
+     - [0] ``IDLE``, [1] ``CORE_READY``, [2] ``CONFIG_BUSY``
+   * - 0x024
+     - ``LANES``
+     - RO
+     - ``LANES``
+     - [2:0] number of pair-search lanes
+   * - 0x028
+     - ``FRAMES``
+     - RO, status
+     - 0
+     - [15:0] frames analyzed, [22:16] ``FROZEN`` (bit ``m-1`` for order ``m``), [30:24] ``EMPTY``
+   * - 0x040 to 0x058
+     - ``PAIRS1`` to ``PAIRS7``
+     - RO, status
+     - 0
+     - [9:0] qualified pairs of order ``m`` in the last analyzed frame
+   * - 0x080 to 0x09C
+     - ``COEF0`` to ``COEF7``
+     - RO, status
+     - 0
+     - [15:0] gain, [31:16] skew of sub-converter ``i``, as last loaded
+   * - 0x400 to 0x7FC
+     - ``TWIDDLE0`` to ``TWIDDLE255``
+     - WO, core
+     -
+     - [15:0] ``C[k]``, [31:16] ``S[k]``, see the specification
+
+A read of ``TWIDDLE*`` and any access to an unmapped offset gets ERROR.
+Reads of the configuration registers return the values last written from
+the bus side, which the core uses once they have been applied. Reads never
+wait.
+
+``STATUS.IDLE`` is 1 when the core has applied ``ENABLE`` = 0 and no
+capture, transform, pair search or solve is in progress. ``CORE_READY`` is
+the synchronized inverse of the converter-side reset. ``CONFIG_BUSY`` is 1
+while a configuration transfer is in flight. ``STATUS`` reads 0x3 after
+both resets with the tracker disabled.
+
+Configuration and twiddle writes
+--------------------------------
+
+A write to a configuration register (``CTRL`` to ``FREEZE``) updates the
+register and starts a configuration transfer, which copies all six
+registers into a staging register on ``clk_d2``. The write itself completes
+without wait states. A further write to any configuration or twiddle
+register while the transfer is in flight is held with ``hreadyout`` low
+until the transfer has ended, and then completes. ``frame_seq`` applies the
+staged configuration at the first cycle in which no transform runs, so
+before the next transform starts. Each unit latches the values it uses when
+it starts on a frame (the solver when it takes the sums of order 1), so a
+change reaches every stage of the frames whose transform starts after it.
+``ENABLE`` = 0 stops further captures, and frames already captured are
+completed.
+
+A twiddle write is held with ``hreadyout`` low until the core has answered.
+The core writes the entry and answers OKAY when it is idle, and refuses the
+write, which then gets ERROR, when it is not. Software loads the table after
+``STATUS.IDLE`` reads 1 and before it sets ``ENABLE``.
+
+While the converter-side reset is asserted (``CORE_READY`` = 0) a
+configuration or twiddle write gets ERROR, and a write held in its data
+phase at that time ends with ERROR. The register itself is written only by
+writes that complete with OKAY.
+
+Interrupt
+---------
+
+``irq`` is ``IRQ_STATUS.UPDATE`` and ``IRQ_ENABLE.UPDATE``. ``UPDATE`` is set
+when the status copy on the bus side receives a new frame count, and cleared
+by writing 1.
+
+Resets of one side
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``adc_rst_n`` asserted
+     - From the third ``clk_adc`` edge on, ``coef_load`` is 0 and ``coef_gain`` and ``coef_skew`` are 0. The solver's sums and solutions, the maps' validity, the frame count and the applied configuration return to their reset values. The register file keeps its values. Configuration and twiddle writes get ERROR, and a held one ends with ERROR. Reads complete normally, and the status registers keep their last copy.
+   * - ``adc_rst_n`` released
+     - The core leaves reset with the reset configuration (tracker disabled) within 16 ``clk_adc`` cycles, and ``CORE_READY`` reads 1 within three ``hclk`` cycles after that. Software must write the configuration again. A configuration write in the first ``hclk`` cycle after ``CORE_READY`` reads 1 completes with OKAY and is applied.
+   * - ``hresetn`` asserted
+     - ``hreadyout`` is 1, ``hresp`` is 0, ``hrdata`` is 0 and ``irq`` is 0. The register file and the status copy return to their reset values. The core keeps running on the configuration it last applied and keeps driving the coefficient pins. A transfer in flight is withdrawn. If the core had already copied it, the copy is complete and valid, because the bus that it reads is held in registers that ``hresetn`` does not clear.
+   * - ``hresetn`` released
+     - The first transfer is accepted in the first cycle after the release. A configuration write then waits until any transfer withdrawn by the reset has ended on the core side, and then completes. The status copy is refreshed by the next analyzed frame.
+
+Crossings
+---------
+
+The only asynchronous boundary is between ``hclk`` and ``clk_d2``. Three
+transfers cross it, each a held bus with a four-phase request and
+acknowledge: configuration (bus side to core), twiddle writes (bus side to
+core, with the core's answer held beside the acknowledge) and status (core
+to bus side, after each analyzed frame). A receiver copies the bus when its
+synchronized request is high and its acknowledge is low, then raises the
+acknowledge. A sender loads its held bus only while its request and the
+synchronized acknowledge are both low, and drops its request when the
+acknowledge arrives. Requests reset to 0, so a reset of either side alone
+never starts a transfer. The bus-side held registers are not cleared by
+``hresetn``. ``IDLE`` and ``CORE_READY`` cross as levels. Every synchronizer
+has two stages.
+
+The status bus holds the frame count, ``FROZEN``, ``EMPTY``, the seven pair
+counts and the eight coefficient words.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Configuration write while a configuration transfer is in flight
+     - held until the transfer ends, then taken
+   * - Twiddle write while the core is not idle
+     - ERROR, entry unchanged
+   * - Twiddle write and a configuration transfer
+     - the later write is held until the earlier transfer ends
+   * - Configuration or twiddle write during the converter-side reset
+     - ERROR
+   * - Status update while the bus side reads a status register
+     - the read returns either the old or the new copy of the whole bus
+   * - Capture buffer requested by the transform and by pair search
+     - never happens, ``frame_seq`` gives each buffer to one unit
+   * - ``ENABLE`` cleared while frames are in flight
+     - frames already captured are transformed and searched, then ``IDLE`` is set

@@ -1,0 +1,493 @@
+Hopak-MMT specification
+=======================
+
+Hopak-MMT tracks the gain and timing-skew mismatch of the eight sub-converters
+of an 18 GS/s time-interleaved converter. It captures 1,024-sample frames,
+computes a real 1,024-point FFT, compares each in-band bin with its seven
+image bins, accumulates the qualified pairs into normal equations for each
+image order and solves them on a quarter-rate clock. The result is eight
+gains and eight skews, loaded into the converter's correction filter with a
+strobe. The block is hardened once, flat, in ASAP7 and is instantiated once
+per converter. Ports and registers are given in the interface notes
+(``interface.rst``); this note defines the function, the arithmetic, the
+clocking and the units.
+
+The top module and the sign-off level are both ``hopak_mmt``. The sizing
+parameter ``LANES`` sets the number of pair-search lanes. The RTL supports 1
+and 2 lanes. Three or four lanes need two packed 16-bit powers in each map
+word, which is not built, and the RTL stops at elaboration for those values.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Notes
+   * - ``clk_adc``
+     - port, south edge
+     - 888.889 ps
+     - converter clock, root of the divided clocks
+   * - ``clk_d2``
+     - clock gate at the root
+     - 1,777.778 ps
+     - generated, edges 1, 2, 5 of ``clk_adc`` (high for half a ``clk_adc`` period)
+   * - ``clk_d4``
+     - clock gate at the root
+     - 3,555.556 ps
+     - generated, edges 1, 2, 9 of ``clk_adc``
+   * - ``hclk``
+     - port, north edge
+     - 4,000 ps
+     - fabric clock, asynchronous to the others
+   * - ``scan_clk``
+     - port, west edge
+     - 10,000 ps
+     - shift mode only
+
+A two-bit phase counter on ``clk_adc`` counts 0, 1, 2, 3. The ``clk_d2`` gate
+is enabled in the cycles where the phase is odd, so ``clk_d2`` rises on every
+``clk_adc`` edge at which the phase becomes even. The ``clk_d4`` gate is
+enabled when the phase is 3, so ``clk_d4`` rises where the phase becomes 0.
+Every register is rising-edge.
+
+The slot signal is a ``clk_adc`` register equal to bit 0 of the phase. It is
+0 in the first ``clk_adc`` cycle of each ``clk_d2`` cycle (the read slot) and
+1 in the second (the write slot).
+
+In ``shift`` mode (``scan_mode`` = 1, ``scan_en`` = 1) the clock muxes at the
+``clk_adc`` and ``hclk`` roots select ``scan_clk``, the clock gates' test
+enable is held open by ``scan_mode``, and the phase counter and the reset
+synchronizers are held. In ``func`` mode both scan inputs are 0.
+
+Resets
+------
+
+``adc_rst_n`` resets the converter side (``clk_adc``, ``clk_d2``, ``clk_d4``).
+It is asserted asynchronously into a two-stage reset synchronizer on
+``clk_adc``. The synchronized reset clears the phase counter. The reset of
+the three domains is then held for at least eight more ``clk_adc`` cycles and
+released on the ``clk_adc`` edge at which the phase counter returns to 0, so
+every converter-side register leaves reset on one ``clk_d4`` edge and the
+divided clocks run during reset. Each domain receives an active-high
+synchronous reset from a register clocked in that domain (``adc_reset``,
+``d2_reset``, ``d4_reset``). ``hresetn`` resets ``ahb_regs`` alone through
+its own synchronizer (``h_reset``). Every other register has a synchronous
+reset or none. The reset synchronizers use asynchronous-clear flip-flops and
+are the only such registers.
+
+Data flow
+---------
+
+A frame moves through the block as follows.
+
+* ``capture`` writes 64 words into the capture buffer that ``frame_seq``
+  marks free, one word on every ``clk_adc`` edge at which ``adc_valid`` is
+  high. A frame is 64 consecutive valid cycles. When ``adc_valid`` is low
+  during a capture, the capture restarts at word 0 on the next valid cycle.
+  Only a complete frame ends the capture.
+* ``fft`` packs the 1,024 real samples into 512 complex points, runs nine
+  radix-2 stages of 256 butterflies each, one butterfly per ``clk_d2`` cycle,
+  and then the real-FFT split. The first stage reads the capture buffer
+  directly. The split writes the spectrum back into the same capture buffer
+  and streams the bin powers to ``power_map``.
+* ``power_map`` averages the powers into the current map over
+  ``2^AVERAGE`` frames and then swaps maps. Pair search reads only the
+  previous, complete map.
+* ``pair_search`` runs over that spectrum while the next frame is captured
+  and transformed. For each image order it forms five sums of the qualified
+  pairs and hands them to ``solver``.
+* ``solver`` applies the forgetting factor, solves each order, converts the
+  seven solutions to eight gains and eight skews, and hands them to
+  ``coef_out``, which drives the pins and pulses ``coef_load``.
+
+Arithmetic
+----------
+
+All shifts of signed values are arithmetic and round towards minus infinity
+unless a rounding constant is added first. ``sat_n(x)`` limits ``x`` to the
+signed ``n``-bit range. Widths below are the widths of the stored or
+transferred values; intermediate products are exact.
+
+Samples and packing
+~~~~~~~~~~~~~~~~~~~
+
+Sample ``i`` of capture word ``w`` is ``x[16*w + i] = adc_data[12*i +: 12]``
+of the cycle in which word ``w`` was captured, two's complement. Sample
+``n`` comes from sub-converter ``n mod 8``. The transform works on
+``z[n] = x[2n] + j*x[2n+1]`` for ``n`` = 0 to 511, so capture word ``w``
+holds the complex points ``8w`` to ``8w+7``.
+
+Twiddle table
+~~~~~~~~~~~~~
+
+The twiddle memory holds 256 words written by software. Entry ``k`` holds
+``C[k]`` in bits 15:0 and ``S[k]`` in bits 31:16, the cosine and sine of
+``2*pi*k/1024`` in Q1.15. The reference software writes
+``C[k] = min(round(32768*cos(2*pi*k/1024)), 32767)`` and the same for ``S``.
+The hardware uses whatever is written. For ``256 <= k < 512`` the pair is
+``C[k] = -S[k-256]`` and ``S[k] = C[k-256]``. The twiddle factor is
+``W^k = C[k] - j*S[k]``, standing for ``exp(-j*2*pi*k/1024)``.
+
+FFT
+~~~
+
+The 512-point transform is radix-2 decimation in frequency, in place, with
+natural-order input and bit-reversed output, on complex values with 32-bit
+real and imaginary parts. Stage ``s`` (0 to 8) has span ``h = 256 >> s``. For
+each butterfly, with ``a`` in a group of ``2h`` points, ``j = a mod 2h`` less
+than ``h`` and ``b = a + h``::
+
+    u = z[a];  v = z[b];  k = j << (s + 1)
+    z[a] = u + v
+    d = u - v
+    z[b].re = (d.re*C[k] + d.im*S[k] + 2^14) >> 15
+    z[b].im = (d.im*C[k] - d.re*S[k] + 2^14) >> 15
+
+The order in which butterflies are computed is free, provided that each
+stage reads only the results of the previous one. The result ``Z[m]`` is
+found at point ``bitreverse9(m)``. With 12-bit input the values stay within
+22 bits, so no stage overflows.
+
+Real-FFT split
+~~~~~~~~~~~~~~
+
+For ``k`` = 0 to 511, with ``Z[512]`` read as ``Z[0]``::
+
+    E = Z[k] + conj(Z[512 - k])
+    O = Z[k] - conj(Z[512 - k])
+    X[k].re = (E.re*32768 - S[k]*O.re + C[k]*O.im + 2^15) >> 16
+    X[k].im = (E.im*32768 - S[k]*O.im - C[k]*O.re + 2^15) >> 16
+
+and ``X[512] = Z[0].re - Z[0].im``, which is real. ``X[k]`` is the transform
+of the 1,024 real samples for ``k`` from 0 to 512. The split takes 256
+steps, each of which reads ``Z[k]`` and ``Z[512-k]`` and gives two bins.
+
+Spectrum words
+~~~~~~~~~~~~~~
+
+Each bin is scaled by the programmed shift ``SHIFT`` (0 to 15) and saturated:
+``Q[k].re = sat_16(X[k].re >> SHIFT)`` and the same for the imaginary part.
+Bin ``k`` (0 to 511) is stored in capture word ``k >> 3`` at bits
+``32*(k mod 8) +: 32``, real part in the low half. Bin 0 is real, so its
+imaginary half holds ``Q[512].re``.
+
+Power map
+~~~~~~~~~
+
+The power of bin ``k`` (0 to 511) is ``p[k] = Q[k].re^2 + Q[k].im^2``, a
+32-bit unsigned value, except ``p[0] = Q[0].re^2``. With ``AVERAGE`` = ``n``
+(0 to 8), a map is built over ``2^n`` frames::
+
+    first frame:  M[k] = p[k] >> n
+    later frames: M[k] = M[k] + (p[k] >> n)
+
+The sum never exceeds 32 bits. After the last frame of the period the
+current map becomes the previous map and the other map is rebuilt from the
+next frame on. A map is held in two macros, even bins in one and odd bins in
+the other, at address ``k >> 1``. The previous map is valid once one period
+has completed since the tracker was enabled.
+
+Pair search
+~~~~~~~~~~~
+
+For each order ``m`` from 1 to 7 (outer loop) and each bin ``k`` from 0 to 511
+(inner loop, ``LANES`` bins per cycle), with ``P`` the previous map and
+``Q`` the frame's spectrum::
+
+    i      = (128*m + k) mod 1024
+    folded = i > 512
+    image  = folded ? 1024 - i : i
+    S      = Q[k]
+    I      = folded ? conj(Q[image]) : Q[image]
+
+The pair qualifies when all of these hold: ``LOW <= k <= HIGH``; ``k mod 64``
+is not 0; ``P[k] >= 1``; ``P[k]*256 >= P[image]*RATIO``, with ``RATIO`` in
+Q8.8. The excluded multiples of 64 are those where an image falls on ``k``
+itself, where two orders share one image bin, or where the bin holds DC,
+Nyquist or an offset spur. They also make ``image`` never 0 or 512.
+
+The weight is the inverse of the power of two nearest ``P[k]``, with exponent
+``e = msb(P[k]) + bit(P[k], msb(P[k]) - 1)``, where ``msb`` is the index of
+the highest set bit and the bit below bit 0 reads 0. A qualified pair adds
+these terms, with 16 fraction bits::
+
+    pss  = S.re^2 + S.im^2                          (32 bits, unsigned)
+    c.re = S.re*I.re + S.im*I.im                    (conj(S)*I, 33 bits)
+    c.im = S.re*I.im - S.im*I.re
+    t0   = min((pss << 16) >> e, 2^24 - 1)
+    cw   = sat_25((c << 16) >> e)                   (each part)
+    a1   = (t0*k) >> 9
+    a2   = (a1*k) >> 9
+    b1   = (cw*k) >> 9                              (each part)
+
+    A0 += t0;  A1 += a1;  A2 += a2;  B0 += cw;  B1 += b1;  N += 1
+
+``k/512`` is the frequency variable of the fit, so ``A1`` and ``A2`` stay
+within the range of ``A0``. The sums of one order and frame are ``A0``,
+``A1``, ``A2`` (34 bits, unsigned), ``B0`` and ``B1`` (complex, 35-bit signed
+parts) and the pair count ``N`` (10 bits). For folded images the conjugate
+of the image bin is used, because there the bin holds the conjugate of the
+order's term.
+
+Solver
+~~~~~~
+
+The solver keeps, for each order, seven 48-bit signed sums ``E`` = ``A0``,
+``A1``, ``A2``, ``B0.re``, ``B0.im``, ``B1.re``, ``B1.im``, and a solution
+``g``, ``t`` (complex, 18-bit signed parts, 16 fraction bits). After reset
+all are 0 and every order is marked frozen. For each order of a frame, with
+``f = min(FORGET, 12)``:
+
+* If ``N`` = 0 the order is skipped: its sums and solution stay as they are,
+  and it is marked empty and frozen. This keeps forgetting from shrinking
+  the sums of a silent band until a false solution appears.
+* Otherwise each stored sum becomes ``sat_48(E - (E >> f) + sum)``.
+* The sums are normalized with ``s = max(0, bitlength(A0) - 24)``:
+  ``A0n = A0 >> s`` and likewise ``A1n``, ``A2n`` (each fits 24 bits), and
+  ``Bn = sat_25(B >> s)`` for the four ``B`` parts.
+* ``det = A0n*A2n - A1n^2``.
+* The order is frozen when ``A0`` = 0 or
+  ``det <= (FRACTION * A0n*A2n) >> 16``, with ``FRACTION`` in Q0.16. A frozen
+  order keeps its last solution.
+* Otherwise, with ``q(n) = sign(n) * min(floor(|n| * 2^16 / det), 2^17 - 1)``::
+
+      g.re = q(A2n*B0n.re - A1n*B1n.re)
+      g.im = q(A2n*B0n.im - A1n*B1n.im)
+      t.re = q(A0n*B1n.im - A1n*B0n.im)
+      t.im = q(A1n*B0n.re - A0n*B1n.re)
+
+  which is ``g = (A2*B0 - A1*B1)/det`` and ``t = j*(A1*B0 - A0*B1)/det``.
+
+``g`` is the order's gain term and ``t`` is pi times its skew term in sample
+periods, since the image of a skew grows as ``j*pi*(k/512)``. After all
+seven orders of the frame, the solver forms for each sub-converter ``i``
+(0 to 7), with the constants ``c(x)`` and ``s(x)`` of ``cos`` and ``sin`` of
+``2*pi*x/8`` in Q.16 (65536, 46341, 0, -46341, -65536)::
+
+    G[i]  = sum over m = 1..7 of (g_m.re*c(m*i mod 8) - g_m.im*s(m*i mod 8))
+    T[i]  = sum over m = 1..7 of (t_m.re*c(m*i mod 8) - t_m.im*s(m*i mod 8))
+    gain[i] = sat_16(G[i] >> 16)
+    skew[i] = sat_16(((T[i] >> 16) * 20861) >> 16)
+
+20861 is ``2^16/pi``, rounded. ``gain[i]`` is the gain error of sub-converter
+``i`` and ``skew[i]`` its timing error in sample periods, both with 16
+fraction bits and zero mean over the eight sub-converters. They appear on
+``coef_gain[16*i +: 16]`` and ``coef_skew[16*i +: 16]``.
+
+Throughput and sequencing
+-------------------------
+
+``frame_seq`` runs the frames. It starts a capture into a free buffer, then
+the transform of each captured frame in order, then the pair search of each
+transformed frame once the previous map is valid. A frame whose pair search
+does not run (before the first map is complete) frees its buffer after the
+transform. The rules are:
+
+* A buffer is busy from the start of its capture until the end of its pair
+  search, or until the end of its transform when no pair search follows.
+* One transform runs at a time, and one pair search.
+* A map swap takes place after the split that completes a period and only
+  while no pair search runs. A pair search starts only after any pending
+  swap.
+* The solver takes the sums of each order as they come. After order 7 it
+  updates the coefficients, and ``coef_load`` pulses once for every frame
+  whose pair search ran, even when every order was skipped or frozen.
+
+A transform takes at most 2,650 ``clk_d2`` cycles from its start to its
+done, and ``frame_seq`` starts the next one within 50 cycles when a captured
+frame waits, so with two lanes frames are analyzed every 2,700 ``clk_d2``
+cycles. A pair search takes ``3584/LANES`` cycles plus its pipeline fill,
+which with one lane is hidden in the excluded bins so that passes run back
+to back. The frame interval is measured by the testbench as the ``clk_d2``
+cycles between ``coef_load`` pulses in steady state and must not exceed
+``max(2700, 3584/LANES)``.
+
+Memories and slots
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Clock
+     - Read slot (phase even)
+     - Write slot (phase odd)
+   * - capture buffers 0, 1
+     - ``fakeram7_64x256``
+     - ``clk_adc``
+     - transform first-stage read, or pair-search read
+     - split write; while captured, both slots write samples
+   * - transform banks 0 to 3
+     - ``fakeram7_128x64``
+     - ``clk_adc``
+     - butterfly or split read
+     - butterfly write
+   * - map macros 0 to 3
+     - ``fakeram7_256x32``
+     - ``clk_adc``
+     - current map read, or previous map read
+     - current map write, or previous map second read
+   * - twiddle
+     - ``fakeram7_256x32``
+     - ``clk_d2``
+     - one read a cycle, or one software write while idle
+     -
+
+Addresses, enables and write data come from ``clk_d2`` registers through the
+slot and bank-select multiplexers, and must reach the macro within one
+``clk_adc`` period. Read data are captured by ``clk_d2`` registers one
+``clk_adc`` period after the read. The second read of the previous map is
+held in a ``clk_adc`` register until the next ``clk_d2`` edge. The macros'
+read data are unspecified after a write and while ``ce_in`` is low, and no
+unit uses them then.
+
+A transform bank word holds one complex point, 32-bit real part in bits
+31:0. Which bank and row hold a point is the transform's choice, provided
+that the two points of every butterfly and of every split step lie in
+different banks for their reads, and the two results of every butterfly
+lie in different banks for their writes.
+
+Unit interfaces
+---------------
+
+A request port of a memory owned by another unit is driven from a ``clk_d2``
+register in cycle ``n`` and its read data are sampled by the requester at
+the end of cycle ``n`` (the next ``clk_d2`` edge), unless stated. All
+control pulses are one cycle of their own clock.
+
+.. list-table:: ``capture`` (``clk_adc``, with ``clk_d2`` request ports)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``start``, ``start_buffer``
+     - in
+     - ``clk_d2``: capture the next frame into this buffer
+   * - ``busy``
+     - out
+     - ``clk_adc`` register, high from the read-slot edge after ``start`` until the edge that writes word 63
+   * - ``fft_read``, ``fft_buffer``, ``fft_address[5:0]``, ``fft_data[255:0]``
+     - in, in, in, out
+     - transform read, read slot
+   * - ``split_write``, ``split_buffer``, ``split_address[5:0]``, ``split_data[255:0]``
+     - in
+     - split write, write slot
+   * - ``search_read``, ``search_buffer``, ``search_address[5:0]``, ``search_data[255:0]``
+     - in, in, in, out
+     - pair-search read, read slot
+
+.. list-table:: ``fft`` (``clk_d2``, banks on ``clk_adc``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``start``, ``buffer``, ``shift[3:0]``
+     - in
+     - transform the frame in this buffer with this ``SHIFT``
+   * - ``done``
+     - out
+     - pulse after the last spectrum word and power are out
+   * - ``capture_read``, ``capture_buffer``, ``capture_address[5:0]``, ``capture_data[255:0]``
+     - out, out, out, in
+     - to ``capture`` (``fft_*``)
+   * - ``split_write``, ``split_buffer``, ``split_address[5:0]``, ``split_data[255:0]``
+     - out
+     - to ``capture`` (``split_*``)
+   * - ``power_valid[1:0]``, ``power_bin0[8:0]``, ``power_bin1[8:0]``, ``power0[31:0]``, ``power1[31:0]``
+     - out
+     - up to two bin powers a cycle, of equal parity, the parity alternating from one valid cycle to the next
+   * - ``twiddle_write``, ``twiddle_address[7:0]``, ``twiddle_data[31:0]``
+     - in
+     - software write into the twiddle memory, only while idle
+
+.. list-table:: ``power_map`` (``clk_d2``, macros on ``clk_adc``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clear``, ``average[3:0]``
+     - in
+     - held for a frame: first frame of a period, and ``AVERAGE``
+   * - ``swap``
+     - in
+     - pulse: the current map becomes the previous map
+   * - ``power_*``
+     - in
+     - from ``fft``
+   * - ``busy``
+     - out
+     - powers of the frame still being written
+   * - ``map_read``, ``even_address0[7:0]``, ``even_address1[7:0]``, ``odd_address0[7:0]``, ``odd_address1[7:0]``
+     - in
+     - four previous-map reads a cycle
+   * - ``even_data0[31:0]`` ... ``odd_data1[31:0]``
+     - out
+     - sampled by the requester at the end of cycle ``n+1``
+
+.. list-table:: ``pair_search`` (``clk_d2``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``start``, ``buffer``, ``band_low[8:0]``, ``band_high[8:0]``, ``ratio[15:0]``
+     - in
+     - search the spectrum in this buffer
+   * - ``done``
+     - out
+     - pulse after the sums of order 7 are out
+   * - ``capture_read``, ``capture_buffer``, ``capture_address[5:0]``, ``capture_data[255:0]``
+     - out, out, out, in
+     - to ``capture`` (``search_*``)
+   * - ``map_read``, ``even_address*``, ``odd_address*``, ``*_data*``
+     - out, in
+     - to ``power_map``
+   * - ``sums_toggle``, ``sums_order[2:0]``, ``sums_count[9:0]``, ``sums_a0[33:0]``, ``sums_a1[33:0]``, ``sums_a2[33:0]``, ``sums_b0_re[34:0]``, ``sums_b0_im[34:0]``, ``sums_b1_re[34:0]``, ``sums_b1_im[34:0]``
+     - out
+     - ``clk_d2`` registers, held until the next order; ``sums_toggle`` flips when a new order's sums are held
+
+.. list-table:: ``solver`` (``clk_d4``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``sums_*``
+     - in
+     - from ``pair_search``; taken within 64 ``clk_d4`` cycles of the toggle
+   * - ``forget[3:0]``, ``fraction[15:0]``
+     - in
+     - ``clk_d2`` registers, latched when the sums of order 1 are taken
+   * - ``gain[127:0]``, ``skew[127:0]``, ``update``
+     - out
+     - ``clk_d4`` registers; ``update`` is high for the one ``clk_d4`` cycle after new values are loaded
+   * - ``frame_toggle``, ``frozen[6:0]``, ``empty[6:0]``, ``counts[69:0]``
+     - out
+     - ``clk_d4`` registers; the toggle flips with each update, the rest describe that frame (bit ``m-1`` for order ``m``)
+
+.. list-table:: ``coef_out`` (``clk_adc``)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``gain``, ``skew``, ``update``
+     - in
+     - from ``solver``
+   * - ``phase[1:0]``
+     - in
+     - from the phase counter
+   * - ``coef_gain``, ``coef_skew``, ``coef_load``
+     - out
+     - shadow register at the pins; the copy is made on the ``clk_adc`` edge that ends the phase-0 cycle in which ``update`` is high, and ``coef_load`` is high for exactly that following cycle
+
+The frame sequencer, the register file and the crossings between them are
+described in the interface notes.

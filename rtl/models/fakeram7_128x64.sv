@@ -1,0 +1,24 @@
+// Behavioural model of the 128-word by 64-bit single-port SRAM macro.
+module fakeram7_128x64 (
+    output logic [64-1:0] rd_out,
+    input  logic [7-1:0] addr_in,
+    input  logic we_in,
+    input  logic [64-1:0] wd_in,
+    input  logic clk,
+    input  logic ce_in
+);
+
+    logic [64-1:0] memory [128];
+
+    // Reads return the stored word; a write replaces it and leaves rd_out as it was
+    always_ff @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                memory[addr_in] <= wd_in;
+            end else begin
+                rd_out <= memory[addr_in];
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,20 @@
+// Wrapper for one 128x64 SRAM macro.
+module sram_128x64 (
+    input  logic clk,
+    input  logic enable,
+    input  logic write,
+    input  logic [7-1:0] address,
+    input  logic [64-1:0] write_data,
+    output logic [64-1:0] read_data
+);
+
+    fakeram7_128x64 u_ram (
+        .clk     (clk),
+        .ce_in   (enable),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule
