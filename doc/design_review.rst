@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it. They worked concrete cases through it and reported the faults they could
+show. A second review of the plan and the requirements added the cases S1 to
+S6. Every fix below is in the specification, the interface notes and the
+reference model. The last column names the testbench run (``+test=NAME``),
+model test or sign-off run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A frame is 64 words on 64 consecutive ``clk_adc`` edges. The read-then-write slot rule allowed one write per ``clk_d2`` cycle, so half of the words were lost.
+     - serious
+     - A buffer being captured is written on every ``clk_adc`` edge from the capture unit's own address counter. The slot rule applies from capture done.
+     - every case run compares each coefficient load bit for bit with the model, which a lost word changes (``workload``, ``converge``, ``valid_gaps``)
+   * - R2
+     - Two lanes need ``P[k]``, ``P[k+1]`` and both images each cycle. One read per map macro and ``clk_d2`` cycle made a pass 3,584 cycles long.
+     - serious
+     - The previous map is read in both slots and banked by bin parity, which a bin shares with its images.
+     - ``workload``: ``FIGURE frame_cycles`` against the goal ``frame_interval_ratio``
+   * - R3
+     - For ``m*128 + k > 512`` the image bin holds the conjugate term. With a gain error on sub-converter 1 only, part of it landed on sub-converter 7.
+     - serious
+     - Superseded by S1, which corrects the fold rule itself.
+     - ``gain_one``; model test of the same case
+   * - R4
+     - At ``k`` = 64 orders 1 and 6 share image bin 192. A tone on a multiple of bin 8 keeps its phase between frames, so the bias never averages out.
+     - serious
+     - Every ``k`` that is a multiple of 64 is excluded for all orders.
+     - ``bin64``; model test
+   * - R5
+     - With zero sums the freeze test read ``0 < 0`` and ``0/0`` reached the pins. Zero powers qualified every pair.
+     - serious
+     - Freeze when ``A0`` is zero or ``det <= FRACTION*A0*A2``. Qualify only with ``P[k] >= 1``. A frozen order keeps its solution.
+     - ``zero``, ``single_tone``; model test
+   * - R6
+     - Toggle crossings misfired on a reset of one side, and the held bus had to stay still for up to a frame.
+     - serious
+     - Four-phase handshake, bus copied into a ``clk_d2`` staging register on arrival and applied before the next transform, writes held until the acknowledge, requests reset to 0.
+     - ``reset_adc``, ``reset_ahb``; sign-off check ``crossings``
+   * - R7
+     - The port rows took 58 ps for clock-to-output, where SS Liberty gives 90 to 150 ps.
+     - minor
+     - Clock-to-output of 105 ps, budgets counted from the mean clock arrival, port registers LVT or SLVT of drive 2 to 4.
+     - placed timing of the ``adc_*`` and ``coef_*`` paths
+   * - R8
+     - Bins 0 to 512 do not fit 64 words of eight bins.
+     - minor
+     - Bin 512 is stored in the imaginary half of bin 0.
+     - model; bit-exact case runs
+   * - R9
+     - The crossing rows left out about 35 ps of clock OCV, and the macro inputs need about 180 ps of minimum path at SS.
+     - minor
+     - OCV term added to the budgets and macro halos sized for the hold buffers.
+     - placed and routed timing
+   * - R10
+     - One lane was rejected without cause.
+     - minor
+     - One lane stays allowed. Its pair search runs back to back and hides capture and transform.
+     - ``LANES`` is chosen from the trial synthesis; the workload run measures the chosen value
+   * - R11
+     - With ``scan_en`` held at 1 in the flow, no edge passes the clock gates and the shift paths behind them are neither timed nor repaired.
+     - minor
+     - The flow's constraints leave ``scan_mode`` and ``scan_en`` free. The sign-off modes set them.
+     - ``shift`` mode timing
+   * - S1
+     - Take ``m`` = 1, ``k`` = 500, ``S = j`` and an order term of 0.01. The plan's rule conjugated ``conj(S)*X_img`` and gave -0.01 instead of +0.01, so the term rotated with twice the signal phase. For ``m`` = 7, ``k`` = 200 the index 1096 wraps to bin 72 unconjugated, yet the plan conjugated it.
+     - serious
+     - The image index is ``(128*m + k) mod 1024``. Where it exceeds 512 the lanes use ``conj(S)*conj(X[1024 - i])``, else ``conj(S)*X[i]``.
+     - ``folded``, ``gain_one``; model test of both cases
+   * - S2
+     - A frame without qualified pairs still forgot and solved. The decayed sums gave ``g`` of about 1.2 where the true term was 0.01, after about 900 silent frames.
+     - serious
+     - The pair count travels with the sums. With no pair, forgetting and solving are skipped for that order and it is marked empty and frozen.
+     - ``zero``; model test of the decayed case
+   * - S3
+     - A write held for the configuration acknowledge stayed held for the whole converter reset, which can deadlock a master that must end that reset.
+     - serious
+     - A held core access ends with ERROR when the converter reset arrives, and the request is withdrawn.
+     - ``reset_adc``
+   * - S4
+     - ``hresetn`` could clear the configuration bus while the core copied it, leaving a mixed and possibly metastable copy.
+     - serious
+     - The crossing is driven from held registers that ``hresetn`` does not clear and that load only while the handshake is idle. Only the request is reset.
+     - ``reset_ahb``; sign-off check ``crossings``
+   * - S5
+     - A disable is acknowledged long before it is applied, so twiddle writes could collide with a running transform.
+     - serious
+     - The core answers each twiddle write, and refuses it unless idle. ``STATUS.IDLE`` tells software when loading is safe.
+     - ``errors``
+   * - S6
+     - Capture ignored ``adc_valid``, so invalid samples entered a frame.
+     - serious
+     - A frame is 64 consecutive valid cycles. Capture restarts at word 0 when ``adc_valid`` falls.
+     - ``valid_gaps``
