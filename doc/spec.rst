@@ -491,3 +491,27 @@ control pulses are one cycle of their own clock.
 
 The frame sequencer, the register file and the crossings between them are
 described in the interface notes.
+
+Known limitations
+-----------------
+
+The reference model shows three limits of the estimator as specified. We
+keep the arithmetic as it is and list them here, because each is met only by
+signals that a real converter does not produce or by settings that software
+can avoid.
+
+* A bin that holds only rounding noise has a power of 1 or 2 after the
+  spectrum shift, and it qualifies when its image is exactly 0, because the
+  ratio test cannot reject it. It then gets about the weight of a real tone.
+  With noise-free test tones one bin off a multiple of 8, 107 extra pairs
+  raised the gain error from 0.0004 to 0.0117. A converter's own noise fills
+  every image bin, so the ratio test rejects such bins in operation.
+* The terms ``a1``, ``a2`` and ``b1`` are truncated after the shift by 9, so
+  bins below about 16 lose precision. Two tones at bins 8 and 16 with the
+  band set to 8 to 16 gave gain errors up to 0.0105. Software should keep
+  ``LOW`` at 32 or above.
+* ``RATIO`` reaches 255.996 (24 dB), so a pair of two images of one tone
+  can pass when one order's image is about 21 dB above another's.
+
+The first frame searched is the one whose split completes the first map,
+and it is searched against that map.
