@@ -1,0 +1,36 @@
+source [file join $::env(FLOW_DIR) setup.tcl]
+source [file join $::env(FLOW_DIR) scan.tcl]
+set reports [file join $::env(RESULTS_DIR) reports]
+file mkdir $reports
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place(density)
+
+# SCAN CHAINS
+scan_stitch [file join $reports scan_chains.txt]
+global_placement -incremental -timing_driven -density $place(density)
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+repair_design
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -scenes $setup_corner -group_path_count $place(report_paths) \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [file join $reports place_setup.rpt]
+foreach corner $hold_corners {
+  report_checks -path_delay min -scenes $corner -group_path_count $place(report_paths) \
+    -format full_clock_expanded -digits 1 > [file join $reports place_hold_$corner.rpt]
+}
+report_tns
+report_wns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports place_electrical.rpt]
+
+write_db [file join $::env(RESULTS_DIR) place.odb]
+write_def [file join $::env(RESULTS_DIR) place.def]

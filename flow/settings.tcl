@@ -1,0 +1,87 @@
+# NAMES
+# Flat netlists keep the hierarchy in instance names, as a/b, a\/b or a.b.
+set hier_sep {(?:\\?/|\.)}
+
+# PLATFORM
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set tech_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
+set vt_flavors {R L SL}
+set site_name asap7sc7p5t
+set macro_masters {fakeram7_64x256 fakeram7_128x64 fakeram7_256x32}
+set tap_cell TAPCELL_ASAP7_75t_R
+set port_buffer BUFx2_ASAP7_75t_R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DHL* DLL*}
+# The HB delay cells are freed for hold repair at the macro inputs, which the
+# platform's *xp* pattern would bar.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set corners {ss SS ff FF}
+set setup_corner ss
+set hold_corners {ss ff}
+
+# Extraction gives M8 and M9 no resistance, which stops the grid's own drop analysis.
+set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
+set clock_wire_layer M5
+
+# ROUTING LAYERS
+set routing(signal_layers) M2-M7
+set routing(clock_layers) M4-M7
+
+# FLOORPLAN
+set floorplan(utilization) 0.53
+set floorplan(aspect) 1.5
+set floorplan(keepout_fraction) 0.25
+set floorplan(core_margin) 2.16
+set floorplan(die) {}                   ;# {W H} in um once the outline is frozen
+set floorplan(keepout_layers) {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set floorplan(tap_distance) 25
+
+# ROOT FENCE
+set fence(anchors) {u_adc_mux u_d2_gate u_d4_gate}
+set fence(unit) u_clock_reset
+set fence(density) 0.35
+set fence(min_height) 2.16
+
+# MACROS
+set macros(halo) 1.08
+set macros(min_row_width) 5.4              ;# shorter row pieces are dropped
+set macros(min_channel) 14.0
+set macros(hold_buffers_per_input) 5
+set macros(hold_buffer) BUFx2_ASAP7_75t_R
+set macros(hold_reserve_density) 50
+set macros(channel_density) 0.60
+set macros(stack_gap) 2.16
+set macros(keepout_gap) 4.32
+set macros(y_grid) 2.16                 ;# rows (0.27 um) and M4 tracks (0.048 um) meet here
+
+# PINS
+set pins(vertical_layers) {M5 M7}
+set pins(horizontal_layers) {M4 M6}
+set pins(pitch) 0.2
+set pins(north_pitch) 0.4
+set pins(west_pitch) 0.4
+set pins(root_offset) 1.08
+set pins(keepout_gap) 1.08
+set pins(min_pitch) 0.064
+
+# POWER
+set pdn(rail_width) 0.018
+set pdn(m5) {0.12 0.072 5.4 0.300}     ;# width spacing pitch offset
+set pdn(m6) {0.288 0.096 5.4 0.513}
+set pdn(m8) {1.6 21.6}                ;# width pitch
+set pdn(m9) {1.6 1.6 21.6 2.0}
+set pdn(m5_m8_cut_pitch) 0.078
+set pdn(m8_m9_cut_pitch) 0.114
+
+# SCAN
+set scan(chains) 16
+set scan(excluded) "^u_clock_reset$hier_sep"
+set scan(synchronizer) "^(.*u_sync\\w*)$hier_sep"
+set scan(domains) {clk_adc u_adc_mux clk_d2 u_d2_gate clk_d4 u_d4_gate hclk u_hclk_mux}
+set scan(enable_port) scan_en
+set scan(in_port) scan_in
+set scan(out_port) scan_out
+set scan(band) 5.4
+
+# PLACEMENT
+set place(density) 0.60
+set place(report_paths) 3
