@@ -1,0 +1,62 @@
+DESIGN := hopak_mmt
+BUILD := build
+NETLIST := $(BUILD)/synth/$(DESIGN).synth.v
+FLOW_SDC := constraints/flow.sdc
+SDC_SOURCES := $(wildcard constraints/*.sdc)
+PNR_DIR := $(BUILD)/pnr
+
+.PHONY: all floorplan place cts route final gds picture check-floorplan check-floorplan-bad FORCE
+all: place
+
+include $(wildcard tools/*.mk)
+
+# STAGE INPUTS
+# A stage runs again when the content of one of its inputs changes, whatever the dates.
+SETUP := flow/settings.tcl flow/setup.tcl
+floorplan_inputs := $(NETLIST) $(SDC_SOURCES) $(SETUP) $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl)
+place_inputs := $(PNR_DIR)/floorplan.odb $(SDC_SOURCES) $(SETUP) flow/place.tcl flow/scan.tcl
+cts_inputs := $(PNR_DIR)/place.odb $(SDC_SOURCES) $(SETUP) flow/cts.tcl
+route_inputs := $(PNR_DIR)/cts.odb $(SDC_SOURCES) $(SETUP) flow/route.tcl
+final_inputs := $(PNR_DIR)/route.odb $(SDC_SOURCES) $(SETUP) flow/final.tcl
+
+place_previous := floorplan
+cts_previous := place
+route_previous := cts
+final_previous := route
+
+.PRECIOUS: $(PNR_DIR)/%.inputs $(PNR_DIR)/%.odb
+.SECONDEXPANSION:
+$(PNR_DIR)/%.inputs: $$($$*_inputs) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $($*_inputs); echo "$(PNR_SETTINGS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PNR_DIR)/%.odb: $(PNR_DIR)/%.inputs
+	$(call pnr_stage,$*,$($*_previous))
+
+floorplan place cts route final: %: $(PNR_DIR)/%.odb
+
+# PICTURE
+picture: $(PNR_DIR)/place.png
+
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow PICTURE_DEF=$(PNR_DIR)/$*.def PICTURE=$@ PICTURE_RESOLUTION=0.15 \
+	  openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/$*_picture.log 2>&1
+
+# FLOORPLAN CHECK
+# The floorplan is judged as placement starts, the placed design for its chains.
+CHECK_FLOORPLAN = for stage in floorplan place; do \
+  FLOW_DIR=$(CURDIR)/flow CHECK_DEF=$(PNR_DIR)/$$stage.def CHECK_STAGE=$$stage \
+  openroad -no_splash -exit scripts/check_floorplan.tcl || status=1; done; exit $${status:-0}
+
+check-floorplan: $(PNR_DIR)/place.odb
+	@$(CHECK_FLOORPLAN)
+
+# The bad case turns a macro, moves a pin and a register and cuts a chain, and each must be reported.
+check-floorplan-bad: $(PNR_DIR)/place.odb
+	@mkdir -p $(PNR_DIR)/logs
+	@if (export CHECK_CASE=tests/cases/floorplan_bad.tcl; $(CHECK_FLOORPLAN)) > $(PNR_DIR)/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan passed the bad case"; exit 1; fi
+	@for rule in $$(sed -n 's/^# expect: //p' tests/cases/floorplan_bad.tcl); do \
+	  grep -q "^FAIL $$rule" $(PNR_DIR)/logs/check_floorplan_bad.log || { echo "check-floorplan missed $$rule"; exit 1; }; done
+	@echo "check-floorplan failed the bad case as expected"
