@@ -1,0 +1,424 @@
+source [file join $::env(FLOW_DIR) settings.tcl]
+
+# TARGETS
+set target_utilization 53.0
+set utilization_tolerance 1.0
+set target_aspect 1.5
+set keepout_share 0.25
+set grid_tolerance 0.6                  ;# um, outline and keep-out snap to rows and sites
+set chain_count 16
+set chain_balance 0.10
+set top_signal_layer M7
+set pin_edges {
+  bottom {^adc_ ^clk_adc$ ^coef_}
+  top {^h ^irq$}
+  left {^scan_}
+}
+set clock_roots {clk_adc u_adc_mux clk_d2 u_d2_gate clk_d4 u_d4_gate hclk u_hclk_mux}
+set scan_flop {^SDFH}
+set excluded_unit "^u_clock_reset$hier_sep"
+
+set passed 0
+set failed 0
+proc result {rule ok detail} {
+  global passed failed
+  if {$ok} {
+    puts "PASS $rule: $detail"
+    incr passed
+  } else {
+    puts "FAIL $rule: $detail"
+    incr failed
+  }
+}
+
+read_lef $tech_lef
+foreach vt $vt_flavors {
+  read_lef [file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+}
+foreach master $macro_masters {
+  read_lef [file join $platform_dir lef $master.lef]
+}
+read_def $::env(CHECK_DEF)
+set stage $::env(CHECK_STAGE)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  source $::env(CHECK_CASE)
+}
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+# OUTLINE
+set die [$block getDieArea]
+set width [um [$die dx]]
+set height [um [$die dy]]
+result outline [expr {abs($width / $height - $target_aspect) * $height < $grid_tolerance}] \
+  [format "%.3f x %.3f um, W/H %.4f" $width $height [expr {$width / $height}]]
+
+set side [expr {$keepout_share * $width}]
+set keepout [list [expr {round(([$die xMax] - $side * $dbu))}] [$die yMin] [$die xMax] [expr {round($side * $dbu)}]]
+set inner [list [expr {[lindex $keepout 0] + round($grid_tolerance * $dbu)}] [lindex $keepout 1] \
+  [lindex $keepout 2] [expr {[lindex $keepout 3] - round($grid_tolerance * $dbu)}]]
+
+# KEEP-OUT
+set covered 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage getMaxDensity] == 0 && [$box xMin] <= [lindex $inner 0] && [$box yMax] >= [lindex $inner 3] \
+        && [$box xMax] >= [lindex $inner 2] && [$box yMin] <= [lindex $inner 1]} {
+    set covered 1
+  }
+}
+result keepout_placement_blockage $covered [format "keep-out %.3f um square at the south-east corner" $side]
+
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= [lindex $inner 0] && [$box yMax] >= [lindex $inner 3] && [$box xMax] >= [lindex $inner 2]} {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+set unblocked {}
+for {set level 1} {$level <= 7} {incr level} {
+  if {"M$level" ni $blocked} {
+    lappend unblocked M$level
+  }
+}
+result keepout_routing_blockage [expr {[llength $unblocked] == 0}] "signal layers without a blockage: [expr {[llength $unblocked] ? $unblocked : {none}}]"
+
+set intruders {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isPlaced] && [overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $inner]} {
+    lappend intruders [$inst getName]
+  }
+}
+result keepout_instances [expr {[llength $intruders] == 0}] "[llength $intruders] instances inside [lrange $intruders 0 4]"
+
+set strays {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $inner]} {
+        lappend strays [$bterm getName]
+      }
+    }
+  }
+}
+result keepout_pins [expr {[llength $strays] == 0}] "[llength $strays] pins inside [lrange $strays 0 4]"
+
+set straps 0
+set wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $inner]} {
+          incr straps
+        }
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    foreach shape [$wire getShapes] {
+      if {[overlap [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $inner]} {
+        incr wires
+      }
+    }
+  }
+}
+result keepout_straps [expr {$straps == 0}] "$straps supply shapes inside"
+result keepout_wires [expr {$wires == 0}] "$wires signal shapes inside"
+
+# UTILIZATION
+if {$stage eq "floorplan"} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
+      continue
+    }
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set core [$block getCoreArea]
+  set shared [list [expr {max([$core xMin], [lindex $keepout 0])}] [expr {max([$core yMin], [lindex $keepout 1])}] \
+    [expr {min([$core xMax], [lindex $keepout 2])}] [expr {min([$core yMax], [lindex $keepout 3])}]]
+  set free [expr {[um [$core dx]] * [um [$core dy]] \
+    - max(0, [um [expr {[lindex $shared 2] - [lindex $shared 0]}]]) * max(0, [um [expr {[lindex $shared 3] - [lindex $shared 1]}]])}]
+  set utilization [expr {100 * $area / $free}]
+  result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+    [format "%.2f %% of %.1f um2 outside the keep-out" $utilization $free]
+}
+
+# PINS
+set wrong {}
+set layers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set edge ""
+  dict for {side patterns} $pin_edges {
+    foreach pattern $patterns {
+      if {[regexp $pattern $name]} {
+        set edge $side
+      }
+    }
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set at ""
+      if {[$box yMin] == [$die yMin]} { set at bottom }
+      if {[$box yMax] == [$die yMax]} { set at top }
+      if {[$box xMin] == [$die xMin]} { set at left }
+      if {[$box xMax] == [$die xMax]} { set at right }
+      if {$at ne $edge} {
+        lappend wrong "$name:$at"
+      }
+      set layer [$box getTechLayer]
+      set direction [$layer getDirection]
+      if {($at in {bottom top} && $direction ne "VERTICAL") || ($at in {left right} && $direction ne "HORIZONTAL")} {
+        lappend wrong "$name:[$layer getName]"
+      }
+      dict incr layers [$layer getName]
+    }
+  }
+}
+result pin_edges [expr {[llength $wrong] == 0}] "[llength $wrong] misplaced [lrange $wrong 0 4], layers $layers"
+
+# MACROS
+set turned {}
+set count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr count
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend turned "[$inst getName]:[$inst getOrient]"
+  }
+}
+result macro_orientation [expr {[llength $turned] == 0 && $count == 11}] "$count macros, turned [lrange $turned 0 4]"
+
+# ROUTING LAYERS
+lassign [split $routing(signal_layers) -] bottom top
+lassign [split $routing(clock_layers) -] clock_bottom clock_top
+set levels [list [[$tech findLayer $top] getRoutingLevel] [[$tech findLayer $clock_top] getRoutingLevel]]
+set limit [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set high {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
+      lappend high [$net getName]
+      break
+    }
+  }
+}
+result routing_layers [expr {$top eq $top_signal_layer && [tcl::mathfunc::max {*}$levels] <= $limit && [llength $high] == 0}] \
+  "signals $routing(signal_layers), clocks $routing(clock_layers), [llength $high] nets above $top_signal_layer"
+
+# SCAN CHAINS
+proc single_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^ICG} $master]} {
+    return [$inst findITerm CLK]
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
+}
+
+proc domain_of {flop} {
+  global clock_roots hier_sep
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set source [$driver getInst]
+    foreach {domain root} $clock_roots {
+      if {[regexp "$hier_sep$root$hier_sep" [$source getName]]} {
+        return $domain
+      }
+    }
+    set input [single_input $source]
+    if {$input eq ""} {
+      return none
+    }
+    set net [$input getNet]
+  }
+  return none
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Scan inputs of flops that a net reaches directly or through buffers and inverters.
+proc scan_loads {net} {
+  global scan_flop
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp $scan_flop [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[$iterm isInputSignal] && [is_repeater $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc reaches_port {net port} {
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_repeater $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# The flop whose data input this flop's output reaches through buffers and inverters.
+proc feeds_synchronizer {flop} {
+  global scan
+  if {![regexp $scan(synchronizer) [$flop getName] -> group]} {
+    return 0
+  }
+  set pending [list [[$flop findITerm QN] getNet]]
+  set seen 0
+  while {[llength $pending] > 0 && $seen < 8} {
+    incr seen
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential] || [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "D" && [string first $group [$inst getName]] == 0} {
+          return 1
+        }
+      } elseif {[single_input $inst] ne ""} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+if {$stage eq "place"} {
+  set flops {}
+  set inside {}
+  foreach inst [$block getInsts] {
+    if {[regexp $scan_flop [[$inst getMaster] getName]]} {
+      dict set flops $inst 1
+      if {[regexp $excluded_unit [$inst getName]]} {
+        lappend inside [$inst getName]
+      }
+    }
+  }
+  result scan_exclusions [expr {[llength $inside] == 0}] "[llength $inside] scan flops in the clock and reset unit"
+
+  set lengths {}
+  set problems {}
+  set stitched 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "$scan(in_port)\[$chain\]"]
+    if {$port eq "NULL"} {
+      lappend problems "chain $chain: no input port"
+      continue
+    }
+    set net [$port getNet]
+    set domains {}
+    set length 0
+    set last ""
+    while {1} {
+      set next [scan_loads $net]
+      if {[llength $next] != 1} {
+        break
+      }
+      set flop [lindex $next 0]
+      if {![dict exists $flops $flop]} {
+        lappend problems "chain $chain: [$flop getName] twice"
+        break
+      }
+      dict unset flops $flop
+      dict set domains [domain_of $flop] 1
+      incr length
+      set last $flop
+      set net [[$flop findITerm QN] getNet]
+    }
+    incr stitched $length
+    if {![reaches_port $net "$scan(out_port)\[$chain\]"]} {
+      lappend problems "chain $chain: ends after $length flops off its output"
+    }
+    if {[llength [dict keys $domains]] != 1} {
+      lappend problems "chain $chain: domains [dict keys $domains]"
+    }
+    if {$last ne "" && [feeds_synchronizer $last]} {
+      lappend problems "chain $chain: ends on the first stage [$last getName]"
+    }
+    lappend lengths $length
+    puts [format "  chain %2d %-8s %5d" $chain [join [dict keys $domains] ,] $length]
+  }
+  set left [llength [dict keys $flops]]
+  result scan_chains [expr {[llength $problems] == 0 && $left == 0}] \
+    "$stitched flops stitched, $left left out, [llength $problems] faults [lrange $problems 0 3]"
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  result scan_balance [expr {$shortest > 0 && $longest <= (1 + $chain_balance) * $shortest}] \
+    "longest $longest, shortest $shortest"
+}
+
+puts "check_floorplan $stage: $passed passed, $failed failed"
+if {$failed > 0} {
+  exit 1
+}
