@@ -1,4 +1,4 @@
-// Quarter-rate solver: forgetting, 2x2 solves per image order and the inverse DFT to gains and skews.
+// Quarter-rate solver of the per-order normal equations, with the inverse DFT to eight gains and skews.
 module solver (
     input  logic         clk_d4,
     input  logic         reset,
@@ -90,7 +90,7 @@ module solver (
     // Both stores recirculate on every clk_d4 edge and carry no reset, which saves a hold
     // multiplexer on each of their bits. The valid flags stand for the cleared state.
     logic [47:0] sum_ring [RING_LENGTH];
-    logic [2:0]  ring_slot;                    // word at the sum ring head, order at the solution ring head
+    logic [2:0]  ring_slot;                    // sum word and solution order at the heads
     logic [2:0]  ring_order;
     logic [6:0]  sum_valid;
     logic [7:0]  sum_valid_read;
@@ -210,10 +210,7 @@ module solver (
                         end
                     end
                 end
-                LOAD: begin
-                    state <= IDLE;
-                end
-                default: begin
+                default: begin                 // LOAD
                     state <= IDLE;
                 end
             endcase
@@ -255,8 +252,8 @@ module solver (
         endcase
     end
 
-    // The specification saturates the new sum to 48 bits. With 34-bit and 35-bit sums and at
-    // most 12 bits of forgetting a stored sum stays within 2^46 in magnitude, so no clamp is built.
+    // No 48-bit clamp is built. With 34-bit and 35-bit sums and at most 12 bits of forgetting,
+    // a stored sum stays within 2^46 in magnitude (sum_range below).
     assign decayed = 50'(ring_head) - 50'(ring_head >>> forget_shift);
     assign updated = decayed + 50'(sum_operand);
 
