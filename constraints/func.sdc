@@ -1,0 +1,19 @@
+set sdc_mode func
+set sdc_dir [file dirname [info script]]
+source [file join $sdc_dir clocks.sdc]
+
+# TEST INPUTS
+# In functional mode the root muxes select clk_adc and hclk, and the gates follow the phase counter.
+set_case_analysis 0 [get_ports scan_mode]
+# In functional mode every scan flip-flop takes its functional input.
+set_case_analysis 0 [get_ports scan_en]
+# The tester holds the chain inputs low in functional mode.
+set_case_analysis 0 [get_ports scan_in]
+
+source [file join $sdc_dir ports.sdc]
+source [file join $sdc_dir crossings.sdc]
+
+# SCAN OUTPUTS
+set_output_delay -clock clk_adc 0 [get_ports scan_out]
+# The chain ends drive the scan outputs, which nothing reads in functional mode.
+set_false_path -to [get_ports scan_out]
