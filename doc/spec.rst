@@ -163,8 +163,9 @@ For ``k`` = 0 to 511, with ``Z[512]`` read as ``Z[0]``::
     X[k].im = (E.im*32768 - S[k]*O.im - C[k]*O.re + 2^15) >> 16
 
 and ``X[512] = Z[0].re - Z[0].im``, which is real. ``X[k]`` is the transform
-of the 1,024 real samples for ``k`` from 0 to 512. The split takes 256
-steps, each of which reads ``Z[k]`` and ``Z[512-k]`` and gives two bins.
+of the 1,024 real samples for ``k`` from 0 to 512. The split takes 257
+steps. Step ``k`` (0 to 256) reads ``Z[k]`` and ``Z[512-k]`` and gives
+``X[k]`` and ``X[512-k]``, and step 256 gives ``X[256]`` alone.
 
 Spectrum words
 ~~~~~~~~~~~~~~
