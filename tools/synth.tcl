@@ -1,0 +1,94 @@
+set top hopak_mmt
+set out $::env(SYNTH_DIR)
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(SYNTH_THREADS)
+
+# LIBRARIES
+# Slow corner in all three flavours, standard cells first for the units, then the SRAMs.
+foreach vt {L R SL} {
+    foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+        lassign [split $group _] kind date
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}VT_SS_nldm_${date}.lib.gz
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+foreach macro {fakeram7_64x256 fakeram7_128x64 fakeram7_256x32} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram7_64x256 fakeram7_128x64 fakeram7_256x32} {
+    read_lef $platform/lef/$macro.lef
+}
+flow_source $platform/setRC.tcl
+
+# CELLS
+# The platform's own bars, then every flip-flop without a scan twin: DFFHQx4 and the falling-edge and latch cells.
+# Plain DFFHQN flops are swapped for SDFH in layout.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQ* DHL* DLL*}
+
+# REGISTERS
+# Every register of the RTL keeps its own flip-flop and stores its own polarity, so that sign-off can pair the
+# netlist with the RTL register by register.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Units stay as modules so that cells can be counted by unit; logic is still optimized across their borders. The
+# clock gates are flattened into u_clock_reset, so that the constraints name their pins as the flat netlist does.
+set_keep_hierarchy -all -across -as_named {u_clock_reset.u_d2_gate.u_cell u_clock_reset.u_d4_gate.u_cell}
+
+# DESIGN
+foreach folder $::env(SYNTH_INCLUDES) {
+    read_rtl -include $folder
+}
+read_rtl -top $top -parameter LANES=$::env(LANES) {*}$::env(SYNTH_FILES)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# SYNTHESIS
+file delete -force $out/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+
+# RESULTS
+write_netlist -flat -paths $out/$top.synth.v
+write_register_record -flat $out/registers.tsv
+report_results > $out/results.txt
+report_cell_usage > $out/cells_by_module.txt
+report_cell_usage -flat > $out/cells.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_checks -group_count 20 -format end > $out/endpoints.txt
+report_self_check > $out/self_check.txt
+
+# CELL COUNT
+# Standard cells by top-level unit, with their flip-flops and SLVT cells; the macros are counted apart.
+set macros 0
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {[string match fakeram* $master]} {
+        incr macros
+        continue
+    }
+    if {![regexp {^([^./]+)[./]} [get_full_name $cell] -> unit]} {
+        set unit "(top)"
+    }
+    foreach kind {cells flops slvt} { if {![info exists count($unit,$kind)]} { set count($unit,$kind) 0 } }
+    incr count($unit,cells)
+    incr count($unit,flops) [regexp {DFF|SDF} $master]
+    incr count($unit,slvt) [string match {*_SL} $master]
+    lappend units $unit
+}
+
+set report [open $out/count.txt w]
+puts $report [format "%-16s %8s %8s %8s" unit cells flops SLVT]
+foreach kind {cells flops slvt} { set total($kind) 0 }
+foreach unit [lsort -unique $units] {
+    puts $report [format "%-16s %8d %8d %8d" $unit $count($unit,cells) $count($unit,flops) $count($unit,slvt)]
+    foreach kind {cells flops slvt} { incr total($kind) $count($unit,$kind) }
+}
+puts $report [format "%-16s %8d %8d %8d" total $total(cells) $total(flops) $total(slvt)]
+puts $report [format "SLVT share %.1f%% of %d standard cells, %d macros, LANES=%s" \
+    [expr {100.0 * $total(slvt) / $total(cells)}] $total(cells) $macros $::env(LANES)]
+close $report
