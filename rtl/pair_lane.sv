@@ -46,15 +46,15 @@ module pair_lane (
 
     // NEAREST POWER OF TWO
     // Exponent e = msb(P) + bit(P, msb - 1) from a one-hot nearest position, to avoid a priority chain.
+    // A power of 1 gives no position and so e = 0.
     logic [31:0] leading;
-    logic [32:0] nearest;
+    logic [32:1] nearest;
     logic [5:0]  exponent_next;
 
     always_comb begin
         for (int position = 0; position < 32; position++) begin
             leading[position] = power_signal[position] && ((power_signal >> (position + 1)) == 32'd0);
         end
-        nearest[0] = leading[0];
         nearest[1] = leading[1] && !power_signal[0];
         for (int position = 2; position < 32; position++) begin
             nearest[position] = (leading[position] && !power_signal[position - 1])
