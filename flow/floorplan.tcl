@@ -183,6 +183,37 @@ foreach inst $members {
 puts [format "Floorplan: clock root fence %.3f x %.3f um at x %.3f, %d cells, %.2f um2" \
   $fence_width $fence_height $fence_x [llength $members] $fence_area]
 
+# UNIT REGIONS
+# coef_out takes a band along the south edge beside the clock root, under the
+# coefficient pins, and the register file sits at the north edge under its pins.
+# The placer keeps other cells out of these boxes, so each is sized to its unit.
+# The solver is left to follow pair search: boxed into the strip beside the
+# keep-out, its 3,600 input nets overflowed global routing at the strip's edge.
+set coef_x [expr {$fence_x + $fence_width + $macros(stack_gap)}]
+set coef_height [expr {ceil([unit_area u_coef_out] / $regions(density) / ($keepout_x - $coef_x) / $row_height) * $row_height + $macros(stack_gap)}]
+set coef_box [list $coef_x $margin $keepout_x [expr {$margin + $coef_height}]]
+set ahb_height [expr {ceil([unit_area u_ahb_regs] / $regions(density) / $regions(ahb_width) / $row_height) * $row_height}]
+set ahb_box [list [expr {$root_x - $regions(ahb_width) / 2}] [expr {$die_height - $margin - $ahb_height}] \
+  [expr {$root_x + $regions(ahb_width) / 2}] [expr {$die_height - $margin}]]
+foreach {unit box} [list u_coef_out $coef_box u_ahb_regs $ahb_box] {
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType INCLUSIVE
+  set corners {}
+  foreach value $box {
+    lappend corners [expr {round($value * $dbu)}]
+  }
+  odb::dbBox_create $region {*}$corners
+  set group [odb::dbGroup_create $region $unit]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp "^$unit$hier_sep" [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts [format "Floorplan: %s region %.3f %.3f %.3f %.3f, %d cells, %.1f um2" $unit {*}$box $count [unit_area $unit]]
+}
+
 # PINS
 source [file join $::env(FLOW_DIR) pins.tcl]
 

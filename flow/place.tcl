@@ -18,6 +18,19 @@ repair_design
 # LEGALIZATION
 detailed_placement
 check_placement -verbose
+global_connect
+
+# CHECKS
+check_power_grid -net VDD
+check_power_grid -net VSS
+set setup_report [file join $reports place_check_setup.rpt]
+check_setup -unconstrained_endpoints -generated_clocks -loops -verbose > $setup_report
+set channel [open $setup_report]
+set findings [read $channel]
+close $channel
+if {[regexp -line {^Warning:.*} $findings gap]} {
+  error "place: $gap"
+}
 
 # REPORTS
 estimate_parasitics -placement

@@ -41,6 +41,10 @@ set fence(unit) u_clock_reset
 set fence(density) 0.35
 set fence(min_height) 2.16
 
+# UNIT REGIONS
+set regions(density) 0.6
+set regions(ahb_width) 60.0
+
 # MACROS
 set macros(halo) 1.08
 set macros(min_row_width) 5.4              ;# shorter row pieces are dropped
@@ -85,3 +89,19 @@ set scan(band) 5.4
 # PLACEMENT
 set place(density) 0.60
 set place(report_paths) 3
+
+# CLOCK TREE
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(root_buffer) BUFx24_ASAP7_75t_L
+set cts(max_skew) 40
+set cts(crossing_skew) 60               ;# a crossing branch further apart than this is evened out
+set cts(delay_buffer) BUFx4_ASAP7_75t_L
+set cts(setup_margin) 10
+set cts(hold_margin) 10
+
+# ROUTING
+set route(layer_adjustment) 0.25
+set route(fillers) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
+set route(setup_margin) 5
+set route(hold_margin) 5
+set rc_rules [file join $platform_dir rcx_patterns.rules]
