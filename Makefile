@@ -5,7 +5,7 @@ FLOW_SDC := constraints/flow.sdc
 SDC_SOURCES := $(wildcard constraints/*.sdc)
 PNR_DIR := $(BUILD)/pnr
 
-.PHONY: all floorplan place cts route final gds picture check-floorplan check-floorplan-bad FORCE
+.PHONY: all floorplan place cts route final gds picture check-floorplan check-floorplan-bad check-final FORCE
 all: place
 
 include $(wildcard tools/*.mk)
@@ -36,6 +36,23 @@ $(PNR_DIR)/%.odb: $(PNR_DIR)/%.inputs
 
 floorplan place cts route final: %: $(PNR_DIR)/%.odb
 
+# GDS
+# KLayout streams the final DEF with the kit's cell layouts. The technology file
+# names its LEFs from the DEF's folder, or the vias are lost.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,64x256 128x64 256x32,$(PLATFORM_DIR)/lef/fakeram7_$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(PNR_DIR)/$(DESIGN).gds
+
+$(PNR_DIR)/$(DESIGN).gds: $(PNR_DIR)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(PNR_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(PNR_DIR) > $(PNR_DIR)/logs/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(PNR_DIR)/final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(PNR_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(PNR_DIR)/logs/gds.log 2>&1
+
 # PICTURE
 picture: $(PNR_DIR)/place.png
 
@@ -44,12 +61,18 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
 	  openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/$*_picture.log 2>&1
 
 # FLOORPLAN CHECK
-# The floorplan is judged as placement starts, the placed design for its chains.
-CHECK_FLOORPLAN = for stage in floorplan place; do \
+# The floorplan is judged as placement starts, the placed design for its chains,
+# and the final layout again for wires in the keep-out and above M7.
+CHECK_STAGES := floorplan place
+CHECK_FLOORPLAN = for stage in $(CHECK_STAGES); do \
   FLOW_DIR=$(CURDIR)/flow CHECK_DEF=$(PNR_DIR)/$$stage.def CHECK_STAGE=$$stage \
   openroad -no_splash -exit scripts/check_floorplan.tcl || status=1; done; exit $${status:-0}
 
 check-floorplan: $(PNR_DIR)/place.odb
+	@$(CHECK_FLOORPLAN)
+
+check-final: CHECK_STAGES := final
+check-final: $(PNR_DIR)/final.odb
 	@$(CHECK_FLOORPLAN)
 
 # The bad case turns a macro, moves a pin and a register and cuts a chain, and each must be reported.
