@@ -52,6 +52,24 @@ proc um {value} {
   return [expr {$value / double($dbu)}]
 }
 
+# Signal wire segments as {layer xmin ymin xmax ymax}, vias left out.
+proc wire_boxes {wire} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set segment [odb::dbWirePathShape]
+  set boxes {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $segment]} {
+      set shape [odb::dbWirePathShape_shape_get $segment]
+      if {![$shape isVia]} {
+        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
 proc overlap {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -131,8 +149,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    foreach shape [$wire getShapes] {
-      if {[overlap [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $inner]} {
+    foreach box [wire_boxes $wire] {
+      if {[overlap [lrange $box 1 4] $inner]} {
         incr wires
       }
     }
@@ -223,9 +241,8 @@ foreach net [$block getNets] {
   if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
+  foreach box [wire_boxes $wire] {
+    if {[[lindex $box 0] getRoutingLevel] > $limit} {
       lappend high [$net getName]
       break
     }
@@ -354,7 +371,7 @@ proc feeds_synchronizer {flop} {
   return 0
 }
 
-if {$stage eq "place"} {
+if {$stage ne "floorplan"} {
   set flops {}
   set inside {}
   foreach inst [$block getInsts] {
