@@ -32,17 +32,17 @@ rounded to whole rows (0.27 um) and whole sites (0.054 um).
    * - Quantity
      - Value
    * - Standard cells after synthesis
-     - 8,267.5 um2
-   * - Added by the scan swap (11,474 flops)
-     - 836.5 um2
+     - 8,191.2 um2
+   * - Added by the scan swap (11,534 flops)
+     - 840.8 um2
    * - Macros
      - 6,312.4 um2
    * - Die
-     - 224.370 x 149.580 um
+     - 223.992 x 149.310 um
    * - Keep-out
-     - 56.106 x 56.160 um
+     - 55.998 x 55.890 um
    * - Utilization outside the keep-out
-     - 53.07%
+     - 52.99%
 
 The specification's first estimate (8,000 um2 of cells, 211 x 141 um) did not count the
 scan swap. The outline joins the sign-off limits at RTL freeze, and is then
@@ -116,9 +116,18 @@ The arrangement follows the frame's path through the block.
   ``u_map1`` for map A, ``u_map2`` with ``u_map3`` for map B), and the two
   pairs stand back to back. Pair search fills the space between this row and
   the capture channel.
-- ``solver`` and ``coef_out`` are left to the placer in the strip between
-  the east capture buffer and the keep-out, which the coefficient pins pull
-  them into. ``ahb_regs`` follows its pins to the north edge.
+- ``coef_out`` is held in a band along the south edge, east of the clock
+  root and under the coefficient pins, so that its shadow register drives the
+  pins over a few microns. ``ahb_regs`` is held in a band at the north edge
+  under its pins. Each band is sized for its unit at 60% density, and the
+  placer keeps other cells out of it.
+- ``solver`` follows pair search, which feeds it, into the north-east. We
+  first held it in the strip between the east capture buffer and the
+  keep-out. That strip is walled by the keep-out and by the capture buffer,
+  and the 3,600 nets into the solver then crossed its north edge over 4,100
+  tracks, so that global routing ended with overflow. Only the 257
+  coefficient nets cross to ``coef_out`` now, and their crossing keeps
+  366 ps of slack.
 
 Pins
 ----
@@ -162,8 +171,49 @@ The ``clk_adc`` root mux, both clock gates, the registers of ``u_clock_reset``
 on the root net (the phase counter, the gate enables and the ``clk_adc``
 reset synchronizer) and the gates that feed only these sit in an exclusive
 region on the south core edge, centred over the ``clk_adc`` pin. The region
-is sized for 35% density and is 4.266 x 4.320 um for 38 cells. The three
+is sized for 35% density and is 3.780 x 4.050 um for 31 cells. The three
 converter trees start from there.
+
+The trees are built from that root with LVT buffers (BUFx4 to BUFx12, a
+BUFx24 at the root), clock wires estimated as M5 and a skew bound of 40 ps.
+The ``clk_d2`` and ``clk_d4`` branches hang on the ``clk_adc`` tree behind
+their gates and are balanced with it, and every SRAM clock pin is a leaf of
+the register tree. Trunk nets are routed at double width and spacing. The
+clock stage then measures the late arrival at the slow corner at every
+register and macro clock pin on a synchronous crossing, and would delay an
+early branch with a buffer ahead of its leaf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Paths
+     - Arrival at the launch (ps)
+     - Arrival at the capture (ps)
+     - Largest difference (ps)
+   * - ``clk_d2`` to ``clk_adc``
+     - 1,054
+     - 303 to 312
+     - 306 to 314
+     - 11
+   * - ``clk_adc`` to ``clk_d2``
+     - 1,220
+     - 306 to 314
+     - 302 to 315
+     - 12
+   * - ``clk_d2`` to ``clk_d4``
+     - 146
+     - 304 to 307
+     - 295 to 302
+     - 11
+   * - ``clk_d4`` to ``clk_adc``
+     - 257
+     - 295 to 302
+     - 308 to 310
+     - 15
+
+These figures rest on estimated wires and the typical-only SRAM views, so
+they are estimates until sign-off extracts the routed layout.
 
 Power grid
 ----------
@@ -203,6 +253,18 @@ cut pitch of 0.078 um, which keeps the V5 to V7 cuts 45 nm apart, and the
 M8 to M9 vias a pitch of 0.114 um. The SRAMs' M4 supply bars connect to the
 M5 straps that cross them. The keep-out carries no strap.
 
+Routing
+-------
+
+Signals route on M2 to M7 and clock nets on M4 to M7. After repair on the
+global routes, fill and decap cells go into the rows ahead of detailed
+routing, so the router sees them. The kit's LEF states no antenna rules, so
+the router's own antenna cure has nothing to mend, and ``check_antennas``
+confirms it. On the current netlist the router ends with no violation, and
+setup and hold meet at both corners on the extracted wires, but for the
+gating checks of ``scan_mode`` at the two root muxes, which the constraints
+leave open.
+
 Scan chains
 -----------
 
@@ -223,26 +285,26 @@ other, first stage first, so no chain ends on a first stage. SDFHx1 has only
      - Chains
      - Length
    * - ``hclk``
-     - 559
+     - 558
      - 1
-     - 559
+     - 558
    * - ``clk_adc``
      - 522
      - 1
      - 522
    * - ``clk_d2``
-     - 6,358
+     - 6,423
      - 8
-     - 794 to 795
+     - 802 to 803
    * - ``clk_d4``
-     - 4,035
+     - 4,031
      - 6
-     - 672 to 673
+     - 671 to 672
 
-The longest chain is 1.52 times the shortest, against the 10% that the specification
-asks. With one domain to a chain, ``clk_adc`` and ``hclk`` each hold fewer
-flops than the average chain (717), so no split of sixteen chains balances
-them. Closing the target needs more scan ports or chains that cross domains,
+The longest chain is 1.54 times the shortest, against the 10% that the
+specification asks. With one domain to a chain, ``clk_adc`` and ``hclk`` each
+hold fewer flops than the average chain (721), so no split of sixteen chains
+balances them. Closing the target needs more scan ports or chains that cross domains,
 and either would change the specification's scan plan.
 
 Checks
