@@ -58,7 +58,7 @@ picture: $(PNR_DIR)/place.png
 
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow PICTURE_DEF=$(PNR_DIR)/$*.def PICTURE=$@ PICTURE_RESOLUTION=0.15 \
-	  openroad -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/$*_picture.log 2>&1
+	  openroad -threads 8 -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/$*_picture.log 2>&1
 
 # FLOORPLAN CHECK
 # The floorplan is judged as placement starts, the placed design for its chains,
@@ -66,7 +66,7 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
 CHECK_STAGES := floorplan place
 CHECK_FLOORPLAN = for stage in $(CHECK_STAGES); do \
   FLOW_DIR=$(CURDIR)/flow CHECK_DEF=$(PNR_DIR)/$$stage.def CHECK_STAGE=$$stage \
-  openroad -no_splash -exit scripts/check_floorplan.tcl || status=1; done; exit $${status:-0}
+  openroad -threads 8 -no_splash -exit scripts/check_floorplan.tcl || status=1; done; exit $${status:-0}
 
 check-floorplan: $(PNR_DIR)/place.odb
 	@$(CHECK_FLOORPLAN)
