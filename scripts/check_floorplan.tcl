@@ -170,10 +170,10 @@ if {$stage eq "floorplan"} {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set core [$block getCoreArea]
-  set shared [list [expr {max([$core xMin], [lindex $keepout 0])}] [expr {max([$core yMin], [lindex $keepout 1])}] \
+  set inside_core [list [expr {max([$core xMin], [lindex $keepout 0])}] [expr {max([$core yMin], [lindex $keepout 1])}] \
     [expr {min([$core xMax], [lindex $keepout 2])}] [expr {min([$core yMax], [lindex $keepout 3])}]]
   set free [expr {[um [$core dx]] * [um [$core dy]] \
-    - max(0, [um [expr {[lindex $shared 2] - [lindex $shared 0]}]]) * max(0, [um [expr {[lindex $shared 3] - [lindex $shared 1]}]])}]
+    - max(0, [um [expr {[lindex $inside_core 2] - [lindex $inside_core 0]}]]) * max(0, [um [expr {[lindex $inside_core 3] - [lindex $inside_core 1]}]])}]
   set utilization [expr {100 * $area / $free}]
   result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
     [format "%.2f %% of %.1f um2 outside the keep-out" $utilization $free]
