@@ -1,0 +1,124 @@
+CHECKS_DIR := build/checks
+CHECKS_PNR_DIR ?= build/pnr
+CHECKS_NETLIST ?= build/synth/hopak_mmt.synth.v
+CHECKS_SDC := constraints/func.sdc
+CHECKS_CORNERS := ss tt ff
+CHECKS_OPENROAD = openroad -no_splash -threads 1 -exit
+
+CLOCK_STAGE ?= cts
+KEEPOUT_STAGE ?= final
+SCAN_STAGE ?= place
+
+.PHONY: check-slvt check-slvt-final check-slvt-bad check-clocks check-clocks-bad crossing-report \
+  check-keepout check-keepout-bad check-scan check-scan-bad
+
+# SLVT SHARE
+check-slvt: $(CHECKS_NETLIST)
+	@tclsh scripts/check_slvt.tcl $<
+
+check-slvt-final: $(CHECKS_PNR_DIR)/final.odb
+	@tclsh scripts/check_slvt.tcl $(CHECKS_PNR_DIR)/final.def
+
+# A netlist at 30 % SLVT that passes only when fill and tap cells are counted.
+check-slvt-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if tclsh scripts/check_slvt.tcl tests/cases/slvt_share_bad.v > $(CHECKS_DIR)/slvt_bad.log; then \
+	  cat $(CHECKS_DIR)/slvt_bad.log; echo "check-slvt passed the bad case"; exit 1; fi
+	@grep -q '^FAIL slvt_share: 30.0 %' $(CHECKS_DIR)/slvt_bad.log || { cat $(CHECKS_DIR)/slvt_bad.log; exit 1; }
+	@echo "check-slvt failed the bad case as expected"
+
+# CLOCK TREE AND CROSSINGS
+# One session a corner, three at a time on one thread each. A generated clock's
+# latency mixes corners when several are loaded in one session. Arguments: stage,
+# corners, output folder, case file.
+define clock_run
+	@test -r $(CHECKS_PNR_DIR)/$(1).def || { echo "clock check: no $(CHECKS_PNR_DIR)/$(1).def"; exit 1; }
+	@rm -rf $(3) && mkdir -p $(3)
+	@for corner in $(2); do \
+	  ( FLOW_DIR=$(CURDIR)/flow CHECK_DEF=$(CHECKS_PNR_DIR)/$(1).def CHECK_CORNER=$$corner CHECK_SDC=$(CHECKS_SDC) CHECK_REPORT=$(3)/$$corner \
+	    CHECK_SPEF=$(if $(filter final,$(1)),$(CHECKS_PNR_DIR)/hopak_mmt.spef) CHECK_CASE=$(4) \
+	    timeout 1800 $(CHECKS_OPENROAD) scripts/check_clocks.tcl > $(3)/$$corner.log 2>&1; \
+	    echo $$? > $(3)/$$corner.status ) & \
+	done; wait
+endef
+
+clock_verdict = for corner in $(2); do \
+  sed -n '/^clock tree at/,$$p' $(1)/$$corner.log | grep -v '^PASS'; \
+  test "$$(cat $(1)/$$corner.status 2>/dev/null)" = 0 || { tail -3 $(1)/$$corner.log; status=1; }; \
+  done; exit $${status:-0}
+
+check-clocks: $(CHECKS_PNR_DIR)/$(CLOCK_STAGE).odb
+	$(call clock_run,$(CLOCK_STAGE),$(CHECKS_CORNERS),$(CHECKS_DIR)/clocks/$(CLOCK_STAGE))
+	@$(call clock_verdict,$(CHECKS_DIR)/clocks/$(CLOCK_STAGE),$(CHECKS_CORNERS))
+
+# The crossing report is written from the final layout whatever its figures,
+# and fails only where a corner gave no section.
+CROSSING_STAGE ?= final
+CROSSING_RUN := $(CHECKS_DIR)/clocks/$(CROSSING_STAGE)
+
+crossing-report: $(CHECKS_PNR_DIR)/$(CROSSING_STAGE).odb
+	$(call clock_run,$(CROSSING_STAGE),$(CHECKS_CORNERS),$(CROSSING_RUN))
+	@for corner in $(CHECKS_CORNERS); do test -s $(CROSSING_RUN)/$$corner.rst && test -s $(CROSSING_RUN)/$$corner.txt \
+	  || { echo "crossing-report: no section for $$corner"; tail -3 $(CROSSING_RUN)/$$corner.log; exit 1; }; done
+	@{ echo "Clock crossings of hopak_mmt"; echo "============================"; echo; \
+	  echo "Paths between clk_adc and the divided clocks are timed single-cycle in both directions."; \
+	  echo "Each corner lists every crossing endpoint with its worst setup and hold slack, any exception"; \
+	  echo "that applies to it, and the clock arrival at the crossing registers. Layout $(CROSSING_STAGE).def."; \
+	  for corner in $(CHECKS_CORNERS); do echo; cat $(CROSSING_RUN)/$$corner.rst; done; } > $(CHECKS_DIR)/crossings.rst
+	@for corner in $(CHECKS_CORNERS); do grep -v "^PASS" $(CROSSING_RUN)/$$corner.txt; echo; done > $(CHECKS_DIR)/crossings_excerpt.txt
+	@echo "crossing-report: $(CHECKS_DIR)/crossings.rst, excerpt in $(CHECKS_DIR)/crossings_excerpt.txt"
+
+# A capture buffer's leaf clock net loaded and a multicycle path on the solver
+# handoff, at the slow corner only.
+check-clocks-bad: $(CHECKS_PNR_DIR)/cts.odb
+	$(call clock_run,cts,ss,$(CHECKS_DIR)/clocks/bad,$(CURDIR)/tests/cases/clock_tree_bad.tcl)
+	@if ( $(call clock_verdict,$(CHECKS_DIR)/clocks/bad,ss) ) > /dev/null; then echo "check-clocks passed the bad case"; exit 1; fi
+	@grep -q '^PASS crossing_paths' $(CHECKS_DIR)/clocks/bad/ss.log || { echo "check-clocks-bad: the run did not finish"; exit 1; }
+	@sed -n 's/^# expect: //p' tests/cases/clock_tree_bad.tcl | while read -r rule; do \
+	  grep -q "^FAIL $$rule:" $(CHECKS_DIR)/clocks/bad/ss.log || { echo "check-clocks missed $$rule"; exit 1; }; done
+	@echo "check-clocks failed the bad case as expected"
+
+# KEEP-OUT
+keepout_run = FLOW_DIR=$(CURDIR)/flow CHECK_DEF=$(CHECKS_PNR_DIR)/$(1).def CHECK_CASE=$(2) $(CHECKS_OPENROAD) scripts/check_keepout.tcl
+
+check-keepout: $(CHECKS_PNR_DIR)/$(KEEPOUT_STAGE).odb
+	@test -r $(CHECKS_PNR_DIR)/$(KEEPOUT_STAGE).def || { echo "check-keepout: no $(KEEPOUT_STAGE).def"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@$(call keepout_run,$(KEEPOUT_STAGE)) > $(CHECKS_DIR)/keepout.log 2>&1; status=$$?; \
+	  grep -E '^(keep-out|PASS|FAIL|supply|check_keepout)' $(CHECKS_DIR)/keepout.log || tail -3 $(CHECKS_DIR)/keepout.log; exit $$status
+
+# A cell, a pin, a wire and a via moved into the keep-out of the routed design.
+check-keepout-bad: $(CHECKS_PNR_DIR)/$(KEEPOUT_STAGE).odb
+	@mkdir -p $(CHECKS_DIR)
+	@if $(call keepout_run,$(KEEPOUT_STAGE),$(CURDIR)/tests/cases/keepout_bad.tcl) > $(CHECKS_DIR)/keepout_bad.log 2>&1; then \
+	  echo "check-keepout passed the bad case"; exit 1; fi
+	@for rule in $$(sed -n 's/^# expect: //p' tests/cases/keepout_bad.tcl); do \
+	  grep -q "^FAIL $$rule:" $(CHECKS_DIR)/keepout_bad.log || { echo "check-keepout missed $$rule"; exit 1; }; done
+	@echo "check-keepout failed the bad case as expected"
+
+# SCAN SHIFT
+# The chains are traced in the layout, which is then written as a netlist for the
+# shift simulation. Arguments: stage, output folder, case file.
+define scan_trace
+	@test -r $(CHECKS_PNR_DIR)/$(1).def || { echo "check-scan: no $(CHECKS_PNR_DIR)/$(1).def"; exit 1; }
+	@rm -rf $(2) && mkdir -p $(2)
+	@FLOW_DIR=$(CURDIR)/flow SCAN_DEF=$(CHECKS_PNR_DIR)/$(1).def SCAN_OUT=$(2) CHECK_CASE=$(3) $(CHECKS_OPENROAD) scripts/scan_chains.tcl \
+	  > $(2)/trace.log 2>&1 || { grep -E '^(FAIL|Error)' $(2)/trace.log || tail -3 $(2)/trace.log; exit 1; }
+	@grep '^chain' $(2)/trace.log
+endef
+
+check-scan: $(CHECKS_PNR_DIR)/$(SCAN_STAGE).odb
+	$(call scan_trace,$(SCAN_STAGE),$(CHECKS_DIR)/scan/$(SCAN_STAGE))
+	$(call scan_simulation,$(CHECKS_DIR)/scan/$(SCAN_STAGE))
+	@grep -E '^(SCAN|ERROR)' $(CHECKS_DIR)/scan/$(SCAN_STAGE)/shift.log | grep -v '^SCAN chain .* 0 wrong' | head -20
+	@test "$$(cat $(CHECKS_DIR)/scan/$(SCAN_STAGE)/shift.status)" = 0 && grep -q '^SCAN PASS' $(CHECKS_DIR)/scan/$(SCAN_STAGE)/shift.log \
+	  || { echo "check-scan: failed, see $(CHECKS_DIR)/scan/$(SCAN_STAGE)/shift.log"; exit 1; }
+
+# One scan flop's enable left open, which the trace of the chains cannot see.
+check-scan-bad: $(CHECKS_PNR_DIR)/$(SCAN_STAGE).odb
+	$(call scan_trace,$(SCAN_STAGE),$(CHECKS_DIR)/scan/bad,$(CURDIR)/tests/cases/scan_shift_bad.tcl)
+	$(call scan_simulation,$(CHECKS_DIR)/scan/bad)
+	@if test "$$(cat $(CHECKS_DIR)/scan/bad/shift.status)" = 0; then echo "check-scan passed the bad case"; exit 1; fi
+	@grep -q '^SCAN chain .* [1-9][0-9]* wrong' $(CHECKS_DIR)/scan/bad/shift.log || { echo "check-scan-bad: no chain failed"; exit 1; }
+	@grep '^SCAN chain .* [1-9][0-9]* wrong' $(CHECKS_DIR)/scan/bad/shift.log
+	@echo "check-scan failed the bad case as expected"

@@ -1,0 +1,354 @@
+source [file join $::env(FLOW_DIR) settings.tcl]
+
+# LIMITS
+# Insertion delay and skew in ps, from the specification. hclk has a skew limit only.
+set insertion_limit {clk_adc 350 clk_d2 420 clk_d4 420}
+set skew_limit 80
+set crossing_skew_limit 80
+set domains {clk_adc clk_d2 clk_d4 hclk}
+# Between clk_adc and a divided clock, in both directions, timed single-cycle and
+# without exceptions. Paths between clk_d2 and clk_d4 are listed but not judged.
+set crossings {
+  clk_adc clk_d2 1 clk_d2 clk_adc 1 clk_adc clk_d4 1 clk_d4 clk_adc 1
+  clk_d2 clk_d4 0 clk_d4 clk_d2 0
+}
+set grid 444.444                        ;# ps, half a clk_adc period, which every clock edge lies on
+
+set corner $::env(CHECK_CORNER)
+set corner_tags {ss SS tt TT ff FF}
+set def_file $::env(CHECK_DEF)
+set report $::env(CHECK_REPORT)
+
+# Lines for the log and for the summary that goes with the report.
+set summary_lines {}
+proc say {line} {
+  global summary_lines
+  puts $line
+  lappend summary_lines $line
+}
+
+set failed 0
+proc result {rule ok detail} {
+  global failed
+  if {$ok} {
+    say "PASS $rule: $detail"
+  } else {
+    say "FAIL $rule: $detail"
+    incr failed
+  }
+}
+
+proc ps {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+# LIBRARIES
+if {![dict exists $corner_tags $corner]} {
+  error "check_clocks: no corner $corner"
+}
+set tag [dict get $corner_tags $corner]
+set lib_dir [file join $platform_dir lib NLDM]
+foreach vt $vt_flavors {
+  foreach group {AO_*_211120 INVBUF_*_220122 OA_*_211120 SIMPLE_*_211120 SEQ_*_220123} {
+    set pattern [string map [list * ${vt}VT_${tag}_nldm] $group]
+    set files [glob -nocomplain [file join $lib_dir asap7sc7p5t_${pattern}.lib*]]
+    if {[llength $files] != 1} {
+      error "check_clocks: [llength $files] Liberty files for $pattern"
+    }
+    read_liberty [lindex $files 0]
+  }
+}
+foreach master $macro_masters {
+  read_liberty [file join $lib_dir $master.lib]
+}
+
+# DESIGN
+read_lef $tech_lef
+foreach vt $vt_flavors {
+  read_lef [file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+}
+foreach master $macro_masters {
+  read_lef [file join $platform_dir lef $master.lef]
+}
+read_def $def_file
+
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# A routed stage brings the flow's SPEF. Otherwise wires are estimated from
+# placement with the flow's layer and clock wire settings.
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+  set parasitics "SPEF [file tail $::env(CHECK_SPEF)]"
+} else {
+  source [file join $platform_dir setRC.tcl]
+  foreach {layer resistance} $top_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  source $::env(CHECK_CASE)
+}
+
+# SINKS
+# Every register and macro clock pin, with the late arrival of each clock's
+# rising edge. Clock gates are part of the tree, not sinks.
+set sinks [all_registers -clock_pins]
+foreach inst [get_cells -quiet -filter "ref_name =~ fakeram7_*" *] {
+  lappend sinks [get_pins [get_full_name $inst]/clk]
+}
+sta::find_timing_cmd 1
+
+set latency {}
+set unread {}
+foreach pin $sinks {
+  if {[regexp {^ICG} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\d+ \S+ \^max (\S+) \^ \(clock} [$path tag] -> clock]} {
+      dict set latency $name $clock [ps [$path arrival]]
+    }
+  }
+  $paths finish
+  if {![dict exists $latency $name]} {
+    lappend unread $name
+  }
+}
+
+proc clock_latencies {clock names} {
+  global latency
+  set values {}
+  foreach name $names {
+    if {[dict exists $latency $name $clock]} {
+      lappend values [dict get $latency $name $clock]
+    }
+  }
+  return $values
+}
+
+# INSERTION DELAY AND SKEW
+say "\nclock tree at $corner: [file tail $def_file], parasitics $parasitics, late arrivals in ps"
+result clock_arrivals [expr {[llength $unread] == 0}] \
+  "[llength $unread] sinks without a clock arrival [lrange $unread 0 2]"
+say [format "%-8s %6s %8s %8s %8s %8s %8s" clock sinks min max limit skew limit]
+set figures {}
+foreach clock $domains {
+  set values [clock_latencies $clock [dict keys $latency]]
+  if {[llength $values] == 0} {
+    result insertion_$clock 0 "no sinks of $clock"
+    continue
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set limit [expr {[dict exists $insertion_limit $clock] ? [dict get $insertion_limit $clock] : ""}]
+  dict set figures $clock [list [llength $values] $low $high $limit [expr {$high - $low}]]
+  say [format "%-8s %6d %8.1f %8.1f %8s %8.1f %8d" $clock [llength $values] $low $high $limit [expr {$high - $low}] $skew_limit]
+}
+dict for {clock entry} $figures {
+  lassign $entry count low high limit skew
+  if {$limit ne ""} {
+    result "insertion $clock" [expr {$high <= $limit}] [format "%.1f ps at most, limit %d ps, %d sinks" $high $limit $count]
+  }
+  result "skew $clock" [expr {$skew <= $skew_limit}] [format "%.1f ps, limit %d ps" $skew $skew_limit]
+}
+
+# CROSSING PATHS
+# Each endpoint's worst setup and hold path between two of the converter clocks.
+# The launch and capture edges give the cycles between them, which is one clk_adc
+# period unless an exception moved it.
+proc clock_pin_on {path} {
+  global latency
+  foreach pin [$path pins] {
+    if {[dict exists $latency [get_full_name $pin]]} {
+      return [get_full_name $pin]
+    }
+  }
+  return ""
+}
+
+proc capture_edge {end role} {
+  global grid
+  set launch [ps [expr {[$end data_arrival_time] - [[$end path] arrival]}]]
+  set capture [ps [expr {[$end data_required_time] - [[$end target_clk_path] arrival]}]]
+  set margin [ps [$end margin]]
+  set capture [expr {$role eq "setup" ? $capture + $margin : $capture - $margin}]
+  return [list [expr {round($launch / $grid)}] [expr {round($capture / $grid)}]]
+}
+
+# Paths from the launch clock's register that the first edge after launch captures.
+proc single_cycle {from to} {
+  set steps {clk_adc 2 clk_d2 4 clk_d4 8}
+  return [expr {min([dict get $steps $from], [dict get $steps $to])}]
+}
+
+set rows {}
+set summary {}
+foreach {from to judged} $crossings {
+  set paths {}
+  set data_pins {}
+  foreach role {setup hold} delay {max min} {
+    foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+                   -group_path_count 1000000 -endpoint_path_count 1] {
+      set endpoint [get_full_name [$end pin]]
+      set launch_pin [clock_pin_on [$end path]]
+      set capture_pin [get_full_name [[$end target_clk_path] pin]]
+      lassign [capture_edge $end $role] launch_step capture_step
+      set exception {}
+      if {[$end is_path_delay]} {
+        lappend exception "max or min delay"
+      }
+      set cycles [expr {$capture_step - $launch_step}]
+      set expected [expr {$role eq "setup" ? [single_cycle $from $to] : 0}]
+      if {$cycles != $expected} {
+        lappend exception [format "%s edge %+.1f ps off single-cycle" $role [expr {($cycles - $expected) * $grid}]]
+      }
+      dict set paths $endpoint $role [list [ps [$end slack]] $launch_pin $capture_pin $exception]
+      dict set data_pins $endpoint [$end pin]
+    }
+  }
+
+  set launch_pins {}
+  set capture_pins {}
+  set setup_slacks {}
+  set hold_slacks {}
+  set exceptions 0
+  dict for {endpoint entry} $paths {
+    set marked 0
+    foreach role {setup hold} {
+      if {![dict exists $entry $role]} {
+        dict set entry $role [list "" "" "" [list "no $role check"]]
+        dict set paths $endpoint $entry
+      }
+      lassign [dict get $entry $role] slack launch_pin capture_pin exception
+      if {$launch_pin ne ""} {
+        dict set launch_pins $launch_pin 1
+      }
+      if {$capture_pin ne ""} {
+        dict set capture_pins $capture_pin 1
+      }
+      if {$slack ne ""} {
+        lappend ${role}_slacks $slack
+      }
+      if {[llength $exception] > 0} {
+        set marked 1
+      }
+    }
+    incr exceptions $marked
+  }
+
+  # Every register of the launch clock in the fan-in of the capture side counts
+  # as a launch register, not only those on the worst paths.
+  if {[dict size $data_pins] > 0} {
+    foreach pin [get_fanin -to [dict values $data_pins] -startpoints_only -flat -trace_arcs enabled] {
+      set name [get_full_name $pin]
+      if {[dict exists $latency $name $from]} {
+        dict set launch_pins $name 1
+      }
+    }
+  }
+  set launch [clock_latencies $from [dict keys $launch_pins]]
+  set capture [clock_latencies $to [dict keys $capture_pins]]
+  if {[dict size $paths] == 0} {
+    dict set summary "$from $to" [list 0 {} {} {} {} {} $judged 0]
+    continue
+  }
+  set skew [expr {max([tcl::mathfunc::max {*}$launch] - [tcl::mathfunc::min {*}$capture], \
+                      [tcl::mathfunc::max {*}$capture] - [tcl::mathfunc::min {*}$launch])}]
+  dict set summary "$from $to" [list [dict size $paths] \
+    [expr {[llength $setup_slacks] ? [tcl::mathfunc::min {*}$setup_slacks] : ""}] \
+    [expr {[llength $hold_slacks] ? [tcl::mathfunc::min {*}$hold_slacks] : ""}] \
+    [list [tcl::mathfunc::min {*}$launch] [tcl::mathfunc::max {*}$launch] [llength $launch]] \
+    [list [tcl::mathfunc::min {*}$capture] [tcl::mathfunc::max {*}$capture] [llength $capture]] \
+    $skew $judged $exceptions]
+  dict set rows "$from $to" $paths
+}
+
+proc number {value} {
+  return [expr {$value eq "" ? "-" : [format "%.1f" $value]}]
+}
+
+say "\ncrossings at $corner: worst slack per endpoint, clock arrivals at the crossing registers in ps"
+set header [format "%-16s %6s %8s %8s %8s %8s %8s %8s %8s %10s" crossing endpoints setup hold \
+  launch_min launch_max capture_min capture_max skew exceptions]
+say $header
+set judged_paths 0
+dict for {pair entry} $summary {
+  lassign $entry count setup hold launch capture skew judged exceptions
+  say [format "%-16s %6d %8s %8s %8s %8s %8s %8s %8s %10d" [join $pair ->] $count [number $setup] [number $hold] \
+    [number [lindex $launch 0]] [number [lindex $launch 1]] [number [lindex $capture 0]] [number [lindex $capture 1]] \
+    [number $skew] $exceptions]
+  if {$judged && $count > 0} {
+    incr judged_paths $count
+    result "crossing_skew [join $pair ->]" [expr {$skew <= $crossing_skew_limit}] \
+      [format "%.1f ps over %d launch and %d capture clock pins, limit %d ps" $skew [lindex $launch 2] \
+        [lindex $capture 2] $crossing_skew_limit]
+    result "crossing_exceptions [join $pair ->]" [expr {$exceptions == 0}] \
+      "$exceptions of $count endpoints with an exception or without a hold check"
+  }
+}
+result crossing_paths [expr {$judged_paths > 0}] "$judged_paths endpoints between clk_adc and the divided clocks"
+
+# REPORT SECTION
+set channel [open $report.rst w]
+set title "Corner $corner"
+puts $channel "$title\n[string repeat - [string length $title]]\n"
+puts $channel "Layout [file tail $def_file], parasitics $parasitics. Times are in ps, arrivals are late arrivals of the rising edge.\n"
+puts $channel "Clock arrival at every register and macro clock pin:\n"
+puts $channel "::\n"
+puts $channel [format "  %-8s %6s %8s %8s %8s" clock sinks min max skew]
+dict for {clock entry} $figures {
+  lassign $entry count low high limit skew
+  puts $channel [format "  %-8s %6d %8.1f %8.1f %8.1f" $clock $count $low $high $skew]
+}
+puts $channel "\nCrossings, with the clock arrival at their registers:\n"
+puts $channel "::\n"
+puts $channel "  $header"
+dict for {pair entry} $summary {
+  lassign $entry count setup hold launch capture skew judged exceptions
+  puts $channel [format "  %-16s %6d %8s %8s %8s %8s %8s %8s %8s %10d" [join $pair ->] $count [number $setup] [number $hold] \
+    [number [lindex $launch 0]] [number [lindex $launch 1]] [number [lindex $capture 0]] [number [lindex $capture 1]] \
+    [number $skew] $exceptions]
+}
+dict for {pair paths} $rows {
+  lassign $pair from to
+  set heading "$from to $to at $corner"
+  puts $channel "\n$heading\n[string repeat ~ [string length $heading]]\n"
+  puts $channel "Each endpoint with its worst setup and hold slack, the clock pins of that setup path and their arrivals.\n"
+  puts $channel "::\n"
+  puts $channel [format "  %8s %8s %8s %8s  %-60s %-60s %s" setup hold launch capture endpoint launch_pin exception]
+  set order [lsort -real -index 1 [lmap {endpoint entry} $paths {
+    set slack [lindex [dict get $entry setup] 0]
+    list $endpoint [expr {$slack eq "" ? 1e9 : $slack}]
+  }]]
+  foreach item $order {
+    set endpoint [lindex $item 0]
+    set entry [dict get $paths $endpoint]
+    lassign [dict get $entry setup] setup launch_pin capture_pin setup_exception
+    lassign [dict get $entry hold] hold - - hold_exception
+    set launch_latency [expr {$launch_pin ne "" && [dict exists $latency $launch_pin $from] ? [dict get $latency $launch_pin $from] : ""}]
+    set capture_latency [expr {$capture_pin ne "" && [dict exists $latency $capture_pin $to] ? [dict get $latency $capture_pin $to] : ""}]
+    set exception [join [concat $setup_exception $hold_exception] ", "]
+    puts $channel [format "  %8s %8s %8s %8s  %-60s %-60s %s" [number $setup] [number $hold] [number $launch_latency] \
+      [number $capture_latency] $endpoint $launch_pin [expr {$exception eq "" ? "none" : $exception}]]
+  }
+}
+close $channel
+
+say "check_clocks $corner: $failed failed"
+set channel [open $report.txt w]
+puts $channel [join $summary_lines \n]
+close $channel
+if {$failed > 0} {
+  exit 1
+}
