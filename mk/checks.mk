@@ -6,11 +6,17 @@ CHECKS_CORNERS := ss tt ff
 CHECKS_OPENROAD = openroad -no_splash -threads 1 -exit
 
 CLOCK_STAGE ?= cts
+CROSSING_STAGE ?= final
 KEEPOUT_STAGE ?= final
 SCAN_STAGE ?= place
 
-.PHONY: check-slvt check-slvt-final check-slvt-bad check-clocks check-clocks-bad crossing-report \
+.PHONY: checks checks-bad check-slvt check-slvt-final check-slvt-bad check-clocks check-clocks-bad crossing-report \
   check-keepout check-keepout-bad check-scan check-scan-bad
+
+# ALL CHECKS
+# In sequence, because the clock check already runs its corners side by side.
+checks: check-reset check-slvt check-slvt-final check-clocks-cts check-clocks-final crossing-report check-keepout check-scan
+checks-bad: check-reset-bad check-slvt-bad check-clocks-bad check-keepout-bad check-scan-bad
 
 # SLVT SHARE
 check-slvt: $(CHECKS_NETLIST)
@@ -47,13 +53,14 @@ clock_verdict = for corner in $(2); do \
   test "$$(cat $(1)/$$corner.status 2>/dev/null)" = 0 || { tail -3 $(1)/$$corner.log; status=1; }; \
   done; exit $${status:-0}
 
-check-clocks: $(CHECKS_PNR_DIR)/$(CLOCK_STAGE).odb
-	$(call clock_run,$(CLOCK_STAGE),$(CHECKS_CORNERS),$(CHECKS_DIR)/clocks/$(CLOCK_STAGE))
-	@$(call clock_verdict,$(CHECKS_DIR)/clocks/$(CLOCK_STAGE),$(CHECKS_CORNERS))
+check-clocks: check-clocks-$(CLOCK_STAGE)
+
+check-clocks-%: $(CHECKS_PNR_DIR)/%.odb
+	$(call clock_run,$*,$(CHECKS_CORNERS),$(CHECKS_DIR)/clocks/$*)
+	@$(call clock_verdict,$(CHECKS_DIR)/clocks/$*,$(CHECKS_CORNERS))
 
 # The crossing report is written from the final layout whatever its figures,
 # and fails only where a corner gave no section.
-CROSSING_STAGE ?= final
 CROSSING_RUN := $(CHECKS_DIR)/clocks/$(CROSSING_STAGE)
 
 crossing-report: $(CHECKS_PNR_DIR)/$(CROSSING_STAGE).odb
