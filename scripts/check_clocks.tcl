@@ -140,13 +140,13 @@ proc clock_latencies {clock names} {
 # INSERTION DELAY AND SKEW
 say "\nclock tree at $corner: [file tail $def_file], parasitics $parasitics, late arrivals in ps"
 result clock_arrivals [expr {[llength $unread] == 0}] \
-  "[llength $unread] sinks without a clock arrival [lrange $unread 0 2]"
+  "[llength $unread] sinks without a clock arrival[expr {[llength $unread] ? ": [lrange $unread 0 2]" : ""}]"
 say [format "%-8s %6s %8s %8s %8s %8s %8s" clock sinks min max limit skew limit]
 set figures {}
 foreach clock $domains {
   set values [clock_latencies $clock [dict keys $latency]]
   if {[llength $values] == 0} {
-    result insertion_$clock 0 "no sinks of $clock"
+    result "insertion $clock" 0 "no sinks of $clock"
     continue
   }
   set low [tcl::mathfunc::min {*}$values]

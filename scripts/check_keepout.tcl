@@ -37,6 +37,11 @@ proc overlap {a b} {
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
+# The first few names of a list, for a result line.
+proc named {items} {
+  return [expr {[llength $items] ? ": [lrange $items 0 4]" : ""}]
+}
+
 proc corners {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -61,8 +66,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-result keepout_macros [expr {[llength $stray_macros] == 0}] "[llength $stray_macros] inside [lrange $stray_macros 0 4]"
-result keepout_cells [expr {[llength $stray_cells] == 0}] "[llength $stray_cells] inside [lrange $stray_cells 0 4]"
+result keepout_macros [expr {[llength $stray_macros] == 0}] "[llength $stray_macros] inside[named $stray_macros]"
+result keepout_cells [expr {[llength $stray_cells] == 0}] "[llength $stray_cells] inside[named $stray_cells]"
 
 # PINS
 set stray_pins {}
@@ -75,7 +80,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-result keepout_pins [expr {[llength $stray_pins] == 0}] "[llength $stray_pins] inside [lrange $stray_pins 0 4]"
+result keepout_pins [expr {[llength $stray_pins] == 0}] "[llength $stray_pins] inside[named $stray_pins]"
 
 # SIGNAL ROUTING
 # Routed wires and vias of every net that is not a supply, and special wires of such nets.
@@ -121,8 +126,8 @@ foreach net [$block getNets] {
   }
 }
 result routed_nets [expr {$routed > 0}] "$routed signal nets with routing in [file tail $::env(CHECK_DEF)]"
-result keepout_wires [expr {[dict size $wires] == 0}] "[dict size $wires] nets with wires inside [lrange [dict keys $wires] 0 4]"
-result keepout_vias [expr {[dict size $vias] == 0}] "[dict size $vias] nets with vias inside [lrange [dict keys $vias] 0 4]"
+result keepout_wires [expr {[dict size $wires] == 0}] "[dict size $wires] nets with wires inside[named [dict keys $wires]]"
+result keepout_vias [expr {[dict size $vias] == 0}] "[dict size $vias] nets with vias inside[named [dict keys $vias]]"
 puts "supply shapes inside: $supply, judged by the floorplan check"
 
 puts "check_keepout: $failed failed"
