@@ -9,6 +9,7 @@ PNR_DIR := $(BUILD)/pnr
 all: place
 
 include $(wildcard tools/*.mk)
+include mk/checks.mk
 
 # STAGE INPUTS
 # A stage runs again when the content of one of its inputs changes, whatever the dates.
