@@ -63,32 +63,40 @@ report_checks -group_count 20 -format end > $out/endpoints.txt
 report_self_check > $out/self_check.txt
 
 # CELL COUNT
-# Standard cells by top-level unit, with their flip-flops and SLVT cells; the macros are counted apart.
+# Standard cells by top-level unit, with their area, flip-flops and SLVT cells; the macros are counted apart.
 set macros 0
+set macro_area 0.0
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
+    set area [get_property $cell area]
     if {[string match fakeram* $master]} {
         incr macros
+        set macro_area [expr {$macro_area + $area}]
         continue
     }
     if {![regexp {^([^./]+)[./]} [get_full_name $cell] -> unit]} {
         set unit "(top)"
     }
-    foreach kind {cells flops slvt} { if {![info exists count($unit,$kind)]} { set count($unit,$kind) 0 } }
+    if {![info exists count($unit,cells)]} {
+        array set count [list $unit,cells 0 $unit,area 0.0 $unit,flops 0 $unit,slvt 0]
+        lappend units $unit
+    }
     incr count($unit,cells)
+    set count($unit,area) [expr {$count($unit,area) + $area}]
     incr count($unit,flops) [regexp {DFF|SDF} $master]
     incr count($unit,slvt) [string match {*_SL} $master]
-    lappend units $unit
 }
 
+set columns {cells area flops slvt}
+set line "%-16s %8d %10.1f %8d %8d"
+array set total {cells 0 area 0.0 flops 0 slvt 0}
 set report [open $out/count.txt w]
-puts $report [format "%-16s %8s %8s %8s" unit cells flops SLVT]
-foreach kind {cells flops slvt} { set total($kind) 0 }
-foreach unit [lsort -unique $units] {
-    puts $report [format "%-16s %8d %8d %8d" $unit $count($unit,cells) $count($unit,flops) $count($unit,slvt)]
-    foreach kind {cells flops slvt} { incr total($kind) $count($unit,$kind) }
+puts $report [format "%-16s %8s %10s %8s %8s" unit cells "area um2" flops SLVT]
+foreach unit [lsort $units] {
+    puts $report [format $line $unit {*}[lmap column $columns {set count($unit,$column)}]]
+    foreach column $columns { set total($column) [expr {$total($column) + $count($unit,$column)}] }
 }
-puts $report [format "%-16s %8d %8d %8d" total $total(cells) $total(flops) $total(slvt)]
-puts $report [format "SLVT share %.1f%% of %d standard cells, %d macros, LANES=%s" \
-    [expr {100.0 * $total(slvt) / $total(cells)}] $total(cells) $macros $::env(LANES)]
+puts $report [format $line total {*}[lmap column $columns {set total($column)}]]
+puts $report [format "SLVT share %.1f%% of %d standard cells; %d macros of %.1f um2; LANES=%s" \
+    [expr {100.0 * $total(slvt) / $total(cells)}] $total(cells) $macros $macro_area $::env(LANES)]
 close $report
