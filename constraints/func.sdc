@@ -14,6 +14,6 @@ source [file join $sdc_dir ports.sdc]
 source [file join $sdc_dir crossings.sdc]
 
 # SCAN OUTPUTS
-set_output_delay -clock clk_adc 0 [get_ports scan_out]
+set_output_delay {*}$converter 0 [get_ports scan_out]
 # The chain ends drive the scan outputs, which nothing reads in functional mode.
 set_false_path -to [get_ports scan_out]
