@@ -89,6 +89,7 @@ module ahb_regs #(
     logic         twiddle_launch;
     logic         twiddle_launched;
     logic         twiddle_answered;
+    logic         twiddle_done;
     logic         twiddle_answer;
 
     // Registers
@@ -168,11 +169,15 @@ module ahb_regs #(
 
     assign core_write = transfer_legal && transfer_write && (transfer_config || transfer_twiddle);
 
+    // A twiddle write ends only when its handshake is over, so that no transfer is left in
+    // flight behind a completed write.
+    assign twiddle_done = twiddle_answered && !twiddle_acknowledged;
+
     assign refused = !transfer_legal
                   || (core_write && !core_ready)
-                  || (transfer_twiddle && twiddle_answered && !twiddle_answer);
+                  || (transfer_twiddle && twiddle_done && !twiddle_answer);
 
-    assign waiting = core_write && (transfer_twiddle ? !twiddle_answered : handshake_busy);
+    assign waiting = core_write && (transfer_twiddle ? !twiddle_done : handshake_busy);
 
     // ERROR takes two cycles, the first with hreadyout low.
     assign ready = !transfer_valid || error_second || (!refused && !waiting);

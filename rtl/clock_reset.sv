@@ -25,7 +25,7 @@ module clock_reset (
     logic       d4_enable;
     logic       reset_hold;
     logic       second_round;
-    logic       domain_reset;
+    logic       adc_reset_next;
 
     // ROOT MUXES
     clock_mux u_adc_mux (
@@ -110,21 +110,22 @@ module clock_reset (
     end
 
     // DOMAIN RESETS
-    // The synchronizer output joins in so that the converter side enters reset on the first
-    // clk_adc edge. The divided clocks stop while the synchronizer holds the phase at 0, and
-    // their domains take the reset on their first edges after it releases.
-    assign domain_reset = reset_hold | adc_sync_reset;
+    // The synchronizer output joins in on the clk_adc side, so that the coefficient pins clear
+    // within two edges. The divided clocks stop while the synchronizer holds the phase at 0, and
+    // their domains take the reset from reset_hold alone on their first edges after the release.
+    // The clk_d4 domain then never runs a cycle against clk_d2 registers that are already reset.
+    assign adc_reset_next = reset_hold | adc_sync_reset;
 
     always_ff @(posedge clk_adc_root) begin
-        adc_reset <= domain_reset;
+        adc_reset <= adc_reset_next;
     end
 
     always_ff @(posedge clk_d2) begin
-        d2_reset <= domain_reset;
+        d2_reset <= reset_hold;
     end
 
     always_ff @(posedge clk_d4) begin
-        d4_reset <= domain_reset;
+        d4_reset <= reset_hold;
     end
 
 endmodule
