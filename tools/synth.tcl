@@ -48,6 +48,10 @@ foreach folder $::env(SYNTH_INCLUDES) {
 read_rtl -top $top -parameter LANES=$::env(LANES) {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Synthesis aims at a late derate 5% beyond sign-off's, as room for what placement and repair lose.
+set_timing_derate -late -cell_delay 1.10
+set_timing_derate -late -net_delay 1.10
+
 # SYNTHESIS
 file delete -force $out/stages
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
