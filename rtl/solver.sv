@@ -29,12 +29,14 @@ module solver (
     localparam logic [5:0] STEP_DIVISOR = 6'd11;
     localparam logic [5:0] STEP_LAST = 6'd53;
     localparam logic [5:0] STEP_SKEW_SCALE = 6'd14;  // last cycle of each output in the inverse DFT
+    localparam logic [7:0] RELEASE_STEP = 8'd112;     // inverse DFT start after order 7 is taken
 
     typedef enum logic [2:0] {
         IDLE,
         ALIGN,
         SOLVE,
         WRITE,
+        HOLD,
         TRANSFORM,
         LOAD
     } state_t;
@@ -82,6 +84,7 @@ module solver (
     logic [5:0] step;
     logic [2:0] output_index;
     logic       toggle_taken;
+    logic [7:0] release_count;                 // clk_d4 cycles since order 7 was taken
     logic [2:0] order;                         // order being solved, 0 for order 1
     logic [3:0] forget_shift;
     logic [15:0] fraction_taken;
@@ -174,7 +177,7 @@ module solver (
                         if (sums_count != 10'd0) begin
                             state <= ALIGN;
                         end else if (sums_order == 3'd7) begin
-                            state <= TRANSFORM;
+                            state <= HOLD;
                         end
                     end
                 end
@@ -187,7 +190,7 @@ module solver (
                 SOLVE: begin
                     step <= step + 6'd1;
                     if (step == STEP_FREEZE && !accumulator[49]) begin
-                        state <= order == 3'd6 ? TRANSFORM : IDLE;
+                        state <= order == 3'd6 ? HOLD : IDLE;
                         step <= 6'd0;
                     end
                     if (step == STEP_LAST) begin
@@ -197,7 +200,15 @@ module solver (
                 WRITE: begin
                     step <= 6'd0;
                     if (writing) begin
-                        state <= order == 3'd6 ? TRANSFORM : IDLE;
+                        state <= order == 3'd6 ? HOLD : IDLE;
+                    end
+                end
+                // The wait for an order's ring slot varies, so the inverse DFT starts a fixed
+                // time after order 7 is taken and coef_load keeps the pair search's period.
+                HOLD: begin
+                    step <= 6'd0;
+                    if (release_count == RELEASE_STEP) begin
+                        state <= TRANSFORM;
                     end
                 end
                 TRANSFORM: begin
@@ -214,6 +225,16 @@ module solver (
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+    always_ff @(posedge clk_d4) begin
+        if (reset) begin
+            release_count <= 8'd0;
+        end else if (state == IDLE && pending && sums_order == 3'd7) begin
+            release_count <= 8'd1;
+        end else if (release_count != 8'd0 && release_count != RELEASE_STEP) begin
+            release_count <= release_count + 8'd1;
         end
     end
 
@@ -562,6 +583,8 @@ module solver (
     end
 
     // CHECKS
+    release_on_time: assert property (@(posedge clk_d4) disable iff (reset)
+        $rose(state == HOLD) |-> release_count < RELEASE_STEP);
     sums_order_range: assert property (@(posedge clk_d4) disable iff (reset)
         state == IDLE && pending |-> sums_order != 3'd0);
     sum_range: assert property (@(posedge clk_d4) disable iff (reset)
