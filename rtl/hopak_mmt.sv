@@ -1,6 +1,6 @@
 // Hopak-MMT, background gain and timing-skew mismatch tracker of a time-interleaved converter.
 module hopak_mmt #(
-    parameter int LANES = 2
+    parameter int LANES = 1
 ) (
     // Converter samples
     input  logic         clk_adc,
