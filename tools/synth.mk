@@ -7,7 +7,6 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).synth.v
 SYNTH_SDC := constraints/func.sdc
 SYNTH_THREADS := 8
 SYNTH_EFFORT ?= high
-LANES ?= 2
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 EQUIV_DIR := build/eqcheck
 PLACED_NETLIST ?=
@@ -23,7 +22,7 @@ SYNTH_LIBS := $(foreach vt,L R SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p
   $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_64x256.lib fakeram7_128x64.lib fakeram7_256x32.lib)
 
 SYNTH_INPUTS := design.json $(SYNTH_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
-SYNTH_SETTINGS = $(shell gatesyn --version 2>&1) LANES=$(LANES) effort=$(SYNTH_EFFORT) threads=$(SYNTH_THREADS) \
+SYNTH_SETTINGS = $(shell gatesyn --version 2>&1) effort=$(SYNTH_EFFORT) threads=$(SYNTH_THREADS) \
   platform=$(PLATFORM_DIR) includes=$(SYNTH_INCLUDES)
 EQUIV_INPUTS := $(SYNTH_DIR)/inputs.sha256 $(SYNTH_NETLIST) tools/eqcheck.yaml.in
 EQUIV_SETTINGS = $(shell eqcheck --version 2>&1)
@@ -53,9 +52,9 @@ $(EQUIV_DIR)/placed.sha256: synth-inputs-changed $(EQUIV_INPUTS) $(PLACED_NETLIS
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/timing.txt
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	@echo "gatesyn: $(SYNTH_TOP), LANES=$(LANES), effort $(SYNTH_EFFORT)"
+	@echo "gatesyn: $(SYNTH_TOP), effort $(SYNTH_EFFORT)"
 	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_FILES="$(SYNTH_FILES)" SYNTH_INCLUDES="$(SYNTH_INCLUDES)" SYNTH_SDC=$(SYNTH_SDC) \
-	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) LANES=$(LANES) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(SYNTH_DIR)/synth.log | head -20; exit 1; }
 	@grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
@@ -76,7 +75,7 @@ $(SYNTH_DIR)/timing.txt: $(SYNTH_NETLIST) tools/synth_timing.tcl
 # that writes in/net.v.
 define equiv_setup
 	@rm -rf $(EQUIV_DIR)/$(1) $(EQUIV_DIR)/$(1).pass && mkdir -p $(EQUIV_DIR)/$(1)/in
-	@gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) -G LANES=$(LANES) $(addprefix -I,$(SYNTH_INCLUDES)) \
+	@gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix -I,$(SYNTH_INCLUDES)) \
 	  $(2) --findings $(EQUIV_DIR)/$(1)/in/ref.findings -o $(EQUIV_DIR)/$(1)/in/ref.v $(SYNTH_FILES) \
 	  > $(EQUIV_DIR)/$(1)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/$(1)/ref.log; exit 1; }
 	@$(4)

@@ -45,7 +45,7 @@ set_keep_hierarchy -all -across -as_named {u_clock_reset.u_d2_gate.u_cell u_cloc
 foreach folder $::env(SYNTH_INCLUDES) {
     read_rtl -include $folder
 }
-read_rtl -top $top -parameter LANES=$::env(LANES) {*}$::env(SYNTH_FILES)
+read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Synthesis aims at a late derate 5% beyond sign-off's, as room for what placement and repair lose.
@@ -101,6 +101,6 @@ foreach unit [lsort $units] {
     foreach column $columns { set total($column) [expr {$total($column) + $count($unit,$column)}] }
 }
 puts $report [format $line total {*}[lmap column $columns {set total($column)}]]
-puts $report [format "SLVT share %.1f%% of %d standard cells; %d macros of %.1f um2; LANES=%s" \
-    [expr {100.0 * $total(slvt) / $total(cells)}] $total(cells) $macros $macro_area $::env(LANES)]
+puts $report [format "SLVT share %.1f%% of %d standard cells; %d macros of %.1f um2" \
+    [expr {100.0 * $total(slvt) / $total(cells)}] $total(cells) $macros $macro_area]
 close $report
