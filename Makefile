@@ -84,3 +84,32 @@ check-floorplan-bad: $(PNR_DIR)/place.odb
 	@for rule in $$(sed -n 's/^# expect: //p' tests/cases/floorplan_bad.tcl); do \
 	  grep -q "^FAIL $$rule" $(PNR_DIR)/logs/check_floorplan_bad.log || { echo "check-floorplan missed $$rule"; exit 1; }; done
 	@echo "check-floorplan failed the bad case as expected"
+
+# MODEL AND BENCH
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: cases model-test bench early signoff ci
+cases:
+	python3 model/make_cases.py
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+
+# EARLY SIGN-OFF ON THE PLACED DESIGN
+early: $(PNR_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out $(BUILD)/signoff/early
+
+# CONTINUOUS INTEGRATION
+# Through global placement, with equivalence of the placed netlist and the early constraint check.
+ci: model-test bench
+	$(MAKE) place check-floorplan check-floorplan-bad
+	$(MAKE) equiv-placed PLACED_NETLIST=$(PNR_DIR)/$(DESIGN).place.v
+	$(MAKE) early
+
+# SIGN-OFF
+signoff: final gds picture
+	$(MAKE) checks
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN)

@@ -45,5 +45,6 @@ report_tns
 report_wns
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports place_electrical.rpt]
 
+write_verilog [file join $::env(RESULTS_DIR) $::env(DESIGN_NAME).place.v]
 write_db [file join $::env(RESULTS_DIR) place.odb]
 write_def [file join $::env(RESULTS_DIR) place.def]
