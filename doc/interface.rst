@@ -189,8 +189,10 @@ the bus side, which the core uses once they have been applied. Reads never
 wait.
 
 ``STATUS.IDLE`` is 1 when the core has applied ``ENABLE`` = 0 and no
-capture, transform, pair search or solve is in progress. ``CORE_READY`` is
-the synchronized inverse of the converter-side reset. ``CONFIG_BUSY`` is 1
+capture, transform, pair search or solve is in progress. ``IDLE`` reads 0 while
+``CORE_READY`` is 0, because the core's own idle flag is not defined before
+the divided clocks have run in reset. ``CORE_READY`` is the synchronized
+inverse of the converter-side reset. ``CONFIG_BUSY`` is 1
 while a configuration transfer is in flight. ``STATUS`` reads 0x3 after
 both resets with the tracker disabled.
 

@@ -335,7 +335,7 @@ module ahb_regs #(
             WORD_FREEZE:     read_word[15:0] = fraction;
             WORD_IRQ_ENABLE: read_word[0] = irq_enable;
             WORD_IRQ_STATUS: read_word[0] = irq_status;
-            WORD_STATUS:     read_word[2:0] = {config_request || config_acknowledged, core_ready, idle_sync};
+            WORD_STATUS:     read_word[2:0] = {config_request || config_acknowledged, core_ready, idle_sync && core_ready};
             WORD_LANES:      read_word[2:0] = 3'(LANES);
             WORD_FRAMES:     read_word = {1'b0, status_copy[29:23], 1'b0, status_copy[22:16], status_copy[15:0]};
             default: begin
