@@ -241,7 +241,13 @@ module solver (
     always_ff @(posedge clk_d4) begin
         if (state == IDLE && pending) begin
             order <= taken_order;
-            counts_stage[10*taken_order +: 10] <= sums_count;
+            // Each field is written under its own select, because a part-select write at a
+            // computed offset is read wrongly where the RTL passes through Yosys to Verilator.
+            for (int m = 0; m < 7; m++) begin
+                if (taken_order == 3'(m)) begin
+                    counts_stage[10*m +: 10] <= sums_count;
+                end
+            end
             empty_stage[taken_order] <= sums_count == 10'd0;
             frozen_stage[taken_order] <= sums_count == 10'd0;
             if (sums_order == 3'd1) begin
