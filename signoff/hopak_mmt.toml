@@ -37,8 +37,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["hburst", "hprot"]
-reason = "the slave takes every beat as a single transfer and ignores the protection attributes, as the interface notes state"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "the slave takes every beat as a single transfer, so sequential and non-sequential beats are alike, and ignores the protection attributes, as the interface notes state"
 
 # CROSSINGS
 [[crossing]]
