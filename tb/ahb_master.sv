@@ -67,7 +67,7 @@ module ahb_master (
     function automatic void drive_idle();
         noise = next_noise(noise);
         hsel = noise[0];
-        haddr = {noise[10:4], noise[6:3], 1'b0} & 12'h0FC;
+        haddr = noise[27:16] & 12'hFFC;
         htrans = IDLE;
         hwrite = noise[12];
         hsize = 3'd2;

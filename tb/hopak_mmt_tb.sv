@@ -859,13 +859,51 @@ module hopak_mmt_tb;
         follow_loads(1, loads_expected, 1, 1);
         end_group();
         case (test_name)
-            "converge": check_truth(1);
+            "converge": begin
+                check_truth(1);
+                check_empty_band();
+            end
             "gain_one": check_truth(1);
             "zero": check_held(7'h7F, 7'h7F, 0);
             "bin64": check_held(7'h7F, 7'h7F, 0);
             "single_tone": check_held(7'h7F, 7'h00, 1);
             default: ;
         endcase
+    endtask
+
+    // A band of bin 64 alone leaves every order without pairs. Such orders are skipped, so they
+    // must read EMPTY and FROZEN, and the coefficients must hold what the last solved frame gave.
+    task automatic check_empty_band();
+        int first_empty;
+        int kept_loads;
+        begin_group("empty band keeps the solution");
+        status_exact = 0;
+        compare_loads = 0;
+        kept_loads = load_count;
+        if (load_value[kept_loads] == '0) begin
+            fail("the coefficients are 0 before the band is emptied, so holding them shows nothing");
+        end
+        write_okay(REG_BAND, 32'h0040_0040, "BAND of bin 64 alone");
+        first_empty = 0;
+        for (int load = kept_loads + 1; load <= kept_loads + 5 && (first_empty == 0 || load <= first_empty + 1); load++) begin
+            wait_load(load, 3, 1);
+            check_status_irq(load);
+            if (copy_frames[load][30:24] == 7'h7F) begin
+                first_empty = first_empty == 0 ? load : first_empty;
+                if (load_value[load] !== load_value[first_empty - 1]) begin
+                    fail($sformatf("load %0d: every order empty, but the coefficients moved", load));
+                end
+            end else if (first_empty != 0) begin
+                fail($sformatf("load %0d: EMPTY %02h after the band was emptied", load, copy_frames[load][30:24]));
+            end
+        end
+        if (first_empty == 0) begin
+            fail("no frame came with every order empty after the band was emptied");
+        end else if (first_empty > kept_loads + 3) begin
+            fail($sformatf("the emptied band reached load %0d only, %0d frames after the write", first_empty,
+                           first_empty - kept_loads));
+        end
+        end_group();
     endtask
 
     // Zero input, a tone at a multiple of 64 and a single tone must leave every order frozen, so the
