@@ -10,14 +10,15 @@ module fakeram7_128x64 (
 
     logic [64-1:0] memory [128];
 
-    // Reads return the stored word; a write replaces it and leaves rd_out as it was
+    // Read data are unknown after a write and while ce_in is low, as in the kit's own model
     always_ff @(posedge clk) begin
-        if (ce_in) begin
-            if (we_in) begin
-                memory[addr_in] <= wd_in;
-            end else begin
-                rd_out <= memory[addr_in];
-            end
+        if (ce_in && we_in) begin
+            memory[addr_in] <= wd_in;
+        end
+        if (ce_in && !we_in) begin
+            rd_out <= memory[addr_in];
+        end else begin
+            rd_out <= 'x;
         end
     end
 
