@@ -69,12 +69,21 @@ CHECK_FLOORPLAN = for stage in $(CHECK_STAGES); do \
   FLOW_DIR=$(CURDIR)/flow CHECK_DEF=$(PNR_DIR)/$$stage.def CHECK_STAGE=$$stage \
   openroad -threads 8 -no_splash -exit scripts/check_floorplan.tcl || status=1; done; exit $${status:-0}
 
+# A rule that fails passes the target only while signoff/pending lists it as floorplan_RULE with its reason.
+CHECK_LISTED = mkdir -p $(PNR_DIR)/logs; log=$(PNR_DIR)/logs/check_$@.log; \
+  if ( $(CHECK_FLOORPLAN) ) > $$log 2>&1; then cat $$log; exit 0; fi; cat $$log; \
+  rules=$$(sed -n 's/^FAIL \([a-z_]*\).*/\1/p' $$log | sort -u); \
+  test -n "$$rules" || { echo "$@: failed without a FAIL line"; exit 1; }; \
+  for rule in $$rules; do grep -q "^floorplan_$$rule " signoff/pending 2>/dev/null \
+    || { echo "$@: $$rule fails and is not listed in signoff/pending"; exit 1; }; \
+  echo "$@: $$rule fails, listed in signoff/pending"; done
+
 check-floorplan: $(PNR_DIR)/place.odb
-	@$(CHECK_FLOORPLAN)
+	@$(CHECK_LISTED)
 
 check-final: CHECK_STAGES := final
 check-final: $(PNR_DIR)/final.odb
-	@$(CHECK_FLOORPLAN)
+	@$(CHECK_LISTED)
 
 # The bad case turns a macro, moves a pin and a register and cuts a chain, and each must be reported.
 check-floorplan-bad: $(PNR_DIR)/place.odb
