@@ -5,3 +5,28 @@ set sdc_dir [file dirname [info script]]
 source [file join $sdc_dir clocks.sdc]
 source [file join $sdc_dir ports.sdc]
 source [file join $sdc_dir crossings.sdc]
+
+# SHIFT BUDGETS OF THE FUNCTIONAL PORTS
+# In shift every data port is timed on scan_clk, hold included. The functional ports get those budgets here on top
+# of their own, so that hold repair covers both modes.
+set shift_inputs [get_ports {adc_data adc_valid hsel haddr htrans hwrite hsize hburst hprot hwdata hready}]
+set shift_outputs [get_ports {coef_gain coef_skew coef_load hrdata hreadyout hresp irq}]
+set_input_delay {*}$tester -max 3000 -add_delay $shift_inputs
+set_input_delay {*}$tester -min 0 -add_delay $shift_inputs
+set_output_delay {*}$tester -max 3000 -add_delay $shift_outputs
+set_output_delay {*}$tester -min 0 -add_delay $shift_outputs
+
+# scan_clk stops at the clock gates, where clk_d2 and clk_d4 are defined, so here it reaches no register of the
+# divided domains. The scan ports get the shift hold budget on those two clocks as well, counted from their own mean
+# arrival, so that the heads and tails of their chains are repaired too. Setup in shift has nanoseconds to spare and
+# is left to scan_clk.
+foreach clock {clk_d2 clk_d4} {
+    set divided [at_mean_arrival $clock]
+    set_input_delay {*}$divided -min 0 -add_delay [get_ports scan_in]
+    set_output_delay {*}$divided -min 0 -add_delay [get_ports scan_out]
+}
+
+# ROOT MUX SELECTS
+# scan_mode is set before any clock runs, and the sign-off modes hold it by case analysis. Left free here, it meets
+# a gating check at each root mux that misses hold by half a scan_clk period, so that check is left out of layout.
+set_disable_inferred_clock_gating [get_cells {u_clock_reset.u_adc_mux.u_cell u_clock_reset.u_hclk_mux.u_cell}]
