@@ -152,6 +152,9 @@ puts "Clock tree: $added crossing branches delayed"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
+# Hold repair takes the weak HB cells and ignores slew, and some of them drive the
+# same write-data bit of two map macros 37 um apart, so slew is repaired behind it.
+repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(slew_margin)
 detailed_placement
 check_placement -verbose
 global_connect

@@ -21,6 +21,7 @@ foreach corner $hold_corners {
   report_checks -path_delay min -scenes $corner -group_path_count $place(report_paths) \
     -format full_clock_expanded -digits 1 > [file join $reports final_hold_$corner.rpt]
 }
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports final_electrical.rpt]
 report_tns
 report_wns
 report_worst_slack -min

@@ -13,6 +13,23 @@ global_placement -incremental -timing_driven -density $place(density)
 # REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# The port buffers drive the long wires between the pins and the port registers.
+# Hold repair would otherwise size them down to delay cells, which cannot drive
+# those wires, so they are kept and the delay goes in beside the registers.
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getNet] eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "Place: [llength $port_buffers] port buffers kept"
 repair_design
 
 # LEGALIZATION

@@ -12,6 +12,9 @@ global_route -congestion_report_file [file join $reports route_congestion.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin)
+# Hold repair takes the weak HB cells and ignores slew, and some of them drive the
+# same write-data bit of two map macros 37 um apart, so slew is repaired behind it.
+repair_design -slew_margin $route(slew_margin) -cap_margin $route(slew_margin)
 detailed_placement
 check_placement -verbose
 global_connect
@@ -19,7 +22,16 @@ global_route -start_incremental
 global_route -end_incremental
 
 # FILL
-# Fill and decap cells go in ahead of detailed routing, so the router sees them.
+# The hold reserves beside the macros are partial blockages whose edges are off the
+# site grid, and the filler leaves them empty. That splits the n-well of each row
+# there and cuts the cells inside off from the taps, so the reserves are removed
+# first. Fill and decap cells go in ahead of detailed routing, so the router sees them.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 filler_placement $route(fillers)
 global_connect
 

@@ -98,10 +98,12 @@ set cts(crossing_skew) 60               ;# a crossing branch further apart than 
 set cts(delay_buffer) BUFx4_ASAP7_75t_L
 set cts(setup_margin) 10
 set cts(hold_margin) 10
+set cts(slew_margin) 10                 ;# percent of each slew and load limit
 
 # ROUTING
 set route(layer_adjustment) 0.25
 set route(fillers) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
 set route(setup_margin) 5
 set route(hold_margin) 5
+set route(slew_margin) 10
 set rc_rules [file join $platform_dir rcx_patterns.rules]
