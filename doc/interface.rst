@@ -242,7 +242,7 @@ Resets of one side
    * - ``adc_rst_n`` released
      - The core leaves reset with the reset configuration (tracker disabled) within 16 ``clk_adc`` cycles, and ``CORE_READY`` reads 1 within three ``hclk`` cycles after that. Software must write the configuration again. A configuration write in the first ``hclk`` cycle after ``CORE_READY`` reads 1 completes with OKAY and is applied.
    * - ``hresetn`` asserted
-     - ``hreadyout`` is 1, ``hresp`` is 0, ``hrdata`` is 0 and ``irq`` is 0. The register file and the status copy return to their reset values. The core keeps running on the configuration it last applied and keeps driving the coefficient pins. A transfer in flight is withdrawn. If the core had already copied it, the copy is complete and valid, because the bus that it reads is held in registers that ``hresetn`` does not clear.
+     - From the first ``hclk`` edge after ``hresetn`` falls, ``hreadyout`` is 1, ``hresp`` is 0, ``hrdata`` is 0 and ``irq`` is 0, as the master samples them at that edge. These outputs follow the register-file reset, which its synchronizer asserts asynchronously, with no register in between. A transfer held with ``hreadyout`` low therefore ends at that edge. The register file and the status copy return to their reset values. The core keeps running on the configuration it last applied and keeps driving the coefficient pins. A transfer in flight is withdrawn. If the core had already copied it, the copy is complete and valid, because the bus that it reads is held in registers that ``hresetn`` does not clear.
    * - ``hresetn`` released
      - The first transfer is accepted in the first cycle after the release. A configuration write then waits until any transfer withdrawn by the reset has ended on the core side, and then completes. The status copy is refreshed by the next analyzed frame.
 

@@ -117,6 +117,16 @@ CASES = [
          tones=class_filling_tones(4, seed=19, fixed=(200, 500)),
          config=model.Config(low=1, high=511, ratio=0x8000, average=0, forget=1, shift=2, fraction=0x0100),
          loads=3, gains=FOLDED_GAINS, skews=FOLDED_SKEWS, seed=17, tolerance=(0.0012, 0.0006)),
+    # FRACTION equals 65536*det/(A0n*A2n), rounded up, of loads 2 and 3, and is one below that of
+    # load 1, so load 1 is solved and the later loads are frozen. Any change of FRACTION, one bit
+    # or more, then moves the decision of at least one load.
+    Case("threshold",
+         "2 tones at bins 48 and 368, one in each image class of odd multiples of 16, full band, "
+         "converge mismatch, FRACTION at the freeze threshold: every order is solved in load 1 "
+         "and frozen in loads 2 and 3.",
+         tones=[48, 368],
+         config=model.Config(low=1, high=511, ratio=0x8000, average=0, forget=3, shift=4, fraction=0x5F2D),
+         loads=3, gains=CONVERGE_GAINS, skews=CONVERGE_SKEWS, seed=5, tolerance=(0.0006, 0.0004)),
 ]
 
 

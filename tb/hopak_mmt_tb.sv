@@ -377,6 +377,8 @@ module hopak_mmt_tb;
     end
 
     // AHB OUTPUTS DURING THE BUS RESET
+    // Checked at every sampling point after hresetn falls, so the values that the master takes at
+    // the first hclk edge of the reset are checked too.
     int hclk_reset_edges = 0;
 
     always begin
@@ -387,10 +389,10 @@ module hopak_mmt_tb;
             hclk_reset_edges = 0;
         end
         #(3.5);
-        if (!hresetn && hclk_reset_edges >= 3
+        if (!hresetn
             && (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0 || irq !== 1'b0)) begin
             fail($sformatf("bus reset edge %0d: hreadyout %0b hresp %0b hrdata %08h irq %0b",
-                           hclk_reset_edges, hreadyout, hresp, hrdata, irq));
+                           hclk_reset_edges + 1, hreadyout, hresp, hrdata, irq));
         end
     end
 
@@ -866,9 +868,43 @@ module hopak_mmt_tb;
             "gain_one": check_truth(1);
             "zero": check_held(7'h7F, 7'h7F, 0);
             "bin64": check_held(7'h7F, 7'h7F, 0);
-            "single_tone": check_held(7'h7F, 7'h00, 1);
+            "single_tone": begin
+                check_held(7'h7F, 7'h00, 1);
+                check_freeze_threshold();
+            end
             default: ;
         endcase
+    endtask
+
+    // The threshold case sets FRACTION where one load is solved and the next ones are frozen, so
+    // a FRACTION bit that reaches the solver wrongly changes FROZEN and the coefficients. The
+    // converter reset clears the solver and the maps, and the case then runs from its first frame.
+    task automatic check_freeze_threshold();
+        logic [31:0] value;
+        write_okay(REG_CTRL, 32'h0, "disable");
+        wait_status(32'h7, 32'h3, 3 * FRAME_BOUND / 4, "IDLE after disable", value);
+
+        begin_group("FRACTION at the freeze threshold");
+        adc_rst_n = 1'b0;
+        load_case("threshold");
+        repeat (40) begin
+            @(posedge clk_adc);
+        end
+        restart_loads();
+        #(period_ns * 0.43);
+        adc_rst_n = 1'b1;
+        wait_status(32'h7, 32'h3, 40, "STATUS 0x3 after the converter reset", value);
+        configure(1'b1);
+        wait_running();
+        follow_loads(1, loads_expected, 0, 1);
+        if (copy_frames[1][22:16] != 7'h00 || copy_frames[2][22:16] != 7'h7F) begin
+            fail($sformatf("FROZEN %02h in load 1 and %02h in load 2, expected 00 and 7f", copy_frames[1][22:16],
+                           copy_frames[2][22:16]));
+        end
+        if (load_value[1] == '0) begin
+            fail("load 1 of the threshold case left the coefficients at 0");
+        end
+        end_group();
     endtask
 
     // A band of bin 64 alone leaves every order without pairs. Such orders are skipped, so they
@@ -1261,16 +1297,39 @@ module hopak_mmt_tb;
         end
         end_group();
 
-        // The write copies the configuration that the core already runs, so a copy that the core
-        // takes changes nothing. The first write after the release disables the tracker with the
-        // reset values, so the loads after it are no longer those of the case.
+        // The writes copy the configuration that the core already runs, so a copy that the core
+        // takes changes nothing. The second write is held behind the first one's transfer when
+        // hresetn falls, with irq high, and the master must see the reset values at the next edge.
+        // The first write after the release disables the tracker with the reset values, so the
+        // loads after it are no longer those of the case.
         begin_group("bus reset during a configuration transfer");
         repeat (2000) begin
             @(posedge clk_adc);
         end
-        write_okay(REG_FREEZE, config_word[3], "FREEZE before the bus reset");
-        #(0.7);
-        hresetn = 1'b0;
+        u_master.clear();
+        u_master.add(1'b1, REG_FREEZE, config_word[3]);
+        u_master.add(1'b1, REG_FREEZE, config_word[3]);
+        fork
+            u_master.execute();
+            begin
+                wait (u_master.holding);
+                @(posedge hclk);
+                #(1.5);
+                if (hreadyout !== 1'b0 || irq !== 1'b1) begin
+                    fail($sformatf("before the bus reset: hreadyout %0b irq %0b, expected a held write and irq high",
+                                   hreadyout, irq));
+                end
+                hresetn = 1'b0;
+                #(2.0);
+                if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0 || irq !== 1'b0) begin
+                    fail($sformatf("first hclk edge of the bus reset: hreadyout %0b hresp %0b hrdata %08h irq %0b",
+                                   hreadyout, hresp, hrdata, irq));
+                end
+            end
+        join
+        if (u_master.response_error[0] || u_master.response_error[1]) begin
+            fail("ERROR for a write before or at the bus reset");
+        end
         hclk_cycles(6);
         hresetn = 1'b1;
         u_master.write(REG_CTRL, 32'h0, error);

@@ -134,6 +134,54 @@ def test_silent_frames_keep_sums_and_solution():
     assert any(result.gains)
 
 
+# FREEZE THRESHOLD
+
+def solver_inputs(name):
+    case = find_case(name)
+    tracker = model.Tracker(case.config, TABLE)
+    inputs = []
+    update = tracker.solver.update
+
+    def record(orders, forget, fraction):
+        inputs.append(orders)
+        return update(orders, forget, fraction)
+
+    tracker.solver.update = record
+    loads = tracker.run(make_cases.make_samples(case)[0], case.loads)
+    return case, inputs, loads
+
+
+def frozen_per_load(case, inputs, fraction):
+    solver = model.Solver()
+    return [solver.update(orders, case.config.forget, fraction).frozen for orders in inputs]
+
+
+def test_threshold_case_sits_at_the_freeze_threshold():
+    case, inputs, loads = solver_inputs("threshold")
+    fraction = case.config.fraction
+    frozen = frozen_per_load(case, inputs, fraction)
+    assert frozen == [load.frozen for load in loads] == [0x00, 0x7F, 0x7F]
+    assert frozen_per_load(case, inputs, fraction - 1) == [0x00] * 3
+    assert frozen_per_load(case, inputs, fraction + 1) == [0x7F] * 3
+
+    # bit 4 is clear, so setting it freezes the solved load
+    assert fraction & 0x10 == 0
+    assert frozen_per_load(case, inputs, fraction | 0x10)[0] == 0x7F
+    for bit in range(16):
+        assert frozen_per_load(case, inputs, fraction ^ (1 << bit)) != frozen, f"FRACTION bit {bit}"
+
+
+def test_threshold_case_solution_within_tolerance():
+    case, _, loads = solver_inputs("threshold")
+    gain_tolerance, skew_tolerance = case.tolerance
+    assert loads[0].gains != [0] * 8
+    for load in loads:
+        assert load.gains == loads[0].gains and load.skews == loads[0].skews
+        gain_error, skew_error = errors_against_truth(case, load)
+        assert gain_error <= gain_tolerance
+        assert skew_error <= skew_tolerance
+
+
 # FOLDED IMAGES
 
 def order_term(stored, order, k):
