@@ -237,6 +237,10 @@ Power grid
      - horizontal straps
      - 0.288 um
      - 5.4 um
+   * - M7
+     - vertical straps, under the M9 straps and midway between them
+     - 0.544 um
+     - 10.8 um
    * - M8
      - horizontal top straps
      - 1.6 um
@@ -246,12 +250,20 @@ Power grid
      - 1.6 um
      - 21.6 um
 
-M6 and M8 both run horizontally, so the M8 straps land on the M5 straps with
-via stacks through M6 and M7. Each M8 strap lies in the gap between two M6
-pairs, so that no stack passes an M6 strap of the other net. The stacks use a
-cut pitch of 0.078 um, which keeps the V5 to V7 cuts 45 nm apart, and the
-M8 to M9 vias a pitch of 0.114 um. The SRAMs' M4 supply bars connect to the
-M5 straps that cross them. The keep-out carries no strap.
+M6 and M8 both run horizontally, so the M8 straps reach the core straps
+through the vertical M7 straps. Every via array then joins two layers that
+cross. We first landed M8 on the M5 straps with via stacks through M6 and M7,
+but a stack leaves M6 and M7 pads as tall as the M8 strap. Such an M6 pad
+breaks the 0.64 um limit on the width of M6 across its direction, and the V7
+cuts at the ends of the M7 pad have no enclosure.
+
+The M6 to M7 and M7 to M8 arrays use a cut pitch of 0.078 um, which keeps the
+V6 and V7 cuts 45 nm apart, and the M8 to M9 arrays a pitch of 0.114 um. With
+M7 straps under the M9 straps alone, the static drop rose to 2.1%, mostly east
+of the last M9 strap. The pairs midway between them double the V6 cuts and
+bring the drop back to 1.3%, for about an eighth of the M7 tracks. The SRAMs'
+M4 supply bars connect to the M5 straps that cross them. The keep-out carries
+no strap.
 
 Routing
 -------
