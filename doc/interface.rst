@@ -193,7 +193,9 @@ capture, transform, pair search or solve is in progress. ``IDLE`` reads 0 while
 ``CORE_READY`` is 0, because the core's own idle flag is not defined before
 the divided clocks have run in reset. ``CORE_READY`` is the synchronized
 inverse of the converter-side reset. ``CONFIG_BUSY`` is 1
-while a configuration transfer is in flight. ``STATUS`` reads 0x3 after
+while a configuration transfer is in flight, and reads 0 while ``CORE_READY``
+is 0, because a transfer is withdrawn then and the core's acknowledge is not
+defined before the divided clocks have run in reset. ``STATUS`` reads 0x3 after
 both resets with the tracker disabled.
 
 Configuration and twiddle writes

@@ -75,6 +75,8 @@ module ahb_regs #(
     logic         core_ready;
     logic         core_reset_sync;
     logic         idle_sync;
+    logic         config_acknowledge_sync;
+    logic         twiddle_acknowledge_sync;
     logic         config_acknowledged;
     logic         twiddle_acknowledged;
     logic [1:0]   settle_count;
@@ -124,16 +126,22 @@ module ahb_regs #(
     sync2 u_sync_config_acknowledge (
         .clk          (hclk),
         .data         (config_acknowledge),
-        .synchronized (config_acknowledged)
+        .synchronized (config_acknowledge_sync)
     );
 
     sync2 u_sync_twiddle_acknowledge (
         .clk          (hclk),
         .data         (twiddle_acknowledge),
-        .synchronized (twiddle_acknowledged)
+        .synchronized (twiddle_acknowledge_sync)
     );
 
     assign core_ready = !core_reset_sync;
+
+    // The divided clocks stop while the converter side is in its reset, so its acknowledges are
+    // undefined at power-on until the release. They count only while the core is ready; both are
+    // 0 by the time CORE_READY rises, since the divided domains reset before the core releases.
+    assign config_acknowledged  = config_acknowledge_sync && core_ready;
+    assign twiddle_acknowledged = twiddle_acknowledge_sync && core_ready;
 
     // ADDRESS PHASE
     assign address_word = haddr[11:2];
