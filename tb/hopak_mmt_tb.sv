@@ -29,7 +29,8 @@ module hopak_mmt_tb;
     localparam logic [1:0] NONSEQ = 2'b10;
     localparam logic [1:0] SEQ = 2'b11;
 
-    localparam real HCLK_NS = 4.0;
+    localparam real HCLK_NS = 4.0;          // nominal hclk period
+    localparam real SLOW_HCLK_NS = 10.0;    // a slower fabric clock, for one part of a run
     localparam real SCAN_NS = 10.0;
     localparam int  MOST_LOADS = 256;
     localparam int  FRAME_BOUND = 9000;     // clk_adc cycles per frame at one lane, with margin
@@ -44,6 +45,7 @@ module hopak_mmt_tb;
     logic [127:0] coef_skew;
     logic         coef_load;
     logic         hclk = 1'b0;
+    real          hclk_ns = HCLK_NS;
     logic         hresetn = 1'b1;
     logic         hsel;
     logic [11:0]  haddr;
@@ -203,9 +205,9 @@ module hopak_mmt_tb;
         #(1.37);
         forever begin
             hclk = 1'b1;
-            #(HCLK_NS / 2.0);
+            #(hclk_ns / 2.0);
             hclk = 1'b0;
-            #(HCLK_NS / 2.0);
+            #(hclk_ns / 2.0);
         end
     endtask
 
@@ -454,7 +456,7 @@ module hopak_mmt_tb;
     task automatic wait_status(input logic [31:0] mask, input logic [31:0] wanted, input int most_cycles,
                                input string what, output logic [31:0] value);
         realtime limit;
-        limit = $realtime + most_cycles * HCLK_NS;
+        limit = $realtime + most_cycles * hclk_ns;
         read_status(value);
         while ((value & mask) != wanted) begin
             if ($realtime > limit) begin
@@ -482,7 +484,7 @@ module hopak_mmt_tb;
         hresetn = 1'b1;
         read_expect(REG_ID, ID_VALUE, "first access after hresetn");
         wait_status(STATUS_READY, STATUS_READY, 64, "CORE_READY after reset", value);
-        if ($realtime - released > 16 * period_ns + 6 * HCLK_NS) begin
+        if ($realtime - released > 16 * period_ns + 6 * hclk_ns) begin
             fail($sformatf("CORE_READY read 1 only %0.1f ns after adc_rst_n rose", $realtime - released));
         end
         wait_status(32'h7, 32'h3, 16, "STATUS 0x3 after both resets", value);
@@ -657,7 +659,7 @@ module hopak_mmt_tb;
         logic [31:0] value;
         logic        error;
         realtime     limit;
-        limit = $realtime + STATUS_BOUND * HCLK_NS;
+        limit = $realtime + STATUS_BOUND * hclk_ns;
         u_master.read(REG_FRAMES, value, error);
         while (value[15:0] != 16'(load)) begin
             if ($realtime > limit) begin
@@ -676,7 +678,7 @@ module hopak_mmt_tb;
         realtime     limit;
         logic [31:0] value;
         logic        error;
-        limit = $realtime + STATUS_BOUND * HCLK_NS;
+        limit = $realtime + STATUS_BOUND * hclk_ns;
         sample_irq(line);
         while (!line) begin
             if ($realtime > limit) begin
@@ -879,12 +881,15 @@ module hopak_mmt_tb;
     // The threshold case sets FRACTION where one load is solved and the next ones are frozen, so
     // a FRACTION bit that reaches the solver wrongly changes FROZEN and the coefficients. The
     // converter reset clears the solver and the maps, and the case then runs from its first frame.
+    // hclk runs at 100 MHz here, a slower fabric clock than the nominal 250 MHz, so the core takes
+    // the configuration bus within the first hclk cycle after each write instead of the second.
     task automatic check_freeze_threshold();
         logic [31:0] value;
         write_okay(REG_CTRL, 32'h0, "disable");
         wait_status(32'h7, 32'h3, 3 * FRAME_BOUND / 4, "IDLE after disable", value);
 
-        begin_group("FRACTION at the freeze threshold");
+        begin_group("FRACTION at the freeze threshold, hclk at 100 MHz");
+        hclk_ns = SLOW_HCLK_NS;
         adc_rst_n = 1'b0;
         load_case("threshold");
         repeat (40) begin
@@ -904,6 +909,7 @@ module hopak_mmt_tb;
         if (load_value[1] == '0) begin
             fail("load 1 of the threshold case left the coefficients at 0");
         end
+        hclk_ns = HCLK_NS;
         end_group();
     endtask
 
@@ -1078,6 +1084,27 @@ module hopak_mmt_tb;
         wait_status(STATUS_BUSY, 32'h0, 200, "CONFIG_BUSY after held writes", value);
         end_group();
 
+        // A twiddle write ends only when its handshake is over, so a configuration write right
+        // behind it finds no transfer in flight and completes without wait states.
+        begin_group("configuration write behind a twiddle write");
+        u_master.idle(20);
+        u_master.clear();
+        u_master.add(1'b1, REG_TWIDDLE + 12'h0CC, twiddle[51]);
+        u_master.add(1'b1, REG_AVERAGE, config_word[2]);
+        u_master.execute();
+        if (u_master.response_error[0] || u_master.response_error[1]) begin
+            fail("twiddle write or configuration write behind it got ERROR");
+        end
+        if (u_master.response_waits[0] == 0) begin
+            fail("twiddle write completed without waiting for the core's answer");
+        end
+        if (u_master.response_waits[1] != 0) begin
+            fail($sformatf("configuration write right behind a twiddle write waited %0d cycles",
+                           u_master.response_waits[1]));
+        end
+        wait_status(STATUS_BUSY, 32'h0, 200, "CONFIG_BUSY after the write behind a twiddle write", value);
+        end_group();
+
         configure(1'b1);
         wait_running();
 
@@ -1198,7 +1225,7 @@ module hopak_mmt_tb;
         end
         ready_edge = u_master.response_accepted[0];
         $display("CORE_READY read 1 %0.2f ns after adc_rst_n rose", ready_edge - released);
-        if (ready_edge - released > 16 * period_ns + 4 * HCLK_NS) begin
+        if (ready_edge - released > 16 * period_ns + 4 * hclk_ns) begin
             fail($sformatf("CORE_READY read 1 %0.2f ns after the release", ready_edge - released));
         end
         if (u_master.response_data[0][0] !== 1'b1) begin
