@@ -61,6 +61,38 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow PICTURE_DEF=$(PNR_DIR)/$*.def PICTURE=$@ PICTURE_RESOLUTION=0.15 \
 	  openroad -threads 8 -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/$*_picture.log 2>&1
 
+# HAND-OFF VIEWS
+# Liberty at SS, TT and FF from the views' constraints (no input driving cell), each corner in a session of its own;
+# the abstract LEF with the slow corner; the constraints of each mode written flat.
+VIEWS_DIR := $(BUILD)/views
+VIEWS_SDC := constraints/views.sdc
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+HANDOFF_DIR := $(BUILD)/handoff
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+
+.PHONY: views handoff
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/final.odb flow/views.tcl $(SDC_SOURCES) $(SETUP)
+	$(call pnr_view,views,$*,,$(VIEWS_SDC),views_$*)
+	@test -s $@ || { echo "views: $@ not written"; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_ss.lib
+	@test -s $@ || { echo "views: $@ not written"; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(PNR_DIR)/final.odb flow/handoff_sdc.tcl $(SDC_SOURCES) $(SETUP)
+	$(call pnr_view,handoff_sdc,ss,$*,constraints/$*.sdc,sdc_$*)
+
+# Everything the chip takes: layout, abstract, timing views, routed netlist, parasitics and constraints.
+handoff: $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN).lef $(PNR_DIR)/$(DESIGN).gds
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN).lef $(PNR_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/
+	cp $(PNR_DIR)/$(DESIGN).final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(PNR_DIR)/$(DESIGN).spef $(HANDOFF_DIR)/$(DESIGN).spef
+	@ls -l $(HANDOFF_DIR)
+
 # FLOORPLAN CHECK
 # The floorplan is judged as placement starts, the placed design for its chains,
 # and the final layout again for wires in the keep-out and above M7.

@@ -1,5 +1,9 @@
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing views are written without the driving cell, which would otherwise count into every arc of
+# the model and be counted again by the chip's own driver.
+if {![info exists sdc_views] || !$sdc_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers, which the helper finds once the tree is built.

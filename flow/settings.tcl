@@ -17,6 +17,13 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 set corners {ss SS ff FF}
 set setup_corner ss
 set hold_corners {ss ff}
+# A session that writes a hand-off view loads its one corner alone: with several loaded, the fast view takes the
+# slow corner's clock-to-output.
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners [list $::env(VIEW_CORNER) [string toupper $::env(VIEW_CORNER)]]
+  set setup_corner $::env(VIEW_CORNER)
+  set hold_corners [list $::env(VIEW_CORNER)]
+}
 
 # Extraction gives M8 and M9 no resistance, which stops the grid's own drop analysis.
 set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
