@@ -15,3 +15,17 @@ define pnr_stage
 	@if grep -E '^\[WARNING STA-[0-9]+\] .*( not found\.| does nothing)' $(PNR_DIR)/logs/$(1).log; then \
 	  echo "$(PNR_TOOL): $(1): a constraint matches nothing"; rm -f $(PNR_DIR)/$(1).odb; exit 1; fi
 endef
+
+# HAND-OFF VIEWS
+# One laypnr session a corner for the timing views, and one a mode for the flat constraints.
+# Arguments: script, corner, mode or empty, constraint files, log name.
+define pnr_view
+	@mkdir -p $(PNR_DIR)/logs $(VIEWS_DIR)
+	@echo "$(PNR_TOOL): $(5)"
+	@FLOW_DIR=$(CURDIR)/flow RESULTS_DIR=$(CURDIR)/$(PNR_DIR) DESIGN_NAME=$(DESIGN) NETLIST=$(NETLIST) SDC_FILES="$(4)" \
+	  PREVIOUS_DB=$(CURDIR)/$(PNR_DIR)/final.odb VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) \
+	  $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(5).log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/$(5).log; exit 1; }
+	@if grep -E '^\[WARNING STA-[0-9]+\] .*( not found\.| does nothing)' $(PNR_DIR)/logs/$(5).log; then \
+	  echo "$(PNR_TOOL): $(5): a constraint matches nothing"; exit 1; fi
+endef
