@@ -137,7 +137,7 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 early: $(PNR_DIR)/place.odb

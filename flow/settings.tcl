@@ -38,7 +38,9 @@ set floorplan(utilization) 0.53
 set floorplan(aspect) 1.5
 set floorplan(keepout_fraction) 0.25
 set floorplan(core_margin) 2.16
-set floorplan(die) {}                   ;# {W H} in um once the outline is frozen
+# The outline was frozen with the RTL: 53 % utilization outside the keep-out from the cell, scan and macro area of
+# that netlist (14,448.7 um2) gave this die, 31,537.1 um2.
+set floorplan(die) {217.512 144.990}
 set floorplan(keepout_layers) {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set floorplan(tap_distance) 25
 
