@@ -55,7 +55,7 @@ $(PNR_DIR)/$(DESIGN).gds: $(PNR_DIR)/final.odb
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(PNR_DIR)/logs/gds.log 2>&1
 
 # PICTURE
-picture: $(PNR_DIR)/place.png
+picture: $(PNR_DIR)/place.png $(PNR_DIR)/final.png
 
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow PICTURE_DEF=$(PNR_DIR)/$*.def PICTURE=$@ PICTURE_RESOLUTION=0.15 \
@@ -151,6 +151,8 @@ ci: model-test bench
 	$(MAKE) early
 
 # SIGN-OFF
-signoff: final gds picture
-	$(MAKE) checks
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN)
+# The project's own checks and the sign-off command both run, whatever the other's verdict; either failing fails.
+signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
+	@status=0; $(MAKE) -k checks check-floorplan check-final || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	  test $$status = 0 || echo "make signoff: an own check or the sign-off command failed"; exit $$status

@@ -71,8 +71,10 @@ It is asserted asynchronously into a two-stage reset synchronizer on
 ``clk_adc``. The synchronized reset clears the phase counter. The reset of
 the three domains is then held for at least eight more ``clk_adc`` cycles and
 released on the ``clk_adc`` edge at which the phase counter returns to 0, so
-every converter-side register leaves reset on one ``clk_d4`` edge and the
-divided clocks run during reset. Each domain receives an active-high
+every converter-side register leaves reset on one ``clk_d4`` edge. The
+divided clocks stop while the synchronizer holds the phase counter at 0, so
+the divided domains keep their state until the synchronizer releases, and
+run during the eight held cycles, which reset them. Each domain receives an active-high
 synchronous reset from a register clocked in that domain (``adc_reset``,
 ``d2_reset``, ``d4_reset``). ``hresetn`` resets ``ahb_regs`` alone through
 its own synchronizer (``h_reset``). Every other register has a synchronous
@@ -516,3 +518,29 @@ can avoid.
 
 The first frame searched is the one whose split completes the first map,
 and it is searched against that map.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9a1421c``. Its netlist, with scan flops
+swapped in, holds 7,336.1 um2 of standard cells, 800.2 um2 more for the
+scan flops and 6,312.4 um2 of SRAMs, 14,448.7 um2 in all. At 53%
+utilization outside the keep-out, with the block 1.5 times as wide as it is
+high and the keep-out a quarter of the width on a side, this gives the
+outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width
+     - Height
+     - Area
+     - Free area outside the keep-out
+   * - 217.512 um
+     - 144.990 um
+     - 31,537.1 um2
+     - 27,263.0 um2
+
+The layout scripts now hold this outline fixed. A later change to the RTL
+needs a reason from a report, a review or a failing test, and is recorded
+with it in ``runs/``.
