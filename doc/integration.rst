@@ -8,18 +8,37 @@ integration needs beyond the ports and registers of the interface notes.
 Views
 -----
 
-``make final gds`` builds the block, and these views come out of the layout
-flow under ``build/pnr``:
+``make handoff`` builds the block and collects in ``build/handoff`` what
+the chip takes:
 
-* ``hopak_mmt.gds`` and the final DEF, with the SRAMs as black boxes taken
-  from their LEF,
-* the final netlist ``hopak_mmt.final.v`` with the scan chains stitched,
-* the extracted parasitics ``hopak_mmt.spef``,
-* the constraints ``constraints/func.sdc`` and ``constraints/shift.sdc``,
-  which source ``clocks.sdc``, ``ports.sdc`` and ``crossings.sdc``.
+* ``hopak_mmt.gds``, with the SRAMs as black boxes taken from their LEF,
+* ``hopak_mmt.lef``, the abstract: pins at the block's edges, and every
+  layer that the block uses blocked over the whole die, M1 to M9,
+* ``hopak_mmt_ss.lib``, ``hopak_mmt_tt.lib`` and ``hopak_mmt_ff.lib``, the
+  block as one Liberty cell in ``func`` mode at each corner, timed on the
+  final parasitics. Each corner is written in a layout session of its own,
+  so that the fast view never takes the slow corner's delays,
+* ``hopak_mmt.v``, the final netlist with the scan chains stitched,
+* ``hopak_mmt.spef``, the extracted parasitics,
+* ``hopak_mmt_func.sdc`` and ``hopak_mmt_shift.sdc``, the constraints of
+  each mode written flat from the routed design. Port budgets that the
+  source constraints count from the clocks' mean arrival at the registers
+  are written there as the plain delays they came to.
 
-The abstract LEF and the Liberty timing model of the block are not written
-yet. They are open items of the hand-off.
+The timing views are written from ``constraints/views.sdc``: the ``func``
+constraints without the inputs' driving cell, which would otherwise count
+into every arc and be counted again by the chip's own driver. Their arcs
+carry the block's 5% derate on cells and wires, and the SRAMs' 10%, so the
+chip should not derate them again. The writer leaves out path exceptions
+that name ``-through`` or ``-to`` points. The block's only such exceptions
+are the delay bounds and hold false paths between ``hclk`` and the converter
+clocks (``constraints/crossings.sdc``), which cover paths from register to
+register inside the block and no pin, so the views lose nothing that the chip
+times. The reset inputs ``adc_rst_n`` and ``hresetn`` appear in the views with
+setup checks against ``clk_adc`` and ``hclk``; their source constraints bound
+them with ``-from`` exceptions alone. ``shift`` mode has no timing view: the chip times the scan ports from
+``hopak_mmt_shift.sdc`` and the netlist, or tests the block at its own
+pins.
 
 Placement in the chip
 ---------------------
