@@ -144,9 +144,10 @@ early: $(PNR_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-# Through global placement, with equivalence of the placed netlist and the early constraint check.
+# Through global placement, with the floorplan, SLVT and four-state reset checks and their bad cases, equivalence
+# of the placed netlist and the early constraint check.
 ci: model-test bench
-	$(MAKE) place check-floorplan check-floorplan-bad
+	$(MAKE) place check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-reset check-reset-bad
 	$(MAKE) equiv-placed PLACED_NETLIST=$(PNR_DIR)/$(DESIGN).place.v
 	$(MAKE) early
 

@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-it. They worked concrete cases through it and reported the faults they could
-show. A second review of the plan and the requirements added the cases S1 to
-S6. Every fix below is in the specification, the interface notes and the
-reference model. The last column names the testbench run (``+test=NAME``),
-model test or sign-off run that covers the case.
+The plan was reviewed before design work. The review worked concrete cases
+through it and reported the faults it could show. A second review of the plan
+and the requirements added the cases S1 to S6. Every fix below is in the
+specification, the interface notes and the reference model. The last column
+names the testbench run (``+test=NAME``), model test or sign-off run that
+covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,21 @@ model test or sign-off run that covers the case.
      - serious
      - A frame is 64 consecutive valid cycles. Capture restarts at word 0 when ``adc_valid`` falls.
      - ``valid_gaps``
+
+Found in layout
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Proposed fix
+     - Status
+   * - P1
+     - The plan asks for sixteen chains, each inside one functional domain, with lengths within 10%. The frozen netlist has 522 flops on ``clk_adc``, 558 on ``hclk``, 5,858 on ``clk_d2`` and 4,039 on ``clk_d4``. The two small domains each fill one chain of 522 and 558 flops, so the other fourteen chains would have to hold at most 580 flops each, 8,120 in all, against 9,897.
+     - minor
+     - Either twenty chains (one each for ``clk_adc`` and ``hclk``, eleven for ``clk_d2``, seven for ``clk_d4``, 522 to 580 flops), which widens ``scan_in`` and ``scan_out`` to 20 bits, or sixteen chains of about 689 flops that cross domains in ``shift`` mode, where every flop runs on ``scan_clk``, with a lockup latch at each change of domain. Both change the plan's scan section and the first changes the ports.
+     - open, listed in ``signoff/pending`` as ``floorplan_scan_balance``; the layout keeps sixteen single-domain chains of 522 to 733 flops, and the shift simulation passes through all of them
