@@ -153,7 +153,8 @@ ci: model-test bench
 
 # SIGN-OFF
 # The project's own checks and the sign-off command both run, whatever the other's verdict; either failing fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	@status=0; $(MAKE) -k checks check-floorplan check-final || status=1; \
-	  signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	  test $$status = 0 || echo "make signoff: an own check or the sign-off command failed"; exit $$status

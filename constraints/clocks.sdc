@@ -29,10 +29,26 @@ if {$sdc_mode ne "func"} {
     set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 }
 
+# SCAN CLOCK BEHIND THE GATES (LAYOUT ONLY)
+# In layout scan_clk stops at the clock gates, where clk_d2 and clk_d4 are defined. Once the tree is built, scan_d2
+# and scan_d4 carry it on through the gates, so that the shift-mode paths between the divided domains and the others,
+# the hclk synchronizers among them, are timed and repaired for hold as sign-off times them in shift mode. They are
+# not created before the tree, whose builder refuses a second clock on a pin.
+set scan_clocks {scan_clk}
+if {$sdc_mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    create_generated_clock -name scan_d2 -add -master_clock scan_clk -source [get_ports scan_clk] -divide_by 1 \
+        [get_pins u_clock_reset.u_d2_gate.u_cell/GCLK]
+    create_generated_clock -name scan_d4 -add -master_clock scan_clk -source [get_ports scan_clk] -divide_by 1 \
+        [get_pins u_clock_reset.u_d4_gate.u_cell/GCLK]
+    set_clock_uncertainty -setup 300 [get_clocks {scan_d2 scan_d4}]
+    set_clock_uncertainty -hold 8 [get_clocks {scan_d2 scan_d4}]
+    lappend scan_clocks scan_d2 scan_d4
+}
+
 # With scan_mode left free the root muxes pass scan_clk and the functional clocks to the same registers, and only
 # one of them runs at a time.
 if {$sdc_mode eq "flow"} {
-    set_clock_groups -logically_exclusive -group {clk_adc clk_d2 clk_d4 hclk} -group {scan_clk}
+    set_clock_groups -logically_exclusive -group {clk_adc clk_d2 clk_d4 hclk} -group $scan_clocks
 }
 
 # DERATES

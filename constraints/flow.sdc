@@ -16,14 +16,25 @@ set_input_delay {*}$tester -min 0 -add_delay $shift_inputs
 set_output_delay {*}$tester -max 3000 -add_delay $shift_outputs
 set_output_delay {*}$tester -min 0 -add_delay $shift_outputs
 
-# scan_clk stops at the clock gates, where clk_d2 and clk_d4 are defined, so here it reaches no register of the
-# divided domains. The scan ports get the shift hold budget on those two clocks as well, counted from their own mean
-# arrival, so that the heads and tails of their chains are repaired too. Setup in shift has nanoseconds to spare and
-# is left to scan_clk.
-foreach clock {clk_d2 clk_d4} {
+# Sign-off counts the shift budgets from scan_clk's mean arrival over every register, most of which lie in the
+# divided domains. Here scan_clk stops at the clock gates and reaches only the clk_adc-root and hclk registers. After
+# the tree, every port therefore also gets the shift hold budget counted from the mean arrival of scan_d2 and of
+# scan_d4, which carry scan_clk through the gates; before it, the scan ports take it from clk_d2 and clk_d4, so that
+# the heads and tails of their chains are repaired too. Setup in shift has nanoseconds to spare and is left to
+# scan_clk.
+if {"scan_d2" in $scan_clocks} {
+    set divided_clocks {scan_d2 scan_d4}
+    set hold_inputs [get_ports {adc_data adc_valid hsel haddr htrans hwrite hsize hburst hprot hwdata hready scan_in}]
+    set hold_outputs [get_ports {coef_gain coef_skew coef_load hrdata hreadyout hresp irq scan_out}]
+} else {
+    set divided_clocks {clk_d2 clk_d4}
+    set hold_inputs [get_ports scan_in]
+    set hold_outputs [get_ports scan_out]
+}
+foreach clock $divided_clocks {
     set divided [at_mean_arrival $clock]
-    set_input_delay {*}$divided -min 0 -add_delay [get_ports scan_in]
-    set_output_delay {*}$divided -min 0 -add_delay [get_ports scan_out]
+    set_input_delay {*}$divided -min 0 -add_delay $hold_inputs
+    set_output_delay {*}$divided -min 0 -add_delay $hold_outputs
 }
 
 # ROOT MUX SELECTS
