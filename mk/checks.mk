@@ -71,6 +71,7 @@ crossing-report: $(CHECKS_PNR_DIR)/$(CROSSING_STAGE).odb
 	  echo "Paths between clk_adc and the divided clocks are timed single-cycle in both directions."; \
 	  echo "Each corner lists every crossing endpoint with its worst setup and hold slack, any exception"; \
 	  echo "that applies to it, and the clock arrival at the crossing registers. Layout $(CROSSING_STAGE).def."; \
+	  echo "Written by make crossing-report (scripts/check_clocks.tcl), one session a corner; not edited by hand."; \
 	  for corner in $(CHECKS_CORNERS); do echo; cat $(CROSSING_RUN)/$$corner.rst; done; } > $(CHECKS_DIR)/crossings.rst
 	@for corner in $(CHECKS_CORNERS); do grep -v "^PASS" $(CROSSING_RUN)/$$corner.txt; echo; done > $(CHECKS_DIR)/crossings_excerpt.txt
 	@echo "crossing-report: $(CHECKS_DIR)/crossings.rst, excerpt in $(CHECKS_DIR)/crossings_excerpt.txt"
