@@ -49,8 +49,29 @@ Runs
      - 0
      - 0
      - 8,566
+   * - sign-off run 3, ``make signoff`` from a clean checkout
+     - ``101614a``
+     - GDS, whole sign-off, own checks
+     - +65.8 ps
+     - 0
+     - -8.2 ps (``shift`` FF, 11 endpoints)
+     - 0
+     - 0
+     - 8,574
+   * - sign-off run 4, ``SIGNOFF PASS``
+     - ``8c2187b``
+     - GDS, whole sign-off, own checks
+     - +63.1 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 8,599
 
 Records: ``01_trial_synthesis.rst``, ``02_first_signoff.rst``,
-``03_second_signoff.rst``. ``signoff.csv`` holds the figures of run 2, as
-the sign-off command recorded them. ``layout.png`` is the final layout of
-run 2.
+``03_second_signoff.rst``, ``04_third_signoff.rst``,
+``05_fourth_signoff.rst``. ``signoff.csv`` holds the figures of run 4, as
+the sign-off command recorded them (``--record``). ``layout.png`` is the
+final layout of run 4. ``crossings.rst`` is the crossing report of run 4's
+layout, written by ``make crossing-report``, and ``crossings_excerpt.txt``
+its summary lines.

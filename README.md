@@ -12,57 +12,98 @@ pair-search lane and about 54,000 placed standard cells.
 
 ![Layout](runs/layout.png)
 
-The block is **not signed off**. The last whole run of the sign-off command
-(run 2 in `runs/`, on the layout of commit `51b9fd7`) ends `SIGNOFF OPEN`:
-27 checks pass, including timing in both modes at SS, TT and FF, DRC, LVS,
-IR drop, crossings, equivalence and gate-level simulation, and one is open,
-the mutant score (25 of 30 caught, 26 needed). The open items, with their
-figures, are listed in `signoff/pending`:
+The block is **signed off**: the whole run of the sign-off command on the
+layout of commit `8c2187b` (run 4 in `runs/`, `runs/05_fourth_signoff.rst`)
+ends `SIGNOFF PASS`, with 28 checks passed: the testbench, coverage and
+mutants; gate-level simulation; equivalence with the RTL; crossings; timing
+in `func` and `shift` at SS, TT and FF; slew, capacitance and clocks; DRC,
+LVS and routing; power and IR drop. The project's own checks ran on the same
+layout (`make signoff`).
 
-- mutants, 25 of 30 caught over all modules,
-- scan chain balance, 733 against 522 flops, which sixteen chains each
-  inside one clock domain cannot meet,
-- the four-state reset check, which finds one status bit unknown while the
-  converter side is still in its power-on reset.
+The RTL is frozen at commit `9a1421c`, with the outline 217.512 x 144.990 um
+(31,537.1 um2), as `doc/spec.rst` (section RTL freeze) states.
 
-The RTL is not frozen yet. The abstract LEF, the Liberty timing model and
-the crossing report excerpt are not yet part of the hand-off.
+Open, with reasons, in `signoff/pending` and `doc/design_review.rst` (P1):
+
+- Scan chain balance. The layout has the sixteen chains of the plan, each
+  inside one clock domain, 522 to 733 flops long, against a limit of 10%.
+  With 522 flops on `clk_adc` and 558 on `hclk`, sixteen single-domain
+  chains cannot be balanced; twenty chains, or chains that cross domains in
+  `shift` with lockup latches, would be. `make check-floorplan` reports the
+  rule as failing and passes only because it is listed.
+
+Known weaknesses of the verification:
+
+- Three of the thirty mutants drawn over all modules survive (27 caught,
+  26 needed), and one of the twenty in control logic (19 caught, 14
+  needed): the `AVERAGE` clamp above 8, which needs a map period of 256
+  frames and more than the bench's time budget; the phase counter's reset
+  value and the scan clock's polarity at the root mux, which no functional
+  run sees at the pins (the frame content is the same under a one-word
+  shift of the capture, and `scan_clk` runs only in `shift`); and, among the
+  control mutants, the comparison that marks the transform's last output
+  step, whose inversion no run detects and whose effect has not been
+  traced.
+- The SRAM timing views are typical only, so paths through the SRAMs, and
+  the power and IR drop figures, are estimates.
+- ASAP7 has no antenna rules and no LVS deck with devices; sign-off traced
+  metal and vias to the cells' pins.
 
 ## Targets and results
 
-Figures from whole sign-off run 2 (`runs/03_second_signoff.rst`) unless a
-row names another source.
+Figures from whole sign-off run 4 (`runs/05_fourth_signoff.rst`) and, for the
+rows marked *own*, from the project's own checks on the same layout.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup at SS, `func` (5% OCV, 3% uncertainty) | >= 0 | +61.8 ps |
-| Hold at SS / FF, `func` (8 ps uncertainty) | >= 0 | +26.7 / +9.3 ps |
-| Setup / hold at SS, `shift` (`scan_clk` 100 MHz) | >= 0 | +5,976 / +26.7 ps |
-| Hold at FF, `shift` | >= 0 | +4.6 ps |
-| Insertion delay, `clk_adc` / divided clocks (SS, mean at registers) | 350 / 420 ps | 277 / 268 to 271 ps |
-| Skew within a domain, between `clk_adc` and divided clocks | 80 ps | 32.8 ps worst (sign-off clock skew) |
-| Port skew at port registers | 5% or 30 ps | 24.3 ps |
-| Static IR drop per rail | 2.5% | 1.28% |
-| Power, workload run | | 62.2 mW |
-| Router violations, DRC markers | 0 | 0, 0 |
-| Placed standard cells | about 52,000 | 54,550 (51,982 at placement) |
-| Die | W = 1.5 H | 217.5 x 145.0 um |
-| Utilization at placement, outside the keep-out | 53% | within 53% +- 1, `make check-floorplan` |
-| SLVT share | 28% | 3.7% of the synthesized netlist |
+| Setup at SS, `func` (5% OCV, 3% uncertainty) | >= 0 | +63.1 ps |
+| Hold at SS / TT / FF, `func` (8 ps uncertainty) | >= 0 | +29.4 / +18.2 / +9.4 ps |
+| Setup at SS, `shift` (`scan_clk` 100 MHz) | >= 0 | +5,977 ps |
+| Hold at SS / TT / FF, `shift` | >= 0 | +29.4 / +18.2 / +9.4 ps |
+| Insertion delay at SS, `clk_adc` / divided clocks (*own*, latest register) | 350 / 420 ps | 313.7 / 308.7 ps |
+| Skew within a domain (*own*, SS) | 80 ps | 24.0 ps |
+| Skew between `clk_adc` and a divided clock at the crossing registers (*own*, every corner) | 80 ps | 26.7 ps |
+| Port skew at port registers | 44 ps (`clk_adc`) | 13.7 ps |
+| Static IR drop per rail | 2.5% | 1.28% VDD, 1.16% VSS |
+| Power, workload run, TT | | 62.3 mW (48.5 mW in the SRAMs, estimate) |
+| Router violations, DRC markers beyond a stock block's | 0 | 0, 0 |
+| Placed standard cells | about 52,000 | 54,691 |
+| Die (outline frozen at RTL freeze) | W = 1.5 H | 217.512 x 144.990 um, 31,537.1 um2 |
+| Utilization at placement, outside the keep-out (*own*) | 53% | 53.00% |
+| Keep-out: cells, macros, pins, signal wires (*own*) | none | none |
+| SLVT share (*own*) | 28% | 3.4% synthesized, 5.1% final |
+| Four-state reset simulation, unknown control outputs (*own*) | none | none of 5,390 checks |
+| Scan shift through every chain (*own*) | all pass | 16 chains pass |
+| Scan chains, balance (*own*) | 16 chains, 10% | 16 chains, 40% (**open**) |
 | Frame interval, one lane | 3,584 `clk_d2` cycles | 3,542 (ratio 0.988) |
 | Line / branch coverage | 90% | 99.5% / 98.3% |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 / 17 |
-| Scan chains, balance | 16 chains, 10% | 16 chains, 40% (open) |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 19 |
+
+The crossing report, every path between `clk_adc` and `clk_d2` or `clk_d4`
+at SS, TT and FF with its slack, exceptions (none) and the clock arrival at
+the crossing registers, is `runs/crossings.rst` (summary in
+`runs/crossings_excerpt.txt`).
 
 ## Building
 
-The test command is `make ci`. It runs the model tests, the testbench and
-its mutants under the sign-off command, synthesis, the layout through
-placement with the floorplan check, equivalence of the placed netlist with
-the RTL and the early constraint check. `make signoff` builds the block to
-GDS, runs the project's own checks and then the whole sign-off command.
-Other targets: `make synth`, `make place`, `make final gds picture`,
-`make checks`, `make cases` (regenerates the bench vectors from the model).
+The test command is `make ci`. It runs the model tests, the testbench with
+its coverage and mutants under the sign-off command, synthesis, the layout
+through placement with the floorplan check, the SLVT and four-state reset
+checks with their bad inputs, equivalence of the placed netlist with the RTL
+and the early constraint check.
+
+`make signoff` builds the block to GDS, draws the pictures, writes the
+hand-off views, runs the project's own checks (`make checks`,
+`check-floorplan`, `check-final`) and then the whole sign-off command; it
+fails if either fails. `make signoff SIGNOFF_ARGS=--record` also renews
+`runs/signoff.csv`. From a clean checkout it took 25 minutes (run 3).
+
+`make handoff` collects what the chip takes in `build/handoff`: GDS, abstract
+LEF, Liberty at SS, TT and FF, the routed netlist, SPEF and the flat
+constraints of both modes (`doc/integration.rst`). Other targets: `make
+synth`, `make place`, `make final gds picture`, `make views`, `make checks`,
+`make checks-bad` (each own check on a bad input), `make crossing-report`,
+`make cases` (regenerates the bench vectors from the model).
 
 Results go to `build/`, which may be a link to a cache folder.
 
