@@ -21,7 +21,9 @@ LVS and routing; power and IR drop. The project's own checks ran on the same
 layout (`make signoff`).
 
 The RTL is frozen at commit `9a1421c`, with the outline 217.512 x 144.990 um
-(31,537.1 um2), as `doc/spec.rst` (section RTL freeze) states.
+(31,537.1 um2), as `doc/spec.rst` (section RTL freeze) states. The layout
+scripts hold that outline, and `signoff/hopak_mmt.toml` bounds `die_area_um2`
+by it (checked in `--only placement,bench,goals` after run 4).
 
 Open, with reasons, in `signoff/pending` and `doc/design_review.rst` (P1):
 
