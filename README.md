@@ -38,8 +38,10 @@ Known weaknesses of the verification:
 
 - Three of the thirty mutants drawn over all modules survive (27 caught,
   26 needed), and one of the twenty in control logic (19 caught, 14
-  needed): the `AVERAGE` clamp above 8, which needs a map period of 256
-  frames and more than the bench's time budget; the phase counter's reset
+  needed): the clamp of `AVERAGE` to 8 in `frame_seq`, which by reading
+  the RTL changes no output (the map period counter saturates at 256 frames
+  for every value from 8 up, and `power_map` clamps its own shift), though
+  the command's proof did not decide it; the phase counter's reset
   value and the scan clock's polarity at the root mux, which no functional
   run sees at the pins (the frame content is the same under a one-word
   shift of the capture, and `scan_clk` runs only in `shift`); and, among the
