@@ -43,10 +43,10 @@ Known weaknesses of the verification:
   for every value from 8 up, and `power_map` clamps its own shift), though
   the command's proof did not decide it; the phase counter's reset
   value and the scan clock's polarity at the root mux, which no functional
-  run sees at the pins (by reasoning, not simulation: the wrong reset value
-  releases the core one `clk_adc` cycle early, which shifts every frame by
-  one word and leaves the bin powers and image correlations of the test
-  tones unchanged; and `scan_clk` runs only in `shift`); and, among the
+  run sees at the pins (by reading the RTL, not traced in simulation: the wrong
+  reset value moves the divided clocks' phase and the core's release by one
+  `clk_adc` cycle, and the runs hold such latencies to bounds, not to the
+  cycle; `scan_clk` runs only in `shift`); and, among the
   control mutants, the comparison that marks the transform's last output
   step, whose inversion no run detects and whose effect has not been
   traced.
