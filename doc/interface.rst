@@ -53,7 +53,7 @@ Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output drives
      - out
      - south
      - ``clk_adc``
-     - high for the first cycle in which new coefficients are on the pins
+     - high for the first cycle in which new coefficients are on the pins. The release of ``adc_rst_n`` fixes the phase of the divided clocks, so counting the ``clk_adc`` edges from the first one after ``adc_rst_n`` rises, ``coef_load`` rises only on edges ``4k+3``
    * - ``hclk``
      - in
      - north

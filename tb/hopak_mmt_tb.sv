@@ -314,6 +314,7 @@ module hopak_mmt_tb;
     // checks that the pins move only with coef_load and are cleared by the converter-side reset.
     longint       adc_cycle = 0;
     int           adc_reset_edges = 0;
+    longint       adc_release_edges = 0;    // clk_adc edges since adc_rst_n rose, the first counted as 1
     int           load_count = 0;
     bit           compare_loads = 0;
     longint       load_cycle [MOST_LOADS];
@@ -347,8 +348,10 @@ module hopak_mmt_tb;
         adc_cycle++;
         if (!adc_rst_n) begin
             adc_reset_edges++;
+            adc_release_edges = 0;
         end else begin
             adc_reset_edges = 0;
+            adc_release_edges++;
         end
         #(adc_sample_ns);
         pins = {coef_skew, coef_gain};
@@ -360,6 +363,12 @@ module hopak_mmt_tb;
         end else if (coef_load) begin
             if (load_last) begin
                 fail("coef_load high for a second cycle");
+            end
+            // The phase counter starts from 0 when the reset synchronizer releases on the second edge,
+            // so phase 0 ends on edges 4k+3 and coef_load rises only there.
+            if (!load_last && adc_release_edges % 4 != 3) begin
+                fail($sformatf("coef_load rose on clk_adc edge %0d after adc_rst_n rose, not on an edge 4k+3",
+                               adc_release_edges));
             end
             if (load_count + 1 < MOST_LOADS) begin
                 load_count++;
