@@ -355,7 +355,9 @@ module hopak_mmt_tb;
         end
         #(adc_sample_ns);
         pins = {coef_skew, coef_gain};
-        if (!adc_rst_n) begin
+        if (scan_mode) begin
+            // The converter side runs on scan_clk; the scan-mode group checks the pins itself.
+        end else if (!adc_rst_n) begin
             if (adc_reset_edges >= 3 && (pins != '0 || coef_load !== 1'b0)) begin
                 fail($sformatf("converter reset edge %0d: coef_load %0b, %s", adc_reset_edges, coef_load,
                                coefficient_text(pins)));
@@ -1158,7 +1160,8 @@ module hopak_mmt_tb;
 
     // The converter-side reset alone, in mid-frame with a write held, and again with a held twiddle write.
     task automatic test_reset_adc();
-        logic [31:0] value;
+        logic [31:0]  value;
+        logic [255:0] coefficients;
         logic        error;
         realtime     released;
         realtime     ready_edge;
@@ -1246,6 +1249,45 @@ module hopak_mmt_tb;
 
         begin_group("loads after the converter reset");
         follow_loads(1, loads_expected, 0, 1);
+        end_group();
+
+        // With scan_mode high the root muxes pass scan_clk, so the converter side runs on its rising
+        // edges. A converter reset then clears the coefficient pins after a rising edge of scan_clk,
+        // and no pin changes after a falling one. scan_mode changes while scan_clk is low.
+        begin_group("converter reset on scan_clk");
+        coefficients = {coef_skew, coef_gain};
+        if (coefficients == '0) begin
+            fail("the coefficients are 0 before the reset in scan mode, so their clearing cannot be seen");
+        end
+        @(negedge scan_clk);
+        #(1.0);
+        scan_mode = 1'b1;
+        #(0.5);
+        adc_rst_n = 1'b0;
+        for (int cycle = 0; cycle < 6; cycle++) begin
+            @(negedge scan_clk);
+            #(1.0);
+            if ({coef_skew, coef_gain} !== coefficients) begin
+                fail($sformatf("coefficient pins changed after falling edge %0d of scan_clk: %s", cycle + 1,
+                               coefficient_text({coef_skew, coef_gain})));
+            end
+            @(posedge scan_clk);
+            #(1.0);
+            coefficients = {coef_skew, coef_gain};
+        end
+        if (coefficients !== '0) begin
+            fail($sformatf("converter reset in scan mode left %s", coefficient_text(coefficients)));
+        end
+        @(negedge scan_clk);
+        #(1.0);
+        scan_mode = 1'b0;
+        repeat (40) begin
+            @(posedge clk_adc);
+        end
+        restart_loads();
+        #(period_ns * 0.37);
+        adc_rst_n = 1'b1;
+        wait_status(32'h7, 32'h3, 40, "STATUS 0x3 after the converter reset in scan mode", value);
         end_group();
 
         begin_group("converter reset with a held twiddle write");
