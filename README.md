@@ -36,20 +36,18 @@ Open, with reasons, in `signoff/pending` and `doc/design_review.rst` (P1):
 
 Known weaknesses of the verification:
 
-- Three of the thirty mutants drawn over all modules survive (27 caught,
+- One of the thirty mutants drawn over all modules survives (29 caught,
   26 needed), and one of the twenty in control logic (19 caught, 14
-  needed): the clamp of `AVERAGE` to 8 in `frame_seq`, which by reading
-  the RTL changes no output (the map period counter saturates at 256 frames
-  for every value from 8 up, and `power_map` clamps its own shift), though
-  the command's proof did not decide it; the phase counter's reset
-  value and the scan clock's polarity at the root mux, which no functional
-  run sees at the pins (by reading the RTL, not traced in simulation: the wrong
-  reset value moves the divided clocks' phase and the core's release by one
-  `clk_adc` cycle, and the runs hold such latencies to bounds, not to the
-  cycle; `scan_clk` runs only in `shift`); and, among the
-  control mutants, the comparison that marks the transform's last output
-  step, whose inversion no run detects and whose effect has not been
-  traced.
+  needed). The first is the clamp of `AVERAGE` to 8 in `frame_seq`, which by
+  reading the RTL changes no output: the map period counter saturates at 256
+  frames for every value from 8 up, and `power_map` clamps its own shift;
+  the command's proof did not decide it. The second inverts the comparison
+  that marks the transform's last output step, so that `done` pulses
+  through the whole last stage instead of once at its end. With that change
+  made by hand, the workload run ended every transform on the same `clk_d2`
+  edge as without it, because the end also waits for the power map
+  (`map_busy`), which finishes later; a test would have to make the power
+  map finish first.
 - The SRAM timing views are typical only, so paths through the SRAMs, and
   the power and IR drop figures, are estimates.
 - ASAP7 has no antenna rules and no LVS deck with devices; sign-off traced
