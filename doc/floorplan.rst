@@ -32,21 +32,23 @@ rounded to whole rows (0.27 um) and whole sites (0.054 um).
    * - Quantity
      - Value
    * - Standard cells after synthesis
-     - 8,191.2 um2
-   * - Added by the scan swap (11,534 flops)
-     - 840.8 um2
+     - 7,336.1 um2
+   * - Added by the scan swap (10,977 flops)
+     - 800.2 um2
    * - Macros
      - 6,312.4 um2
    * - Die
-     - 223.992 x 149.310 um
+     - 217.512 x 144.990 um
    * - Keep-out
-     - 55.998 x 55.890 um
+     - 54.378 x 54.270 um
    * - Utilization outside the keep-out
      - 52.99%
 
-The specification's first estimate (8,000 um2 of cells, 211 x 141 um) did not count the
-scan swap. The outline joins the sign-off limits at RTL freeze, and is then
-set in the flow's settings instead of derived.
+The figures are those of the netlist at RTL freeze (commit ``9a1421c``). The
+specification's first estimate (8,000 um2 of cells, 211 x 141 um) did not
+count the scan swap. Since the freeze the outline is set in the flow's
+settings instead of derived, and the sign-off configuration bounds
+``die_area_um2`` by it.
 
 Keep-out
 --------
