@@ -12,9 +12,9 @@ pair-search lane and about 54,000 placed standard cells.
 
 ![Layout](runs/layout.png)
 
-The block is **signed off**: the whole run of the sign-off command on the
-layout of commit `8c2187b` (run 4 in `runs/`, `runs/05_fourth_signoff.rst`)
-ends `SIGNOFF PASS`, with 28 checks passed: the testbench, coverage and
+The block is **signed off**: the whole run of the sign-off command on
+commit `7667b32` (run 5 in `runs/`, `runs/06_fifth_signoff.rst`), with the
+layout of commit `8c2187b`, ends `SIGNOFF PASS`, with 28 checks passed: the testbench, coverage and
 mutants; gate-level simulation; equivalence with the RTL; crossings; timing
 in `func` and `shift` at SS, TT and FF; slew, capacitance and clocks; DRC,
 LVS and routing; power and IR drop. The project's own checks ran on the same
@@ -55,8 +55,9 @@ Known weaknesses of the verification:
 
 ## Targets and results
 
-Figures from whole sign-off run 4 (`runs/05_fourth_signoff.rst`) and, for the
-rows marked *own*, from the project's own checks on the same layout.
+Figures from whole sign-off run 5 (`runs/06_fifth_signoff.rst`; the layout
+figures equal run 4's, `runs/05_fourth_signoff.rst`) and, for the rows marked
+*own*, from the project's own checks on the same layout.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -81,7 +82,7 @@ rows marked *own*, from the project's own checks on the same layout.
 | Scan chains, balance (*own*) | 16 chains, 10% | 16 chains, 40% (**open**) |
 | Frame interval, one lane | 3,584 `clk_d2` cycles | 3,542 (ratio 0.988) |
 | Line / branch coverage | 90% | 99.5% / 98.3% |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 19 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 19 |
 
 The crossing report, every path between `clk_adc` and `clk_d2` or `clk_d4`
 at SS, TT and FF with its slack, exceptions (none) and the clock arrival at
