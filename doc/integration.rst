@@ -13,7 +13,11 @@ the chip takes:
 
 * ``hopak_mmt.gds``, with the SRAMs as black boxes taken from their LEF,
 * ``hopak_mmt.lef``, the abstract: pins at the block's edges, and every
-  layer that the block uses blocked over the whole die, M1 to M9,
+  layer that the block uses, M1 to M9, blocked over the die but the keep-out
+  square at the south-east corner, which carries no obstruction so that the
+  chip can place the PLL and route there. The kit's technology LEF has no
+  OVERLAP layer, so the abstract's size is the full rectangle and the PLL
+  overlaps it,
 * ``hopak_mmt_ss.lib``, ``hopak_mmt_tt.lib`` and ``hopak_mmt_ff.lib``, the
   block as one Liberty cell in ``func`` mode at each corner, timed on the
   final parasitics. Each corner is written in a layout session of its own,
