@@ -1,10 +1,12 @@
 source [file join $::env(FLOW_DIR) settings.tcl]
 
 # KEEP-OUT
-# The square of side W/4 at the south-east corner of the die, less the snap
-# tolerance on its inner edges, as the floorplan check defines it.
+# The square of side W/4 at the south-east corner of the die, whole. The
+# floorplan check allows a snap tolerance on its inner edges, but the abstract
+# LEF leaves the whole square free for the chip, so nothing of the block may
+# lie in it at all.
 set keepout_share 0.25
-set grid_tolerance 0.6                  ;# um
+set grid_tolerance 0.0                  ;# um
 
 set failed 0
 proc result {rule ok detail} {
