@@ -11,12 +11,13 @@ KEEPOUT_STAGE ?= final
 SCAN_STAGE ?= place
 
 .PHONY: checks checks-bad check-slvt check-slvt-final check-slvt-bad check-clocks check-clocks-bad crossing-report \
-  check-keepout check-keepout-bad check-scan check-scan-bad
+  check-keepout check-keepout-bad check-scan check-scan-bad check-views check-views-bad
 
 # ALL CHECKS
 # In sequence, because the clock check already runs its corners side by side.
-checks: check-reset check-slvt check-slvt-final check-clocks-cts check-clocks-final crossing-report check-keepout check-scan
-checks-bad: check-reset-bad check-slvt-bad check-clocks-bad check-keepout-bad check-scan-bad
+checks: check-reset check-slvt check-slvt-final check-clocks-cts check-clocks-final crossing-report check-keepout check-scan \
+  check-views
+checks-bad: check-reset-bad check-slvt-bad check-clocks-bad check-keepout-bad check-scan-bad check-views-bad
 
 # SLVT SHARE
 check-slvt: $(CHECKS_NETLIST)
@@ -130,3 +131,22 @@ check-scan-bad: $(CHECKS_PNR_DIR)/$(SCAN_STAGE).odb
 	@grep -q '^SCAN chain .* [1-9][0-9]* wrong' $(CHECKS_DIR)/scan/bad/shift.log || { echo "check-scan-bad: no chain failed"; exit 1; }
 	@grep '^SCAN chain .* [1-9][0-9]* wrong' $(CHECKS_DIR)/scan/bad/shift.log
 	@echo "check-scan failed the bad case as expected"
+
+# HAND-OFF VIEWS
+# The abstract and the three timing views against the final layout.
+VIEWS_CHECK_FILES = $(1)/hopak_mmt.lef $(foreach corner,ss tt ff,$(1)/hopak_mmt_$(corner).lib)
+
+check-views: $(CHECKS_PNR_DIR)/final.odb
+	@for file in $(CHECKS_PNR_DIR)/final.def $(call VIEWS_CHECK_FILES,build/views); do \
+	  test -r $$file || { echo "check-views: cannot read $$file (make views)"; exit 1; }; done
+	@python3 scripts/check_views.py $(CHECKS_PNR_DIR)/final.def $(call VIEWS_CHECK_FILES,build/views)
+
+# A LEF without a pin and with an obstruction in the keep-out, and a fast view with the slow arcs.
+check-views-bad: $(CHECKS_PNR_DIR)/final.odb
+	@mkdir -p $(CHECKS_DIR)
+	@python3 tests/cases/views_bad.py build/views $(CHECKS_DIR)/views_bad
+	@if python3 scripts/check_views.py $(CHECKS_PNR_DIR)/final.def $(call VIEWS_CHECK_FILES,$(CHECKS_DIR)/views_bad) \
+	  > $(CHECKS_DIR)/views_bad.log 2>&1; then cat $(CHECKS_DIR)/views_bad.log; echo "check-views passed the bad case"; exit 1; fi
+	@for rule in $$(sed -n 's/^# expect: //p' tests/cases/views_bad.py); do \
+	  grep -q "^FAIL $$rule:" $(CHECKS_DIR)/views_bad.log || { echo "check-views missed $$rule"; exit 1; }; done
+	@echo "check-views failed the bad case as expected"
