@@ -79,6 +79,7 @@ figures equal run 4's, `runs/05_fourth_signoff.rst`) and, for the rows marked
 | SLVT share (*own*) | 28% | 3.4% synthesized, 5.1% final |
 | Four-state reset simulation, unknown control outputs (*own*) | none | none of 5,390 checks |
 | Scan shift through every chain (*own*) | all pass | 16 chains pass |
+| Hand-off views: abstract pins, free keep-out, one corner per Liberty view (*own*, `make check-views`) | all pass | all pass (after run 5) |
 | Scan chains, balance (*own*) | 16 chains, 10% | 16 chains, 40% (**open**) |
 | Frame interval, one lane | 3,584 `clk_d2` cycles | 3,542 (ratio 0.988) |
 | Line / branch coverage | 90% | 99.5% / 98.3% |
