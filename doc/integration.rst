@@ -54,9 +54,10 @@ Placement in the chip
   side, holds no cell, pin, strap or signal wire of the block. The chip
   places the converter's clock PLL there.
 * Signals use M1 to M7. The supply pins are M9 straps over the whole block
-  outside the keep-out. The static IR drop of the block alone was 1.36% of
-  the supply in the first whole sign-off run, out of the 2.5% allowed for
-  each rail, so the chip's grid above the block has the rest.
+  outside the keep-out. The static IR drop of the block alone, fed at its
+  M9 pin shapes, was 1.28% on VDD and 1.16% on VSS in the signed-off run
+  (run 5), out of the 2.5% allowed for each rail, so the chip's grid above
+  the block has the rest. The SRAMs' power is an estimate.
 
 Clocks
 ------
@@ -66,9 +67,11 @@ two and four with clock gates at its root, next to the ``clk_adc`` pin, so
 no divided clock crosses the block boundary. ``hclk`` is asynchronous to
 ``clk_adc``. The port budgets count from the mean clock arrival at the
 block's registers, which the chip balances against its own tree. The
-insertion delay measured at the slow corner is about 280 ps for ``clk_adc``
-and the divided clocks and about 150 ps for ``hclk`` (first whole sign-off
-run).
+mean clock arrival at the registers at the slow corner is 276 ps for
+``clk_adc``, 270 ps for ``clk_d2``, 274 ps for ``clk_d4`` and 143 ps for
+``hclk`` (signed-off run 5), and at the fast corner 164, 157, 169 and
+86 ps. The timing views carry these arrivals in
+their arcs.
 
 Resets
 ------
