@@ -76,10 +76,19 @@ Runs
      - 0
      - 0
      - 8,599
+   * - sign-off run 6, ``SIGNOFF PASS``, ``make signoff`` from a clean checkout
+     - ``07ac84f``
+     - GDS, views, whole sign-off, own checks
+     - +63.1 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 8,599
 
 Records: ``01_trial_synthesis.rst``, ``02_first_signoff.rst``,
 ``03_second_signoff.rst``, ``04_third_signoff.rst``,
-``05_fourth_signoff.rst``, ``06_fifth_signoff.rst``. ``signoff.csv`` holds
+``05_fourth_signoff.rst``, ``06_fifth_signoff.rst``, ``07_clean_signoff.rst``. ``signoff.csv`` holds
 the figures of runs 4 and 5, which are equal, as the sign-off command
 recorded them (``--record``). ``layout.png`` is the
 final layout of run 4. ``crossings.rst`` is the crossing report of run 4's

@@ -102,7 +102,9 @@ and the early constraint check.
 hand-off views, runs the project's own checks (`make checks`,
 `check-floorplan`, `check-final`) and then the whole sign-off command; it
 fails if either fails. `make signoff SIGNOFF_ARGS=--record` also renews
-`runs/signoff.csv`. From a clean checkout it took 25 minutes (run 3).
+`runs/signoff.csv`. From a clean checkout of commit `07ac84f` it took 17
+minutes and ended `SIGNOFF PASS` with every own check passing but the
+listed scan balance (run 6, `runs/07_clean_signoff.rst`).
 
 `make handoff` collects what the chip takes in `build/handoff`: GDS, abstract
 LEF, Liberty at SS, TT and FF, the routed netlist, SPEF and the flat
