@@ -47,7 +47,7 @@ rounded to whole rows (0.27 um) and whole sites (0.054 um).
 The figures are those of the netlist at RTL freeze (commit ``9a1421c``). The
 specification's first estimate (8,000 um2 of cells, 211 x 141 um) did not
 count the scan swap. Since the freeze the outline is set in the flow's
-settings instead of derived, and the sign-off configuration bounds
+settings instead of derived, and the locked limits of the sign-off bound
 ``die_area_um2`` by it.
 
 Keep-out

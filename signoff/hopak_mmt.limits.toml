@@ -77,3 +77,8 @@ load_ff = 10
 figure = "frame_interval_ratio"   # measured frame interval over max(2700, 3584/lanes) clk_d2 cycles
 value = "bench_frame_cycles / max(2700, 3584 / bench_lanes)"
 max = 1.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"           # 217.512 x 144.990 um, fixed at RTL freeze
+max = 31537.1

@@ -81,10 +81,3 @@ from = ["u_ahb_regs.status_copy"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the scan outputs are driven by the last flop of each chain and are not used in functional operation"
-
-# OUTLINE
-# Frozen with the RTL (doc/spec.rst, RTL freeze): 217.512 x 144.990 um, which 53 % utilization outside the keep-out
-# gives from the frozen netlist's cell, scan and macro area.
-[[goal]]
-figure = "die_area_um2"
-max = 31537.1

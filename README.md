@@ -22,7 +22,7 @@ layout (`make signoff`).
 
 The RTL is frozen at commit `9a1421c`, with the outline 217.512 x 144.990 um
 (31,537.1 um2), as `doc/spec.rst` (section RTL freeze) states. The layout
-scripts hold that outline, and `signoff/hopak_mmt.toml` bounds `die_area_um2`
+scripts hold that outline, and the locked limits (`signoff/hopak_mmt.limits.toml`) bound `die_area_um2`
 by it (checked in `--only placement,bench,goals` after run 4).
 
 Open, with reasons, in `signoff/pending` and `doc/design_review.rst` (P1):
