@@ -14,6 +14,6 @@ source [file join $sdc_dir ports.sdc]
 source [file join $sdc_dir crossings.sdc]
 
 # SCAN OUTPUTS
+# The chains leave through AND gates with scan_en, so with scan_en at 0 the scan outputs are constant and have no
+# timed path.
 set_output_delay {*}$converter 0 [get_ports scan_out]
-# The chain ends drive the scan outputs, which nothing reads in functional mode.
-set_false_path -to [get_ports scan_out]

@@ -40,6 +40,11 @@ what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]"]
 reason = "the slave takes every beat as a single transfer, so sequential and non-sequential beats are alike, and ignores the protection attributes, as the interface notes state"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at each change of clock domain along a scan chain, placed at stitching; open while their clock is low, they hold the bit for half a scan_clk period so that shift hold does not depend on the skew between two clock trees"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -75,9 +80,7 @@ scheme = "qualified"
 from = ["u_frame_seq.status_bus", "u_frame_seq.twiddle_accepted"]
 reason = "the status bus and the twiddle answer are held until the acknowledge, and copied by hclk once the synchronized request or acknowledge is high"
 
-[[crossing]]
-scheme = "other"
-from = ["u_ahb_regs.status_copy"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the scan outputs are driven by the last flop of each chain and are not used in functional operation"
+# Chain 0 runs from its hclk segment through scan_lockup_0_0 into its clk_d2 segment (u_frame_seq.staged[55]). The
+# path carries data only in shift mode, where both segments run on scan_clk, and the hclk to clk_d2 max-delay bounds
+# it in functional timing. It has no entry: with scan_en at 0 in func the scan input is deselected and the search
+# finds no crossing there, shift mode is not searched, and an entry that matches no crossing fails.
