@@ -8,16 +8,16 @@ CHECKS_OPENROAD = openroad -no_splash -threads 1 -exit
 CLOCK_STAGE ?= cts
 CROSSING_STAGE ?= final
 KEEPOUT_STAGE ?= final
-SCAN_STAGE ?= place
+SCAN_STAGE ?= final
 
 .PHONY: checks checks-bad check-slvt check-slvt-final check-slvt-bad check-clocks check-clocks-bad crossing-report \
-  check-keepout check-keepout-bad check-scan check-scan-bad check-views check-views-bad
+  check-keepout check-keepout-bad check-scan check-scan-bad check-scan-lockup-bad check-views check-views-bad
 
 # ALL CHECKS
 # In sequence, because the clock check already runs its corners side by side.
 checks: check-reset check-slvt check-slvt-final check-clocks-cts check-clocks-final crossing-report check-keepout check-scan \
   check-views
-checks-bad: check-reset-bad check-slvt-bad check-clocks-bad check-keepout-bad check-scan-bad check-views-bad
+checks-bad: check-reset-bad check-slvt-bad check-clocks-bad check-keepout-bad check-scan-bad check-scan-lockup-bad check-views-bad
 
 # SLVT SHARE
 check-slvt: $(CHECKS_NETLIST)
@@ -131,6 +131,18 @@ check-scan-bad: $(CHECKS_PNR_DIR)/$(SCAN_STAGE).odb
 	@grep -q '^SCAN chain .* [1-9][0-9]* wrong' $(CHECKS_DIR)/scan/bad/shift.log || { echo "check-scan-bad: no chain failed"; exit 1; }
 	@grep '^SCAN chain .* [1-9][0-9]* wrong' $(CHECKS_DIR)/scan/bad/shift.log
 	@echo "check-scan failed the bad case as expected"
+
+# Each lockup latch counted as a bit in the chain description: exactly the chains with a latch must fail.
+check-scan-lockup-bad: $(CHECKS_PNR_DIR)/$(SCAN_STAGE).odb
+	$(call scan_trace,$(SCAN_STAGE),$(CHECKS_DIR)/scan/lockup_bad)
+	@tclsh tests/cases/scan_lockup_bit_bad.tcl $(CHECKS_DIR)/scan/lockup_bad/chains.svh
+	$(call scan_simulation,$(CHECKS_DIR)/scan/lockup_bad)
+	@if test "$$(cat $(CHECKS_DIR)/scan/lockup_bad/shift.status)" = 0; then echo "check-scan passed the lockup bad case"; exit 1; fi
+	@failing=$$(grep -c '^SCAN chain .* [1-9][0-9]* wrong' $(CHECKS_DIR)/scan/lockup_bad/shift.log); \
+	  expected=$$(sed -n "s/.*CHAIN_LOCKUPS \[CHAINS\] = '{\(.*\)};/\1/p" $(CHECKS_DIR)/scan/lockup_bad/chains.svh | tr ',' '\n' | grep -cv '^ *0 *$$'); \
+	  echo "check-scan-lockup-bad: $$failing chains failed, $$expected have lockup latches"; \
+	  test "$$failing" -gt 0 && test "$$failing" = "$$expected" || { echo "check-scan-lockup-bad: wrong chains failed"; exit 1; }
+	@echo "check-scan failed the lockup bad case as expected"
 
 # HAND-OFF VIEWS
 # The abstract and the three timing views against the final layout.

@@ -293,23 +293,36 @@ proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
-# Scan inputs of flops that a net reaches directly or through buffers and inverters.
+proc is_lockup {inst} {
+  return [regexp {^DLL} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach out [$inst getITerms] {
+    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+      return [$out getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Scan inputs of flops that a net reaches through buffers, inverters and lockup
+# latches, each with the latches passed on the way.
 proc scan_loads {net} {
   global scan_flop
   set found {}
-  set pending [list $net]
+  set pending [list $net {}]
   while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending net latches]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[regexp $scan_flop [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-        lappend found $inst
-      } elseif {[$iterm isInputSignal] && [is_repeater $inst]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend pending [$out getNet]
-          }
-        }
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp $scan_flop [[$inst getMaster] getName]] && $pin eq "SI"} {
+        lappend found [list $inst $latches]
+      } elseif {[$iterm isInputSignal] && [is_repeater $inst] && [output_net $inst] ne "NULL"} {
+        lappend pending [output_net $inst] $latches
+      } elseif {[is_lockup $inst] && $pin eq "D" && [output_net $inst] ne "NULL"} {
+        lappend pending [output_net $inst] [concat $latches [list $inst]]
       }
     }
   }
@@ -327,16 +340,54 @@ proc reaches_port {net port} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [is_repeater $inst]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend pending [$out getNet]
-          }
-        }
+      if {[$iterm isInputSignal] && [is_repeater $inst] && [output_net $inst] ne "NULL"} {
+        lappend pending [output_net $inst]
       }
     }
   }
   return 0
+}
+
+# The port that a chain's end reaches through an AND gate whose other input
+# comes from scan_en, through buffers, or "" where there is no such gate.
+proc driven_from_port {net port} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      return 0
+    }
+    set net [[single_input [$driver getInst]] getNet]
+  }
+  return 0
+}
+
+proc gated_port {net port} {
+  global scan
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_repeater $inst] && [output_net $inst] ne "NULL"} {
+        lappend pending [output_net $inst]
+      } elseif {[regexp {^AND2} [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"} {
+        set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+        if {[$other getNet] ne "NULL" && [driven_from_port [$other getNet] $scan(enable_port)] \
+              && [reaches_port [output_net $inst] $port]} {
+          return $port
+        }
+      }
+    }
+  }
+  return ""
 }
 
 # The flop whose data input this flop's output reaches through buffers and inverters.
@@ -386,7 +437,10 @@ if {$stage ne "floorplan"} {
 
   set lengths {}
   set problems {}
+  set lockup_problems {}
+  set ungated {}
   set stitched 0
+  set lockups_seen 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [$block findBTerm "$scan(in_port)\[$chain\]"]
     if {$port eq "NULL"} {
@@ -394,7 +448,7 @@ if {$stage ne "floorplan"} {
       continue
     }
     set net [$port getNet]
-    set domains {}
+    set segments {}
     set length 0
     set last ""
     while {1} {
@@ -402,30 +456,64 @@ if {$stage ne "floorplan"} {
       if {[llength $next] != 1} {
         break
       }
-      set flop [lindex $next 0]
+      lassign [lindex $next 0] flop latches
       if {![dict exists $flops $flop]} {
         lappend problems "chain $chain: [$flop getName] twice"
         break
       }
       dict unset flops $flop
-      dict set domains [domain_of $flop] 1
+      set domain [domain_of $flop]
+      incr lockups_seen [llength $latches]
+
+      # A change of domain passes one latch on the clock net of the flop before it.
+      set changed [expr {$last ne "" && $domain ne [lindex $segments end 0]}]
+      if {$changed} {
+        if {[llength $latches] != 1} {
+          lappend lockup_problems "chain $chain: [llength $latches] lockup latches before [$flop getName]"
+        } elseif {[[[lindex $latches 0] findITerm CLK] getNet] ne [[$last findITerm CLK] getNet]} {
+          lappend lockup_problems "chain $chain: [[lindex $latches 0] getName] off the clock of [$last getName]"
+        }
+      } elseif {[llength $latches] > 0} {
+        lappend lockup_problems "chain $chain: a lockup latch inside the $domain segment"
+      }
+      if {$last eq "" || $changed} {
+        if {[lsearch -exact -index 0 $segments $domain] >= 0} {
+          lappend problems "chain $chain: $domain in two segments"
+        }
+        lappend segments [list $domain 0]
+      }
+      lset segments end 1 [expr {[lindex $segments end 1] + 1}]
       incr length
       set last $flop
       set net [[$flop findITerm QN] getNet]
     }
     incr stitched $length
-    if {![reaches_port $net "$scan(out_port)\[$chain\]"]} {
-      lappend problems "chain $chain: ends after $length flops off its output"
-    }
-    if {[llength [dict keys $domains]] != 1} {
-      lappend problems "chain $chain: domains [dict keys $domains]"
+    if {[gated_port $net "$scan(out_port)\[$chain\]"] eq ""} {
+      if {[reaches_port $net "$scan(out_port)\[$chain\]"]} {
+        lappend ungated $chain
+      } else {
+        lappend problems "chain $chain: ends after $length flops off its output"
+      }
     }
     if {$last ne "" && [feeds_synchronizer $last]} {
       lappend problems "chain $chain: ends on the first stage [$last getName]"
     }
     lappend lengths $length
-    puts [format "  chain %2d %-8s %5d" $chain [join [dict keys $domains] ,] $length]
+    puts [format "  chain %2d %5d  %s" $chain $length [join [lmap segment $segments {join $segment " "}] " + "]]
   }
+  set latches 0
+  foreach inst [$block getInsts] {
+    if {[is_lockup $inst]} {
+      incr latches
+    }
+  }
+  if {$latches != $lockups_seen} {
+    lappend lockup_problems "$latches lockup latches in the block, $lockups_seen in the chains"
+  }
+  result scan_lockups [expr {[llength $lockup_problems] == 0}] \
+    "$lockups_seen lockup latches, [llength $lockup_problems] faults [lrange $lockup_problems 0 3]"
+  result scan_outputs [expr {[llength $ungated] == 0}] \
+    "[expr {$chain_count - [llength $ungated]}] of $chain_count scan outputs behind an AND with $scan(enable_port)[expr {[llength $ungated] ? ", not chains $ungated" : ""}]"
   set left [llength [dict keys $flops]]
   result scan_chains [expr {[llength $problems] == 0 && $left == 0}] \
     "$stitched flops stitched, $left left out, [llength $problems] faults [lrange $problems 0 3]"
