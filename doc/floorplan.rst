@@ -284,42 +284,70 @@ Scan chains
 
 Every DFFHQN outside ``u_clock_reset`` is swapped for the SDFH of the same
 drive after the floorplan. The first global placement then fixes the flop
-locations, and the flops of each clock domain are stitched in vertical
-strips, one strip a chain, snaking through 5.4 um bands. The number of chains
-per domain is chosen to make the longest chain as short against the shortest
-as whole chains allow. The two stages of a synchronizer stay next to each
-other, first stage first, so no chain ends on a first stage. SDFHx1 has only
-``QN``, so the chains invert from flop to flop.
+locations, and the chains are stitched by location before placement goes on.
+The 10,977 scan flops make fifteen chains of 686 and one of 687.
+
+``hclk`` and ``clk_adc`` each hold fewer flops than a chain, so each fills the
+start of one chain, and the rest of that chain is taken from the divided
+domain whose nearest flops lie closest. ``clk_d4`` and then ``clk_d2`` fill
+the other fourteen chains in vertical strips across the die, and the strip
+left over from ``clk_d4`` is topped up with the ``clk_d2`` flops nearest to
+it. Each domain is one unbroken segment of its chain, so there are three
+changes of domain in all. Inside a segment the flops snake through 5.4 um
+bands. The two stages of a synchronizer stay next to each other, first stage
+first, so no chain ends on a first stage. SDFHx1 has only ``QN``, so the
+chains invert from flop to flop.
+
+A lockup latch (``DLLx1``, open while its clock is low) sits at each change of
+domain. It is clocked from the clock net of the flop before it, so it holds
+the bit for half a ``scan_clk`` period and shift hold across the change does
+not depend on the skew between the ``hclk`` tree in the north and the
+converter trees in the south. The latch adds a cell but no shift cycle, so
+lengths and the expected shift latency count scan flops only. Each chain
+leaves through an AND with ``scan_en`` (``scan_out_gate_i``), so in ``func``
+the scan outputs are 0, as the RTL has them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Domain
+   * - Chain
+     - Domains, in shift order
      - Flops
-     - Chains
-     - Length
-   * - ``hclk``
-     - 558
-     - 1
-     - 558
-   * - ``clk_adc``
-     - 522
-     - 1
-     - 522
-   * - ``clk_d2``
-     - 6,423
-     - 8
-     - 802 to 803
-   * - ``clk_d4``
-     - 4,031
-     - 6
-     - 671 to 672
+     - Lockup latch
+   * - 0
+     - ``hclk`` 558, ``clk_d2`` 128
+     - 686
+     - ``scan_lockup_0_0`` on ``hclk``
+   * - 1
+     - ``clk_adc`` 522, ``clk_d2`` 164
+     - 686
+     - ``scan_lockup_1_0`` on ``clk_adc``
+   * - 2 to 6
+     - ``clk_d4``
+     - 686 each
+     - none
+   * - 7
+     - ``clk_d4`` 609, ``clk_d2`` 77
+     - 686
+     - ``scan_lockup_7_0`` on ``clk_d4``
+   * - 8 to 14
+     - ``clk_d2``
+     - 686 each
+     - none
+   * - 15
+     - ``clk_d2``
+     - 687
+     - none
 
-The longest chain is 1.54 times the shortest, against the 10% that the
-specification asks. With one domain to a chain, ``clk_adc`` and ``hclk`` each
-hold fewer flops than the average chain (721), so no split of sixteen chains
-balances them. Closing the target needs more scan ports or chains that cross domains,
-and either would change the specification's scan plan.
+The longest chain is 687 flops and the shortest 686, within the 10% that the
+specification allows. In ``func`` the latches follow their source flops and
+drive only scan inputs, which ``scan_en`` at 0 deselects. The path from
+``scan_lockup_0_0`` into ``clk_d2`` joins two asynchronous clocks. It carries
+data only in ``shift``, is listed as a scan crossing in the sign-off
+configuration, and is bounded in functional timing by the ``hclk`` to
+``clk_d2`` max-delay. The other two latch paths are synchronous and are timed
+from the latch's opening edge, which leaves them half a ``clk_adc`` period or
+more. The crossing report lists all three with their slack at each corner.
 
 Checks
 ------
@@ -328,7 +356,11 @@ Checks
 to these rules: outline aspect, keep-out blockages and emptiness (cells,
 pins, straps and signal wires), utilization at 53 +- 1%, pin edges and
 layer directions, macro orientation, routing layers up to M7, and the scan
-chains (sixteen, each in one domain, every scan flop stitched once, none
+chains (sixteen, every scan flop stitched once, each domain one segment of a
+chain, a lockup latch on the launching flop's clock net at each change of
+domain and nowhere else, each scan output behind an AND with ``scan_en``, none
 ending on a first stage, lengths within 10%). ``make check-floorplan-bad``
 runs it on a copy with a turned macro, a moved pin, a register in the
-keep-out and a cut chain, and passes only when each of these is reported.
+keep-out, a cut chain, a latch clocked from the capturing side and a scan
+output taken straight from its chain, and passes only when each of these is
+reported.

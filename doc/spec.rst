@@ -63,6 +63,32 @@ In ``shift`` mode (``scan_mode`` = 1, ``scan_en`` = 1) the clock muxes at the
 enable is held open by ``scan_mode``, and the phase counter and the reset
 synchronizers are held. In ``func`` mode both scan inputs are 0.
 
+Scan
+----
+
+The scan flops are swapped in and stitched during layout, so the RTL has the
+scan ports with ``scan_out`` tied low. There are sixteen chains, from
+``scan_in[i]`` to ``scan_out[i]``, whose lengths may differ by at most 10% of
+the longest. The frozen netlist has 10,977 scan flops (522 on ``clk_adc``, 558
+on ``hclk``, 5,858 on ``clk_d2`` and 4,039 on ``clk_d4``), so a chain holds
+686 or 687 flops. Neither ``hclk`` nor ``clk_adc`` fills a chain alone, so
+chains cross domains:
+
+* each domain's flops form one unbroken segment of a chain, and the flops of
+  a segment are stitched by location;
+* at each change of domain a lockup latch, transparent while its clock is
+  low and clocked from the clock net of the flop before it, passes the bit
+  on; it adds a cell but no shift cycle, so lengths and shift latency count
+  scan flops only;
+* each ``scan_out`` leaves its chain through a two-input AND with
+  ``scan_en``, so the scan outputs are 0 in ``func``, as in the RTL;
+* the phase counter and the reset synchronizers stay out of the chains, and
+  no chain ends on a synchronizer's first stage.
+
+In ``shift`` every flop runs on ``scan_clk``, so a chain that crosses domains
+is timed on one clock. The floorplan notes give the chains of the current
+layout.
+
 Resets
 ------
 
