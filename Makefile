@@ -55,11 +55,14 @@ $(PNR_DIR)/$(DESIGN).gds: $(PNR_DIR)/final.odb
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(PNR_DIR)/logs/gds.log 2>&1
 
 # PICTURE
+# KLayout draws the DEF of a stage without its wires: cells, macros by unit, keep-out, clock root fence and pins.
+PICTURE_WIDTH := 820
+
 picture: $(PNR_DIR)/place.png $(PNR_DIR)/final.png
 
-$(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/flow PICTURE_DEF=$(PNR_DIR)/$*.def PICTURE=$@ PICTURE_RESOLUTION=0.15 \
-	  openroad -threads 8 -no_splash -exit flow/picture.tcl > $(PNR_DIR)/logs/$*_picture.log 2>&1
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.py
+	PICTURE_LEFS="$(GDS_LEFS)" PICTURE_DEF=$(PNR_DIR)/$*.def PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  klayout -zz -r flow/picture.py > $(PNR_DIR)/logs/$*_picture.log 2>&1 || { tail -5 $(PNR_DIR)/logs/$*_picture.log; exit 1; }
 
 # HAND-OFF VIEWS
 # Liberty at SS, TT and FF from the views' constraints (no input driving cell), each corner in a session of its own;

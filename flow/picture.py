@@ -1,0 +1,248 @@
+import os
+import re
+
+import pya
+
+HIER = r"(?:\\?/|\.)"
+MACRO_MASTER = r"^fakeram7_"
+PHYSICAL_MASTER = r"^(FILLER|DECAP|TAPCELL)"
+
+# UNITS AND COLORS
+# Instance name pattern, label, fill and frame.
+UNITS = [
+    (rf"^u_capture{HIER}u_buffer(\d)", "capture buffer {}", 0x9ec5f0, 0x1f5fa8),
+    (rf"^u_fft{HIER}u_bank(\d)", "FFT bank {}", 0xa8dca0, 0x2e7d32),
+    (rf"^u_fft{HIER}u_twiddle()", "twiddle table", 0xd7b8ec, 0x6a2c91),
+    (rf"^u_power_map{HIER}u_map(\d)", "map bank {}", 0xf6c98c, 0xb35c00),
+]
+PIN_GROUPS = [
+    (r"^adc_(data|valid)", "sample bus"),
+    (r"^(clk_adc|adc_rst_n)$", "clk_adc"),
+    (r"^coef_", "coefficients"),
+    (r"^(h|irq$)", "AHB-Lite"),
+    (r"^scan_", "scan"),
+]
+CELL_FILL = 0xd9d9d9
+KEEPOUT_COLOR = 0xc62828
+FENCE_COLOR = 0xe65100
+PIN_COLOR = 0x303030
+TEXT_COLOR = 0x202020
+
+# Sizes on the die (um)
+LABEL_SIZE = 3.0
+PIN_LENGTH = 2.5
+PIN_WIDTH = 0.1
+HALO = 0.5
+FRAME = 9.0
+
+# READ THE LAYOUT
+options = pya.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.lef_files = os.environ["PICTURE_LEFS"].split()
+lefdef.read_lef_with_def = False
+lefdef.macro_resolution_mode = 1
+lefdef.produce_routing = False
+lefdef.produce_special_routing = False
+lefdef.produce_via_geometry = False
+lefdef.produce_cell_outlines = True
+lefdef.instance_property_name = "name"
+lefdef.pin_property_name = "name"
+def_path = os.environ["PICTURE_DEF"]
+layout = pya.Layout()
+layout.read(def_path, options)
+top = layout.top_cell()
+dbu = layout.dbu
+outline = layout.find_layer(pya.LayerInfo("OUTLINE"))
+die = top.bbox_per_layer(outline)
+
+# ROWS AND REGIONS
+# The reader keeps neither, so they are taken from the DEF text.
+rows = []
+regions = []
+with open(def_path) as text:
+    in_regions = False
+    for line in text:
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "ROW":
+            x, y, count, step = int(fields[3]), int(fields[4]), int(fields[7]), int(fields[11])
+            rows.append((y, x + count * step))
+        elif fields[0] == "REGIONS":
+            in_regions = True
+        elif fields[0] == "END" and in_regions:
+            break
+        elif in_regions:
+            regions.append(line)
+
+# A region statement may run over several lines, and the exclusive one is written as a fence.
+fence = pya.Region()
+for statement in " ".join(regions).split(";"):
+    body, _, options = statement.partition("+")
+    if "FENCE" in options.split():
+        points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", body)]
+        for lower, upper in zip(points[0::2], points[1::2]):
+            fence.insert(pya.Box(*lower, *upper))
+if not rows or fence.is_empty():
+    raise RuntimeError(f"picture: no rows or no fence region in {def_path}")
+
+# KEEP-OUT
+# The corner that no row reaches, no larger than a quarter of the die width on a side.
+side = die.width() // 4
+west = die.right - side
+north = die.bottom + side
+for row_y, row_end in rows:
+    if row_end > west and row_y < north:
+        north = row_y
+keepout = pya.Box(west, die.bottom, die.right, north)
+
+# PICTURE LAYOUT
+picture = pya.Layout()
+picture.dbu = dbu
+canvas = picture.create_cell(top.name)
+layers = {}
+
+
+def layer(name):
+    if name not in layers:
+        layers[name] = picture.layer(len(layers) + 1, 0, name)
+    return layers[name]
+
+
+font = pya.TextGenerator.default_generator()
+
+
+# The viewer's own text does not turn, so labels are drawn as glyph polygons on a white halo.
+def label(text, x, y, vertical=False, size=LABEL_SIZE, room=None):
+    glyphs = font.text(text, dbu, size / font.dheight())
+    if room is not None and glyphs.bbox().width() * dbu > room:
+        glyphs = font.text(text, dbu, size / font.dheight() * room / (glyphs.bbox().width() * dbu))
+    if vertical:
+        glyphs.transform(pya.Trans.R90)
+    center = glyphs.bbox().center()
+    glyphs.move(round(x / dbu) - center.x, round(y / dbu) - center.y)
+    canvas.shapes(layer("labels")).insert(glyphs)
+    canvas.shapes(layer("halo")).insert(glyphs.sized(round(HALO / dbu)))
+
+
+canvas.shapes(layer("die")).insert(die)
+
+# CELLS AND MACROS
+cells = pya.Region()
+found = {index: 0 for index in range(len(UNITS))}
+for instance in top.each_inst():
+    master = instance.cell.name
+    if re.match(PHYSICAL_MASTER, master):
+        continue
+    box = instance.bbox(outline)
+    if not re.match(MACRO_MASTER, master):
+        cells.insert(box)
+        continue
+    name = instance.property("name")
+    for index, (pattern, text, fill, frame) in enumerate(UNITS):
+        match = re.match(pattern, name)
+        if match:
+            break
+    else:
+        raise RuntimeError(f"picture: macro {name} belongs to no unit")
+    found[index] += 1
+    canvas.shapes(layer(f"unit{index}")).insert(box)
+    dbox = box.to_dtype(dbu)
+    # Labels run along the macro's long side and shrink to fit it.
+    vertical = dbox.height() > dbox.width()
+    room = 0.9 * max(dbox.width(), dbox.height())
+    label(text.format(match.group(1)), dbox.center().x, dbox.center().y, vertical, room=room)
+if not all(found.values()):
+    raise RuntimeError(f"picture: a unit has no macro, {found}")
+canvas.shapes(layer("cells")).insert(cells.merged())
+
+# KEEP-OUT AND CLOCK ROOT FENCE
+canvas.shapes(layer("keepout")).insert(keepout)
+center = keepout.to_dtype(dbu).center()
+label("PLL keep-out", center.x, center.y)
+canvas.shapes(layer("fence")).insert(fence)
+fence_box = fence.bbox().to_dtype(dbu)
+label("clock root", fence_box.center().x, fence_box.top + LABEL_SIZE)
+
+# PINS
+# A pin shape is a fraction of a pixel, so each pin is drawn as a tick outside its edge.
+groups = {}
+ddie = die.to_dtype(dbu)
+for layer_index in layout.layer_indexes():
+    if not layout.get_info(layer_index).name.endswith(".PIN"):
+        continue
+    for shape in top.shapes(layer_index).each():
+        box = shape.dbbox()
+        edges = {
+            "south": box.bottom <= ddie.bottom,
+            "north": box.top >= ddie.top,
+            "west": box.left <= ddie.left,
+            "east": box.right >= ddie.right,
+        }
+        touched = [edge for edge, touching in edges.items() if touching]
+        # Supply straps run from edge to edge and are left out.
+        if len(touched) != 1:
+            continue
+        edge = touched[0]
+        middle = box.center()
+        if edge == "south":
+            tick = pya.DBox(middle.x - PIN_WIDTH / 2, ddie.bottom - PIN_LENGTH, middle.x + PIN_WIDTH / 2, ddie.bottom)
+        elif edge == "north":
+            tick = pya.DBox(middle.x - PIN_WIDTH / 2, ddie.top, middle.x + PIN_WIDTH / 2, ddie.top + PIN_LENGTH)
+        elif edge == "west":
+            tick = pya.DBox(ddie.left - PIN_LENGTH, middle.y - PIN_WIDTH / 2, ddie.left, middle.y + PIN_WIDTH / 2)
+        else:
+            tick = pya.DBox(ddie.right, middle.y - PIN_WIDTH / 2, ddie.right + PIN_LENGTH, middle.y + PIN_WIDTH / 2)
+        canvas.shapes(layer("pins")).insert(tick)
+        name = shape.property("name") or ""
+        for pattern, text in PIN_GROUPS:
+            if re.match(pattern, name):
+                groups[(text, edge)] = groups.get((text, edge), pya.DBox()) + tick
+                break
+
+# Group names stand beyond the ticks.
+gap = PIN_LENGTH + LABEL_SIZE
+for (text, edge), box in groups.items():
+    if edge == "south":
+        label(text, box.center().x, ddie.bottom - gap)
+    elif edge == "north":
+        label(text, box.center().x, ddie.top + gap)
+    elif edge == "west":
+        label(text, ddie.left - gap, box.center().y, vertical=True)
+    else:
+        label(text, ddie.right + gap, box.center().y, vertical=True)
+
+# VIEW
+# Drawn bottom to top: cells, fence and macros, keep-out, pins and labels.
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+cellview = view.show_layout(picture, False)
+view.clear_layers()
+
+styles = [
+    ("die", 0x000000, 0x404040, 1),
+    ("cells", CELL_FILL, CELL_FILL, 0),
+] + [(f"unit{index}", fill, frame, 0) for index, (_, _, fill, frame) in enumerate(UNITS)] + [
+    ("fence", FENCE_COLOR, FENCE_COLOR, 0),
+    ("keepout", KEEPOUT_COLOR, KEEPOUT_COLOR, 12),
+    ("pins", PIN_COLOR, PIN_COLOR, 0),
+    ("halo", 0xffffff, 0xffffff, 0),
+    ("labels", TEXT_COLOR, TEXT_COLOR, 0),
+]
+for name, fill, frame, pattern in styles:
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{picture.get_info(layer(name)).layer}/0@{cellview + 1}"
+    properties.name = name
+    properties.fill_color = fill
+    properties.frame_color = frame
+    properties.dither_pattern = pattern
+    properties.width = 1
+    view.insert_layer(view.end_layers(), properties)
+
+view.max_hier()
+area = ddie.enlarged(FRAME, FRAME)
+width = int(os.environ.get("PICTURE_WIDTH", "820"))
+height = round(width * area.height() / area.width())
+view.save_image_with_options(os.environ["PICTURE"], width, height, 0, 3, 0, area, False)
+print(f"picture: {os.environ['PICTURE']} {width} x {height}, keep-out {keepout.to_dtype(dbu)}, fence {fence_box}")
