@@ -122,9 +122,9 @@ Results go to `build/`, which may be a link to a cache folder.
 - Synthesis, place and route, the four-state simulator and the equivalence
   checker, with versions and the step each runs, are listed in
   [tools/README.rst](tools/README.rst).
-- OpenROAD (pictures, the project's timing and layout checks), Yosys,
-  Verilator, KLayout with the ASAP7 flow scripts in `$FLOW_HOME`, and
-  Python 3 with pytest.
+- OpenROAD (the project's timing and layout checks), Yosys, Verilator,
+  KLayout (GDS and pictures) with the ASAP7 flow scripts in `$FLOW_HOME`,
+  and Python 3 with pytest.
 
 ## Contents
 
