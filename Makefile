@@ -5,7 +5,7 @@ FLOW_SDC := constraints/flow.sdc
 SDC_SOURCES := $(wildcard constraints/*.sdc)
 PNR_DIR := $(BUILD)/pnr
 
-.PHONY: all floorplan place cts route final gds picture check-floorplan check-floorplan-bad check-final FORCE
+.PHONY: all floorplan place cts route eco final gds picture check-floorplan check-floorplan-bad check-final FORCE
 all: place
 
 include $(wildcard tools/*.mk)
@@ -18,12 +18,14 @@ floorplan_inputs := $(NETLIST) $(SDC_SOURCES) $(SETUP) $(addprefix flow/,floorpl
 place_inputs := $(PNR_DIR)/floorplan.odb $(SDC_SOURCES) $(SETUP) flow/place.tcl flow/scan.tcl
 cts_inputs := $(PNR_DIR)/place.odb $(SDC_SOURCES) $(SETUP) flow/cts.tcl
 route_inputs := $(PNR_DIR)/cts.odb $(SDC_SOURCES) $(SETUP) flow/route.tcl
-final_inputs := $(PNR_DIR)/route.odb $(SDC_SOURCES) $(SETUP) flow/final.tcl
+eco_inputs := $(PNR_DIR)/route.odb $(SDC_SOURCES) $(SETUP) flow/eco.tcl $(ECO_CASE)
+final_inputs := $(PNR_DIR)/eco.odb $(SDC_SOURCES) $(SETUP) flow/final.tcl
 
 place_previous := floorplan
 cts_previous := place
 route_previous := cts
-final_previous := route
+eco_previous := route
+final_previous := eco
 
 .PRECIOUS: $(PNR_DIR)/%.inputs $(PNR_DIR)/%.odb
 .SECONDEXPANSION:
@@ -35,7 +37,7 @@ $(PNR_DIR)/%.inputs: $$($$*_inputs) FORCE
 $(PNR_DIR)/%.odb: $(PNR_DIR)/%.inputs
 	$(call pnr_stage,$*,$($*_previous))
 
-floorplan place cts route final: %: $(PNR_DIR)/%.odb
+floorplan place cts route eco final: %: $(PNR_DIR)/%.odb
 
 # GDS
 # KLayout streams the final DEF with the kit's cell layouts. The technology file

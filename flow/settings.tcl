@@ -116,3 +116,10 @@ set route(setup_margin) 5
 set route(hold_margin) 5
 set route(slew_margin) 10
 set rc_rules [file join $platform_dir rcx_patterns.rules]
+
+# ECO
+# Hold repair buffers many scan inputs that already meet hold once its margin grows,
+# so the ECO keeps only 2 ps for the wires of its new buffers.
+set eco(setup_margin) 5
+set eco(hold_margin) 2
+set eco(slew_margin) 10
