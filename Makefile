@@ -5,7 +5,7 @@ FLOW_SDC := constraints/flow.sdc
 SDC_SOURCES := $(wildcard constraints/*.sdc)
 PNR_DIR := $(BUILD)/pnr
 
-.PHONY: all floorplan place cts route eco final gds picture check-floorplan check-floorplan-bad check-final FORCE
+.PHONY: all floorplan place cts route eco eco-bad final gds picture check-floorplan check-floorplan-bad check-final FORCE
 all: place
 
 include $(wildcard tools/*.mk)
@@ -38,6 +38,26 @@ $(PNR_DIR)/%.odb: $(PNR_DIR)/%.inputs
 	$(call pnr_stage,$*,$($*_previous))
 
 floorplan place cts route eco final: %: $(PNR_DIR)/%.odb
+
+# ECO TEST
+# A copy of the routed database is damaged by the test case, and the ECO stage must
+# repair every violation that the case names before final checks the routing.
+ECO_BAD_DIR := $(BUILD)/pnr_eco_bad
+ECO_BAD_CASE := tests/cases/eco_damage.tcl
+ECO_BAD_LOG := $(ECO_BAD_DIR)/logs/eco.log
+
+eco-bad: $(PNR_DIR)/route.odb
+	@rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)
+	cp $(PNR_DIR)/route.odb $(PNR_DIR)/route.def $(ECO_BAD_DIR)/
+	ECO_CASE=$(ECO_BAD_CASE) $(MAKE) PNR_DIR=$(ECO_BAD_DIR) -o $(ECO_BAD_DIR)/route.odb $(ECO_BAD_DIR)/final.odb
+	@grep '^ECO [a-z]*:' $(ECO_BAD_LOG)
+	@for figure in $$(sed -n 's/^# expect: //p' $(ECO_BAD_CASE)); do \
+	  grep -q "^ECO before:.* $$figure=[1-9]" $(ECO_BAD_LOG) || { echo "eco-bad: the case left $$figure at 0"; exit 1; }; done
+	@grep -q '^ECO after:' $(ECO_BAD_LOG) || { echo "eco-bad: no figures after the repair"; exit 1; }
+	@if grep -q '^ECO after:.*_failing=[1-9]' $(ECO_BAD_LOG); then echo "eco-bad: violations remain after the repair"; exit 1; fi
+	@test -f $(ECO_BAD_DIR)/reports/final_drc.rpt && test ! -s $(ECO_BAD_DIR)/reports/final_drc.rpt \
+	  || { echo "eco-bad: final design rule check not clean"; exit 1; }
+	@echo "eco-bad: the damage was repaired and the layout routes clean"
 
 # GDS
 # KLayout streams the final DEF with the kit's cell layouts. The technology file
