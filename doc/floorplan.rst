@@ -279,6 +279,80 @@ setup and hold meet at both corners on the extracted wires, but for the
 gating checks of ``scan_mode`` at the two root muxes, which the constraints
 leave open.
 
+ECO
+---
+
+The ECO stage (``make eco``) runs between routing and final on the routed
+database. It extracts the wires with the rules of the final stage and reads
+setup at SS, hold at SS and FF, slew and capacitance under the layout
+constraints. When nothing fails, the routed database is copied unchanged and
+nothing is routed again. This holds on the current netlist, so final starts
+from the same layout as before the stage existed.
+
+When something fails, the fill cells are removed and the repair runs inside
+an incremental global routing session:
+
+- ``repair_design`` for slew and capacitance, then setup and hold repair
+- detailed placement with every cell that kept its master and place locked,
+  so that only new, moved and resized cells are legalized
+- wires removed from every net whose pins changed or whose cells moved or
+  changed size, and the incremental global route closed
+- fill placed again and the changed nets completed by the router
+
+The database is written before the second extraction, as in the routing
+stage. The log (``build/pnr/logs/eco.log``) gives the worst slack and the
+number of failing endpoints of each check on lines that begin with
+``ECO before:`` and ``ECO after:``. A miss that the repair leaves is stated
+there too, and final goes on from the repaired database, so that sign-off
+reports it.
+
+Hold repair keeps 2 ps in hand here, against 5 ps in the routing stage. With
+the larger margin it also buffered scan inputs that already met hold: 201
+buffers for five failing endpoints on the test case below, against 83 at
+2 ps.
+
+``make eco-bad`` copies the routed database to ``build/pnr_eco_bad`` and runs
+the ECO and final stages there with a test case that downsizes the cells on
+the four worst setup paths and removes the hold buffers behind the ten worst
+hold endpoints at FF. The target fails unless the case breaks setup at SS and
+hold at FF, the ECO clears every violation and the final design rule check
+finds nothing. On the current layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Routed
+     - Test case, before ECO
+     - After ECO
+   * - Setup at SS, worst slack (failing endpoints)
+     - +40.7 ps (0)
+     - -42.3 ps (4)
+     - +22.6 ps (0)
+   * - Hold at SS
+     - +30.5 ps (0)
+     - -30.1 ps (5)
+     - +30.5 ps (0)
+   * - Hold at FF
+     - +4.7 ps (0)
+     - -35.9 ps (5)
+     - +3.7 ps (0)
+   * - Slew, capacitance violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+
+The repair changed the flavour of three cells and added 83 hold buffers.
+About a hundred existing nets lost their wires and were routed again with the
+new ones. The final stage then found no DRC violation and no wiring fault.
+The sign-off command's ``slack``, ``electrical``, ``placement`` and
+``routing`` checks, run on that layout alone, passed with +44.6 ps of setup
+and +8.1 ps of hold. Its GDS, DRC and LVS were not checked.
+
+A heavier case, with the eight worst setup paths downsized and taken to RVT
+(-520.8 ps over 40 endpoints), ended at -39.0 ps over 10 endpoints, and
+``make eco-bad`` failed on it.
+
 Scan chains
 -----------
 

@@ -111,7 +111,14 @@ LEF, Liberty at SS, TT and FF, the routed netlist, SPEF and the flat
 constraints of both modes (`doc/integration.rst`). Other targets: `make
 synth`, `make place`, `make final gds picture`, `make views`, `make checks`,
 `make checks-bad` (each own check on a bad input), `make crossing-report`,
-`make cases` (regenerates the bench vectors from the model).
+`make cases` (regenerates the bench vectors from the model), `make eco-bad`
+(the ECO stage on a damaged copy of the routed database).
+
+The layout runs in stages (floorplan, place, cts, route, eco, final), each a
+make target that runs again when the content of its inputs changes. The ECO
+stage repairs what fails at the sign-off corners on the routed database and
+routes the changes again, and copies the database unchanged when nothing
+fails, as on the current layout (Floorplan, section ECO).
 
 Results go to `build/`, which may be a link to a cache folder.
 
@@ -135,7 +142,7 @@ Results go to `build/`, which may be a link to a cache folder.
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tests/` | model tests, bench vectors and the bad inputs of the own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the layout flow |
-| `flow/` | layout scripts: set-up, floorplan, macros, pins, power grid, placement, scan, clock tree, routing, final |
+| `flow/` | layout scripts: set-up, floorplan, macros, pins, power grid, placement, scan, clock tree, routing, ECO, final |
 | `scripts/`, `mk/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
