@@ -393,10 +393,10 @@ control pulses are one cycle of their own clock.
      - Meaning
    * - ``start``, ``buffer``, ``shift[3:0]``
      - in
-     - transform the frame in this buffer with this ``SHIFT``
+     - pulse: transform the frame in this buffer with this ``SHIFT``
    * - ``done``
      - out
-     - pulse after the last spectrum word and power are out
+     - pulse at the end of each transform
    * - ``capture_read``, ``capture_buffer``, ``capture_address[5:0]``, ``capture_data[255:0]``
      - out, out, out, in
      - to ``capture`` (``fft_*``)
@@ -409,6 +409,20 @@ control pulses are one cycle of their own clock.
    * - ``twiddle_write``, ``twiddle_address[7:0]``, ``twiddle_data[31:0]``
      - in
      - software write into the twiddle memory, only while idle
+
+A transform runs from the cycle after ``start`` to the cycle in which
+``done`` is high, and ``start`` must not be asserted while one runs. The
+transform's timing does not depend on the data. ``done`` is high for exactly
+one ``clk_d2`` cycle, 2,574 cycles after the cycle in which ``start`` was
+high, and once for each ``start``. The last power is sent two cycles before
+``done`` and the last spectrum word is written in the cycle before it. From
+``done`` to the next ``start`` the unit neither reads nor writes a capture
+buffer and sends no power. A converter reset ends a transform without
+``done``.
+
+``frame_seq`` ends the transform no earlier than two cycles after ``done``
+and only once ``power_map`` has cleared ``busy``, so that a map swap never
+overtakes the frame's last updates.
 
 .. list-table:: ``power_map`` (``clk_d2``, macros on ``clk_adc``)
    :header-rows: 1
