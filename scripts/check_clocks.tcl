@@ -186,6 +186,16 @@ proc capture_edge {end role} {
   return [list [expr {round($launch / $grid)}] [expr {round($capture / $grid)}]]
 }
 
+# Scan paths through a lockup latch are half-cycle paths, listed on their own.
+proc through_lockup {path} {
+  foreach pin [$path pins] {
+    if {[regexp {^scan_lockup_} [get_full_name $pin]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Paths from the launch clock's register that the first edge after launch captures.
 proc single_cycle {from to} {
   set steps {clk_adc 2 clk_d2 4 clk_d4 8}
@@ -200,6 +210,9 @@ foreach {from to judged} $crossings {
   foreach role {setup hold} delay {max min} {
     foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
                    -group_path_count 1000000 -endpoint_path_count 1] {
+      if {[through_lockup [$end path]]} {
+        continue
+      }
       set endpoint [get_full_name [$end pin]]
       set launch_pin [clock_pin_on [$end path]]
       set capture_pin [get_full_name [[$end target_clk_path] pin]]
@@ -299,6 +312,44 @@ dict for {pair entry} $summary {
 }
 result crossing_paths [expr {$judged_paths > 0}] "$judged_paths endpoints between clk_adc and the divided clocks"
 
+# LOCKUP PATHS
+# From each lockup latch to the first flop of the next segment, with the clocks
+# that functional operation gives them.
+set lockup_rows {}
+set lockup_pins [get_pins -quiet scan_lockup_*/Q]
+foreach role {setup hold} delay {max min} {
+  if {[llength $lockup_pins] == 0} {
+    break
+  }
+  foreach end [find_timing_paths -through $lockup_pins -path_delay $delay -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [$end pin]]
+    set latch ""
+    foreach pin [[$end path] pins] {
+      if {[regexp {^(scan_lockup_[0-9_]+)/} [get_full_name $pin] -> latch]} {
+        break
+      }
+    }
+    set from [get_name [get_property $end startpoint_clock]]
+    set to [get_name [get_property $end endpoint_clock]]
+    dict set lockup_rows $latch endpoint $endpoint
+    dict set lockup_rows $latch clocks "$from -> $to"
+    dict set lockup_rows $latch $role [ps [$end slack]]
+    dict set lockup_rows $latch ${role}_exception [expr {[$end is_path_delay] ? "max or min delay" : ""}]
+  }
+}
+say "\nlockup paths at $corner: [dict size $lockup_rows] latches"
+dict for {latch entry} $lockup_rows {
+  foreach role {setup hold} {
+    if {![dict exists $entry $role]} {
+      dict set lockup_rows $latch $role ""
+      dict set lockup_rows $latch ${role}_exception "no $role check"
+    }
+  }
+  set entry [dict get $lockup_rows $latch]
+  say [format "%-18s %-18s %8s %8s  %s" $latch [dict get $entry clocks] [number [dict get $entry setup]] \
+    [number [dict get $entry hold]] [dict get $entry endpoint]]
+}
+
 # REPORT SECTION
 set channel [open $report.rst w]
 set title "Corner $corner"
@@ -319,6 +370,14 @@ dict for {pair entry} $summary {
   puts $channel [format "  %-16s %6d %8s %8s %8s %8s %8s %8s %8s %10d" [join $pair ->] $count [number $setup] [number $hold] \
     [number [lindex $launch 0]] [number [lindex $launch 1]] [number [lindex $capture 0]] [number [lindex $capture 1]] \
     [number $skew] $exceptions]
+}
+puts $channel "\nScan paths through the lockup latches, timed in functional operation from the latch's opening edge:\n"
+puts $channel "::\n"
+puts $channel [format "  %-18s %-18s %8s %8s  %-60s %s" latch clocks setup hold endpoint exception]
+dict for {latch entry} $lockup_rows {
+  set exception [join [lsearch -all -inline -not -exact [list [dict get $entry setup_exception] [dict get $entry hold_exception]] ""] ", "]
+  puts $channel [format "  %-18s %-18s %8s %8s  %-60s %s" $latch [dict get $entry clocks] [number [dict get $entry setup]] \
+    [number [dict get $entry hold]] [dict get $entry endpoint] [expr {$exception eq "" ? "none" : $exception}]]
 }
 dict for {pair paths} $rows {
   lassign $pair from to
