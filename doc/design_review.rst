@@ -119,4 +119,36 @@ Found in layout
      - The plan asks for sixteen chains, each inside one functional domain, with lengths within 10%. The frozen netlist has 522 flops on ``clk_adc``, 558 on ``hclk``, 5,858 on ``clk_d2`` and 4,039 on ``clk_d4``. The two small domains each fill one chain of 522 and 558 flops, so the other fourteen chains would have to hold at most 580 flops each, 8,120 in all, against 9,897.
      - minor
      - Either twenty chains (one each for ``clk_adc`` and ``hclk``, eleven for ``clk_d2``, seven for ``clk_d4``, 522 to 580 flops), which widens ``scan_in`` and ``scan_out`` to 20 bits, or sixteen chains of about 689 flops that cross domains in ``shift`` mode, where every flop runs on ``scan_clk``, with a lockup latch at each change of domain. Both change the plan's scan section and the first changes the ports.
-     - open, listed in ``signoff/pending`` as ``floorplan_scan_balance``; the layout keeps sixteen single-domain chains of 522 to 733 flops, and the shift simulation passes through all of them
+     - closed by the revised scan plan: sixteen chains of 686 and 687 flops that cross domains, with a lockup latch at each of the three changes of domain (floorplan notes, section Scan chains); ``make check-floorplan`` passes the balance rule and sign-off run 7 passes with ``signoff/pending`` empty
+
+Review of the scan change
+-------------------------
+
+The plan's scan section was revised to chains that cross domains, and the
+revision was reviewed against the requirements and the plan. It found three
+faults, all fixed in the plan before layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A stitched ``scan_out`` is the last flop's output whatever ``scan_en`` is, so it differs from the RTL (tied low) and toggles on a divided clock in ``func``.
+     - serious
+     - Each chain leaves through an AND with ``scan_en``, placed at stitching, so ``scan_out`` is 0 in ``func`` and needs no false path.
+     - equivalence and ``func`` timing in sign-off run 7, with no exception on ``scan_out``; the floorplan check's ``scan_outputs`` rule and its bad case; ``make check-scan``
+   * - L2
+     - A lockup element was counted as a bit of its chain, so a chain description one bit too long compares every bit one shift late.
+     - serious
+     - A lockup latch adds a cell and no shift cycle. Lengths, the balance rule and the shift latency count scan flops only.
+     - ``make check-scan`` (every chain, final netlist) and ``make check-scan-lockup-bad``, which counts each latch as a bit and fails exactly the three chains that have one
+   * - L3
+     - The lockup paths in ``func`` are half-cycle paths, not single-cycle ones, and the latches are not idle.
+     - minor
+     - The paths are timed from the latch's opening edge and listed with their slack.
+     - the crossing report at SS, TT and FF (``runs/crossings.rst``, run 7)

@@ -87,6 +87,60 @@ Test
 
 In ``shift`` mode (``scan_mode`` = 1, ``scan_en`` = 1) every flop is
 clocked by ``scan_clk`` through the root muxes, and the 16 chains run from
-``scan_in[i]`` to ``scan_out[i]``. Each chain lies within one clock domain.
-The chains invert, because the ASAP7 scan flop has only an inverted output.
-The reset synchronizers and the phase counter are outside the chains.
+``scan_in[i]`` to ``scan_out[i]``. Fifteen chains hold 686 flops and one 687.
+Three chains cross a change of clock domain through a lockup latch, which
+adds no shift cycle, so a chain of N flops shows the bit that entered N shifts
+earlier. The chains invert, because the ASAP7 scan flop has only an inverted
+output. Each ``scan_out`` leaves through an AND with ``scan_en``, so it is 0
+whenever ``scan_en`` is 0. The reset synchronizers and the phase counter are
+outside the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domains, in shift order
+     - Flops
+     - Lockup cells
+   * - 0
+     - ``hclk``, ``clk_d2``
+     - 686
+     - ``scan_lockup_0_0``
+   * - 1
+     - ``clk_adc``, ``clk_d2``
+     - 686
+     - ``scan_lockup_1_0``
+   * - 2 to 6
+     - ``clk_d4``
+     - 686
+     - none
+   * - 7
+     - ``clk_d4``, ``clk_d2``
+     - 686
+     - ``scan_lockup_7_0``
+   * - 8 to 14
+     - ``clk_d2``
+     - 686
+     - none
+   * - 15
+     - ``clk_d2``
+     - 687
+     - none
+
+The tester sets up shift as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Setting
+   * - ``scan_mode``
+     - 1 before ``scan_clk`` starts, held through shift and capture
+   * - ``scan_en``
+     - 1 while shifting
+   * - ``scan_clk``
+     - at most 100 MHz (10 ns period), the only clock that runs
+   * - every input, ``scan_in`` included
+     - changes 0 to 3.0 ns after ``scan_clk`` rises
+   * - every output, ``scan_out`` included
+     - valid 3.0 ns before the next rising edge of ``scan_clk``, held until that edge; 10 fF load
