@@ -92,15 +92,20 @@ foreach row [$block getRows] {
 odb::dbBlockage_create $block {*}$keepout
 
 # The rails of the rows next to the keep-out lie on its edge, so the rail layers
-# are blocked half a rail and one spacing short of it.
+# are blocked half a rail and one spacing short of it. The abstract leaves the
+# whole square free, which reaches above the last cut row, and the router lets a
+# via's enclosure reach a few nanometres into an obstruction, so the upper layers
+# are blocked a little beyond the square.
 lassign $keepout keepout_left keepout_bottom keepout_right keepout_top
+set halo [expr {round($floorplan(keepout_halo) * $dbu)}]
+set square_top [expr {max($keepout_top, $keepout_right - $keepout_left)}]
 foreach layer $floorplan(keepout_layers) {
   set tech_layer [[$db getTech] findLayer $layer]
   if {$layer in {M1 M2}} {
     set short [expr {round($pdn(rail_width) * $dbu / 2) + [$tech_layer getSpacing]}]
     set box [list [expr {$keepout_left + $short}] $keepout_bottom $keepout_right [expr {$keepout_top - $short}]]
   } else {
-    set box $keepout
+    set box [list [expr {$keepout_left - $halo}] $keepout_bottom $keepout_right [expr {$square_top + $halo}]]
   }
   odb::dbObstruction_create $block $tech_layer {*}$box
 }

@@ -42,6 +42,7 @@ set floorplan(core_margin) 2.16
 # that netlist (14,448.7 um2) gave this die, 31,537.1 um2.
 set floorplan(die) {217.512 144.990}
 set floorplan(keepout_layers) {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set floorplan(keepout_halo) 0.054           ;# um, beyond the keep-out on M3 and up
 set floorplan(tap_distance) 25
 
 # ROOT FENCE
