@@ -465,13 +465,18 @@ if {$stage ne "floorplan"} {
       set domain [domain_of $flop]
       incr lockups_seen [llength $latches]
 
-      # A change of domain passes one latch on the clock net of the flop before it.
+      # A change of domain passes one latch clocked with the flop before it: on its
+      # clock net before the tree is built, and in its domain after.
       set changed [expr {$last ne "" && $domain ne [lindex $segments end 0]}]
       if {$changed} {
         if {[llength $latches] != 1} {
           lappend lockup_problems "chain $chain: [llength $latches] lockup latches before [$flop getName]"
-        } elseif {[[[lindex $latches 0] findITerm CLK] getNet] ne [[$last findITerm CLK] getNet]} {
-          lappend lockup_problems "chain $chain: [[lindex $latches 0] getName] off the clock of [$last getName]"
+        } else {
+          set latch [lindex $latches 0]
+          set same_net [expr {[[$latch findITerm CLK] getNet] eq [[$last findITerm CLK] getNet]}]
+          if {!$same_net && ($stage ne "final" || [domain_of $latch] ne [lindex $segments end 0])} {
+            lappend lockup_problems "chain $chain: [$latch getName] off the clock of [$last getName]"
+          }
         }
       } elseif {[llength $latches] > 0} {
         lappend lockup_problems "chain $chain: a lockup latch inside the $domain segment"
