@@ -11,13 +11,14 @@ KEEPOUT_STAGE ?= final
 SCAN_STAGE ?= final
 
 .PHONY: checks checks-bad check-slvt check-slvt-final check-slvt-bad check-clocks check-clocks-bad crossing-report \
-  check-keepout check-keepout-bad check-scan check-scan-bad check-scan-lockup-bad check-views check-views-bad
+  check-keepout check-keepout-bad check-scan check-scan-bad check-scan-lockup-bad check-views check-views-bad \
+  check-fft-done check-fft-done-bad
 
 # ALL CHECKS
 # In sequence, because the clock check already runs its corners side by side.
 checks: check-reset check-slvt check-slvt-final check-clocks-cts check-clocks-final crossing-report check-keepout check-scan \
-  check-views
-checks-bad: check-reset-bad check-slvt-bad check-clocks-bad check-keepout-bad check-scan-bad check-scan-lockup-bad check-views-bad
+  check-views check-fft-done
+checks-bad: check-reset-bad check-slvt-bad check-clocks-bad check-keepout-bad check-scan-bad check-scan-lockup-bad check-views-bad check-fft-done-bad
 
 # SLVT SHARE
 check-slvt: $(CHECKS_NETLIST)
@@ -162,3 +163,57 @@ check-views-bad: $(CHECKS_PNR_DIR)/final.odb
 	@for rule in $$(sed -n 's/^# expect: //p' tests/cases/views_bad.py); do \
 	  grep -q "^FAIL $$rule:" $(CHECKS_DIR)/views_bad.log || { echo "check-views missed $$rule"; exit 1; }; done
 	@echo "check-views failed the bad case as expected"
+
+# TRANSFORM HANDSHAKE
+# The bench that sign-off runs may not reach inside the design, so the start and done checker of the transform unit
+# is bound into a build of its own, with every run of the bench. The build is unoptimized, because the optimized one
+# takes over ten minutes to compile and the runs take seconds.
+FFT_CHECK_DIR := $(CHECKS_DIR)/fft_done
+FFT_CHECK_RTL := tests/cell_models.sv $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv)
+FFT_CHECK_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+FFT_CHECK_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+FFT_CHECK_PERIOD := 0.888889
+
+# Arguments: folder, RTL files.
+define fft_check_build
+	@rm -rf $(1) && mkdir -p $(1)
+	@test -n "$(FFT_CHECK_BENCH)" && test -n "$(FFT_CHECK_RUNS)" || { echo "check-fft-done: no bench in design.json"; exit 1; }
+	@verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	  -Wno-ZERODLY --x-initial unique --x-assign unique --output-groups 8 --output-split-cfuncs 200 --output-split 20000 \
+	  --Mdir $(1)/obj --prefix Vbench --top-module hopak_mmt_tb -o bench -Itb -Irtl $(2) $(FFT_CHECK_BENCH) \
+	  tests/fft_done_check.sv > $(1)/build.log 2>&1 \
+	  && $(MAKE) -s -C $(1)/obj -f Vbench.mk -j 4 OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0 >> $(1)/build.log 2>&1 \
+	  || { tail -5 $(1)/build.log; echo "check-fft-done: build failed"; exit 1; }
+endef
+
+# Argument: folder, runs. A run passes when its last line is BENCH PASS and no assertion failed.
+define fft_check_runs
+	@for run in $(2); do \
+	  timeout 120 $(1)/obj/bench +verilator+seed+1 +test=$$run +period_ns=$(FFT_CHECK_PERIOD) > $(1)/$$run.log 2>&1; \
+	  if grep -v '^- ' $(1)/$$run.log | tail -1 | grep -q '^BENCH PASS' && ! grep -q 'Assertion failed\|%Error' $(1)/$$run.log; \
+	  then echo "PASS $$run"; else echo "FAIL $$run: $$(grep -m1 'Assertion failed\|%Error\|BENCH FAIL' $(1)/$$run.log)"; fi; \
+	done > $(1)/runs.txt
+endef
+
+check-fft-done:
+	$(call fft_check_build,$(FFT_CHECK_DIR)/rtl,$(FFT_CHECK_RTL))
+	$(call fft_check_runs,$(FFT_CHECK_DIR)/rtl,$(FFT_CHECK_RUNS))
+	@cat $(FFT_CHECK_DIR)/rtl/runs.txt
+	@test $$(grep -c '^PASS' $(FFT_CHECK_DIR)/rtl/runs.txt) = $(words $(FFT_CHECK_RUNS)) \
+	  || { echo "check-fft-done: failed"; exit 1; }
+
+# The last output step's test inverted: done then stays high through the last stage, which no port shows.
+FFT_CHECK_MUTANT := s/output_last <= bin_valid \&\& bin_step == 9'd128;/output_last <= bin_valid \&\& bin_step != 9'd128;/
+
+check-fft-done-bad:
+	@mkdir -p $(FFT_CHECK_DIR)/bad/rtl
+	@sed "$(FFT_CHECK_MUTANT)" rtl/fft_control.sv > $(FFT_CHECK_DIR)/bad/rtl/fft_control.sv
+	@test $$(diff rtl/fft_control.sv $(FFT_CHECK_DIR)/bad/rtl/fft_control.sv | grep -c '^>') = 1 \
+	  || { echo "check-fft-done-bad: the case did not change exactly one line"; exit 1; }
+	@cp $(FFT_CHECK_DIR)/bad/rtl/fft_control.sv $(FFT_CHECK_DIR)/fft_control_bad.sv
+	$(call fft_check_build,$(FFT_CHECK_DIR)/bad,$(filter-out rtl/fft_control.sv,$(FFT_CHECK_RTL)) $(FFT_CHECK_DIR)/fft_control_bad.sv)
+	$(call fft_check_runs,$(FFT_CHECK_DIR)/bad,single_tone)
+	@cat $(FFT_CHECK_DIR)/bad/runs.txt
+	@grep -q "^FAIL single_tone: .*u_handshake_check" $(FFT_CHECK_DIR)/bad/runs.txt \
+	  || { echo "check-fft-done passed the bad case"; exit 1; }
+	@echo "check-fft-done failed the bad case as expected"
