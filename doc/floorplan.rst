@@ -313,10 +313,10 @@ buffers for five failing endpoints on the test case below, against 83 at
 
 ``make eco-bad`` copies the routed database to ``build/pnr_eco_bad`` and runs
 the ECO and final stages there with a test case that downsizes the cells on
-the four worst setup paths and removes the hold buffers behind the ten worst
-hold endpoints at FF. The target fails unless the case breaks setup at SS and
+the worst setup paths and removes the hold buffers behind the worst hold
+endpoints at FF. The target fails unless the case breaks setup at SS and
 hold at FF, the ECO clears every violation and the final design rule check
-finds nothing. On the current layout:
+finds nothing. On the layout of the closing run (run 7):
 
 .. list-table::
    :header-rows: 1
@@ -326,32 +326,25 @@ finds nothing. On the current layout:
      - Test case, before ECO
      - After ECO
    * - Setup at SS, worst slack (failing endpoints)
-     - +40.7 ps (0)
-     - -42.3 ps (4)
-     - +22.6 ps (0)
+     - +79.7 ps (0)
+     - -16.1 ps (3)
+     - +29.9 ps (0)
    * - Hold at SS
-     - +30.5 ps (0)
-     - -30.1 ps (5)
-     - +30.5 ps (0)
+     - +24.6 ps (0)
+     - -52.8 ps (5)
+     - +26.2 ps (0)
    * - Hold at FF
-     - +4.7 ps (0)
-     - -35.9 ps (5)
-     - +3.7 ps (0)
+     - +2.4 ps (0)
+     - -38.0 ps (5)
+     - +6.0 ps (0)
    * - Slew, capacitance violations
      - 0, 0
      - 0, 0
      - 0, 0
 
-The repair changed the flavour of three cells and added 83 hold buffers.
-About a hundred existing nets lost their wires and were routed again with the
-new ones. The final stage then found no DRC violation and no wiring fault.
-The sign-off command's ``slack``, ``electrical``, ``placement`` and
-``routing`` checks, run on that layout alone, passed with +44.6 ps of setup
-and +8.1 ps of hold. Its GDS, DRC and LVS were not checked.
-
-A heavier case, with the eight worst setup paths downsized and taken to RVT
-(-520.8 ps over 40 endpoints), ended at -39.0 ps over 10 endpoints, and
-``make eco-bad`` failed on it.
+The repair added, moved or resized 39 cells and routed 16 nets again. The
+final stage then found no DRC violation and no wiring fault. The sign-off
+command was not run on the repaired copy.
 
 Scan chains
 -----------
