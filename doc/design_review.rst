@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed before design work. The review worked concrete cases
 through it and reported the faults it could show. A second review of the plan
-and the requirements added the cases S1 to S6. Every fix below is in the
-specification, the interface notes and the reference model. The last column
+and the requirements added the cases S1 to S6. Every fix in the first table
+is in the specification, the interface notes and the reference model. The
+cases found later are fixed in the specification and the floorplan notes.
+The last column
 names the testbench run (``+test=NAME``), model test or sign-off run that
 covers the case.
 
@@ -141,7 +143,7 @@ faults, all fixed in the plan before layout.
      - A stitched ``scan_out`` is the last flop's output whatever ``scan_en`` is, so it differs from the RTL (tied low) and toggles on a divided clock in ``func``.
      - serious
      - Each chain leaves through an AND with ``scan_en``, placed at stitching, so ``scan_out`` is 0 in ``func`` and needs no false path.
-     - equivalence and ``func`` timing in sign-off run 7, with no exception on ``scan_out``; the floorplan check's ``scan_outputs`` rule and its bad case; ``make check-scan``
+     - ``func`` timing in sign-off run 7, with no exception on ``scan_out``; the floorplan check's ``scan_outputs`` rule and its bad case; ``make check-scan``
    * - L2
      - A lockup element was counted as a bit of its chain, so a chain description one bit too long compares every bit one shift late.
      - serious

@@ -40,7 +40,7 @@ rounded to whole rows (0.27 um) and whole sites (0.054 um).
    * - Die
      - 217.512 x 144.990 um
    * - Keep-out
-     - 54.378 x 54.270 um
+     - 54.378 um square (W/4), rows cut to 54.270 um
    * - Utilization outside the keep-out
      - 52.99%
 
@@ -54,7 +54,11 @@ Keep-out
 --------
 
 The keep-out holds a hard placement blockage and routing blockages on M1 to
-M9, so that neither signal wires nor supply straps enter it. Rows that reach
+M9, so that neither signal wires nor supply straps enter it. On M3 and up the
+blockage covers the whole W/4 square, which reaches above the last cut row,
+and 54 nm beyond its west and north edges, because the router let via
+enclosures reach 5 nm into a blockage that ended on the edge. On M1 and M2 it
+stops half a rail and one spacing short of the rails beside it. Rows that reach
 into it are cut back to its west edge. The row whose lower edge lies on the
 keep-out's top edge is cut back too, because its lower rail would sit on the
 blocked edge and reach no strap. No pin is placed on the two die edges that
@@ -110,7 +114,7 @@ The arrangement follows the frame's path through the block.
 - The four FFT banks form a 2x2 group north of the capture pair. The west
   column (``u_bank0``, ``u_bank1``, mirrored) is flush with the core edge and
   the east column mirrors it about the capture channel, which leaves the
-  butterfly a court of about 49 um between the pin edges.
+  butterfly a space of about 49 um between the pin edges.
 - The twiddle macro stands east of the group, facing it across a 14 um
   channel plus its reserve.
 - The four map macros form a row flush with the east core edge, above the
@@ -286,8 +290,8 @@ The ECO stage (``make eco``) runs between routing and final on the routed
 database. It extracts the wires with the rules of the final stage and reads
 setup at SS, hold at SS and FF, slew and capacitance under the layout
 constraints. When nothing fails, the routed database is copied unchanged and
-nothing is routed again. This holds on the current netlist, so final starts
-from the same layout as before the stage existed.
+nothing is routed again. On the layout of run 7 nothing fails, so
+``eco.odb`` there is a copy of ``route.odb``.
 
 When something fails, the fill cells are removed and the repair runs inside
 an incremental global routing session:
@@ -316,7 +320,8 @@ the ECO and final stages there with a test case that downsizes the cells on
 the worst setup paths and removes the hold buffers behind the worst hold
 endpoints at FF. The target fails unless the case breaks setup at SS and
 hold at FF, the ECO clears every violation and the final design rule check
-finds nothing. On the layout of the closing run (run 7):
+finds nothing. On the layout of commit ``7847ef9``, which run 7 rebuilt
+unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -410,22 +415,25 @@ The longest chain is 687 flops and the shortest 686, within the 10% that the
 specification allows. In ``func`` the latches follow their source flops and
 drive only scan inputs, which ``scan_en`` at 0 deselects. The path from
 ``scan_lockup_0_0`` into ``clk_d2`` joins two asynchronous clocks. It carries
-data only in ``shift``, is listed as a scan crossing in the sign-off
-configuration, and is bounded in functional timing by the ``hclk`` to
-``clk_d2`` max-delay. The other two latch paths are synchronous and are timed
-from the latch's opening edge, which leaves them half a ``clk_adc`` period or
-more. The crossing report lists all three with their slack at each corner.
+data only in ``shift``, and is bounded in functional timing by the ``hclk`` to
+``clk_d2`` max-delay. It has no crossing entry in the sign-off configuration,
+because with ``scan_en`` at 0 the crossing search finds no path there and
+``shift`` is not searched. The other two latch paths are synchronous and are
+timed from the latch's opening edge, which leaves them half a ``clk_adc``
+period or more. From run 7 on, the crossing report lists all three with their
+slack at each corner.
 
 Checks
 ------
 
-``make check-floorplan`` reads the floorplan and placed DEFs and holds them
-to these rules: outline aspect, keep-out blockages and emptiness (cells,
+``make check-floorplan`` reads the floorplan and placed DEFs, and
+``make check-final`` the final DEF, and holds them to these rules: outline aspect, keep-out blockages and emptiness (cells,
 pins, straps and signal wires), utilization at 53 +- 1%, pin edges and
 layer directions, macro orientation, routing layers up to M7, and the scan
 chains (sixteen, every scan flop stitched once, each domain one segment of a
-chain, a lockup latch on the launching flop's clock net at each change of
-domain and nowhere else, each scan output behind an AND with ``scan_en``, none
+chain, a lockup latch at each change of domain and nowhere else, clocked
+from the launching flop's clock net before the tree is built and from its
+domain after, each scan output behind an AND with ``scan_en``, none
 ending on a first stage, lengths within 10%). ``make check-floorplan-bad``
 runs it on a copy with a turned macro, a moved pin, a register in the
 keep-out, a cut chain, a latch clocked from the capturing side and a scan

@@ -93,7 +93,7 @@ Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output drives
      - in, out
      - west
      - ``scan_clk``
-     - chain inputs and outputs; ``scan_out`` is 0 in the RTL
+     - chain inputs and outputs. ``scan_out`` is 0 while ``scan_en`` is 0, and always 0 in the RTL
 
 Registers
 ---------
