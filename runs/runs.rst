@@ -85,12 +85,22 @@ Runs
      - 0
      - 0
      - 8,599
+   * - sign-off run 7, ``SIGNOFF PASS``, nothing pending, ``make signoff`` from a clean checkout
+     - ``7847ef9``
+     - GDS, views, whole sign-off, own checks
+     - +100.1 ps
+     - 0
+     - +8.0 ps (``shift`` FF)
+     - 0
+     - 0
+     - 8,606
 
-Records: ``01_trial_synthesis.rst``, ``02_first_signoff.rst``,
-``03_second_signoff.rst``, ``04_third_signoff.rst``,
-``05_fourth_signoff.rst``, ``06_fifth_signoff.rst``, ``07_clean_signoff.rst``. ``signoff.csv`` holds
-the figures of runs 4 and 5, which are equal, as the sign-off command
-recorded them (``--record``). ``layout.png`` is the
-final layout of run 4. ``crossings.rst`` is the crossing report of run 4's
-layout, written by ``make crossing-report``, and ``crossings_excerpt.txt``
-its summary lines.
+Records, one a run: ``01_trial_synthesis.rst`` (both trial syntheses),
+``02_first_signoff.rst`` (run 1), ``03_second_signoff.rst`` (run 2),
+``04_third_signoff.rst`` (run 3), ``05_fourth_signoff.rst`` (run 4),
+``06_fifth_signoff.rst`` (run 5), ``07_clean_signoff.rst`` (run 6) and
+``08_closing_signoff.rst`` (run 7). ``signoff.csv`` holds the figures of run
+7 as the sign-off command recorded them (``--record``). ``layout.png`` is the
+final layout of run 7, drawn by ``make picture``. ``crossings.rst`` is the
+crossing report of run 7's layout, written by ``make crossing-report``, and
+``crossings_excerpt.txt`` its summary lines.

@@ -3,17 +3,17 @@ hopak_mmt,bench_frame_cycles,3542
 hopak_mmt,bench_lanes,1
 hopak_mmt,bench_steady_from_ns,31146
 hopak_mmt,bench_steady_to_ns,81506
-hopak_mmt,cell_area_um2,8599.44
+hopak_mmt,cell_area_um2,8606.46
 hopak_mmt,core_area_um2,29989.7
 hopak_mmt,die_area_um2,31537.1
-hopak_mmt,excepted_endpoints,970
-hopak_mmt,exceptions,16
+hopak_mmt,excepted_endpoints,956
+hopak_mmt,exceptions,15
 hopak_mmt,frame_interval_ratio,0.988281
-hopak_mmt,hold_slack_ns,0.009423
+hopak_mmt,hold_slack_ns,0.008031
 hopak_mmt,max_delays_ns,16.6667
 hopak_mmt,period_ns,0.888889
-hopak_mmt,power_mw,62.3243
-hopak_mmt,setup_slack_ns,0.063055
+hopak_mmt,power_mw,62.2349
+hopak_mmt,setup_slack_ns,0.100128
 hopak_mmt,synth_cells,48820
-hopak_mmt,timed_endpoints,46586
-hopak_mmt,wire_length_um,431140
+hopak_mmt,timed_endpoints,46592
+hopak_mmt,wire_length_um,429463

@@ -80,7 +80,7 @@ scheme = "qualified"
 from = ["u_frame_seq.status_bus", "u_frame_seq.twiddle_accepted"]
 reason = "the status bus and the twiddle answer are held until the acknowledge, and copied by hclk once the synchronized request or acknowledge is high"
 
-# Chain 0 runs from its hclk segment through scan_lockup_0_0 into its clk_d2 segment (u_frame_seq.staged[55]). The
+# Chain 0 runs from its hclk segment through scan_lockup_0_0 into the first flop of its clk_d2 segment. The
 # path carries data only in shift mode, where both segments run on scan_clk, and the hclk to clk_d2 max-delay bounds
 # it in functional timing. It has no entry: with scan_en at 0 in func the scan input is deselected and the search
 # finds no crossing there, shift mode is not searched, and an entry that matches no crossing fails.

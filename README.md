@@ -12,83 +12,85 @@ pair-search lane and about 54,000 placed standard cells.
 
 ![Layout](runs/layout.png)
 
-The block is **signed off**: the whole run of the sign-off command on
-commit `7667b32` (run 5 in `runs/`, `runs/06_fifth_signoff.rst`), with the
-layout of commit `8c2187b`, ends `SIGNOFF PASS`, with 28 checks passed: the testbench, coverage and
-mutants; gate-level simulation; equivalence with the RTL; crossings; timing
-in `func` and `shift` at SS, TT and FF; slew, capacitance and clocks; DRC,
-LVS and routing; power and IR drop. The project's own checks ran on the same
-layout (`make signoff`).
+The block is signed off. `make signoff` on a clean checkout of commit
+`7847ef9` (run 7, `runs/08_closing_signoff.rst`) ends `SIGNOFF PASS` with 28
+checks passed, and every own check passes. The sign-off covers the testbench,
+coverage and mutants, gate-level simulation, equivalence with the RTL,
+crossings, timing in `func` and `shift` at SS, TT and FF, slew, capacitance
+and clocks, DRC, LVS and routing, and power and IR drop. Nothing is open, and
+`signoff/pending` is empty.
 
 The RTL is frozen at commit `9a1421c`, with the outline 217.512 x 144.990 um
-(31,537.1 um2), as `doc/spec.rst` (section RTL freeze) states. The layout
-scripts hold that outline, and the locked limits (`signoff/hopak_mmt.limits.toml`) bound `die_area_um2`
-by it (checked in `--only placement,bench,goals` after run 4).
+(31,537.1 um2), as the specification states (section RTL freeze). The layout
+scripts hold that outline, and the locked limits
+(`signoff/hopak_mmt.limits.toml`) bound `die_area_um2` by it.
 
-Open, with reasons, in `signoff/pending` and `doc/design_review.rst` (P1):
-
-- Scan chain balance. The layout has the sixteen chains of the plan, each
-  inside one clock domain, 522 to 733 flops long, against a limit of 10%.
-  With 522 flops on `clk_adc` and 558 on `hclk`, sixteen single-domain
-  chains cannot be balanced; twenty chains, or chains that cross domains in
-  `shift` with lockup latches, would be. `make check-floorplan` reports the
-  rule as failing and passes only because it is listed.
+The sixteen scan chains hold 686 or 687 flops. Three of them cross a clock
+domain through a lockup latch, and every scan output leaves through an AND
+with `scan_en` (floorplan notes, section Scan chains).
 
 Known weaknesses of the verification:
 
 - One of the thirty mutants drawn over all modules survives (29 caught,
   26 needed), and one of the twenty in control logic (19 caught, 14
-  needed). The first is the clamp of `AVERAGE` to 8 in `frame_seq`, which by
-  reading the RTL changes no output: the map period counter saturates at 256
-  frames for every value from 8 up, and `power_map` clamps its own shift;
-  the command's proof did not decide it. The second inverts the comparison
-  that marks the transform's last output step, so that `done` pulses
-  through the whole last stage instead of once at its end. With that change
-  made by hand, the workload run ended every transform on the same `clk_d2`
-  edge as without it, because the end also waits for the power map
-  (`map_busy`), which finishes later; a test would have to make the power
-  map finish first.
+  needed).
+  - The first clamps `AVERAGE` to 8 in `frame_seq`. Reading the RTL, it
+    changes no output, because the map period counter saturates at 256
+    frames for every value from 8 up and `power_map` clamps its own shift.
+    The command's proof did not decide it.
+  - The second inverts the test for the transform's last output step, so
+    that `done` stays high through the last stage. No port shows it, since
+    the transform ends only when the power map is idle, which it is from the
+    same cycle in every case. The sign-off bench may not reach inside the
+    design and its mutant runs drop assertions, so the handshake is checked
+    by `make check-fft-done`, which binds a checker for it into a build of
+    its own and fails on this change (`check-fft-done-bad`).
+- The path from the `hclk` segment of chain 0 into its `clk_d2` segment has
+  no crossing entry, because the sign-off command finds no crossing there
+  with `scan_en` at 0. It is bounded by the `hclk` to `clk_d2` max-delay.
+- The ECO stage has repaired only a damaged test copy (`make eco-bad`). The
+  signed-off layout needed nothing from it.
 - The SRAM timing views are typical only, so paths through the SRAMs, and
   the power and IR drop figures, are estimates.
-- ASAP7 has no antenna rules and no LVS deck with devices; sign-off traced
+- ASAP7 has no antenna rules and no LVS deck with devices. Sign-off traced
   metal and vias to the cells' pins.
 
 ## Targets and results
 
-Figures from whole sign-off run 5 (`runs/06_fifth_signoff.rst`; the layout
-figures equal run 4's, `runs/05_fourth_signoff.rst`) and, for the rows marked
-*own*, from the project's own checks on the same layout.
+Figures from sign-off run 7 (`runs/08_closing_signoff.rst`) and, for the rows
+marked *own*, from the project's own checks in the same `make signoff`.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup at SS, `func` (5% OCV, 3% uncertainty) | >= 0 | +63.1 ps |
-| Hold at SS / TT / FF, `func` (8 ps uncertainty) | >= 0 | +29.4 / +18.2 / +9.4 ps |
-| Setup at SS, `shift` (`scan_clk` 100 MHz) | >= 0 | +5,977 ps |
-| Hold at SS / TT / FF, `shift` | >= 0 | +29.4 / +18.2 / +9.4 ps |
-| Insertion delay at SS, `clk_adc` / divided clocks (*own*, latest register) | 350 / 420 ps | 313.7 / 308.7 ps |
-| Skew within a domain (*own*, SS) | 80 ps | 24.0 ps |
-| Skew between `clk_adc` and a divided clock at the crossing registers (*own*, every corner) | 80 ps | 26.7 ps |
-| Port skew at port registers | 44 ps (`clk_adc`) | 13.7 ps |
+| Setup at SS, `func` (5% OCV, 3% uncertainty) | >= 0 | +100.1 ps |
+| Hold at SS / TT / FF, `func` (8 ps uncertainty) | >= 0 | +27.5 / +17.0 / +8.3 ps |
+| Setup at SS, `shift` (`scan_clk` 100 MHz) | >= 0 | +4,396 ps |
+| Hold at SS / TT / FF, `shift` | >= 0 | +26.7 / +16.0 / +8.0 ps |
+| Insertion delay at SS, `clk_adc` / divided clocks (*own*, latest register) | 350 / 420 ps | 308.8 / 310.8 ps |
+| Skew within a domain (*own*, SS) | 80 ps | 22.7 ps |
+| Skew between `clk_adc` and a divided clock at the crossing registers (*own*, every corner) | 80 ps | 22.8 ps |
+| Port skew at the `clk_adc` port registers (5% of the period) | 44 ps | 7.6 ps |
 | Static IR drop per rail | 2.5% | 1.28% VDD, 1.16% VSS |
-| Power, workload run, TT | | 62.3 mW (48.5 mW in the SRAMs, estimate) |
+| Power, workload run, TT | | 62.2 mW (48.5 mW in the SRAMs, estimate) |
 | Router violations, DRC markers beyond a stock block's | 0 | 0, 0 |
-| Placed standard cells | about 52,000 | 54,691 |
+| Placed standard cells | about 52,000 | 54,782 |
 | Die (outline frozen at RTL freeze) | W = 1.5 H | 217.512 x 144.990 um, 31,537.1 um2 |
 | Utilization at placement, outside the keep-out (*own*) | 53% | 53.00% |
-| Keep-out: cells, macros, pins, signal wires (*own*) | none | none |
-| SLVT share (*own*) | 28% | 3.4% synthesized, 5.1% final |
+| Keep-out: cells, macros, pins, signal wires and vias (*own*) | none | none |
+| SLVT share (*own*) | 28% | 3.4% synthesized, 6.4% final |
 | Four-state reset simulation, unknown control outputs (*own*) | none | none of 5,390 checks |
-| Scan shift through every chain (*own*) | all pass | 16 chains pass |
-| Hand-off views: abstract pins, free keep-out, one corner per Liberty view (*own*, `make check-views`) | all pass | all pass (after run 5) |
-| Scan chains, balance (*own*) | 16 chains, 10% | 16 chains, 40% (**open**) |
+| Scan chains (*own*) | 16 chains within 10% | 686 to 687 flops, 3 lockup latches |
+| Scan shift through every chain, final netlist (*own*) | all pass | 16 chains pass |
+| Transform start and done handshake (*own*) | every bench run | 12 of 12 |
+| Hand-off views: abstract pins, free keep-out, one corner per Liberty view (*own*) | all pass | all pass |
 | Frame interval, one lane | 3,584 `clk_d2` cycles | 3,542 (ratio 0.988) |
-| Line / branch coverage | 90% | 99.5% / 98.3% |
+| Line / branch coverage | 90% | 99.5% / 98.4% |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 19 |
 
 The crossing report, every path between `clk_adc` and `clk_d2` or `clk_d4`
 at SS, TT and FF with its slack, exceptions (none) and the clock arrival at
-the crossing registers, is `runs/crossings.rst` (summary in
-`runs/crossings_excerpt.txt`).
+the crossing registers, and the three lockup paths with their slack, is
+`runs/crossings.rst` (summary in `runs/crossings_excerpt.txt`).
 
 ## Building
 
@@ -102,23 +104,25 @@ and the early constraint check.
 hand-off views, runs the project's own checks (`make checks`,
 `check-floorplan`, `check-final`) and then the whole sign-off command; it
 fails if either fails. `make signoff SIGNOFF_ARGS=--record` also renews
-`runs/signoff.csv`. From a clean checkout of commit `07ac84f` it took 17
-minutes and ended `SIGNOFF PASS` with every own check passing but the
-listed scan balance (run 6, `runs/07_clean_signoff.rst`).
+`runs/signoff.csv`. From a clean checkout of commit `7847ef9` it took 21
+minutes on 15 cores and ended `SIGNOFF PASS` with every own check passing
+(run 7).
 
 `make handoff` collects what the chip takes in `build/handoff`: GDS, abstract
 LEF, Liberty at SS, TT and FF, the routed netlist, SPEF and the flat
 constraints of both modes (`doc/integration.rst`). Other targets: `make
 synth`, `make place`, `make final gds picture`, `make views`, `make checks`,
-`make checks-bad` (each own check on a bad input), `make crossing-report`,
-`make cases` (regenerates the bench vectors from the model), `make eco-bad`
-(the ECO stage on a damaged copy of the routed database).
+`make checks-bad` (each own check on a bad input, among them
+`check-scan-lockup-bad` and `check-fft-done-bad`), `make crossing-report`,
+`make check-fft-done`, `make cases` (regenerates the bench vectors from the
+model), `make eco-bad` (the ECO stage on a damaged copy of the routed
+database).
 
 The layout runs in stages (floorplan, place, cts, route, eco, final), each a
 make target that runs again when the content of its inputs changes. The ECO
 stage repairs what fails at the sign-off corners on the routed database and
 routes the changes again, and copies the database unchanged when nothing
-fails, as on the current layout (Floorplan, section ECO).
+fails, as on the layout of run 7 (floorplan notes, section ECO).
 
 Results go to `build/`, which may be a link to a cache folder.
 
