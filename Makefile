@@ -110,12 +110,13 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_ss.lib
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(PNR_DIR)/final.odb flow/handoff_sdc.tcl $(SDC_SOURCES) $(SETUP)
 	$(call pnr_view,handoff_sdc,ss,$*,constraints/$*.sdc,sdc_$*)
 
-# Everything the chip takes: layout, abstract, timing views, routed netlist, parasitics and constraints.
+# Everything the chip takes: layout, abstract, timing views, routed netlist, parasitics, constraints and scan chains.
 handoff: $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN).lef $(PNR_DIR)/$(DESIGN).gds
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN).lef $(PNR_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/
 	cp $(PNR_DIR)/$(DESIGN).final.v $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(PNR_DIR)/$(DESIGN).spef $(HANDOFF_DIR)/$(DESIGN).spef
+	cp $(PNR_DIR)/reports/scan_chains.txt $(HANDOFF_DIR)/scan_chains.txt
 	@ls -l $(HANDOFF_DIR)
 
 # FLOORPLAN CHECK

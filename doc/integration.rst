@@ -15,15 +15,21 @@ the chip takes:
 * ``hopak_mmt.lef``, the abstract: pins at the block's edges, and every
   layer that the block uses, M1 to M9, blocked over the die but the keep-out
   square at the south-east corner, which carries no obstruction so that the
-  chip can place the PLL and route there. The kit's technology LEF has no
-  OVERLAP layer, so the abstract's size is the full rectangle and the PLL
-  overlaps it,
+  chip can place the PLL and route there. Inside the block, M3 and up are
+  blocked over the whole square and 54 nm beyond its west and north edges,
+  so no block wire on those layers comes nearer to the square than that. The
+  kit's technology LEF has no OVERLAP layer, so the abstract's size is the
+  full rectangle and the PLL overlaps it. The abstract carries no antenna
+  data, because the kit states no antenna rules,
 * ``hopak_mmt_ss.lib``, ``hopak_mmt_tt.lib`` and ``hopak_mmt_ff.lib``, the
   block as one Liberty cell in ``func`` mode at each corner, timed on the
   final parasitics. Each corner is written in a layout session of its own,
   so that the fast view never takes the slow corner's delays,
 * ``hopak_mmt.v``, the final netlist with the scan chains stitched,
 * ``hopak_mmt.spef``, the extracted parasitics,
+* ``scan_chains.txt``, the chains as stitched, one line a chain: its index,
+  its flop count, its domain segments in shift order, its lockup latch (``-``
+  for none) and its first and last flop,
 * ``hopak_mmt_func.sdc`` and ``hopak_mmt_shift.sdc``, the constraints of
   each mode written flat from the routed design. Port budgets that the
   source constraints count from the clocks' mean arrival at the registers
@@ -49,15 +55,19 @@ Placement in the chip
 
 * The sample bus, ``clk_adc``, ``adc_rst_n`` and the coefficient bus are on
   the south edge, AHB-Lite on the north edge and the scan ports on the west
-  edge. Pins alternate between M5 and M7.
+  edge. North and south pins alternate between M5 and M7, and the west pins
+  between M4 and M6. ``clk_adc`` and ``adc_rst_n`` are on M5.
 * The square at the south-east corner, a quarter of the block width on a
   side, holds no cell, pin, strap or signal wire of the block. The chip
   places the converter's clock PLL there.
-* Signals use M1 to M7. The supply pins are M9 straps over the whole block
-  outside the keep-out. The static IR drop of the block alone, fed at its
-  M9 pin shapes, was 1.28% on VDD and 1.16% on VSS in the signed-off run
-  (run 5), out of the 2.5% allowed for each rail, so the chip's grid above
-  the block has the rest. The SRAMs' power is an estimate.
+* Signals route on M2 to M7 above the cells' M1. The supply pins are M9
+  straps over the whole block outside the keep-out.
+* The block draws 62.2 mW at TT on the workload run, 48.5 mW of it in the
+  SRAMs, whose power is an estimate (3 mW for each capture buffer macro and
+  1 mW for each other macro). Its static IR drop alone, fed at its M9 pin
+  shapes, is 1.28% on VDD and 1.16% on VSS (run 7). Of the 2.5% allowed for
+  each rail, the chip's grid above the block therefore has 1.22% on VDD and
+  1.34% on VSS.
 
 Clocks
 ------
@@ -66,12 +76,41 @@ Clocks
 two and four with clock gates at its root, next to the ``clk_adc`` pin, so
 no divided clock crosses the block boundary. ``hclk`` is asynchronous to
 ``clk_adc``. The port budgets count from the mean clock arrival at the
-block's registers, which the chip balances against its own tree. The
-mean clock arrival at the registers at the slow corner is 276 ps for
-``clk_adc``, 270 ps for ``clk_d2``, 274 ps for ``clk_d4`` and 143 ps for
-``hclk`` (signed-off run 5), and at the fast corner 164, 157, 169 and
-86 ps. The timing views carry these arrivals in
-their arcs.
+block's registers, which the chip balances against its own tree. The timing
+views carry these arrivals in their arcs.
+
+.. list-table:: Mean clock arrival at the registers in ps, as the sign-off command reports it (run 7)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_adc``
+     - 279
+     - 203
+     - 160
+   * - ``clk_d2``
+     - 275
+     - 201
+     - 159
+   * - ``clk_d4``
+     - 278
+     - 210
+     - 172
+   * - ``hclk``
+     - 143
+     - 107
+     - 86
+   * - ``scan_clk`` (``shift``)
+     - 372
+     - 277
+     - 223
+
+The block's own clock check reads late arrivals with the 5% derate. At SS
+it gives 286 to 309 ps for ``clk_adc`` against a limit of 350 ps, 290 to
+311 ps for the divided clocks against 420 ps, and at most 22.7 ps of skew
+within a domain (``runs/crossings_excerpt.txt``).
 
 Resets
 ------
@@ -90,10 +129,13 @@ clocked by ``scan_clk`` through the root muxes, and the 16 chains run from
 ``scan_in[i]`` to ``scan_out[i]``. Fifteen chains hold 686 flops and one 687.
 Three chains cross a change of clock domain through a lockup latch, which
 adds no shift cycle, so a chain of N flops shows the bit that entered N shifts
-earlier. The chains invert, because the ASAP7 scan flop has only an inverted
-output. Each ``scan_out`` leaves through an AND with ``scan_en``, so it is 0
-whenever ``scan_en`` is 0. The reset synchronizers and the phase counter are
-outside the chains.
+earlier. Every scan flop inverts, because the ASAP7 scan flop has only an
+inverted output, so after N shifts a bit leaves the 686-flop chains as it
+entered and chain 15 (687 flops) inverted. Each ``scan_out`` leaves through
+an AND with ``scan_en``, so it is 0 whenever ``scan_en`` is 0. The reset
+synchronizers and the phase counter are outside the chains, and
+``adc_rst_n`` and ``hresetn`` must stay high while shifting. The SRAMs are
+not in the chains, and scan does not test them.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +177,7 @@ The tester sets up shift as follows.
    * - Item
      - Setting
    * - ``scan_mode``
-     - 1 before ``scan_clk`` starts, held through shift and capture
+     - 1 before ``scan_clk`` starts, and through the whole test
    * - ``scan_en``
      - 1 while shifting
    * - ``scan_clk``
@@ -144,3 +186,19 @@ The tester sets up shift as follows.
      - changes 0 to 3.0 ns after ``scan_clk`` rises
    * - every output, ``scan_out`` included
      - valid 3.0 ns before the next rising edge of ``scan_clk``, held until that edge; 10 fF load
+
+Only shift is timed. A capture cycle (``scan_en`` at 0 with ``scan_mode`` at 1)
+is not signed off. In run 7 shift setup was +4,396 ps at SS, set by the
+lockup path of chain 7, and shift hold +8.0 ps at FF.
+
+Limits of the sign-off in this kit
+----------------------------------
+
+* The SRAMs have typical timing views only. Paths through them carry a 10%
+  derate at SS and FF, and their power is an estimate.
+* ASAP7 states no antenna rules, so no antenna check was made. The chip must
+  check the nets that reach the block's pins by its own rules.
+* There is no device-level LVS deck. Sign-off traced the GDS's metal and vias
+  to the cells' pins, with the SRAMs as black boxes. The chip's LVS must take
+  the block's cells and SRAMs as abstracts.
+* The DRC deck is the flow's, with no sign-off deck beyond it.
