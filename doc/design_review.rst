@@ -121,7 +121,7 @@ Found in layout
      - The plan asks for sixteen chains, each inside one functional domain, with lengths within 10%. The frozen netlist has 522 flops on ``clk_adc``, 558 on ``hclk``, 5,858 on ``clk_d2`` and 4,039 on ``clk_d4``. The two small domains each fill one chain of 522 and 558 flops, so the other fourteen chains would have to hold at most 580 flops each, 8,120 in all, against 9,897.
      - minor
      - Either twenty chains (one each for ``clk_adc`` and ``hclk``, eleven for ``clk_d2``, seven for ``clk_d4``, 522 to 580 flops), which widens ``scan_in`` and ``scan_out`` to 20 bits, or sixteen chains of about 689 flops that cross domains in ``shift`` mode, where every flop runs on ``scan_clk``, with a lockup latch at each change of domain. Both change the plan's scan section and the first changes the ports.
-     - closed by the revised scan plan: sixteen chains of 686 and 687 flops that cross domains, with a lockup latch at each of the three changes of domain (floorplan notes, section Scan chains); ``make check-floorplan`` passes the balance rule and sign-off run 7 passes with ``signoff/pending`` empty
+     - Closed by the revised scan plan. Sixteen chains of 686 and 687 flops cross domains, with a lockup latch at each of the three changes of domain (floorplan notes, section Scan chains). ``make check-floorplan`` passes the balance rule, and sign-off run 7 passed with ``signoff/pending`` empty.
 
 Review of the scan change
 -------------------------

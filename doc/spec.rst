@@ -8,9 +8,8 @@ image bins, accumulates the qualified pairs into normal equations for each
 image order and solves them on a quarter-rate clock. The result is eight
 gains and eight skews, loaded into the converter's correction filter with a
 strobe. The block is hardened once, flat, in ASAP7 and is instantiated once
-per converter. Ports and registers are given in the interface notes
-(``interface.rst``); this note defines the function, the arithmetic, the
-clocking and the units.
+per converter. Ports and registers are given in the interface notes. This
+note defines the function, the arithmetic, the clocking and the units.
 
 The top module and the sign-off level are both ``hopak_mmt``. The sizing
 parameter ``LANES`` sets the number of pair-search lanes. The RTL supports 1
@@ -74,15 +73,15 @@ on ``hclk``, 5,858 on ``clk_d2`` and 4,039 on ``clk_d4``), so a chain holds
 686 or 687 flops. Neither ``hclk`` nor ``clk_adc`` fills a chain alone, so
 chains cross domains:
 
-* each domain's flops form one unbroken segment of a chain, and the flops of
-  a segment are stitched by location;
-* at each change of domain a lockup latch, transparent while its clock is
+* Each domain's flops form one unbroken segment of a chain, and the flops of
+  a segment are stitched by location.
+* At each change of domain a lockup latch, transparent while its clock is
   low and clocked from the clock net of the flop before it, passes the bit
-  on; it adds a cell but no shift cycle, so lengths and shift latency count
-  scan flops only;
-* each ``scan_out`` leaves its chain through a two-input AND with
-  ``scan_en``, so the scan outputs are 0 in ``func``, as in the RTL;
-* the phase counter and the reset synchronizers stay out of the chains, and
+  on. It adds a cell but no shift cycle, so lengths and shift latency count
+  scan flops only.
+* Each ``scan_out`` leaves its chain through a two-input AND with
+  ``scan_en``, so the scan outputs are 0 in ``func``, as in the RTL.
+* The phase counter and the reset synchronizers stay out of the chains, and
   no chain ends on a synchronizer's first stage.
 
 In ``shift`` every flop runs on ``scan_clk``, so a chain that crosses domains
