@@ -71,6 +71,7 @@ crossing-report: $(CHECKS_PNR_DIR)/$(CROSSING_STAGE).odb
 	  || { echo "crossing-report: no section for $$corner"; tail -3 $(CROSSING_RUN)/$$corner.log; exit 1; }; done
 	@{ echo "Clock crossings of hopak_mmt"; echo "============================"; echo; \
 	  echo "Paths between clk_adc and the divided clocks are timed single-cycle in both directions."; \
+	  echo "Scan paths through the lockup latches are half-cycle paths in func and have a table of their own."; \
 	  echo "Each corner lists every crossing endpoint with its worst setup and hold slack, any exception"; \
 	  echo "that applies to it, and the clock arrival at the crossing registers. Layout $(CROSSING_STAGE).def."; \
 	  echo "Written by make crossing-report (scripts/check_clocks.tcl), one session a corner; not edited by hand."; \
