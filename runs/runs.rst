@@ -94,13 +94,23 @@ Runs
      - 0
      - 0
      - 8,606
+   * - release 1.0, ``--release`` on run 7's build, ``SIGNOFF PASS``
+     - ``7847ef9``
+     - whole sign-off with the release bars, hand-off views
+     - +100.1 ps
+     - 0
+     - +8.0 ps (``shift`` FF)
+     - 0
+     - 0
+     - 8,606
 
 Records, one a run: ``01_trial_synthesis.rst`` (both trial syntheses),
 ``02_first_signoff.rst`` (run 1), ``03_second_signoff.rst`` (run 2),
 ``04_third_signoff.rst`` (run 3), ``05_fourth_signoff.rst`` (run 4),
-``06_fifth_signoff.rst`` (run 5), ``07_clean_signoff.rst`` (run 6) and
-``08_closing_signoff.rst`` (run 7). ``signoff.csv`` holds the figures of run
+``06_fifth_signoff.rst`` (run 5), ``07_clean_signoff.rst`` (run 6),
+``08_closing_signoff.rst`` (run 7) and ``09_release.rst`` (release 1.0). ``signoff.csv`` holds the figures of run
 7 as the sign-off command recorded them (``--record``). ``layout.png`` is the
 final layout of run 7, drawn by ``make picture``. ``crossings.rst`` is the
-crossing report of run 7's layout, written by ``make crossing-report``, and
+crossing report of run 7's layout, written by ``make crossing-report`` on the
+release build, and
 ``crossings_excerpt.txt`` its summary lines.

@@ -55,6 +55,26 @@ Known weaknesses of the verification:
 - ASAP7 has no antenna rules and no LVS deck with devices. Sign-off traced
   metal and vias to the cells' pins.
 
+## Release 1.0
+
+Release 1.0 is the layout of commit `7847ef9`. A clean checkout of that
+commit passed `make signoff` (run 7, 21 minutes on 15 cores), and
+`signoff run signoff/hopak_mmt.toml --release` on the same build then held
+the release bars with nothing open, in 14 minutes. Both ended
+`SIGNOFF PASS` (`runs/08_closing_signoff.rst`, `runs/09_release.rst`). The
+tag `v1.0` marks the commit that holds these notes. It changes no layout
+input from `7847ef9`, so it builds the same layout.
+
+- Closed: every check of the sign-off command, the release bars and every
+  own check. `signoff/pending` is empty.
+- Open: nothing in sign-off. The weaknesses listed above stand.
+- Rebuild: `make signoff`, then `make handoff`, which reuses the build and
+  took about a minute. The hand-off holds the GDS, the abstract LEF, Liberty
+  at SS, TT and FF, the final netlist, SPEF, the flat constraints of `func`
+  and `shift`, and the chain report (integration notes).
+- `make ci`, the test command, took 6 minutes on a clean checkout of
+  commit `a6db03a`.
+
 ## Targets and results
 
 Figures from sign-off run 7 (`runs/08_closing_signoff.rst`) and, for the rows
