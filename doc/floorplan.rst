@@ -130,10 +130,9 @@ The arrangement follows the frame's path through the block.
 - ``solver`` follows pair search, which feeds it, into the north-east. We
   first held it in the strip between the east capture buffer and the
   keep-out. That strip is walled by the keep-out and by the capture buffer,
-  and the 3,600 nets into the solver then crossed its north edge over 4,100
+  and the nets into the solver then crossed its north edge over too few
   tracks, so that global routing ended with overflow. Only the 257
-  coefficient nets cross to ``coef_out`` now, and their crossing keeps
-  366 ps of slack.
+  coefficient nets cross to ``coef_out`` now.
 
 Pins
 ----
@@ -199,27 +198,28 @@ early branch with a buffer ahead of its leaf.
      - Largest difference (ps)
    * - ``clk_d2`` to ``clk_adc``
      - 1,054
-     - 303 to 312
-     - 306 to 314
-     - 11
+     - 290 to 310
+     - 295 to 308
+     - 18
    * - ``clk_adc`` to ``clk_d2``
-     - 1,220
-     - 306 to 314
-     - 302 to 315
-     - 12
+     - 1,188
+     - 295 to 308
+     - 293 to 311
+     - 16
    * - ``clk_d2`` to ``clk_d4``
-     - 146
-     - 304 to 307
-     - 295 to 302
-     - 11
+     - 154
+     - 294 to 299
+     - 295 to 304
+     - 10
    * - ``clk_d4`` to ``clk_adc``
      - 257
-     - 295 to 302
-     - 308 to 310
-     - 15
+     - 297 to 306
+     - 294 to 306
+     - 12
 
-These figures rest on estimated wires and the typical-only SRAM views, so
-they are estimates until sign-off extracts the routed layout.
+The figures are those of run 7's crossing report at SS, on the extracted
+routed layout, with endpoints counted as paths. The SRAMs' timing views are
+typical only.
 
 Power grid
 ----------
@@ -265,9 +265,10 @@ cuts at the ends of the M7 pad have no enclosure.
 
 The M6 to M7 and M7 to M8 arrays use a cut pitch of 0.078 um, which keeps the
 V6 and V7 cuts 45 nm apart, and the M8 to M9 arrays a pitch of 0.114 um. With
-M7 straps under the M9 straps alone, the static drop rose to 2.1%, mostly east
-of the last M9 strap. The pairs midway between them double the V6 cuts and
-bring the drop back to 1.3%, for about an eighth of the M7 tracks. The SRAMs'
+M7 straps under the M9 straps alone, the static drop was highest east of the
+last M9 strap. The pairs midway between them double the V6 cuts, for about an
+eighth of the M7 tracks, and the drop in run 7 was 1.28% on VDD and 1.16% on
+VSS. The SRAMs'
 M4 supply bars connect to the M5 straps that cross them. The keep-out carries
 no strap.
 
@@ -278,10 +279,9 @@ Signals route on M2 to M7 and clock nets on M4 to M7. After repair on the
 global routes, fill and decap cells go into the rows ahead of detailed
 routing, so the router sees them. The kit's LEF states no antenna rules, so
 the router's own antenna cure has nothing to mend, and ``check_antennas``
-confirms it. On the current netlist the router ends with no violation, and
-setup and hold meet at both corners on the extracted wires, but for the
-gating checks of ``scan_mode`` at the two root muxes, which the constraints
-leave open.
+confirms it. In run 7 the router ended with no violation, and setup and hold
+met at every corner on the extracted wires, but for the gating checks of
+``scan_mode`` at the two root muxes, which the layout constraints leave open.
 
 ECO
 ---
@@ -311,9 +311,10 @@ there too, and final goes on from the repaired database, so that sign-off
 reports it.
 
 Hold repair keeps 2 ps in hand here, against 5 ps in the routing stage. With
-the larger margin it also buffered scan inputs that already met hold: 201
-buffers for five failing endpoints on the test case below, against 83 at
-2 ps.
+the larger margin it also buffered scan inputs that already met hold. On the
+first version of the test case below (commit ``28025d0``, the layout before
+the scan change), it added 201 buffers for five failing endpoints at 5 ps and
+83 at 2 ps.
 
 ``make eco-bad`` copies the routed database to ``build/pnr_eco_bad`` and runs
 the ECO and final stages there with a test case that downsizes the cells on
