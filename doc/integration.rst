@@ -9,31 +9,40 @@ Views
 -----
 
 ``make handoff`` builds the block and collects in ``build/handoff`` what
-the chip takes:
+the chip takes.
 
-* ``hopak_mmt.gds``, with the SRAMs as black boxes taken from their LEF,
-* ``hopak_mmt.lef``, the abstract: pins at the block's edges, and every
-  layer that the block uses, M1 to M9, blocked over the die but the keep-out
-  square at the south-east corner, which carries no obstruction so that the
-  chip can place the PLL and route there. Inside the block, M3 and up are
-  blocked over the whole square and 54 nm beyond its west and north edges,
-  so no block wire on those layers comes nearer to the square than that. The
-  kit's technology LEF has no OVERLAP layer, so the abstract's size is the
-  full rectangle and the PLL overlaps it. The abstract carries no antenna
-  data, because the kit states no antenna rules,
-* ``hopak_mmt_ss.lib``, ``hopak_mmt_tt.lib`` and ``hopak_mmt_ff.lib``, the
-  block as one Liberty cell in ``func`` mode at each corner, timed on the
-  final parasitics. Each corner is written in a layout session of its own,
-  so that the fast view never takes the slow corner's delays,
-* ``hopak_mmt.v``, the final netlist with the scan chains stitched,
-* ``hopak_mmt.spef``, the extracted parasitics,
-* ``scan_chains.txt``, the chains as stitched, one line a chain: its index,
-  its flop count, its domain segments in shift order, its lockup latch (``-``
-  for none) and its first and last flop,
-* ``hopak_mmt_func.sdc`` and ``hopak_mmt_shift.sdc``, the constraints of
-  each mode written flat from the routed design. Port budgets that the
-  source constraints count from the clocks' mean arrival at the registers
-  are written there as the plain delays they came to.
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``hopak_mmt.gds``
+     - the layout, with the SRAMs as black boxes taken from their LEF
+   * - ``hopak_mmt.lef``
+     - the abstract, with pins at the block's edges and M1 to M9 blocked over the die but the keep-out square
+   * - ``hopak_mmt_ss.lib``, ``hopak_mmt_tt.lib``, ``hopak_mmt_ff.lib``
+     - the block as one Liberty cell in ``func`` mode at each corner, timed on the final parasitics
+   * - ``hopak_mmt.v``
+     - the final netlist with the scan chains stitched
+   * - ``hopak_mmt.spef``
+     - the extracted parasitics
+   * - ``hopak_mmt_func.sdc``, ``hopak_mmt_shift.sdc``
+     - the constraints of each mode, written flat from the routed design
+   * - ``scan_chains.txt``
+     - one line a chain with its index, flop count, domain segments in shift order, lockup latch (``-`` for none) and first and last flop
+
+The keep-out square at the south-east corner carries no obstruction in the
+abstract, so that the chip can place the PLL and route there. Inside the
+block, M3 and up are blocked over the whole square and 54 nm beyond its west
+and north edges, so no block wire on those layers comes nearer to the square
+than that. The kit's technology LEF has no OVERLAP layer, so the abstract's
+size is the full rectangle and the PLL overlaps it. The abstract carries no
+antenna data, because the kit states no antenna rules.
+
+Each Liberty corner is written in a layout session of its own, so that the
+fast view never takes the slow corner's delays. In the flat constraints, port
+budgets that the source constraints count from the clocks' mean arrival at
+the registers are written as the plain delays they came to.
 
 The timing views are written from ``constraints/views.sdc``: the ``func``
 constraints without the inputs' driving cell, which would otherwise count
