@@ -12,6 +12,47 @@ pair-search lane and about 54,000 placed standard cells.
 
 ![Layout](runs/layout.png)
 
+## Targets and results
+
+Figures from the release run (`runs/09_release.rst`), which gave the same
+figures as run 7 on the same build (`runs/08_closing_signoff.rst`), and, for
+the rows marked *own*, from the project's own checks in run 7's
+`make signoff`.
+
+| Target | Limit | Measured |
+|---|---|---|
+| Setup at SS, `func` (5% OCV, 3% uncertainty) | >= 0 | +100.1 ps |
+| Hold at SS / TT / FF, `func` (8 ps uncertainty) | >= 0 | +27.5 / +17.0 / +8.3 ps |
+| Setup at SS, `shift` (`scan_clk` 100 MHz) | >= 0 | +4,396 ps |
+| Hold at SS / TT / FF, `shift` | >= 0 | +26.7 / +16.0 / +8.0 ps |
+| Insertion delay at SS, `clk_adc` / divided clocks (*own*, latest register) | 350 / 420 ps | 308.8 / 310.8 ps |
+| Skew within a domain (*own*, SS) | 80 ps | 22.7 ps |
+| Skew between `clk_adc` and a divided clock at the crossing registers (*own*, every corner) | 80 ps | 22.8 ps |
+| Port skew at the `clk_adc` port registers (5% of the period) | 44 ps | 7.6 ps |
+| Static IR drop per rail | 2.5% | 1.28% VDD, 1.16% VSS |
+| Power, workload run, TT | | 62.2 mW (48.5 mW in the SRAMs, estimate) |
+| Router violations, DRC markers beyond a stock block's | 0 | 0, 0 |
+| Placed standard cells | about 52,000 | 54,782 |
+| Die (outline frozen at RTL freeze) | W = 1.5 H | 217.512 x 144.990 um, 31,537.1 um2 |
+| Utilization at placement, outside the keep-out (*own*) | 53% | 53.00% |
+| Keep-out: cells, macros, pins, signal wires and vias (*own*) | none | none |
+| SLVT share (*own*) | 28% | 3.4% synthesized, 6.4% final |
+| Four-state reset simulation, unknown control outputs (*own*) | none | none of 5,390 checks |
+| Scan chains (*own*) | 16 chains within 10% | 686 to 687 flops, 3 lockup latches |
+| Scan shift through every chain, final netlist (*own*) | all pass | 16 chains pass |
+| Transform start and done handshake (*own*) | every bench run | 12 of 12 |
+| Hand-off views: abstract pins, free keep-out, one corner per Liberty view (*own*) | all pass | all pass |
+| Frame interval, one lane | 3,584 `clk_d2` cycles | 3,542 (ratio 0.988) |
+| Line / branch coverage | 90% | 99.5% / 98.4% |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 19 |
+
+The crossing report, every path between `clk_adc` and `clk_d2` or `clk_d4`
+at SS, TT and FF with its slack, exceptions (none) and the clock arrival at
+the crossing registers, and the three lockup paths with their slack, is
+`runs/crossings.rst` (summary in `runs/crossings_excerpt.txt`).
+
+## Status
+
 The block is signed off. `make signoff` on a clean checkout of commit
 `7847ef9` (run 7, `runs/08_closing_signoff.rst`) ends `SIGNOFF PASS` with 28
 checks passed, and every own check passes. The sign-off covers the testbench,
@@ -74,43 +115,6 @@ input from `7847ef9`, so it builds the same layout.
   and `shift`, and the chain report (integration notes).
 - `make ci`, the test command, took 6 minutes on a clean checkout of
   commit `a6db03a`.
-
-## Targets and results
-
-Figures from sign-off run 7 (`runs/08_closing_signoff.rst`) and, for the rows
-marked *own*, from the project's own checks in the same `make signoff`.
-
-| Target | Limit | Measured |
-|---|---|---|
-| Setup at SS, `func` (5% OCV, 3% uncertainty) | >= 0 | +100.1 ps |
-| Hold at SS / TT / FF, `func` (8 ps uncertainty) | >= 0 | +27.5 / +17.0 / +8.3 ps |
-| Setup at SS, `shift` (`scan_clk` 100 MHz) | >= 0 | +4,396 ps |
-| Hold at SS / TT / FF, `shift` | >= 0 | +26.7 / +16.0 / +8.0 ps |
-| Insertion delay at SS, `clk_adc` / divided clocks (*own*, latest register) | 350 / 420 ps | 308.8 / 310.8 ps |
-| Skew within a domain (*own*, SS) | 80 ps | 22.7 ps |
-| Skew between `clk_adc` and a divided clock at the crossing registers (*own*, every corner) | 80 ps | 22.8 ps |
-| Port skew at the `clk_adc` port registers (5% of the period) | 44 ps | 7.6 ps |
-| Static IR drop per rail | 2.5% | 1.28% VDD, 1.16% VSS |
-| Power, workload run, TT | | 62.2 mW (48.5 mW in the SRAMs, estimate) |
-| Router violations, DRC markers beyond a stock block's | 0 | 0, 0 |
-| Placed standard cells | about 52,000 | 54,782 |
-| Die (outline frozen at RTL freeze) | W = 1.5 H | 217.512 x 144.990 um, 31,537.1 um2 |
-| Utilization at placement, outside the keep-out (*own*) | 53% | 53.00% |
-| Keep-out: cells, macros, pins, signal wires and vias (*own*) | none | none |
-| SLVT share (*own*) | 28% | 3.4% synthesized, 6.4% final |
-| Four-state reset simulation, unknown control outputs (*own*) | none | none of 5,390 checks |
-| Scan chains (*own*) | 16 chains within 10% | 686 to 687 flops, 3 lockup latches |
-| Scan shift through every chain, final netlist (*own*) | all pass | 16 chains pass |
-| Transform start and done handshake (*own*) | every bench run | 12 of 12 |
-| Hand-off views: abstract pins, free keep-out, one corner per Liberty view (*own*) | all pass | all pass |
-| Frame interval, one lane | 3,584 `clk_d2` cycles | 3,542 (ratio 0.988) |
-| Line / branch coverage | 90% | 99.5% / 98.4% |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 19 |
-
-The crossing report, every path between `clk_adc` and `clk_d2` or `clk_d4`
-at SS, TT and FF with its slack, exceptions (none) and the clock arrival at
-the crossing registers, and the three lockup paths with their slack, is
-`runs/crossings.rst` (summary in `runs/crossings_excerpt.txt`).
 
 ## Building
 
