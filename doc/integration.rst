@@ -55,7 +55,7 @@ clocks (``constraints/crossings.sdc``), which cover paths from register to
 register inside the block and no pin, so the views lose nothing that the chip
 times. The reset inputs ``adc_rst_n`` and ``hresetn`` appear in the views with
 setup checks against ``clk_adc`` and ``hclk``; their source constraints bound
-them with ``-from`` exceptions alone. ``shift`` mode has no timing view: the chip times the scan ports from
+them with ``-from`` exceptions alone. ``shift`` mode has no timing view. The chip times the scan ports from
 ``hopak_mmt_shift.sdc`` and the netlist, or tests the block at its own
 pins.
 
