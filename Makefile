@@ -10,6 +10,7 @@ all: place
 
 include $(wildcard tools/*.mk)
 include mk/checks.mk
+include mk/eco.mk
 
 # STAGE INPUTS
 # A stage runs again when the content of one of its inputs changes, whatever the dates.
