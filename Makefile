@@ -11,6 +11,7 @@ all: place
 include $(wildcard tools/*.mk)
 include mk/checks.mk
 include mk/eco.mk
+include $(wildcard mk/eco_bench.mk)
 
 # STAGE INPUTS
 # A stage runs again when the content of one of its inputs changes, whatever the dates.

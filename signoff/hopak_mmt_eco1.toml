@@ -1,7 +1,10 @@
 include = ["signoff/hopak_mmt.limits.toml", "signoff/hopak_mmt.common.toml"]
-design = "build/eco1/design.json"
+design = "$eco/design.json"
+
+[vars]
+eco = "build/eco1"
 
 [files]
-synth = "build/eco1/synth/hopak_mmt.synth.v"
-def = "build/eco1/pnr/final.def"
-gds = "build/eco1/pnr/hopak_mmt.gds"
+synth = "$eco/synth/hopak_mmt.synth.v"
+def = "$eco/pnr/final.def"
+gds = "$eco/pnr/hopak_mmt.gds"
