@@ -23,3 +23,44 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/source.sha256
 	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || { echo "eco1: $$patch does not apply"; exit 1; }; done
 	@python3 scripts/eco_design.py design.json $(ECO_SOURCE) > $@
 	@echo "eco1: $(ECO_PATCHES) applied to $(ECO_SOURCE)"
+
+# SYNTHESIS OF THE COPY
+# The release's synthesis script and settings, on the patched RTL, in a folder of its own.
+ECO_SYNTH := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN).synth.v
+ECO_SUBMAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH) SYNTH_FILES="$(ECO_SOURCE)/rtl/*.sv" EQUIV_DIR=$(ECO_DIR)/eqcheck
+
+.PHONY: eco1 eco1-synth eco1-patch eco1-layout
+
+eco1-synth: $(ECO_DIR)/design.json
+	@$(ECO_SUBMAKE) synth equiv-synth
+
+# CONE COPY
+# On release 1.0's routed database, into a folder of its own. The stage runs again when
+# the content of the release's database, the patched netlist or a script changes.
+ECO_PNR := $(ECO_DIR)/pnr
+ECO_START := $(PNR_DIR)/final.odb
+ECO_REGISTER := u_coef_out.coef_load$$_DFF_P_
+ECO_SCRIPTS := eco/coef_load_cone.tcl eco/coef_load.tcl
+eco1_patch_inputs = $(ECO_START) $(ECO_NETLIST) $(SDC_SOURCES) $(SETUP) $(ECO_SCRIPTS)
+
+$(ECO_PNR)/route.inputs: FORCE
+	$(call content_stamp,$(eco1_patch_inputs),$(PNR_SETTINGS))
+
+$(ECO_PNR)/route.odb: $(ECO_PNR)/route.inputs
+	$(call eco_session,eco/coef_load_cone.tcl,cone,NETLIST=$(ECO_NETLIST) SDC_FILES=)
+	$(call eco_session,eco/coef_load.tcl,patch,PREVIOUS_DB=$(CURDIR)/$(ECO_START) SDC_FILES="$(FLOW_SDC)")
+	@mkdir -p $(ECO_PNR)/reports && cp $(PNR_DIR)/reports/scan_chains.txt $(ECO_PNR)/reports/
+
+eco1-patch: $(ECO_PNR)/route.odb
+
+# TIMING REPAIR, FINAL, GDS AND VIEWS
+# The release's own stages, pointed at the ECO's folders.
+ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) NETLIST=$(ECO_NETLIST) VIEWS_DIR=$(ECO_DIR)/views \
+  HANDOFF_DIR=$(ECO_DIR)/handoff -o $(ECO_PNR)/route.odb
+
+eco1-layout: eco1-synth
+	@$(MAKE) --no-print-directory $(ECO_PNR)/route.odb
+	@$(ECO_LAYOUT_MAKE) final gds views $(ECO_DIR)/views/$(DESIGN).lef
+
+eco1: eco1-layout

@@ -8,3 +8,8 @@ eco = "build/eco1"
 synth = "$eco/synth/hopak_mmt.synth.v"
 def = "$eco/pnr/final.def"
 gds = "$eco/pnr/hopak_mmt.gds"
+
+# FROZEN
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
