@@ -69,6 +69,9 @@ if {[llength $only_released] > 0 || [llength $only_patched] > 0} {
 }
 
 set register [$block findInst $register_name]
+if {$cone_output eq "" || $register eq "NULL"} {
+  error "ECO: no cone for $register_name"
+}
 set register_place [$register getLocation]
 
 # RELEASED CONE

@@ -12,11 +12,19 @@ foreach inst [$block getInsts] {
 
 # CONE
 # Every gate between the register's D pin and the registers, macros and ports that feed it.
+# A missing register still leaves the list, so that the comparison names every difference.
 set register [$block findInst $register_name]
+set cone_cells {}
+set cone_pins {}
+set cone_boundary {}
+set queue {}
 if {$register eq "NULL"} {
-  error "ECO: the patched netlist has no register $register_name"
+  puts "ECO cone: the patched netlist has no register $register_name"
+  set output_net NULL
+} else {
+  set output_net [[$register findITerm D] getNet]
+  set queue [list $output_net]
 }
-set output_net [[$register findITerm D] getNet]
 
 proc driver {net} {
   foreach iterm [$net getITerms] {
@@ -27,11 +35,10 @@ proc driver {net} {
   return NULL
 }
 
-set cone_cells {}
-set cone_pins {}
-set cone_boundary {}
-set queue [list $output_net]
-set seen [dict create [$output_net getName] 1]
+set seen {}
+if {$output_net ne "NULL"} {
+  dict set seen [$output_net getName] 1
+}
 while {[llength $queue] > 0} {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
@@ -68,7 +75,7 @@ while {[llength $queue] > 0} {
 # RESULT
 set file [open $::env(ECO_CONE) w]
 puts $file "set patched_registers [list [lsort $registers]]"
-puts $file "set cone_output [list [$output_net getName]]"
+puts $file "set cone_output [list [expr {$output_net eq "NULL" ? "" : [$output_net getName]}]]"
 puts $file "set cone_cells [list $cone_cells]"
 puts $file "set cone_pins [list $cone_pins]"
 puts $file "set cone_boundary [list $cone_boundary]"

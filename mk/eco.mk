@@ -30,10 +30,13 @@ ECO_SYNTH := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN).synth.v
 ECO_SUBMAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH) SYNTH_FILES="$(ECO_SOURCE)/rtl/*.sv" EQUIV_DIR=$(ECO_DIR)/eqcheck
 
-.PHONY: eco1 eco1-synth eco1-patch eco1-layout
+.PHONY: eco1 eco1-synth eco1-netlist eco1-patch eco1-layout eco1-registers-bad
 
 eco1-synth: $(ECO_DIR)/design.json
 	@$(ECO_SUBMAKE) synth equiv-synth
+
+eco1-netlist: $(ECO_DIR)/design.json
+	@$(ECO_SUBMAKE) synth
 
 # CONE COPY
 # On release 1.0's routed database, into a folder of its own. The stage runs again when
@@ -64,3 +67,22 @@ eco1-layout: eco1-synth
 	@$(ECO_LAYOUT_MAKE) final gds views $(ECO_DIR)/views/$(DESIGN).lef
 
 eco1: eco1-layout
+
+# REGISTER COMPARISON TEST
+# The case's copy holds the strobe by a conditional assignment, and the ECO must stop at the
+# register comparison and write no database.
+ECO1_BAD_DIR := $(BUILD)/eco1_registers_bad
+ECO1_BAD_PATCH := tests/cases/eco_register_renamed.patch
+ECO1_BAD_MAKE = $(MAKE) --no-print-directory ECO_DIR=$(ECO1_BAD_DIR) ECO_RTL_PATCH=$(ECO1_BAD_PATCH) ECO_BENCH_PATCH=
+
+eco1-registers-bad: $(ECO_START)
+	@rm -rf $(ECO1_BAD_DIR)
+	@$(ECO1_BAD_MAKE) eco1-netlist
+	@if $(ECO1_BAD_MAKE) $(ECO1_BAD_DIR)/pnr/route.odb > $(ECO1_BAD_DIR)/eco.log 2>&1; then \
+	  echo "eco1-registers-bad: the ECO ran on the renamed register"; exit 1; fi
+	@grep '^ECO register' $(ECO1_BAD_DIR)/eco.log
+	@grep -q '^ECO register only in the patched netlist: u_coef_out.coef_load\$$_DFFE_PP_' $(ECO1_BAD_DIR)/eco.log \
+	  && grep -q 'the register lists differ' $(ECO1_BAD_DIR)/eco.log \
+	  || { tail -5 $(ECO1_BAD_DIR)/eco.log; echo "eco1-registers-bad: the ECO did not stop at the register comparison"; exit 1; }
+	@test ! -e $(ECO1_BAD_DIR)/pnr/route.odb || { echo "eco1-registers-bad: a database was written"; exit 1; }
+	@echo "eco1-registers-bad: the ECO stopped at the register comparison as expected"
