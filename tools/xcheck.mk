@@ -14,7 +14,7 @@ define xcheck_run
 	@mkdir -p $(XCHECK_DIR)
 	@for file in $(XCHECK_CELLS) $(XCHECK_BENCH) $(2); do \
 	  test -r $$file || { echo "check-reset: cannot read $$file"; exit 1; }; done
-	@test -n "$(filter rtl/hopak_mmt.sv,$(2))" || { echo "check-reset: no top RTL"; exit 1; }
+	@test -n "$(filter %rtl/hopak_mmt.sv,$(2))" || { echo "check-reset: no top RTL"; exit 1; }
 	@status=0; timeout 600 poppy sim --top xcheck_tb -nospecify --seed 1 $(addprefix -v ,$(XCHECK_CELLS)) \
 	  $(XCHECK_BENCH) $(2) > $(XCHECK_DIR)/$(1).log 2>&1 || status=$$?; echo $$status > $(XCHECK_DIR)/$(1).status
 endef
