@@ -151,14 +151,14 @@ check-scan-lockup-bad: $(CHECKS_PNR_DIR)/$(SCAN_STAGE).odb
 VIEWS_CHECK_FILES = $(1)/hopak_mmt.lef $(foreach corner,ss tt ff,$(1)/hopak_mmt_$(corner).lib)
 
 check-views: $(CHECKS_PNR_DIR)/final.odb
-	@for file in $(CHECKS_PNR_DIR)/final.def $(call VIEWS_CHECK_FILES,build/views); do \
+	@for file in $(CHECKS_PNR_DIR)/final.def $(call VIEWS_CHECK_FILES,$(VIEWS_DIR)); do \
 	  test -r $$file || { echo "check-views: cannot read $$file (make views)"; exit 1; }; done
-	@python3 scripts/check_views.py $(CHECKS_PNR_DIR)/final.def $(call VIEWS_CHECK_FILES,build/views)
+	@python3 scripts/check_views.py $(CHECKS_PNR_DIR)/final.def $(call VIEWS_CHECK_FILES,$(VIEWS_DIR))
 
 # A LEF without a pin and with an obstruction in the keep-out, and a fast view with the slow arcs.
 check-views-bad: $(CHECKS_PNR_DIR)/final.odb
 	@mkdir -p $(CHECKS_DIR)
-	@python3 tests/cases/views_bad.py build/views $(CHECKS_DIR)/views_bad
+	@python3 tests/cases/views_bad.py $(VIEWS_DIR) $(CHECKS_DIR)/views_bad
 	@if python3 scripts/check_views.py $(CHECKS_PNR_DIR)/final.def $(call VIEWS_CHECK_FILES,$(CHECKS_DIR)/views_bad) \
 	  > $(CHECKS_DIR)/views_bad.log 2>&1; then cat $(CHECKS_DIR)/views_bad.log; echo "check-views passed the bad case"; exit 1; fi
 	@for rule in $$(sed -n 's/^# expect: //p' tests/cases/views_bad.py); do \
@@ -171,8 +171,9 @@ check-views-bad: $(CHECKS_PNR_DIR)/final.odb
 # takes over ten minutes to compile and the runs take seconds.
 FFT_CHECK_DIR := $(CHECKS_DIR)/fft_done
 FFT_CHECK_RTL := tests/cell_models.sv $(wildcard rtl/*.sv) $(wildcard rtl/models/*.sv)
-FFT_CHECK_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-FFT_CHECK_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+FFT_CHECK_DESIGN ?= design.json
+FFT_CHECK_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FFT_CHECK_DESIGN)"))["bench"]["files"]))')
+FFT_CHECK_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "") for a in json.load(open("$(FFT_CHECK_DESIGN)"))["bench"]["plusargs"]))')
 FFT_CHECK_PERIOD := 0.888889
 
 # Arguments: folder, RTL files.

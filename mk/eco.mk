@@ -86,3 +86,22 @@ eco1-registers-bad: $(ECO_START)
 	  || { tail -5 $(ECO1_BAD_DIR)/eco.log; echo "eco1-registers-bad: the ECO did not stop at the register comparison"; exit 1; }
 	@test ! -e $(ECO1_BAD_DIR)/pnr/route.odb || { echo "eco1-registers-bad: a database was written"; exit 1; }
 	@echo "eco1-registers-bad: the ECO stopped at the register comparison as expected"
+
+# OWN CHECKS ON THE ECO LAYOUT
+# The release's checks, pointed at the ECO's layout, netlist, views and patched RTL. The clock
+# tree check after the tree stage and the floorplan check of the placed design are left out,
+# because the ECO keeps the release's tree and placement; [frozen] in sign-off holds them.
+ECO_CHECKS_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) NETLIST=$(ECO_NETLIST) VIEWS_DIR=$(ECO_DIR)/views \
+  CHECKS_PNR_DIR=$(ECO_PNR) CHECKS_DIR=$(ECO_DIR)/checks CHECKS_NETLIST=$(ECO_NETLIST) XCHECK_DIR=$(ECO_DIR)/checks/reset \
+  XCHECK_RTL="$(wildcard $(ECO_SOURCE)/rtl/*.sv) $(wildcard rtl/models/*.sv)" FFT_CHECK_DESIGN=$(ECO_DIR)/design.json \
+  FFT_CHECK_RTL="tests/cell_models.sv $(wildcard $(ECO_SOURCE)/rtl/*.sv) $(wildcard rtl/models/*.sv)" -o $(ECO_PNR)/route.odb
+ECO_CHECKS := check-reset check-slvt check-slvt-final check-clocks-final crossing-report check-keepout check-scan check-views \
+  check-fft-done check-final
+
+.PHONY: eco1-checks eco1-handoff
+
+eco1-checks: eco1-layout
+	@$(ECO_CHECKS_MAKE) -k $(ECO_CHECKS)
+
+eco1-handoff: eco1-layout
+	@$(ECO_LAYOUT_MAKE) handoff
