@@ -42,12 +42,12 @@ eco1-netlist: $(ECO_DIR)/design.json
 # On release 1.0's routed database, into a folder of its own. The stage runs again when
 # the content of the release's database, the patched netlist or a script changes.
 ECO_PNR := $(ECO_DIR)/pnr
-ECO_START := $(PNR_DIR)/final.odb
+ECO_START := $(BUILD)/pnr/final.odb
 ECO_REGISTER := u_coef_out.coef_load$$_DFF_P_
 ECO_SCRIPTS := eco/coef_load_cone.tcl eco/coef_load.tcl
 eco1_patch_inputs = $(ECO_START) $(ECO_NETLIST) $(SDC_SOURCES) $(SETUP) $(ECO_SCRIPTS)
 
-$(ECO_PNR)/route.inputs: FORCE
+$(ECO_PNR)/route.inputs: $(ECO_START) FORCE
 	$(call content_stamp,$(eco1_patch_inputs),$(PNR_SETTINGS))
 
 $(ECO_PNR)/route.odb: $(ECO_PNR)/route.inputs
@@ -105,3 +105,20 @@ eco1-checks: eco1-layout
 
 eco1-handoff: eco1-layout
 	@$(ECO_LAYOUT_MAKE) handoff
+
+# STROBE TIMING BEFORE AND AFTER
+# Worst setup and hold into the strobe's register and at the pin, for release 1.0 and the ECO, one session a corner.
+ECO_TIMING := $(ECO_DIR)/checks/coef_load_timing.txt
+
+.PHONY: eco1-timing
+
+eco1-timing: eco1-layout
+	@mkdir -p $(ECO_DIR)/checks/timing
+	@for layout in release:$(BUILD)/pnr eco1:$(ECO_PNR); do for corner in ss tt ff; do \
+	  ( FLOW_DIR=$(CURDIR)/flow CHECK_CORNER=$$corner CHECK_DEF=$${layout#*:}/final.def CHECK_SDC=$(CHECKS_SDC) \
+	    CHECK_SPEF=$${layout#*:}/$(DESIGN).spef $(CHECKS_OPENROAD) scripts/coef_load_timing.tcl \
+	    > $(ECO_DIR)/checks/timing/$${layout%%:*}_$$corner.log 2>&1 ) & done; done; wait
+	@for layout in release eco1; do for corner in ss tt ff; do \
+	  sed -n "s/^TIMING /$$layout /p" $(ECO_DIR)/checks/timing/$${layout}_$$corner.log; done; done > $(ECO_TIMING)
+	@cat $(ECO_TIMING)
+	@test $$(wc -l < $(ECO_TIMING)) = 24 || { echo "eco1-timing: $$(wc -l < $(ECO_TIMING)) of 24 figures"; exit 1; }
