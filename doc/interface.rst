@@ -53,7 +53,7 @@ Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output drives
      - out
      - south
      - ``clk_adc``
-     - high for the first cycle in which new coefficients are on the pins. The release of ``adc_rst_n`` fixes the phase of the divided clocks, so counting the ``clk_adc`` edges from the first one after ``adc_rst_n`` rises, ``coef_load`` rises only on edges ``4k+3``
+     - high for exactly two cycles at each coefficient update, from the first cycle in which the new coefficients are on the pins, as described below
    * - ``hclk``
      - in
      - north
@@ -94,6 +94,33 @@ Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output drives
      - west
      - ``scan_clk``
      - chain inputs and outputs. ``scan_out`` is 0 while ``scan_en`` is 0, and always 0 in the RTL
+
+Coefficient load strobe
+-----------------------
+
+The converter back end takes ``coef_load`` on a half-rate clock of its own,
+divided from ``clk_adc`` by a divider that takes either phase at its reset.
+The strobe is therefore two ``clk_adc`` cycles wide, so that a sampler on
+either phase sees exactly one high sample of each update.
+
+* The release of ``adc_rst_n`` fixes the phase of the divided clocks.
+  Counting the ``clk_adc`` edges from the first one after ``adc_rst_n``
+  rises, ``coef_load`` rises only on edges ``4k+3`` and falls on the edge
+  ``4k+5``.
+* ``coef_gain`` and ``coef_skew`` take their new values at the edge where
+  ``coef_load`` rises, and hold them through both cycles of the strobe and
+  until the next update.
+* Strobes start a multiple of 4 cycles apart and never merge. In steady
+  state they are one frame interval apart.
+* When ``adc_rst_n`` falls in the cycle that ends with an edge ``4k+3`` at
+  which an update is copied, the copy is still made, and the reset clears
+  ``coef_load`` and the pins one edge later. That strobe lasts one cycle.
+  The back end is in the same converter reset then. This is the only strobe
+  of another width.
+
+Release 1.0 held ``coef_load`` high for the first of these cycles only.
+Since every strobe then fell on the same phase of a half-rate clock, the
+back end saw every update or none, depending on the phase its divider took.
 
 Registers
 ---------

@@ -334,6 +334,29 @@ to back. The frame interval is measured by the testbench as the ``clk_d2``
 cycles between ``coef_load`` pulses in steady state and must not exceed
 ``max(2700, 3584/LANES)``.
 
+Coefficient load strobe
+-----------------------
+
+``coef_out`` copies the solver's gains and skews on the ``clk_adc`` edge
+that ends the phase-0 cycle in which ``update`` is high. ``coef_load`` is
+high for the two cycles that follow, phases 1 and 2 of the phase counter,
+and the copied values stay on the pins until the next copy. The strobe's
+register takes ``copy || (coef_load && phase == 1)``, so it stays one plain
+flip-flop, and ``coef_load`` has no logic between that register and the
+pin. The coefficients reach the pins within 4 ``clk_adc`` cycles of a
+solver update, and strobes are a multiple of 4 cycles apart.
+
+The strobe's register is cleared by the synchronized converter reset. When
+``adc_rst_n`` falls in a copy cycle, the copy is made at the end of that
+cycle and the reset reaches ``coef_out`` one edge later, so that strobe
+lasts one cycle. The interface notes give the strobe as seen at the pins.
+
+Release 1.0 held ``coef_load`` for one cycle. With copies only in phase 0,
+every strobe fell on the same phase of the back end's half-rate clock, which
+then saw every update or none. Release 1.1 changes only this register's next
+state, as an ECO on the routed database of release 1.0 (see the floorplan
+notes).
+
 Memories and slots
 ------------------
 
@@ -529,7 +552,7 @@ overtakes the frame's last updates.
      - from the phase counter
    * - ``coef_gain``, ``coef_skew``, ``coef_load``
      - out
-     - shadow register at the pins; the copy is made on the ``clk_adc`` edge that ends the phase-0 cycle in which ``update`` is high, and ``coef_load`` is high for exactly that following cycle
+     - shadow register at the pins; the copy is made on the ``clk_adc`` edge that ends the phase-0 cycle in which ``update`` is high, and ``coef_load`` is high for the two cycles that follow (phases 1 and 2)
 
 The frame sequencer, the register file and the crossings between them are
 described in the interface notes.
