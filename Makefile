@@ -157,7 +157,7 @@ check-floorplan-bad: $(PNR_DIR)/place.odb
 # MODEL AND BENCH
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: cases model-test bench eco1-bench-ci early signoff ci
+.PHONY: cases model-test bench early signoff ci
 cases:
 	python3 model/make_cases.py
 
@@ -167,10 +167,6 @@ model-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
-# The patched copy of ECO 1 with its own configuration.
-eco1-bench-ci: eco1-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_DIR)/signoff_bench
-
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 early: $(PNR_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out $(BUILD)/signoff/early
@@ -178,7 +174,7 @@ early: $(PNR_DIR)/place.odb
 # CONTINUOUS INTEGRATION
 # Through global placement, with the floorplan, SLVT and four-state reset checks and their bad cases, equivalence
 # of the placed netlist and the early constraint check.
-ci: model-test bench eco1-bench-ci
+ci: model-test bench eco1-bench
 	$(MAKE) place check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-reset check-reset-bad
 	$(MAKE) equiv-placed PLACED_NETLIST=$(PNR_DIR)/$(DESIGN).place.v
 	$(MAKE) early
@@ -191,6 +187,6 @@ ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	@status=0; $(MAKE) -k checks check-floorplan check-final || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	  $(MAKE) eco1-layout && $(MAKE) -k eco1-checks eco1-timing eco1-registers-bad || status=1; \
+	  $(MAKE) eco1-layout && $(MAKE) -k eco1-checks eco1-timing eco1-registers-bad eco1-bench-release || status=1; \
 	  signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_DIR)/signoff || status=1; \
 	  test $$status = 0 || echo "make signoff: an own check or the sign-off command failed"; exit $$status

@@ -1,8 +1,7 @@
-ECO_CONFIG := signoff/hopak_mmt_eco1.toml
-ECO_BENCH_CHECK := signoff run $(ECO_CONFIG) -j 8 --only lock,design,bench
+ECO_BENCH_CHECK = signoff run $(ECO_CONFIG) -j 8 --only lock,design,bench
 ECO_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.lstrip("+") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 ECO_RELEASE_DIR := $(BUILD)/eco1_release
-ECO_RELEASE_OUT := $(BUILD)/signoff/eco1_release_bench
+ECO_RELEASE_OUT := $(ECO_RELEASE_DIR)/signoff_bench
 ECO_RELEASE_LOG := $(ECO_RELEASE_DIR)/bench_check.log
 
 # One-cycle strobes fail the width check, and they all fall on one phase of the back end's clock.
@@ -12,7 +11,7 @@ ECO_RELEASE_MESSAGES := 'strobe width 1, expected 2 clk_adc cycles' 'back-end sa
 
 # ECO 1 BENCH
 eco1-bench: $(ECO_DIR)/design.json
-	$(ECO_BENCH_CHECK) --out $(BUILD)/signoff/eco1_bench
+	$(ECO_BENCH_CHECK) --out $(ECO_DIR)/signoff_bench
 
 # The patched bench on release 1.0's RTL must fail every run with both messages. A run that crashed or
 # stopped without the bench's own verdict fails the target.
