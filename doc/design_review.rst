@@ -154,3 +154,44 @@ faults, all fixed in the plan before layout.
      - minor
      - The paths are timed from the latch's opening edge and listed with their slack.
      - the crossing report at SS, TT and FF (``runs/crossings.rst``, run 7)
+
+Review of ECO 1
+---------------
+
+The plan's section on ECO 1, the two-cycle ``coef_load`` strobe of release
+1.1, was reviewed against the requirements and the plan, with the released
+RTL, constraints and flow read for facts. No serious fault was found. The
+next state ``copy || (coef_load && phase == 1)`` gives a strobe in phases 1
+and 2 with the coefficients stable through both, strobes are a multiple of 4
+cycles apart, ``coef_load`` stays a register output on its 400 ps output
+budget, and no register is added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The stated fault of release 1.0 was wrong. Copies are made only at phase 0 of a free-running counter, so every one-cycle strobe falls on the same phase of a half-rate sampler: one on even edges sees every strobe, one on odd edges none. The plan said "one update in two", and a bench sampler on the even phase alone would pass release 1.0's logic.
+     - minor
+     - The cause is stated as every strobe or none, by the phase that the back end's divider takes at reset.
+     - the patched bench: a strobe of exactly two cycles at every update of every run, and samplers on even and odd edges that must each take every update once; ``make eco1-bench-release`` runs it on release 1.0's RTL and passes only when every run fails on both
+   * - E2
+     - The two-cycle width fails when ``adc_rst_n`` falls in a copy cycle. With the fall between edges ``4k+2`` and ``4k+3`` and ``update`` high, ``coef_out`` is still out of reset at ``4k+3`` and copies, and the reset clears the strobe at ``4k+4``.
+     - minor
+     - The exception is stated once in the specification, and the width check accepts one cycle only there.
+     - the bench run ``reset_adc``, which drops ``adc_rst_n`` in a copy cycle and checks the one-cycle strobe, the copied coefficients and the cleared pins
+   * - E3
+     - "Register names match" is not certain for the changed register. Written as a conditional assignment, synthesis infers an enable flip-flop named ``coef_load$_DFFE_PP_``, which the release's database lacks, so the cone has nothing to attach to.
+     - minor
+     - The next state is written as a plain expression, and the ECO script compares the patched netlist's register list with the release's and stops on any difference.
+     - ``make eco1-registers-bad``, which stops at the comparison on a copy written as a conditional assignment; ``[frozen]`` clock tree and equivalence in the ECO's sign-off
+   * - E4
+     - The ECO could overwrite release 1.0's views and hand-off, since their folders are fixed and judged by date.
+     - minor
+     - Every ECO result goes under ``build/eco1``.
+     - release 1.0's hand-off built after the ECO and compared by checksum with the one built for release 1.0 (``runs/11_release_1_1.rst``)

@@ -64,7 +64,7 @@ ECO_LAYOUT_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) NETLIST=$(ECO_
 
 eco1-layout: eco1-synth
 	@$(MAKE) --no-print-directory $(ECO_PNR)/route.odb
-	@$(ECO_LAYOUT_MAKE) final gds views $(ECO_DIR)/views/$(DESIGN).lef
+	@$(ECO_LAYOUT_MAKE) final gds views $(ECO_DIR)/views/$(DESIGN).lef $(ECO_PNR)/final.png
 
 eco1: eco1-layout
 
