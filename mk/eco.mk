@@ -122,3 +122,23 @@ eco1-timing: eco1-layout
 	  sed -n "s/^TIMING /$$layout /p" $(ECO_DIR)/checks/timing/$${layout}_$$corner.log; done; done > $(ECO_TIMING)
 	@cat $(ECO_TIMING)
 	@test $$(wc -l < $(ECO_TIMING)) = 24 || { echo "eco1-timing: $$(wc -l < $(ECO_TIMING)) of 24 figures"; exit 1; }
+
+# RELEASE 1.0 HAND-OFF AFTER THE ECO
+# Every file of a hand-off against a reference folder, by SHA-256, and the GDS by its shapes,
+# since the GDS writer stamps the date into every cell. Any difference fails.
+HANDOFF_REFERENCE ?=
+
+.PHONY: handoff-compare
+
+handoff-compare:
+	@test -n "$(HANDOFF_REFERENCE)" && test -d "$(HANDOFF_REFERENCE)" || { echo "handoff-compare: set HANDOFF_REFERENCE to a hand-off folder"; exit 1; }
+	@test -d "$(HANDOFF_DIR)" || { echo "handoff-compare: no $(HANDOFF_DIR)"; exit 1; }
+	@status=0; for file in $$(cd $(HANDOFF_REFERENCE) && ls); do \
+	  if [ "$${file##*.}" = gds ]; then \
+	    strmcmp $(HANDOFF_DIR)/$$file $(HANDOFF_REFERENCE)/$$file > $(BUILD)/handoff_strmcmp.log 2>&1 \
+	      && echo "same shapes $$file" || { echo "differs $$file"; status=1; }; \
+	  elif cmp -s $(HANDOFF_DIR)/$$file $(HANDOFF_REFERENCE)/$$file; then \
+	    echo "same $$(sha256sum $(HANDOFF_DIR)/$$file | cut -c1-16) $$file"; \
+	  else echo "differs $$file"; status=1; fi; done; \
+	  test "$$(ls $(HANDOFF_DIR))" = "$$(ls $(HANDOFF_REFERENCE))" || { echo "handoff-compare: the file lists differ"; status=1; }; \
+	  exit $$status
