@@ -352,6 +352,106 @@ The repair added, moved or resized 39 cells and routed 16 nets again. The
 final stage then found no DRC violation and no wiring fault. The sign-off
 command was not run on the repaired copy.
 
+ECO 1: two-cycle coefficient load strobe
+----------------------------------------
+
+Release 1.1 changes the next state of ``u_coef_out.coef_load`` (the
+specification, section Coefficient load strobe) as a functional ECO on
+release 1.0's routed database, ``build/pnr/final.odb``. The RTL, bench,
+constraints and layout scripts of release 1.0 stay as they are, so ``make``
+still rebuilds that database. Everything of the ECO goes under
+``build/eco1``.
+
+``make eco1-layout`` runs these steps, each again when the content of its
+inputs changes:
+
+- ``eco/coef_load_rtl.patch`` and ``eco/coef_load_bench.patch`` are applied
+  to a copy of ``rtl/`` and ``tb/`` in ``build/eco1/source``, with a design
+  file that names the copy
+- the copy is synthesized by the release's synthesis script and proved
+  equal to the patched RTL
+- a first router session reads the patched netlist and writes the register
+  list and the cone of the register's D pin, every gate back to the
+  registers, macros and ports that feed it (``eco/coef_load_cone.tcl``)
+- a second session reads release 1.0's final database and does the edit
+  (``eco/coef_load.tcl``), as listed below
+- the release's ECO stage, final stage, GDS, views and picture run on the
+  result in ``build/eco1/pnr``
+
+The second session first compares the registers of the database, without
+the lockup latches, with the patched netlist's, and stops on any difference
+before it changes anything. ``make eco1-registers-bad`` synthesizes a copy
+that holds the strobe by a conditional assignment, which gives
+``coef_load$_DFFE_PP_``, and passes only when the ECO stops there and writes
+no database.
+
+The patched cone has eight gates, fed by five registers: ``phase[0]``,
+``phase[1]``, the synchronized converter reset, the solver's ``update`` and
+``coef_load`` itself. Three of the gates are a buffer and inverters behind
+a register. Each such net is taken from the nearest net that the release
+drives from the same register with the same polarity through buffers and
+inverters only, except the nets on the way to an output port, so that no
+port path gains a load. The other five gates are copied as new cells
+(``eco1_coef_load_1`` to ``_5``: an AND3, an AO21, an OR3 and two inverters),
+and the register's D pin moves to the new cone. The release's D net keeps
+two other loads, so no gate falls dead.
+
+The detailed placer refuses a filled design, so the script frees fill
+around the register, row by row, until each new cell finds a gap. Each cell
+takes the free gap nearest the register in the orientation of its row, and
+no other cell moves. Fill goes back into what is left. Wires are removed
+from every net that gained, lost or moved a pin, and an incremental global
+route and the detailed router complete them. The script's log
+(``build/eco1/pnr/logs/patch.log``) names every cone input taken from the
+release, every cell added, placed and removed and every net routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 8)
+     - ECO 1
+   * - Cells added, removed, resized, moved
+     - 5, 0, 0, 0
+   * - Fill cells taken out around the register
+     - 17, within 8.64 um
+   * - Nets routed again
+     - 12
+   * - Router violations after the ECO
+     - 0
+   * - Violations found by the ECO stage at the sign-off corners
+     - none, so it copied the database
+
+The strobe's timing before and after, from ``make eco1-timing`` in run 8
+(the flow's parasitics, one session a corner, worst slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - SS before / after
+     - TT before / after
+     - FF before / after
+   * - Setup into the register
+     - 573.6 / 521.2
+     - 668.5 / 627.3
+     - 718.9 / 685.2
+   * - Hold into the register
+     - 91.8 / 92.3
+     - 67.8 / 60.3
+     - 49.2 / 39.4
+   * - Setup at the pin (400 ps output delay)
+     - 239.1 / 223.2
+     - 315.7 / 305.1
+     - 358.2 / 350.8
+   * - Hold at the pin
+     - 169.9 / 183.7
+     - 115.0 / 123.7
+     - 82.1 / 88.0
+
+The pin lost up to 16 ps of setup at SS because the register's output now
+also drives the new inverter, 3.7 um away. Sign-off run 8 passed on this
+layout (``runs/10_eco1_signoff.rst``), and its figures are in the README.
+
 Scan chains
 -----------
 

@@ -59,6 +59,24 @@ them with ``-from`` exceptions alone. ``shift`` mode has no timing view. The chi
 ``hopak_mmt_shift.sdc`` and the netlist, or tests the block at its own
 pins.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 holds ``coef_load`` high for two ``clk_adc`` cycles per update
+(interface notes, section Coefficient load strobe). ``make eco1-handoff``
+collects its views in ``build/eco1/handoff``, with the same files as above,
+from the ECO layout in ``build/eco1/pnr``. ``make handoff`` still builds
+release 1.0's from ``build/pnr``. The ports, pins, outline, abstract and
+clock tree are those of release 1.0, and the abstract LEF and both flat
+constraint files are the same files byte for byte. In the timing views the
+arcs to ``coef_load`` grow by up to 16 ps at SS, because the strobe's
+register now drives one more gate. The arc from ``clk_adc`` to
+``coef_load`` that the views check reports is 431.0, 303.1 and 231.2 ps at
+SS, TT and FF in release 1.0, and 445.2, 312.4 and 237.7 ps in release 1.1.
+No other table value moves by more than 1.1 ps. A correction filter that
+takes ``coef_load`` on a half-rate clock of either phase sees one high
+sample of each strobe.
+
 Placement in the chip
 ---------------------
 

@@ -17,3 +17,21 @@ hopak_mmt,setup_slack_ns,0.100128
 hopak_mmt,synth_cells,48820
 hopak_mmt,timed_endpoints,46592
 hopak_mmt,wire_length_um,429463
+hopak_mmt_eco1,bench_frame_cycles,3542
+hopak_mmt_eco1,bench_lanes,1
+hopak_mmt_eco1,bench_steady_from_ns,31146
+hopak_mmt_eco1,bench_steady_to_ns,81506
+hopak_mmt_eco1,cell_area_um2,8606.81
+hopak_mmt_eco1,core_area_um2,29989.7
+hopak_mmt_eco1,die_area_um2,31537.1
+hopak_mmt_eco1,excepted_endpoints,956
+hopak_mmt_eco1,exceptions,15
+hopak_mmt_eco1,frame_interval_ratio,0.988281
+hopak_mmt_eco1,hold_slack_ns,0.008031
+hopak_mmt_eco1,max_delays_ns,16.6667
+hopak_mmt_eco1,period_ns,0.888889
+hopak_mmt_eco1,power_mw,62.2358
+hopak_mmt_eco1,setup_slack_ns,0.100128
+hopak_mmt_eco1,synth_cells,48870
+hopak_mmt_eco1,timed_endpoints,46592
+hopak_mmt_eco1,wire_length_um,429502
