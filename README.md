@@ -6,17 +6,19 @@ sample bus, transforms them with a real 1,024-point FFT, compares every
 in-band bin with its seven image bins, accumulates the qualified pairs into
 recursive normal equations for each image order and solves them on a
 quarter-rate clock. Eight gains and eight skews of 16 bits go to the
-correction filter with a load strobe. Registers sit behind AHB-Lite. The
-block is hardened flat in ASAP7 at 1.125 GHz, with eleven SRAMs, one
-pair-search lane and about 54,000 placed standard cells.
+correction filter with a load strobe that is high for two `clk_adc` cycles.
+Registers sit behind AHB-Lite. The block is hardened flat in ASAP7 at
+1.125 GHz, with eleven SRAMs, one pair-search lane and about 54,800 placed
+standard cells. This is release 1.1, made from release 1.0 by an ECO on its
+routed database.
 
 ![Layout](runs/layout.png)
 
 ## Targets and results
 
-Figures from the release run (`runs/09_release.rst`), which gave the same
-figures as run 7 on the same build (`runs/08_closing_signoff.rst`), and, for
-the rows marked *own*, from the project's own checks in run 7's
+Figures from the release run of release 1.1 (`runs/11_release_1_1.rst`) on
+the build of sign-off run 8 (`runs/10_eco1_signoff.rst`), and, for the rows
+marked *own*, from the project's own checks on the ECO layout in run 8's
 `make signoff`.
 
 | Target | Limit | Measured |
@@ -24,7 +26,8 @@ the rows marked *own*, from the project's own checks in run 7's
 | Setup at SS, `func` (5% OCV, 3% uncertainty) | >= 0 | +100.1 ps |
 | Hold at SS / TT / FF, `func` (8 ps uncertainty) | >= 0 | +27.5 / +17.0 / +8.3 ps |
 | Setup at SS, `shift` (`scan_clk` 100 MHz) | >= 0 | +4,396 ps |
-| Hold at SS / TT / FF, `shift` | >= 0 | +26.7 / +16.0 / +8.0 ps |
+| Hold at SS / TT / FF, `shift` | >= 0 | +27.5 / +16.0 / +8.0 ps |
+| `coef_load` at the pin, setup at SS against its 400 ps output delay (*own*) | >= 0 | +223.2 ps (+239.1 in release 1.0) |
 | Insertion delay at SS, `clk_adc` / divided clocks (*own*, latest register) | 350 / 420 ps | 308.8 / 310.8 ps |
 | Skew within a domain (*own*, SS) | 80 ps | 22.7 ps |
 | Skew between `clk_adc` and a divided clock at the crossing registers (*own*, every corner) | 80 ps | 22.8 ps |
@@ -32,11 +35,11 @@ the rows marked *own*, from the project's own checks in run 7's
 | Static IR drop per rail | 2.5% | 1.28% VDD, 1.16% VSS |
 | Power, workload run, TT | | 62.2 mW (48.5 mW in the SRAMs, estimate) |
 | Router violations, DRC markers beyond a stock block's | 0 | 0, 0 |
-| Placed standard cells | about 52,000 | 54,782 |
+| Placed standard cells | about 52,000 | 54,787 |
 | Die (outline frozen at RTL freeze) | W = 1.5 H | 217.512 x 144.990 um, 31,537.1 um2 |
-| Utilization at placement, outside the keep-out (*own*) | 53% | 53.00% |
+| Utilization at placement, outside the keep-out (*own*, release 1.0) | 53% | 53.00% |
 | Keep-out: cells, macros, pins, signal wires and vias (*own*) | none | none |
-| SLVT share (*own*) | 28% | 3.4% synthesized, 6.4% final |
+| SLVT share (*own*) | 28% | 3.8% synthesized, 6.4% final |
 | Four-state reset simulation, unknown control outputs (*own*) | none | none of 5,390 checks |
 | Scan chains (*own*) | 16 chains within 10% | 686 to 687 flops, 3 lockup latches |
 | Scan shift through every chain, final netlist (*own*) | all pass | 16 chains pass |
@@ -45,36 +48,57 @@ the rows marked *own*, from the project's own checks in run 7's
 | Frame interval, one lane | 3,584 `clk_d2` cycles | 3,542 (ratio 0.988) |
 | Line / branch coverage | 90% | 99.5% / 98.4% |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 19 |
+| ECO 1: cells added / removed / resized / moved | 8 / 0 / 0 / 0 at most | 5 / 0 / 0 / 0 |
+| ECO 1: nets routed again | 14 at most | 12 |
+| ECO 1: ports, pins, pin order, outline, clock tree, placement of release 1.0 | unchanged | unchanged |
 
-The crossing report, every path between `clk_adc` and `clk_d2` or `clk_d4`
-at SS, TT and FF with its slack, exceptions (none) and the clock arrival at
-the crossing registers, and the three lockup paths with their slack, is
-`runs/crossings.rst` (summary in `runs/crossings_excerpt.txt`).
+The ECO goals are bounds set from the patched cone before the ECO was run
+(floorplan notes, section ECO 1). The crossing report of the ECO layout,
+every path between `clk_adc` and `clk_d2` or `clk_d4` at SS, TT and FF with
+its slack, exceptions (none) and the clock arrival at the crossing
+registers, and the three lockup paths with their slack, is
+`runs/crossings_eco1.rst` (summary in `runs/crossings_eco1_excerpt.txt`);
+release 1.0's is `runs/crossings.rst`.
 
 ## Status
 
-The block is signed off. `make signoff` on a clean checkout of commit
-`7847ef9` (run 7, `runs/08_closing_signoff.rst`) ends `SIGNOFF PASS` with 28
-checks passed, and every own check passes. The sign-off covers the testbench,
-coverage and mutants, gate-level simulation, equivalence with the RTL,
-crossings, timing in `func` and `shift` at SS, TT and FF, slew, capacitance
-and clocks, DRC, LVS and routing, and power and IR drop. Nothing is open, and
+Release 1.1 is signed off. `make signoff` on a clean checkout of commit
+`a25c397` (run 8) rebuilt release 1.0 and made ECO 1 on its routed
+database. Both sign-off configurations, `signoff/hopak_mmt.toml` for
+release 1.0 and `signoff/hopak_mmt_eco1.toml` for the ECO, ended `SIGNOFF
+PASS` (28 and 29 checks), and every own check passed on both layouts. The
+release run on the ECO build passed 30 checks. Nothing is open, and
 `signoff/pending` is empty.
+
+The sign-off covers the testbench, coverage and mutants, gate-level
+simulation, crossings, timing in `func` and `shift` at SS, TT and FF, slew,
+capacitance and clocks, DRC, LVS and routing, power and IR drop, and for the
+ECO the frozen parts of release 1.0's layout. Equivalence is proved in full
+for the synthesized netlist against the RTL (the equivalence checker, `make
+equiv-synth`), the final netlist against the synthesized one (sign-off's
+`equiv`) and, in CI, the placed netlist against the RTL (`make
+equiv-placed`). Sign-off's comparison of the final netlist with the RTL
+(`rtl`) is not a full proof: 564 of its 34,302 compare points, the bits of
+the butterfly's `high_result`, rest on 20,000 random cycles (563 in release
+1.0).
 
 The RTL is frozen at commit `9a1421c`, with the outline 217.512 x 144.990 um
 (31,537.1 um2), as the specification states (section RTL freeze). The layout
 scripts hold that outline, and the locked limits
-(`signoff/hopak_mmt.limits.toml`) bound `die_area_um2` by it.
+(`signoff/hopak_mmt.limits.toml`) bound `die_area_um2` by it. Release 1.1
+changes the RTL only through `eco/coef_load_rtl.patch`, which `make` applies
+to a copy.
 
 The sixteen scan chains hold 686 or 687 flops. Three of them cross a clock
 domain through a lockup latch, and every scan output leaves through an AND
-with `scan_en` (floorplan notes, section Scan chains).
+with `scan_en` (floorplan notes, section Scan chains). The ECO kept them as
+they were.
 
 Known weaknesses of the verification:
 
 - One of the thirty mutants drawn over all modules survives (29 caught,
   26 needed), and one of the twenty in control logic (19 caught, 14
-  needed).
+  needed), in both releases.
   - The first clamps `AVERAGE` to 8 in `frame_seq`. Reading the RTL, it
     changes no output, because the map period counter saturates at 256
     frames for every value from 8 up and `power_map` clamps its own shift.
@@ -86,67 +110,120 @@ Known weaknesses of the verification:
     design and its mutant runs drop assertions, so the handshake is checked
     by `make check-fft-done`, which binds a checker for it into a build of
     its own and fails on this change (`check-fft-done-bad`).
+- No drawn mutant touches the strobe's new next state. The patched bench's
+  run on release 1.0's RTL (`make eco1-bench-release`), which fails every
+  run, stands in for the mutant that restores it.
+- The bench drops `adc_rst_n` in a copy cycle at one point of the cycle and
+  only in `reset_adc`, whose case gives a predictable interval between
+  strobes. With another case that run may miss its window, which it
+  reports as a failure.
 - The path from the `hclk` segment of chain 0 into its `clk_d2` segment has
   no crossing entry, because the sign-off command finds no crossing there
   with `scan_en` at 0. It is bounded by the `hclk` to `clk_d2` max-delay.
-- The ECO stage has repaired only a damaged test copy (`make eco-bad`). The
-  signed-off layout needed nothing from it.
+- The ECO stage has repaired only a damaged test copy (`make eco-bad`).
+  Neither the signed-off layout of release 1.0 nor the ECO layout needed
+  anything from it.
+- Toggle coverage is not measured: the sign-off command applies that bar
+  only to emitted Verilog.
 - The SRAM timing views are typical only, so paths through the SRAMs, and
   the power and IR drop figures, are estimates.
 - ASAP7 has no antenna rules and no LVS deck with devices. Sign-off traced
   metal and vias to the cells' pins.
 
+## Release 1.1
+
+Release 1.1 holds `coef_load` high for exactly two `clk_adc` cycles per
+coefficient update, phases 1 and 2 of the phase counter, with the
+coefficients unchanged through both. The converter back end samples the
+strobe on a half-rate clock whose divider takes either phase at its reset.
+Release 1.0's one-cycle strobe fell on the same phase at every update, so
+the back end saw every update or none. Now a sampler of either phase sees
+each update once. The one exception is a strobe cut to one cycle when
+`adc_rst_n` falls in its copy cycle (interface notes, section Coefficient
+load strobe).
+
+The change is ECO 1, made on release 1.0's routed database:
+
+- The RTL and bench changes are `eco/coef_load_rtl.patch` and
+  `eco/coef_load_bench.patch`, applied by `make` to a copy in `build/eco1`.
+  The RTL, bench, model, constraints and flow of release 1.0 are unchanged
+  since its layout commit `7847ef9`. The model works frame by frame and
+  holds no strobe timing, so it needed no change.
+- The copy is synthesized by the release's script. The ECO script
+  (`eco/coef_load.tcl`) checks its register list against release 1.0's,
+  copies the changed cone of `u_coef_out.coef_load` into the database,
+  places 5 new cells in freed fill with every other cell kept, and routes
+  12 nets again. The ECO stage found nothing to repair (floorplan notes,
+  section ECO 1).
+- Its configuration `signoff/hopak_mmt_eco1.toml` includes the same locked
+  limits and adds a `[frozen]` table against release 1.0's final DEF and
+  the ECO goals above.
+
+Commits: the ECO set-up `0040b3e`, the ECO script `3733623`, the bench
+patch `181b139`, and `a25c397`, whose clean checkout passed run 8. The
+release run used run 8's build. Later commits change documents only.
+
+- Closed: both configurations, the release bars of release 1.1, every own
+  check on both layouts, and the ECO bad cases (`make eco1-registers-bad`,
+  `make eco1-bench-release`). Release 1.0's hand-off, rebuilt after the ECO,
+  equals its earlier build (`make handoff-compare`).
+- Open: nothing in sign-off. The weaknesses listed above stand.
+- Rebuild: `make signoff` (42 minutes on 15 cores), then `make
+  eco1-handoff`, which collects release 1.1's views in
+  `build/eco1/handoff`. The release run is
+  `signoff run signoff/hopak_mmt_eco1.toml --release`.
+
 ## Release 1.0
 
-Release 1.0 is the layout of commit `7847ef9`. A clean checkout of that
-commit passed `make signoff` (run 7, 21 minutes on 15 cores), and
-`signoff run signoff/hopak_mmt.toml --release` on the same build then held
-the release bars with nothing open, in 14 minutes. Both ended
-`SIGNOFF PASS` (`runs/08_closing_signoff.rst`, `runs/09_release.rst`). The
-tag `v1.0` marks the commit that holds these notes. It changes no layout
-input from `7847ef9`, so it builds the same layout.
-
-- Closed: every check of the sign-off command, the release bars and every
-  own check. `signoff/pending` is empty.
-- Open: nothing in sign-off. The weaknesses listed above stand.
-- Rebuild: `make signoff`, then `make handoff`, which reuses the build and
-  took about a minute. The hand-off holds the GDS, the abstract LEF, Liberty
-  at SS, TT and FF, the final netlist, SPEF, the flat constraints of `func`
-  and `shift`, and the chain report (integration notes).
-- `make ci`, the test command, took 6 minutes on a clean checkout of
-  commit `a6db03a`.
+Release 1.0 is the layout of commit `7847ef9`, signed off in run 7 and its
+release run (`runs/08_closing_signoff.rst`, `runs/09_release.rst`), with the
+release notes of commit `fed28c2`. Its coefficient strobe is one cycle
+wide. Release 1.1 leaves every input of that layout unchanged, so any later
+commit still builds it: `make signoff` rebuilds it first, into `build/pnr`,
+and signs it off with `signoff/hopak_mmt.toml`, and `make handoff` collects
+its views in `build/handoff`. Run 8 rebuilt the same final DEF and figures,
+and its hand-off equals the one built for release 1.0.
 
 ## Building
 
 The test command is `make ci`. It runs the model tests, the testbench with
-its coverage and mutants under the sign-off command, synthesis, the layout
-through placement with the floorplan check, the SLVT and four-state reset
-checks with their bad inputs, equivalence of the placed netlist with the RTL
-and the early constraint check.
+its coverage and mutants under the sign-off command, the ECO configuration's
+lock, design and bench checks on the patched copy (`make eco1-bench`),
+synthesis, the layout through placement with the floorplan check, the SLVT
+and four-state reset checks with their bad inputs, equivalence of the placed
+netlist with the RTL and the early constraint check.
 
-`make signoff` builds the block to GDS, draws the pictures, writes the
+`make signoff` builds release 1.0 to GDS, draws the pictures, writes the
 hand-off views, runs the project's own checks (`make checks`,
-`check-floorplan`, `check-final`) and then the whole sign-off command; it
-fails if either fails. `make signoff SIGNOFF_ARGS=--record` also renews
-`runs/signoff.csv`. From a clean checkout of commit `7847ef9` it took 21
-minutes on 15 cores and ended `SIGNOFF PASS` with every own check passing
-(run 7).
+`check-floorplan`, `check-final`) and the whole sign-off command with
+`signoff/hopak_mmt.toml`. It then makes ECO 1 (`make eco1-layout`), runs the
+own checks on the ECO layout (`make eco1-checks`), the strobe's timing
+before and after (`make eco1-timing`), the two ECO bad cases, and the whole
+sign-off command with `signoff/hopak_mmt_eco1.toml`. It fails if any part
+fails, and runs every part whatever the others give.
+`make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. From a
+clean checkout of commit `a25c397` it took 42 minutes on 15 cores and ended
+`SIGNOFF PASS` at both configurations with every own check passing (run 8).
 
-`make handoff` collects what the chip takes in `build/handoff`: GDS, abstract
-LEF, Liberty at SS, TT and FF, the routed netlist, SPEF and the flat
-constraints of both modes (`doc/integration.rst`). Other targets: `make
-synth`, `make place`, `make final gds picture`, `make views`, `make checks`,
-`make checks-bad` (each own check on a bad input, among them
+`make handoff` collects what the chip takes for release 1.0 in
+`build/handoff`, and `make eco1-handoff` for release 1.1 in
+`build/eco1/handoff`: GDS, abstract LEF, Liberty at SS, TT and FF, the
+routed netlist, SPEF, the flat constraints of both modes and the chain
+report (`doc/integration.rst`). `make handoff-compare
+HANDOFF_REFERENCE=DIR` holds a hand-off against another. Other targets:
+`make synth`, `make place`, `make final gds picture`, `make views`, `make
+checks`, `make checks-bad` (each own check on a bad input, among them
 `check-scan-lockup-bad` and `check-fft-done-bad`), `make crossing-report`,
 `make check-fft-done`, `make cases` (regenerates the bench vectors from the
 model), `make eco-bad` (the ECO stage on a damaged copy of the routed
-database).
+database), `make eco1-registers-bad` and `make eco1-bench-release`.
 
 The layout runs in stages (floorplan, place, cts, route, eco, final), each a
 make target that runs again when the content of its inputs changes. The ECO
 stage repairs what fails at the sign-off corners on the routed database and
 routes the changes again, and copies the database unchanged when nothing
-fails, as on the layout of run 7 (floorplan notes, section ECO).
+fails, as on the layouts of run 7 and of ECO 1 (floorplan notes, section
+ECO). ECO 1's steps under `build/eco1` rerun on the same rule.
 
 Results go to `build/`, which may be a link to a cache folder.
 
@@ -171,8 +248,9 @@ Results go to `build/`, which may be a link to a cache folder.
 | `tests/` | model tests, bench vectors and the bad inputs of the own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the layout flow |
 | `flow/` | layout scripts: set-up, floorplan, macros, pins, power grid, placement, scan, clock tree, routing, ECO, final |
+| `eco/` | ECO 1: the RTL and bench patches and the scripts that read the changed cone and copy it into release 1.0's database |
 | `scripts/`, `mk/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of release 1.0 and ECO 1 with their shared part, locked limits and the list of open items |
 | `doc/` | specification, interface notes, floorplan, integration notes, design review |
 | `runs/` | table and records of the runs that decided something, layout picture, report excerpts |
