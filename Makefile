@@ -99,7 +99,7 @@ HANDOFF_DIR := $(BUILD)/handoff
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 
-.PHONY: views handoff
+.PHONY: views handoff handoff-1.0 handoff-views
 views: $(VIEW_FILES)
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/final.odb flow/views.tcl $(SDC_SOURCES) $(SETUP)
@@ -113,7 +113,12 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(PNR_DIR)/final.odb flow/handoff_sdc.tcl $(SDC_SO
 	$(call pnr_view,handoff_sdc,ss,$*,constraints/$*.sdc,sdc_$*)
 
 # Everything the chip takes: layout, abstract, timing views, routed netlist, parasitics, constraints and scan chains.
-handoff: $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN).lef $(PNR_DIR)/$(DESIGN).gds
+# The hand-off is release 1.1's, from the ECO build. Release 1.0's is built from its own database.
+handoff: eco1-handoff
+
+handoff-1.0: handoff-views
+
+handoff-views: $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN).lef $(PNR_DIR)/$(DESIGN).gds
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN).lef $(PNR_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/
 	cp $(PNR_DIR)/$(DESIGN).final.v $(HANDOFF_DIR)/$(DESIGN).v

@@ -8,8 +8,9 @@ integration needs beyond the ports and registers of the interface notes.
 Views
 -----
 
-``make handoff`` builds the block and collects in ``build/handoff`` what
-the chip takes.
+``make handoff`` builds the block as of release 1.1 and collects in
+``build/eco1/handoff`` what the chip takes. ``make handoff-1.0`` collects
+the same files of release 1.0 in ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -63,10 +64,9 @@ Release 1.1
 ~~~~~~~~~~~
 
 Release 1.1 holds ``coef_load`` high for two ``clk_adc`` cycles per update
-(interface notes, section Coefficient load strobe). ``make eco1-handoff``
-collects its views in ``build/eco1/handoff``, with the same files as above,
-from the ECO layout in ``build/eco1/pnr``. ``make handoff`` still builds
-release 1.0's from ``build/pnr``. The ports, pins, outline, abstract and
+(interface notes, section Coefficient load strobe). Its views come from
+the ECO layout in ``build/eco1/pnr``, and release 1.0's from ``build/pnr``,
+which the ECO leaves as it is. The ports, pins, outline, abstract and
 clock tree are those of release 1.0, and the abstract LEF and both flat
 constraint files are the same files byte for byte. In the timing views the
 arcs to ``coef_load`` grow by up to 16 ps at SS, because the strobe's

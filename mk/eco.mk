@@ -104,7 +104,7 @@ eco1-checks: eco1-layout
 	@$(ECO_CHECKS_MAKE) -k $(ECO_CHECKS)
 
 eco1-handoff: eco1-layout
-	@$(ECO_LAYOUT_MAKE) handoff
+	@$(ECO_LAYOUT_MAKE) handoff-views
 
 # STROBE TIMING BEFORE AND AFTER
 # Worst setup and hold into the strobe's register and at the pin, for release 1.0 and the ECO, one session a corner.

@@ -168,10 +168,9 @@ release run used run 8's build. Later commits change documents only.
   `make eco1-bench-release`). Release 1.0's hand-off, rebuilt after the ECO,
   equals its earlier build (`make handoff-compare`).
 - Open: nothing in sign-off. The weaknesses listed above stand.
-- Rebuild: `make signoff` (42 minutes on 15 cores), then `make
-  eco1-handoff`, which collects release 1.1's views in
-  `build/eco1/handoff`. The release run is
-  `signoff run signoff/hopak_mmt_eco1.toml --release`.
+- Rebuild: `make signoff` (42 minutes on 15 cores), then `make handoff`,
+  which collects release 1.1's views in `build/eco1/handoff`. The release
+  run is `signoff run signoff/hopak_mmt_eco1.toml --release`.
 
 ## Release 1.0
 
@@ -180,8 +179,8 @@ release run (`runs/08_closing_signoff.rst`, `runs/09_release.rst`), with the
 release notes of commit `fed28c2`. Its coefficient strobe is one cycle
 wide. Release 1.1 leaves every input of that layout unchanged, so any later
 commit still builds it: `make signoff` rebuilds it first, into `build/pnr`,
-and signs it off with `signoff/hopak_mmt.toml`, and `make handoff` collects
-its views in `build/handoff`. Run 8 rebuilt the same final DEF and figures,
+and signs it off with `signoff/hopak_mmt.toml`, and `make handoff-1.0`
+collects its views in `build/handoff`. Run 8 rebuilt the same final DEF and figures,
 and its hand-off equals the one built for release 1.0.
 
 ## Building
@@ -205,9 +204,9 @@ fails, and runs every part whatever the others give.
 clean checkout of commit `a25c397` it took 42 minutes on 15 cores and ended
 `SIGNOFF PASS` at both configurations with every own check passing (run 8).
 
-`make handoff` collects what the chip takes for release 1.0 in
-`build/handoff`, and `make eco1-handoff` for release 1.1 in
-`build/eco1/handoff`: GDS, abstract LEF, Liberty at SS, TT and FF, the
+`make handoff` collects what the chip takes for release 1.1 in
+`build/eco1/handoff`, and `make handoff-1.0` for release 1.0 in
+`build/handoff`: GDS, abstract LEF, Liberty at SS, TT and FF, the
 routed netlist, SPEF, the flat constraints of both modes and the chain
 report (`doc/integration.rst`). `make handoff-compare
 HANDOFF_REFERENCE=DIR` holds a hand-off against another. Other targets:
