@@ -161,7 +161,9 @@ The change is ECO 1, made on release 1.0's routed database:
 
 Commits: the ECO set-up `0040b3e`, the ECO script `3733623`, the bench
 patch `181b139`, and `a25c397`, whose clean checkout passed run 8. The
-release run used run 8's build. Later commits change documents only.
+release run used run 8's build. Later commits add the hand-off comparison,
+point `make handoff` at release 1.1 and change documents. None of them
+changes a layout input, a check or a sign-off configuration.
 
 - Closed: both configurations, the release bars of release 1.1, every own
   check on both layouts, and the ECO bad cases (`make eco1-registers-bad`,
