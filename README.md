@@ -182,8 +182,8 @@ release notes of commit `fed28c2`. Its coefficient strobe is one cycle
 wide. Release 1.1 leaves every input of that layout unchanged, so any later
 commit still builds it: `make signoff` rebuilds it first, into `build/pnr`,
 and signs it off with `signoff/hopak_mmt.toml`, and `make handoff-1.0`
-collects its views in `build/handoff`. Run 8 rebuilt the same final DEF and figures,
-and its hand-off equals the one built for release 1.0.
+collects its views in `build/handoff`. Run 8 rebuilt the same final DEF and
+figures, and its hand-off equals the one built for release 1.0.
 
 ## Building
 
