@@ -173,6 +173,8 @@ changes a layout input, a check or a sign-off configuration.
 - Rebuild: `make signoff` (42 minutes on 15 cores), then `make handoff`,
   which collects release 1.1's views in `build/eco1/handoff`. The release
   run is `signoff run signoff/hopak_mmt_eco1.toml --release`.
+- `make ci`, the test command, now with the ECO configuration's bench
+  checks, took 9 minutes on a clean checkout of commit `561c89a`.
 
 ## Release 1.0
 
