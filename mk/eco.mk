@@ -28,7 +28,7 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/source.sha256
 # The release's synthesis script and settings, on the patched RTL, in a folder of its own.
 ECO_SYNTH := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN).synth.v
-ECO_SUBMAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH) SYNTH_FILES="$(ECO_SOURCE)/rtl/*.sv" EQUIV_DIR=$(ECO_DIR)/eqcheck
+ECO_SUBMAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH) SYNTH_FILES="$(ECO_SOURCE)/rtl/*.sv" EQUIV_DIR=$(ECO_DIR)/equivalence
 
 .PHONY: eco1 eco1-synth eco1-netlist eco1-patch eco1-layout eco1-registers-bad
 

@@ -254,6 +254,6 @@ Results go to `build/`, which may be a link to a cache folder.
 | `eco/` | ECO 1: the RTL and bench patches and the scripts that read the changed cone and copy it into release 1.0's database |
 | `scripts/`, `mk/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of release 1.0 and ECO 1 with their shared part, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of release 1.0 and ECO 1 with their common part, locked limits and the list of open items |
 | `doc/` | specification, interface notes, floorplan, integration notes, design review |
 | `runs/` | table and records of the runs that decided something, layout picture, report excerpts |
