@@ -11,13 +11,8 @@ name = "fakeram7_256x32"
 model = "rtl/models/fakeram7_256x32.sv"
 
 # MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Each configuration states its own modes, since included files cannot override one another and the speed grade's
+# set another clk_adc period.
 
 # SCAN
 [[inserted]]

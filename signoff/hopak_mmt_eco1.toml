@@ -4,6 +4,16 @@ design = "$eco/design.json"
 [vars]
 eco = "build/eco1"
 
+# MODES
+# clocks.sdc takes release 1.0's clk_adc period, 888.889 ps, when CLK_ADC_PERIOD is not set.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "$eco/synth/hopak_mmt.synth.v"
 def = "$eco/pnr/final.def"
