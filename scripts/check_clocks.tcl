@@ -12,7 +12,6 @@ set crossings {
   clk_adc clk_d2 1 clk_d2 clk_adc 1 clk_adc clk_d4 1 clk_d4 clk_adc 1
   clk_d2 clk_d4 0 clk_d4 clk_d2 0
 }
-set grid 444.444                        ;# ps, half a clk_adc period, which every clock edge lies on
 
 set corner $::env(CHECK_CORNER)
 set corner_tags {ss SS tt TT ff FF}
@@ -75,6 +74,13 @@ read_def $def_file
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
+
+# Every clock edge lies on a grid of half a clk_adc period, taken from the constraints as read (in ps, their unit).
+set grid [expr {[get_property [get_clocks clk_adc] period] / 2.0}]
+if {!($grid > 0)} {
+  error "check_clocks: no clk_adc period"
+}
+puts [format "clk_adc period %.3f ps" [expr {2 * $grid}]]
 
 # PARASITICS
 # A routed stage brings the flow's SPEF. Otherwise wires are estimated from
