@@ -3,7 +3,9 @@
 # STA-0366 and the lists left empty by them).
 PNR_TOOL := laypnr
 PNR_THREADS := 8
-PNR_SETTINGS = $(PNR_TOOL) $(shell $(PNR_TOOL) --version 2>/dev/null | head -1) threads $(PNR_THREADS)
+# A layout at another clk_adc period, or on a reference floorplan, names them in its stamps; release 1.0's stay as they were.
+PNR_SETTINGS = $(PNR_TOOL) $(shell $(PNR_TOOL) --version 2>/dev/null | head -1) threads $(PNR_THREADS)$(if $(CLK_ADC_PERIOD), \
+  period $(CLK_ADC_PERIOD))$(if $(FLOORPLAN_REFERENCE), reference $(FLOORPLAN_REFERENCE))
 
 define pnr_stage
 	@mkdir -p $(PNR_DIR)/logs

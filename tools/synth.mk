@@ -23,7 +23,7 @@ SYNTH_LIBS := $(foreach vt,L R SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p
 
 SYNTH_INPUTS := design.json $(SYNTH_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
 SYNTH_SETTINGS = $(shell gatesyn --version 2>&1) effort=$(SYNTH_EFFORT) threads=$(SYNTH_THREADS) \
-  platform=$(PLATFORM_DIR) includes=$(SYNTH_INCLUDES)
+  platform=$(PLATFORM_DIR) includes=$(SYNTH_INCLUDES)$(if $(CLK_ADC_PERIOD), period=$(CLK_ADC_PERIOD))
 EQUIV_INPUTS := $(SYNTH_DIR)/inputs.sha256 $(SYNTH_NETLIST) tools/eqcheck.yaml.in
 EQUIV_SETTINGS = $(shell eqcheck --version 2>&1)
 
