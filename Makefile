@@ -8,10 +8,25 @@ PNR_DIR := $(BUILD)/pnr
 .PHONY: all floorplan place cts route eco eco-bad final gds picture check-floorplan check-floorplan-bad check-final FORCE
 all: place
 
+# CLOCK PERIOD AND REFERENCE FLOORPLAN
+# Both empty for release 1.0 and ECO 1: the constraints then take release 1.0's period and the floorplan sizes itself.
+# The speed grade sets them for its own builds (mk/sg1250.mk). The layout tool and the timer read them from the
+# environment.
+CLK_ADC_PERIOD ?=
+FLOORPLAN_REFERENCE ?=
+FLOORPLAN_REFERENCE_DEF ?=
+ifneq ($(CLK_ADC_PERIOD),)
+export CLK_ADC_PERIOD
+endif
+ifneq ($(FLOORPLAN_REFERENCE),)
+export FLOORPLAN_REFERENCE
+endif
+
 include $(wildcard tools/*.mk)
 include mk/checks.mk
 include mk/eco.mk
 include $(wildcard mk/eco_bench.mk)
+include mk/sg1250.mk
 
 # STAGE INPUTS
 # A stage runs again when the content of one of its inputs changes, whatever the dates.
@@ -22,6 +37,19 @@ cts_inputs := $(PNR_DIR)/place.odb $(SDC_SOURCES) $(SETUP) flow/cts.tcl
 route_inputs := $(PNR_DIR)/cts.odb $(SDC_SOURCES) $(SETUP) flow/route.tcl
 eco_inputs := $(PNR_DIR)/route.odb $(SDC_SOURCES) $(SETUP) flow/eco.tcl $(ECO_CASE)
 final_inputs := $(PNR_DIR)/eco.odb $(SDC_SOURCES) $(SETUP) flow/final.tcl
+
+# On a reference floorplan the floorplan stage reads the reference, and placement starts only once the floorplan's
+# pins, macros, fence and keep-out have been compared with it.
+ifneq ($(FLOORPLAN_REFERENCE),)
+floorplan_inputs += $(FLOORPLAN_REFERENCE)
+place_inputs += $(PNR_DIR)/floorplan_reference.txt
+endif
+
+$(PNR_DIR)/floorplan_reference.txt: $(PNR_DIR)/floorplan.odb scripts/floorplan_reference.py
+	@test -n "$(FLOORPLAN_REFERENCE_DEF)" || { echo "floorplan reference: set FLOORPLAN_REFERENCE_DEF"; exit 1; }
+	@python3 scripts/floorplan_reference.py compare $(FLOORPLAN_REFERENCE_DEF) $(PNR_DIR)/floorplan.def > $@.log 2>&1 \
+	  || { cat $@.log; exit 1; }
+	@mv $@.log $@ && tail -1 $@
 
 place_previous := floorplan
 cts_previous := place

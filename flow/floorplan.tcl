@@ -3,6 +3,20 @@ source [file join $::env(FLOW_DIR) scan.tcl]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# REFERENCE FLOORPLAN
+# A layout that must drop into another's slot takes the die, the macros' placements, the clock root fence and every
+# pin from that layout's floorplan (FLOORPLAN_REFERENCE, written by scripts/floorplan_reference.py), where the
+# floorplan would otherwise size them from its own netlist's cell areas.
+array set reference {}
+if {[info exists ::env(FLOORPLAN_REFERENCE)] && $::env(FLOORPLAN_REFERENCE) ne ""} {
+  source $::env(FLOORPLAN_REFERENCE)
+  lassign $reference(die) die_left die_bottom die_right die_top
+  if {$die_left != 0 || $die_bottom != 0 || $die_right != [lindex $floorplan(die) 0] || $die_top != [lindex $floorplan(die) 1]} {
+    error "floorplan: the reference die $reference(die) is not $floorplan(die)"
+  }
+  puts "Floorplan: die, macros, clock root fence and pins from $::env(FLOORPLAN_REFERENCE)"
+}
 set dbu [$block getDbUnitsPerMicron]
 foreach lib [$db getLibs] {
   if {[$lib findSite $site_name] ne "NULL"} {
@@ -63,8 +77,15 @@ set keepout_y [expr {$margin + round(($die_width * $fraction - $margin) / $row_h
 set core_free [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin) - ($die_width - $margin - $keepout_x) * ($keepout_y - $margin)}]
 
 puts [format "Floorplan: cells %.1f um2, scan swap %.1f um2, macros %.1f um2" $cell_area $scan_area $macro_area]
+set utilization [expr {$design_area / $core_free}]
 puts [format "Floorplan: die %.3f x %.3f um, keep-out %.3f x %.3f um, utilization %.2f %%" \
-  $die_width $die_height [expr {$die_width - $keepout_x}] $keepout_y [expr {100 * $design_area / $core_free}]]
+  $die_width $die_height [expr {$die_width - $keepout_x}] $keepout_y [expr {100 * $utilization}]]
+# On a fixed die the utilization follows from the netlist, and leaves room for repair and hold buffers only up to a
+# bound.
+if {[llength $floorplan(die)] == 2 && $utilization > $floorplan(max_utilization)} {
+  error [format "floorplan: utilization %.2f %% on the fixed die exceeds %.0f %%" [expr {100 * $utilization}] \
+    [expr {100 * $floorplan(max_utilization)}]]
+}
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
@@ -176,6 +197,15 @@ foreach inst $members {
 set fence_height [expr {max($fence(min_height), ceil(sqrt($fence_area / $fence(density)) / $row_height) * $row_height)}]
 set fence_width [expr {ceil($fence_area / $fence(density) / $fence_height / $site_width) * $site_width}]
 set fence_x [expr {$margin + round(($root_x - $fence_width / 2 - $margin) / $site_width) * $site_width}]
+if {[info exists reference(fence)]} {
+  lassign $reference(fence) reference_x reference_y reference_right reference_top
+  if {abs($reference_y - $margin) > 1e-6} {
+    error "floorplan: the reference fence does not start on the core's lower edge"
+  }
+  set fence_x $reference_x
+  set fence_width [expr {$reference_right - $reference_x}]
+  set fence_height [expr {$reference_top - $reference_y}]
+}
 set fence_box [list [expr {round($fence_x * $dbu)}] [expr {round($margin * $dbu)}] \
   [expr {round(($fence_x + $fence_width) * $dbu)}] [expr {round(($margin + $fence_height) * $dbu)}]]
 set region [odb::dbRegion_create $block clock_root]

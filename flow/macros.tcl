@@ -62,11 +62,15 @@ proc snap_y {y} {
   return [expr {round($y / $macros(y_grid)) * $macros(y_grid)}]
 }
 
+# A reference floorplan's placement replaces the computed one.
 # Pins sit on the west edge of an unflipped macro. The hold reserve starts beyond
 # the end cap of the rows beside the macro, and is blocked in part once the taps
 # are in, since the tap step cuts rows at any blockage.
 proc put_macro {inst x y orient} {
-  global macros tap_width site_width hold_boxes
+  global macros tap_width site_width hold_boxes reference
+  if {[info exists reference(macro,[$inst getName])]} {
+    lassign $reference(macro,[$inst getName]) x y orient
+  }
   set x [snap_x $x]
   set y [snap_y $y]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact

@@ -26,8 +26,10 @@ proc ports_of {bases} {
   return $names
 }
 
-# Spread ports evenly from start to end along one edge, alternating layers, each on a track.
+# Spread ports evenly from start to end along one edge, alternating layers, each on a track. A port of a reference
+# floorplan takes its layer and centre from there.
 proc pin_row {names edge start end layers} {
+  global reference
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -46,6 +48,10 @@ proc pin_row {names edge start end layers} {
     set along [expr {round(($start + ($index + 0.5) * $pitch) * $dbu)}]
     set along [expr {$origin + round(($along - $origin) / double($step)) * $step}]
     set along [expr {$along / double($dbu)}]
+    if {[info exists reference(pin,$name)]} {
+      lassign $reference(pin,$name) layer centre_x centre_y
+      set along [expr {$edge in {bottom top} ? $centre_x : $centre_y}]
+    }
     switch $edge {
       bottom { set location [list $along 0] }
       top { set location [list $along [expr {[$die yMax] / double($dbu)}]] }

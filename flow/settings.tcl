@@ -41,6 +41,7 @@ set floorplan(core_margin) 2.16
 # The outline was frozen with the RTL: 53 % utilization outside the keep-out from the cell, scan and macro area of
 # that netlist (14,448.7 um2) gave this die, 31,537.1 um2.
 set floorplan(die) {217.512 144.990}
+set floorplan(max_utilization) 0.56     ;# on the fixed die, for a netlist other than the one that sized it
 set floorplan(keepout_layers) {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set floorplan(keepout_halo) 0.054           ;# um, beyond the keep-out on M3 and up
 set floorplan(tap_distance) 25
