@@ -207,14 +207,19 @@ early: $(PNR_DIR)/place.odb
 # CONTINUOUS INTEGRATION
 # Through global placement, with the floorplan, SLVT and four-state reset checks and their bad cases, equivalence
 # of the placed netlist and the early constraint check.
+# The speed grade follows through global placement on release 1.0's floorplan, with the floorplan comparison and its
+# bad case, its bench, equivalence of its placed netlist and its early check.
 ci: model-test bench eco1-bench
 	$(MAKE) place check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-reset check-reset-bad
 	$(MAKE) equiv-placed PLACED_NETLIST=$(PNR_DIR)/$(DESIGN).place.v
 	$(MAKE) early
+	$(MAKE) sg1250-ci
 
 # SIGN-OFF
-# Release 1.0 and ECO 1, each with the project's own checks and the sign-off command, one run at a time. Every part
-# runs whatever the others' verdicts; any failing fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
+# Release 1.0, ECO 1 and the speed grade 1250, each with the project's own checks and the sign-off command, one run at
+# a time. Release 1.1's layout is timed at 800 ps before the speed grade is built, and release 1.0's and 1.1's layouts
+# and release 1.1's hand-off are held against their digests after it. Every part runs whatever the others' verdicts;
+# any failing fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 
 signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
@@ -222,4 +227,8 @@ signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	  $(MAKE) eco1-layout && $(MAKE) -k eco1-checks eco1-timing eco1-registers-bad eco1-bench-release || status=1; \
 	  signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_DIR)/signoff || status=1; \
+	  $(MAKE) sg1250-opening || status=1; \
+	  $(MAKE) sg1250-layout && $(MAKE) -k sg1250-checks sg1250-reference-bad sg1250-handoff || status=1; \
+	  $(MAKE) eco1-handoff && $(MAKE) release-digests || status=1; \
+	  signoff run $(SG_CONFIG) $(SIGNOFF_ARGS) --out $(SG_DIR)/signoff || status=1; \
 	  test $$status = 0 || echo "make signoff: an own check or the sign-off command failed"; exit $$status

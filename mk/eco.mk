@@ -142,3 +142,13 @@ handoff-compare:
 	  else echo "differs $$file"; status=1; fi; done; \
 	  test "$$(ls $(HANDOFF_DIR))" = "$$(ls $(HANDOFF_REFERENCE))" || { echo "handoff-compare: the file lists differ"; status=1; }; \
 	  exit $$status
+
+# RELEASES UNCHANGED
+# Release 1.0's final DEF, release 1.1's final DEF and every file of release 1.1's hand-off but the GDS (whose writer
+# stamps the date; it is streamed from the DEF) against the digests of run 8's clean build in runs/release_digests.sha256.
+# Any difference fails.
+.PHONY: release-digests
+
+release-digests:
+	@sha256sum -c --strict runs/release_digests.sha256
+	@echo "release-digests: release 1.0's layout and release 1.1's layout and hand-off are unchanged"
