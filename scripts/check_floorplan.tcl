@@ -175,8 +175,15 @@ if {$stage eq "floorplan"} {
   set free [expr {[um [$core dx]] * [um [$core dy]] \
     - max(0, [um [expr {[lindex $inside_core 2] - [lindex $inside_core 0]}]]) * max(0, [um [expr {[lindex $inside_core 3] - [lindex $inside_core 1]}]])}]
   set utilization [expr {100 * $area / $free}]
-  result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "%.2f %% of %.1f um2 outside the keep-out" $utilization $free]
+  if {[info exists ::env(FLOORPLAN_REFERENCE)] && $::env(FLOORPLAN_REFERENCE) ne ""} {
+    # On a reference floorplan the die was sized for another netlist, and this one may fill it up to a bound.
+    set bound [expr {100 * $floorplan(max_utilization)}]
+    result utilization [expr {$utilization <= $bound}] \
+      [format "%.2f %% of %.1f um2 outside the keep-out, at most %.0f %% on the reference die" $utilization $free $bound]
+  } else {
+    result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+      [format "%.2f %% of %.1f um2 outside the keep-out" $utilization $free]
+  }
 }
 
 # PINS
