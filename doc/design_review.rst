@@ -195,3 +195,53 @@ budget, and no register is added.
      - minor
      - Every ECO result goes under ``build/eco1``.
      - release 1.0's hand-off built after the ECO and compared by checksum with the one built for release 1.0 (``runs/11_release_1_1.rst``)
+
+Review of the speed grade 1250
+------------------------------
+
+The plan's section on the speed grade 1250 (release 1.2), release 1.1's
+function at ``clk_adc`` 800 ps on release 1.1's outline and pins, was
+reviewed against the requirements, the plan and its locked limits, with the
+released constraints, flow scripts, sign-off settings and release 1.1's
+figures read for facts. The cases S1 to S5 of this section are not the
+second review's S1 to S6 above. Found sound: the limits state the plan's
+periods, uncertainties, absolute port budgets, layers, outline and
+throughput; the macro powers are the release's scaled by 1,250/1,125; the
+SRAM models' minimum period (157 ps) and access time (218 ps) fit 800 ps;
+insertion delay and skew do not depend on the period; the bench scales its
+bounds with the clock period that the design file gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Pins and macros would move with the new netlist. The floorplan scripts size the capture channel from the capture unit's cell area and centre the sample pins on it, and start the coefficient pin row from a clock root fence sized from the clock unit's area. A netlist synthesized at 800 ps has other areas, so the pins and the LEF would differ from release 1.1's, seen only at the final sign-off.
+     - serious
+     - The speed grade takes the die, keep-out, macro placements, clock root fence and every pin from release 1.0's floorplan (``scripts/floorplan_reference.py``), which release 1.1 kept. Utilization on the fixed die is measured by the floorplan script and bounded at 56%.
+     - the comparison of the speed grade's floorplan with release 1.0's before placement starts, and ``make sg1250-reference-bad``, which moves ``clk_adc`` by one site and must fail naming it; ``[frozen]`` ports, pins, pin order and outline in ``signoff/hopak_mmt_1250.toml``; ``make sg1250-handoff``, which fails unless the LEF equals release 1.1's byte for byte
+   * - S2
+     - The new period could not reach the sign-off modes, the bench or power. The modes sat in the shared settings file, which no configuration can override, and the design file gave ``clk_adc`` 0.888889 ns. The setup uncertainties and the ``hclk`` and ``adc_rst_n`` bounds were literals.
+     - serious
+     - ``clk_adc``'s period is a variable in ``constraints/clocks.sdc`` (``CLK_ADC_PERIOD``, default 888.889 ps), and the divided periods, the 3% setup uncertainties and the one-destination-period bounds are derived from it. Each configuration states its modes; the speed grade's set the period to 800 ps, and its design file gives ``clk_adc`` 0.8 ns.
+     - the speed grade's sign-off ``sdc``, ``bench``, ``gatesim`` and ``power`` checks at 0.8 ns (``power`` states the workload's and the mode's ``clk_adc`` at 0.8 ns); the constraints written out by the timer at 800 ps, with 24, 48 and 96 ps setup uncertainty and a 1,600 ps ``hclk`` to ``clk_d2`` bound; at the default, the written-out ``func``, ``shift`` and flow constraints equal release 1.0's line for line
+   * - S3
+     - An RTL patch on ECO 1's copy would break release 1.1: ECO 1 applies every patch in its list, and a new register stops its register comparison, so release 1.1's database is never written.
+     - serious
+     - The speed grade has its own copy under ``build/sg1250``: release 1.0's RTL and bench, ECO 1's two patches, then its own (``sg1250/*.patch``; none was needed). ECO 1's copy and list are unchanged.
+     - ``make release-digests`` after every speed-grade build in ``make signoff``: release 1.0's and 1.1's final DEFs and release 1.1's hand-off against run 8's digests
+   * - S4
+     - The chip grid's share of the IR-drop limit shrinks at 1,250 MHz, since the block's drop rises with its power.
+     - minor
+     - The integration notes give the speed grade's supply current, measured drop and the chip grid's remaining share beside release 1.1's.
+     - sign-off ``ir`` of the speed grade; integration notes, section Speed grade 1250
+   * - S5
+     - Two rows of the plan's budget table and its slack projection were wrong: macro read data are captured by ``clk_d2`` (48 ps uncertainty, 377 ps left), the butterfly row left out 35 ps of OCV (1,312 ps), and paths captured by a divided clock lose 83.6 and 167.1 ps, not 86.2 and 172.5.
+     - minor
+     - Table and projection corrected in the plan; the work was ordered by measured timing, not by the projection.
+     - the opening timing of release 1.1's layout at 800 ps by clock and path class (``make sg1250-opening``, ``runs/opening_1250.rst``)

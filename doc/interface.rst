@@ -23,7 +23,7 @@ Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output drives
      - in
      - south
      -
-     - converter clock, 1,125 MHz
+     - converter clock, 1,125 MHz (1,250 MHz in the speed grade 1250)
    * - ``adc_rst_n``
      - in
      - south

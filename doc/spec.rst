@@ -47,6 +47,12 @@ Clocks and modes
      - 10,000 ps
      - shift mode only
 
+The speed grade 1250 is the same block, with release 1.1's function, at
+``clk_adc`` 800 ps (1,250 MHz): ``clk_d2`` 1,600 ps and ``clk_d4`` 3,200 ps,
+``hclk`` and ``scan_clk`` unchanged. Every cycle count in this specification
+holds for both, so the frame rate of the speed grade is 11% higher. The port
+budgets of the interface notes are absolute times and hold for both.
+
 A two-bit phase counter on ``clk_adc`` counts 0, 1, 2, 3. The ``clk_d2`` gate
 is enabled in the cycles where the phase is odd, so ``clk_d2`` rises on every
 ``clk_adc`` edge at which the phase becomes even. The ``clk_d4`` gate is
