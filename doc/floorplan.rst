@@ -540,3 +540,42 @@ runs it on a copy with a turned macro, a moved pin, a register in the
 keep-out, a cut chain, a latch clocked from the capturing side and a scan
 output taken straight from its chain, and passes only when each of these is
 reported.
+
+Speed grade 1250
+----------------
+
+The speed grade 1250 is a new synthesis and layout of release 1.1's function
+at ``clk_adc`` 800 ps, in ``build/sg1250``. Its source is a copy of release
+1.0's RTL and bench with ECO 1's two patches (and any patch of its own in
+``sg1250/``; none was needed), and its design file gives ``clk_adc`` 0.8 ns.
+Synthesis, layout stages and checks are the release's, run with
+``CLK_ADC_PERIOD=800``, which ``constraints/clocks.sdc`` turns into the
+divided periods, the 3% setup uncertainties and the one-period bounds.
+
+The floorplan scripts would size the capture channel and the clock root
+fence from the new netlist's areas, and the pins would follow them. The
+speed grade therefore takes them from release 1.0's floorplan, which release
+1.1 kept: ``scripts/floorplan_reference.py`` writes the die, the eleven
+macro placements and orientations, the clock root fence and every signal
+pin's layer and centre from ``build/pnr/floorplan.def``, and the floorplan
+script places them there (``FLOORPLAN_REFERENCE``). Keep-out, rows, taps,
+hold reserves and the power grid follow from the same die and macros. The
+unit regions of ``u_coef_out`` and ``u_ahb_regs`` are still sized from the
+new netlist; they are placement guides only.
+
+Before placement starts, the same script compares the new floorplan's die,
+every pin (signal and supply), every macro, the fence and the keep-out's
+layer blockages with release 1.0's, and fails on any difference.
+``make sg1250-reference-bad`` moves ``clk_adc`` by one site in a copy and
+must see the comparison fail on that pin. The floorplan script bounds the
+utilization on the fixed die at 56%, and the floorplan check applies that
+bound in place of release 1.0's 53 +- 1%. The speed grade's netlist of
+48,898 cells (48,820 for release 1.0) fills 53.06% of the die outside the
+keep-out.
+
+Release 1.1's routed layout timed at 800 ps had 57 failing setup endpoints,
+all inside ``clk_d2``: butterfly multiplier sums, pair-search lane cross
+products and the FFT split's power (``runs/opening_1250.rst``). Synthesis and
+repair at the new period closed them without any change to the RTL, the
+floorplan or the flow's settings, and with SLVT at 4.9% of the cells against
+a limit of 28%.

@@ -77,6 +77,53 @@ No other table value moves by more than 1.1 ps. A correction filter that
 takes ``coef_load`` on a half-rate clock of either phase sees one high
 sample of each strobe.
 
+Speed grade 1250
+~~~~~~~~~~~~~~~~
+
+The speed grade 1250 runs ``clk_adc`` at 800 ps (1,250 MHz) with release
+1.1's function. ``make sg1250-handoff`` collects its views in
+``build/sg1250/handoff``: GDS, abstract LEF, Liberty at SS, TT and FF at
+1,250 MHz with arcs to both functional clock pins, routed netlist, SPEF,
+the flat ``func`` and ``shift`` constraints at 800 ps, the scan chains and
+the crossing report. Its LEF is release 1.1's byte for byte (the target
+fails otherwise), so it drops into the same slot: same outline, keep-out,
+pins and pin order. Its netlist, clock tree and routing are its own. Port
+budgets are the same absolute times as release 1.1's.
+
+Its supply figures, beside release 1.1's, from the sign-off command's
+``power`` (TT, workload run) and ``ir`` (static, fed at the M9 pin shapes)
+checks. The supply current is the power over the TT supply of 0.7 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 8)
+     - Speed grade 1250 (run 9)
+   * - Power at TT
+     - 62.2 mW
+     - 69.0 mW
+   * - Supply current at 0.7 V
+     - 88.9 mA
+     - 98.6 mA
+   * - Static IR drop, VDD
+     - 1.28%
+     - 1.42%
+   * - Static IR drop, VSS
+     - 1.16%
+     - 1.29%
+   * - Left to the chip grid of the 2.5%, VDD
+     - 1.22%
+     - 1.08%
+   * - Left to the chip grid of the 2.5%, VSS
+     - 1.34%
+     - 1.21%
+
+The drops of the block and the chip grid add. A chip grid sized for release
+1.1's share (1.22% on VDD) would take the speed grade to 2.64% on VDD, over
+the 2.5%; the chip's grid over a speed-grade block must drop at most 1.08%
+on VDD and 1.21% on VSS, and its own current rises with the clock too.
+
 Placement in the chip
 ---------------------
 
