@@ -131,14 +131,43 @@ Runs
      - 0
      - 0
      - 8,607
+   * - opening timing, release 1.1's layout of run 8 at ``clk_adc`` 800 ps, flow parasitics
+     - ``3a5b9c8``
+     - timing only
+     - -92.3 ps (57 endpoints)
+     - -2.1 ns
+     - +8.2 ps (FF)
+     -
+     -
+     - 8,607
+   * - sign-off run 9, release 1.0, ECO 1 and the speed grade 1250, ``SIGNOFF PASS`` at all three
+     - ``3a5b9c8``
+     - speed grade: synthesis at 800 ps, GDS, views, whole sign-off, own checks
+     - +77.7 ps
+     - 0
+     - +8.4 ps (FF)
+     - 0
+     - 0
+     - 8,667
+   * - release 1.2, ``--release`` on run 9's speed-grade build, ``SIGNOFF PASS``
+     - ``3a5b9c8``
+     - whole sign-off with the release bars, hand-off views
+     - +77.7 ps
+     - 0
+     - +8.4 ps (FF)
+     - 0
+     - 0
+     - 8,667
 
 Records, one a run: ``01_trial_synthesis.rst`` (both trial syntheses),
 ``02_first_signoff.rst`` (run 1), ``03_second_signoff.rst`` (run 2),
 ``04_third_signoff.rst`` (run 3), ``05_fourth_signoff.rst`` (run 4),
 ``06_fifth_signoff.rst`` (run 5), ``07_clean_signoff.rst`` (run 6),
 ``08_closing_signoff.rst`` (run 7), ``09_release.rst`` (release 1.0),
-``10_eco1_signoff.rst`` (run 8, release 1.0 and ECO 1) and
-``11_release_1_1.rst`` (release 1.1). ``signoff.csv`` holds the figures of
+``10_eco1_signoff.rst`` (run 8, release 1.0 and ECO 1),
+``11_release_1_1.rst`` (release 1.1), ``12_speed_grade_1250.rst`` (the
+opening timing and run 9, release 1.0, ECO 1 and the speed grade) and
+``13_release_1_2.rst`` (release 1.2). ``signoff.csv`` holds the figures of
 run 8 for both configurations as the sign-off command recorded them
 (``--record``); those of ``hopak_mmt`` equal run 7's. ``layout.png`` is the
 final layout of ECO 1 in run 8, drawn by the ECO's picture step.
@@ -147,3 +176,11 @@ final layout of ECO 1 in run 8, drawn by the ECO's picture step.
 ``crossings_excerpt.txt`` its summary lines. ``crossings_eco1.rst`` and
 ``crossings_eco1_excerpt.txt`` are the same report of the ECO layout in run
 8.
+Run 9 added the speed grade's rows to ``signoff.csv`` and left the others
+unchanged. ``opening_1250.rst`` is the opening timing table of release 1.1's
+layout at 800 ps, written by ``make sg1250-opening`` in run 9.
+``crossings_1250.rst`` and ``crossings_1250_excerpt.txt`` are the crossing
+report of the speed grade's layout in run 9, and ``layout_1250.png`` its
+final layout. ``release_digests.sha256`` holds run 8's digests of release
+1.0's and 1.1's final DEFs and release 1.1's hand-off files but the GDS, for
+``make release-digests``.

@@ -17,6 +17,24 @@ hopak_mmt,setup_slack_ns,0.100128
 hopak_mmt,synth_cells,48820
 hopak_mmt,timed_endpoints,46592
 hopak_mmt,wire_length_um,429463
+hopak_mmt_1250,bench_frame_cycles,3542
+hopak_mmt_1250,bench_lanes,1
+hopak_mmt_1250,bench_steady_from_ns,28860
+hopak_mmt_1250,bench_steady_to_ns,74179
+hopak_mmt_1250,cell_area_um2,8667.1
+hopak_mmt_1250,core_area_um2,29989.7
+hopak_mmt_1250,die_area_um2,31537.1
+hopak_mmt_1250,excepted_endpoints,956
+hopak_mmt_1250,exceptions,15
+hopak_mmt_1250,frame_interval_ratio,0.988281
+hopak_mmt_1250,hold_slack_ns,0.008389
+hopak_mmt_1250,max_delays_ns,16.4
+hopak_mmt_1250,period_ns,0.8
+hopak_mmt_1250,power_mw,68.9865
+hopak_mmt_1250,setup_slack_ns,0.077733
+hopak_mmt_1250,synth_cells,48898
+hopak_mmt_1250,timed_endpoints,46592
+hopak_mmt_1250,wire_length_um,424827
 hopak_mmt_eco1,bench_frame_cycles,3542
 hopak_mmt_eco1,bench_lanes,1
 hopak_mmt_eco1,bench_steady_from_ns,31146

@@ -10,7 +10,8 @@ correction filter with a load strobe that is high for two `clk_adc` cycles.
 Registers sit behind AHB-Lite. The block is hardened flat in ASAP7 at
 1.125 GHz, with eleven SRAMs, one pair-search lane and about 54,800 placed
 standard cells. This is release 1.1, made from release 1.0 by an ECO on its
-routed database.
+routed database. Release 1.2 is a speed grade of the same block at 1.25 GHz
+on the same outline and pins, described in its own section below.
 
 ![Layout](runs/layout.png)
 
@@ -62,13 +63,16 @@ release 1.0's is `runs/crossings.rst`.
 
 ## Status
 
-Release 1.1 is signed off. `make signoff` on a clean checkout of commit
-`a25c397` (run 8) rebuilt release 1.0 and made ECO 1 on its routed
-database. Both sign-off configurations, `signoff/hopak_mmt.toml` for
-release 1.0 and `signoff/hopak_mmt_eco1.toml` for the ECO, ended `SIGNOFF
-PASS` (28 and 29 checks), and every own check passed on both layouts. The
-release run on the ECO build passed 30 checks. Nothing is open, and
-`signoff/pending` is empty.
+Release 1.1 and the speed grade 1250 (release 1.2) are signed off. `make
+signoff` on a clean checkout of commit `3a5b9c8` (run 9) rebuilt release
+1.0, made ECO 1 on its routed database and built the speed grade. All three
+sign-off configurations, `signoff/hopak_mmt.toml` for release 1.0,
+`signoff/hopak_mmt_eco1.toml` for the ECO and `signoff/hopak_mmt_1250.toml`
+for the speed grade, ended `SIGNOFF PASS` (28, 29 and 29 checks), and every
+own check passed on all three layouts. Release 1.1's release run (on run 8's
+build) and release 1.2's (on run 9's) each passed 30 checks. Nothing is
+open, and `signoff/pending` is empty. Run 9 rebuilt release 1.0's and 1.1's
+final DEFs and release 1.1's hand-off unchanged from run 8.
 
 The sign-off covers the testbench, coverage and mutants, gate-level
 simulation, crossings, timing in `func` and `shift` at SS, TT and FF, slew,
@@ -129,6 +133,13 @@ Known weaknesses of the verification:
   the power and IR drop figures, are estimates.
 - ASAP7 has no antenna rules and no LVS deck with devices. Sign-off traced
   metal and vias to the cells' pins.
+- Speed grade: the four-state reset check drives `clk_adc` at its own fixed
+  888 ps period, not at 800 ps. It simulates without delays, so the period
+  does not enter its verdict, but it was not run at 800 ps.
+- Speed grade: the opening timing of release 1.1's layout at 800 ps uses the
+  flow's parasitics, not the sign-off command's extraction; on the speed
+  grade's own layout the flow's figure (+65.0 ps) was 12.7 ps below
+  sign-off's (+77.7 ps).
 
 ## Release 1.1
 
@@ -176,6 +187,78 @@ changes a layout input, a check or a sign-off configuration.
 - `make ci`, the test command, now with the ECO configuration's bench
   checks, took 9 minutes on a clean checkout of commit `561c89a`.
 
+## Speed grade 1250 (release 1.2)
+
+The speed grade runs `clk_adc` at 800 ps (1,250 MHz), `clk_d2` at 1,600 ps
+and `clk_d4` at 3,200 ps, with release 1.1's function, outline, keep-out,
+pins and pin order, so its LEF abstract is release 1.1's byte for byte and
+it drops into the same slot. It is a new synthesis and layout in
+`build/sg1250` from a copy of release 1.0's RTL and bench with ECO 1's
+patches. It has its own locked limits (`signoff/hopak_mmt_1250.limits.toml`:
+the periods above with 3% setup uncertainty, the same absolute port budgets,
+macro powers scaled to 1,250 MHz) and its own configuration,
+`signoff/hopak_mmt_1250.toml`, whose modes set the constraints' period
+variable `CLK_ADC_PERIOD` to 800 and whose `[frozen]` table holds ports,
+pins, pin order and outline against release 1.1's final DEF.
+
+Release 1.1's routed layout timed at 800 ps failed setup at 57 endpoints,
+all inside `clk_d2` (butterfly multipliers, the pair-search lane's cross
+products, the FFT split), worst -92.3 ps (`runs/opening_1250.rst`). The
+release's synthesis and layout stages, run at the new period on release
+1.0's floorplan, closed them in their first run, with no RTL patch and no
+change to the flow's settings (`runs/12_speed_grade_1250.rst`).
+
+Figures from the release run of release 1.2 (`runs/13_release_1_2.rst`) on
+the build of run 9, and, for the rows marked *own*, from the own checks in
+run 9's `make signoff`:
+
+| Target | Limit | Measured |
+|---|---|---|
+| Setup at SS, `func` (5% OCV, 3% uncertainty: 24 / 48 / 96 ps) | >= 0 | +77.7 ps |
+| Hold at SS / TT / FF, `func` (8 ps uncertainty) | >= 0 | +26.2 / +15.8 / +8.4 ps |
+| Setup at SS, `shift` | >= 0 | +4,433 ps |
+| Hold at SS / TT / FF, `shift` | >= 0 | +25.2 / +15.8 / +8.4 ps |
+| Crossings `clk_d2` / `clk_d4` to `clk_adc`, setup at SS (*own*) | >= 0 | +106.7 / +329.8 ps |
+| Insertion delay at SS, `clk_adc` / divided clocks (*own*, latest register) | 350 / 420 ps | 304.8 / 302.6 ps |
+| Skew within a domain / across a crossing (*own*, SS) | 80 ps | 24.9 / 16.0 ps |
+| Port skew at the `clk_adc` port registers (5% of the period) | 40 ps | 9.4 ps |
+| Static IR drop per rail | 2.5% | 1.42% VDD, 1.29% VSS |
+| Power, workload run, TT | | 69.0 mW (53.8 mW in the SRAMs, estimate) |
+| Router violations, DRC markers beyond a stock block's | 0 | 0, 0 |
+| Placed standard cells | about 52,000 | 54,989 |
+| Die, pins, pin order, ports against release 1.1 | unchanged | unchanged (`[frozen]`; LEF the same file) |
+| Utilization at placement on the fixed die (*own*) | 56% | 53.07% |
+| SLVT share (*own*) | 28% | 4.6% synthesized, 4.9% final |
+| Four-state reset simulation (*own*) | none unknown | none of 5,390 checks |
+| Scan chains, shift through every chain (*own*) | 16 within 10%, all pass | 686 to 687 flops, 3 lockup latches, 16 pass |
+| Transform start and done handshake at 0.8 ns (*own*) | every bench run | 12 of 12 |
+| Frame interval, one lane | 3,584 `clk_d2` cycles | 3,542 (ratio 0.988), 11% more frames a second |
+| Line / branch coverage | 90% | 99.5% / 98.6% |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 19 |
+
+- Commits: the constraints' period variable `b037af1`, the speed grade's
+  set-up `e848ae9`, its place in `make signoff` and CI `64a4d2f`, and
+  `3a5b9c8`, whose clean checkout passed run 9. The release run used run 9's
+  build.
+- Closed: all three configurations, the release bars of release 1.2, every
+  own check on the speed grade's layout, the floorplan comparison and its
+  bad case (`make sg1250-reference-bad`), and the LEF against release 1.1's.
+- Open: nothing in sign-off. The weaknesses listed above stand, and those of
+  release 1.1 apply to the speed grade too.
+- Open items: the speed grade's locked list allows any item of a
+  configuration in `signoff/pending`, one row each with its figure and
+  cause. The sign-off command refuses a second list beside that one, so the
+  locked `tb/pending` is not copied into the project, and `signoff/pending`,
+  empty, is the one list.
+- Integration: the speed grade's supply current (98.6 mA at TT) and its IR
+  drop leave the chip grid 1.08% on VDD and 1.21% on VSS of the 2.5%, less
+  than release 1.1's 1.22% and 1.34% (integration notes, section Speed grade
+  1250).
+- Rebuild: `make signoff` builds it after release 1.0 and ECO 1; `make
+  sg1250-layout` alone needs release 1.0's floorplan, which it builds.
+  `make sg1250-handoff` collects its views in `build/sg1250/handoff`. The
+  release run is `signoff run signoff/hopak_mmt_1250.toml --release`.
+
 ## Release 1.0
 
 Release 1.0 is the layout of commit `7847ef9`, signed off in run 7 and its
@@ -194,7 +277,11 @@ its coverage and mutants under the sign-off command, the ECO configuration's
 lock, design and bench checks on the patched copy (`make eco1-bench`),
 synthesis, the layout through placement with the floorplan check, the SLVT
 and four-state reset checks with their bad inputs, equivalence of the placed
-netlist with the RTL and the early constraint check.
+netlist with the RTL and the early constraint check. For the speed grade it
+then runs its lock, design and bench checks at 0.8 ns, its synthesis and
+layout through global placement on release 1.0's floorplan with the
+floorplan comparison and its bad case, equivalence of its placed netlist
+with its RTL, and its early check (`make sg1250-ci`).
 
 `make signoff` builds release 1.0 to GDS, draws the pictures, writes the
 hand-off views, runs the project's own checks (`make checks`,
@@ -202,15 +289,22 @@ hand-off views, runs the project's own checks (`make checks`,
 `signoff/hopak_mmt.toml`. It then makes ECO 1 (`make eco1-layout`), runs the
 own checks on the ECO layout (`make eco1-checks`), the strobe's timing
 before and after (`make eco1-timing`), the two ECO bad cases, and the whole
-sign-off command with `signoff/hopak_mmt_eco1.toml`. It fails if any part
-fails, and runs every part whatever the others give.
-`make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. From a
-clean checkout of commit `a25c397` it took 42 minutes on 15 cores and ended
-`SIGNOFF PASS` at both configurations with every own check passing (run 8).
+sign-off command with `signoff/hopak_mmt_eco1.toml`. Then it times release
+1.1's layout at 800 ps (`make sg1250-opening`), builds the speed grade
+(`make sg1250-layout`), runs the own checks on it (`make sg1250-checks`),
+its floorplan bad case and its hand-off with the LEF comparison, holds
+release 1.0's and 1.1's layouts and release 1.1's hand-off against their
+digests (`make release-digests`), and runs the whole sign-off command with
+`signoff/hopak_mmt_1250.toml`. It fails if any part fails, and runs every
+part whatever the others give. `make signoff SIGNOFF_ARGS=--record` also
+renews `runs/signoff.csv`. From a clean checkout of commit `3a5b9c8` it took
+63 minutes on 15 cores and ended `SIGNOFF PASS` at all three configurations
+with every own check passing (run 9).
 
 `make handoff` collects what the chip takes for release 1.1 in
-`build/eco1/handoff`, and `make handoff-1.0` for release 1.0 in
-`build/handoff`: GDS, abstract LEF, Liberty at SS, TT and FF, the
+`build/eco1/handoff`, `make handoff-1.0` for release 1.0 in
+`build/handoff`, and `make sg1250-handoff` for the speed grade in
+`build/sg1250/handoff`, with its crossing report: GDS, abstract LEF, Liberty at SS, TT and FF, the
 routed netlist, SPEF, the flat constraints of both modes and the chain
 report (`doc/integration.rst`). `make handoff-compare
 HANDOFF_REFERENCE=DIR` holds a hand-off against another. Other targets:
@@ -219,7 +313,9 @@ checks`, `make checks-bad` (each own check on a bad input, among them
 `check-scan-lockup-bad` and `check-fft-done-bad`), `make crossing-report`,
 `make check-fft-done`, `make cases` (regenerates the bench vectors from the
 model), `make eco-bad` (the ECO stage on a damaged copy of the routed
-database), `make eco1-registers-bad` and `make eco1-bench-release`.
+database), `make eco1-registers-bad`, `make eco1-bench-release`, and for the
+speed grade `make sg1250-synth`, `sg1250-place`, `sg1250-checks`,
+`sg1250-reference-bad`, `sg1250-opening` and `sg1250-signoff`.
 
 The layout runs in stages (floorplan, place, cts, route, eco, final), each a
 make target that runs again when the content of its inputs changes. The ECO
@@ -252,8 +348,9 @@ Results go to `build/`, which may be a link to a cache folder.
 | `constraints/` | SDC by mode (`func`, `shift`) and for the layout flow |
 | `flow/` | layout scripts: set-up, floorplan, macros, pins, power grid, placement, scan, clock tree, routing, ECO, final |
 | `eco/` | ECO 1: the RTL and bench patches and the scripts that read the changed cone and copy it into release 1.0's database |
+| `sg1250/` | patches of the speed grade's own (none so far; the folder does not exist until one is needed) |
 | `scripts/`, `mk/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of release 1.0 and ECO 1 with their common part, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of release 1.0, ECO 1 and the speed grade 1250 with their common part, the two locked limits files and the list of open items |
 | `doc/` | specification, interface notes, floorplan, integration notes, design review |
 | `runs/` | table and records of the runs that decided something, layout picture, report excerpts |
