@@ -226,7 +226,7 @@ bounds with the clock period that the design file gives it.
      - The speed grade takes the die, keep-out, macro placements, clock root fence and every pin from release 1.0's floorplan (``scripts/floorplan_reference.py``), which release 1.1 kept. Utilization on the fixed die is measured by the floorplan script and bounded at 56%.
      - the comparison of the speed grade's floorplan with release 1.0's before placement starts, and ``make sg1250-reference-bad``, which moves ``clk_adc`` by one site and must fail naming it; ``[frozen]`` ports, pins, pin order and outline in ``signoff/hopak_mmt_1250.toml``; ``make sg1250-handoff``, which fails unless the LEF equals release 1.1's byte for byte
    * - S2
-     - The new period could not reach the sign-off modes, the bench or power. The modes sat in the shared settings file, which no configuration can override, and the design file gave ``clk_adc`` 0.888889 ns. The setup uncertainties and the ``hclk`` and ``adc_rst_n`` bounds were literals.
+     - The new period could not reach the sign-off modes, the bench or power. The modes sat in the common settings file, which no configuration can override, and the design file gave ``clk_adc`` 0.888889 ns. The setup uncertainties and the ``hclk`` and ``adc_rst_n`` bounds were literals.
      - serious
      - ``clk_adc``'s period is a variable in ``constraints/clocks.sdc`` (``CLK_ADC_PERIOD``, default 888.889 ps), and the divided periods, the 3% setup uncertainties and the one-destination-period bounds are derived from it. Each configuration states its modes; the speed grade's set the period to 800 ps, and its design file gives ``clk_adc`` 0.8 ns.
      - the speed grade's sign-off ``sdc``, ``bench``, ``gatesim`` and ``power`` checks at 0.8 ns (``power`` states the workload's and the mode's ``clk_adc`` at 0.8 ns); the constraints written out by the timer at 800 ps, with 24, 48 and 96 ps setup uncertainty and a 1,600 ps ``hclk`` to ``clk_d2`` bound; at the default, the written-out ``func``, ``shift`` and flow constraints equal release 1.0's line for line
