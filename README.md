@@ -254,6 +254,9 @@ run 9's `make signoff`:
   drop leave the chip grid 1.08% on VDD and 1.21% on VSS of the 2.5%, less
   than release 1.1's 1.22% and 1.34% (integration notes, section Speed grade
   1250).
+- CI: `make ci`, the test command, with the speed grade's part
+  (`make sg1250-ci`), took 15 minutes on a clean checkout of commit `744d3a3`,
+  within the 20 allowed; nothing was left out.
 - Rebuild: `make signoff` builds it after release 1.0 and ECO 1; `make
   sg1250-layout` alone needs release 1.0's floorplan, which it builds.
   `make sg1250-handoff` collects its views in `build/sg1250/handoff`. The
