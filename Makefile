@@ -27,6 +27,8 @@ include mk/checks.mk
 include mk/eco.mk
 include $(wildcard mk/eco_bench.mk)
 include mk/sg1250.mk
+include mk/lp.mk
+include $(wildcard mk/lp_*.mk)
 
 # STAGE INPUTS
 # A stage runs again when the content of one of its inputs changes, whatever the dates.
