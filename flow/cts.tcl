@@ -39,6 +39,10 @@ proc crossing_pins {} {
                     -group_path_count 100000 -endpoint_path_count 1 -scenes $setup_corner] {
       set launch [clock_pin [$path startpoint]]
       set capture [clock_pin [$path pin]]
+      # A clock gate's own clock pin is ahead of its sinks by the gate, so its gating check is no crossing register.
+      if {$capture ne "" && [string match ICG* [get_property [get_cells -of_objects $capture] ref_name]]} {
+        continue
+      }
       if {$launch ne "" && $capture ne ""} {
         dict set pins "$from $to" [get_full_name $launch] [list $from [late_latency $launch $from]]
         dict set pins "$from $to" [get_full_name $capture] [list $to [late_latency $capture $to]]
@@ -89,6 +93,39 @@ create_ndr -name clock_double -width *2 -spacing *2
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -max_skew $cts(max_skew) -apply_ndr none
 
+# MACRO CLOCK GATES
+# The tree builder gives the net behind each gate a root buffer, even where that net drives one macro clock pin. The
+# buffer is taken out, so that the gate, placed beside its macro, drives the pin alone and its tree ends a buffer
+# stage earlier.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set unbuffered 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads [lsearch -all -inline -not -exact [$gated getITerms] [$gate findITerm GCLK]]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![[$buffer getMaster] isBlock] && [llength [set stub_pins [[[$buffer findITerm Y] getNet] getITerms]]] == 2} {
+    set macro_pin [lsearch -inline -not -exact $stub_pins [$buffer findITerm Y]]
+    if {[[[$macro_pin getInst] getMaster] isBlock]} {
+      set stub [$macro_pin getNet]
+      $macro_pin disconnect
+      [$buffer findITerm A] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $stub
+      $macro_pin connect $gated
+      incr unbuffered
+    }
+  }
+}
+puts "Clock tree: $unbuffered macro clock gates drive their macros alone"
+
 # Trunk nets get the wide rule, leaf nets at the registers keep the default.
 set ruled 0
 foreach net [$block getNets] {
@@ -135,7 +172,7 @@ dict for {pair entries} $crossings {
   set mean [expr {$sum / $count}]
   dict for {name entry} $entries {
     if {[lindex $entry 1] < $mean - $cts(crossing_skew) / 2.0} {
-      set net [[[get_pins $name] net] name]
+      set net [get_full_name [[get_pins $name] net]]
       dict set late $net $name 1
     }
   }

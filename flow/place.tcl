@@ -10,6 +10,42 @@ global_placement -timing_driven -density $place(density)
 scan_stitch [file join $reports scan_chains.txt]
 global_placement -incremental -timing_driven -density $place(density)
 
+# MACRO CLOCK GATES
+# A clock gate that drives one macro clock pin alone is moved beside that pin, just clear of the halo and the row's
+# end cap, so that the gated net is a stub and the gate stands in for the last buffer of the macro's branch.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set tap_width [[[ord::get_db] findMaster $tap_cell] getWidth]
+set gap [expr {round($macros(halo) * $dbu) + $site_width + $tap_width}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set pin [[lindex $loads 0] getBBox]
+  set macro [[[lindex $loads 0] getInst] getBBox]
+  set width [[$inst getMaster] getWidth]
+  if {[$pin xMin] - [$macro xMin] < [$macro xMax] - [$pin xMax]} {
+    set x [expr {[$macro xMin] - $gap - $width}]
+  } else {
+    set x [expr {[$macro xMax] + $gap}]
+  }
+  $inst setLocation $x [expr {[$pin yMin] - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "Place: $moved macro clock gates beside their macros"
+
 # REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
