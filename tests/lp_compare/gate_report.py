@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import re
+import sys
+from pathlib import Path
+
+MACROS = [
+    "u_capture.u_buffer0",
+    "u_capture.u_buffer1",
+    "u_fft.u_bank0",
+    "u_fft.u_bank1",
+    "u_fft.u_bank2",
+    "u_fft.u_bank3",
+    "u_fft.u_twiddle",
+    "u_power_map.u_map0",
+    "u_power_map.u_map1",
+    "u_power_map.u_map2",
+    "u_power_map.u_map3",
+]
+COUNT = re.compile(r"^LPGATE \S*?\.dut\.(\S+)\.u_gate_check (\d+) (\d+)$")
+SHOWN = 5
+ASSERTION = re.compile(r"^ERROR: \S+: \[ProcAssertFail\] concurrent assertion failed$")
+ASSERTION_PLACE = re.compile(r"^\s+Time: (\d+)\s+Scope: \S*?\.dut\.(\S+)$")
+SIMULATOR_ERROR = re.compile(r"^(ERROR|%Error|Error)|\berror:|\bfatal\b", re.IGNORECASE)
+
+
+def read_case(folder, case, checked, violated, notes):
+    problems = []
+    log = folder / f"{case}.log"
+    status = folder / f"{case}.status"
+    if not log.is_file():
+        return [f"no log {log}"]
+    code = status.read_text().strip() if status.is_file() else "missing"
+    seen = set()
+    passed = False
+    design_assertions = 0
+    lines = log.read_text().splitlines()
+    for number, line in enumerate(lines):
+        place = ASSERTION_PLACE.match(lines[number + 1]) if number + 1 < len(lines) else None
+        if line.startswith("BENCH PASS"):
+            passed = True
+        elif "LPGATE_FAIL" in line:
+            problems.append(line.strip())
+        elif ASSERTION.match(line) and place and ".u_gate_check" not in place.group(2):
+            # The design's own assertions are checked by the release comparison, which holds them equal in both
+            # releases. Here they are listed, and the gate verdict rests on the counts below.
+            design_assertions += 1
+            notes.append(f"NOTE {case}: assertion {place.group(2)} failed at {int(place.group(1)) / 1000:.3f} ns")
+        elif SIMULATOR_ERROR.search(line):
+            problems.append(f"simulator error: {line.strip()[:100]}")
+        elif line.startswith("LPGATE"):
+            match = COUNT.match(line.strip())
+            if not match or match.group(1) not in MACROS:
+                problems.append(f"unparsed line: {line.strip()[:100]}")
+                continue
+            seen.add(match.group(1))
+            checked[match.group(1)] += int(match.group(2))
+            violated[match.group(1)] += int(match.group(3))
+            if int(match.group(3)):
+                problems.append(f"{match.group(1)}: {match.group(3)} edges with the gate closed")
+    if code != "0" and (code != "1" or not design_assertions):
+        problems.append(f"simulator exit {code}")
+    if not passed:
+        problems.append("no BENCH PASS")
+    for macro in MACROS:
+        if macro not in seen:
+            problems.append(f"no count of {macro}")
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", type=Path)
+    parser.add_argument("cases", nargs="+")
+    arguments = parser.parse_args()
+
+    checked = collections.Counter()
+    violated = collections.Counter()
+    failed = []
+    for case in arguments.cases:
+        notes = []
+        problems = read_case(arguments.folder, case, checked, violated, notes)
+        for line in notes:
+            print(line)
+        if problems:
+            failed.append(case)
+            print(f"FAIL {case}: {len(problems)} problems")
+            for line in problems[:SHOWN]:
+                print(f"  {line}")
+        else:
+            print(f"PASS {case}")
+
+    print(f"{'macro':<24} {'edges checked':>14} {'gate closed':>12}")
+    for macro in MACROS:
+        print(f"{macro:<24} {checked[macro]:>14} {violated[macro]:>12}")
+        if checked[macro] == 0 and macro not in failed:
+            failed.append(macro)
+            print(f"FAIL {macro}: no edge checked")
+
+    if failed:
+        print(f"lp-gate-check FAIL: {' '.join(failed)}")
+        return 1
+    print(f"lp-gate-check PASS: {sum(checked.values())} edges in {len(arguments.cases)} cases, the gate open at every one")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
