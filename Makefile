@@ -211,16 +211,19 @@ early: $(PNR_DIR)/place.odb
 # of the placed netlist and the early constraint check.
 # The speed grade follows through global placement on release 1.0's floorplan, with the floorplan comparison and its
 # bad case, its bench, equivalence of its placed netlist and its early check.
+# Release 1.3 follows the same way, with its side-by-side comparison against release 1.1, the gate check and their
+# bad cases.
 ci: model-test bench eco1-bench
 	$(MAKE) place check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-reset check-reset-bad
 	$(MAKE) equiv-placed PLACED_NETLIST=$(PNR_DIR)/$(DESIGN).place.v
 	$(MAKE) early
 	$(MAKE) sg1250-ci
+	$(MAKE) lp-ci lp-compare lp-compare-bad lp-gate-check lp-gate-check-bad
 
 # SIGN-OFF
-# Release 1.0, ECO 1 and the speed grade 1250, each with the project's own checks and the sign-off command, one run at
-# a time. Release 1.1's layout is timed at 800 ps before the speed grade is built, and release 1.0's and 1.1's layouts
-# and release 1.1's hand-off are held against their digests after it. Every part runs whatever the others' verdicts;
+# Release 1.0, ECO 1, the speed grade 1250 and the low-power release 1.3, each with the project's own checks and the
+# sign-off command, one run at a time. Release 1.1's layout is timed at 800 ps before the speed grade is built, and
+# the layouts and hand-offs of releases 1.0 to 1.2 are held against their digests after release 1.3 is built. Every part runs whatever the others' verdicts;
 # any failing fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 
@@ -231,6 +234,10 @@ signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	  signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_DIR)/signoff || status=1; \
 	  $(MAKE) sg1250-opening || status=1; \
 	  $(MAKE) sg1250-layout && $(MAKE) -k sg1250-checks sg1250-reference-bad sg1250-handoff || status=1; \
-	  $(MAKE) eco1-handoff && $(MAKE) release-digests || status=1; \
 	  signoff run $(SG_CONFIG) $(SIGNOFF_ARGS) --out $(SG_DIR)/signoff || status=1; \
+	  $(MAKE) lp-layout && $(MAKE) -k lp-checks lp-reference-bad lp-handoff lp-compare lp-compare-bad lp-gate-check \
+	    lp-gate-check-bad || status=1; \
+	  $(MAKE) eco1-handoff && $(MAKE) release-digests || status=1; \
+	  signoff run $(LP_CONFIG) $(SIGNOFF_ARGS) --out $(LP_DIR)/signoff || status=1; \
+	  $(MAKE) lp-power || status=1; \
 	  test $$status = 0 || echo "make signoff: an own check or the sign-off command failed"; exit $$status

@@ -144,11 +144,11 @@ handoff-compare:
 	  exit $$status
 
 # RELEASES UNCHANGED
-# Release 1.0's final DEF, release 1.1's final DEF and every file of release 1.1's hand-off but the GDS (whose writer
-# stamps the date; it is streamed from the DEF) against the digests of run 8's clean build in runs/release_digests.sha256.
-# Any difference fails.
+# The final DEFs of releases 1.0, 1.1 and 1.2 and every file of the hand-offs of releases 1.1 and 1.2 but the GDS
+# (whose writer stamps the date; it is streamed from the DEF) against the digests in runs/release_digests.sha256: run
+# 8's clean build for releases 1.0 and 1.1, run 9's for release 1.2. Any difference fails.
 .PHONY: release-digests
 
 release-digests:
 	@sha256sum -c --strict runs/release_digests.sha256
-	@echo "release-digests: release 1.0's layout and release 1.1's layout and hand-off are unchanged"
+	@echo "release-digests: release 1.0's layout and the layouts and hand-offs of releases 1.1 and 1.2 are unchanged"

@@ -10,7 +10,7 @@ LP_PATCHES = $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(LP_OWN_PATCHES)
 LP_CONFIG := signoff/$(DESIGN)_lp.toml
 
 .PHONY: lp-source lp-synth lp-place lp-layout lp-reference-bad lp-checks lp-handoff lp-bench lp-early lp-equiv-placed \
-  lp-signoff lp-ci
+  lp-signoff lp-ci lp-power
 
 lp-source: $(LP_DIR)/design.json
 
@@ -108,3 +108,10 @@ lp-ci: lp-bench lp-place lp-reference-bad
 # SIGN-OFF
 lp-signoff:
 	signoff run $(LP_CONFIG) $(SIGNOFF_ARGS) --out $(LP_DIR)/signoff
+
+# POWER
+# Release 1.3's sign-off power beside release 1.1's, by category, unit and macro, from the two sign-off folders.
+lp-power:
+	@mkdir -p $(LP_DIR)
+	python3 scripts/power_breakdown.py $(ECO_DIR)/signoff $(LP_DIR)/signoff > $(LP_DIR)/power_breakdown.rst.new
+	@mv $(LP_DIR)/power_breakdown.rst.new $(LP_DIR)/power_breakdown.rst && echo "lp-power: $(LP_DIR)/power_breakdown.rst"
