@@ -46,6 +46,24 @@ foreach inst [$block getInsts] {
 }
 puts "Place: $moved macro clock gates beside their macros"
 
+# BANK CLOCK GATES
+# A gate in front of a register bank is moved to the top edge of the clock root fence, so that its branch starts at
+# the root like the others and the gate stands in for the branch's first buffer, not for an extra stage at the bank.
+set root_fence [lindex [[$block findRegion clock_root] getBoundaries] 0]
+set banks 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [regexp "^$fence(unit)$hier_sep" [$inst getName]]} {
+    continue
+  }
+  set loads [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+  if {$loads > 2} {
+    $inst setLocation [expr {([$root_fence xMin] + [$root_fence xMax]) / 2}] [$root_fence yMax]
+    $inst setPlacementStatus PLACED
+    incr banks
+  }
+}
+puts "Place: $banks bank clock gates at the clock root fence"
+
 # REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
