@@ -111,13 +111,39 @@ foreach inst [get_cells -quiet -filter "ref_name =~ fakeram7_*" *] {
 }
 sta::find_timing_cmd 1
 
+# A sink whose clock passes a clock gate other than the dividers' in the root fence is counted as gated, in the
+# domain of its clock.
+proc gated_sink {pin} {
+  global fence hier_sep
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      return 0
+    }
+    set cell [get_cells -of_objects $drivers]
+    if {[regexp {^ICG} [get_property $cell ref_name]]} {
+      return [expr {![regexp "^$fence(unit)$hier_sep" [get_full_name $cell]]}]
+    }
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set pin $inputs
+  }
+  return 0
+}
+
 set latency {}
 set unread {}
+set gated {}
 foreach pin $sinks {
   if {[regexp {^ICG} [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
   }
   set name [get_full_name $pin]
+  if {[gated_sink $pin]} {
+    dict set gated $name 1
+  }
   set vertex [lindex [$pin vertices] 0]
   set paths [$vertex path_iterator rise max]
   while {[$paths has_next]} {
@@ -147,7 +173,7 @@ proc clock_latencies {clock names} {
 say "\nclock tree at $corner: [file tail $def_file], parasitics $parasitics, late arrivals in ps"
 result clock_arrivals [expr {[llength $unread] == 0}] \
   "[llength $unread] sinks without a clock arrival[expr {[llength $unread] ? ": [lrange $unread 0 2]" : ""}]"
-say [format "%-8s %6s %8s %8s %8s %8s %8s" clock sinks min max limit skew limit]
+say [format "%-8s %6s %6s %8s %8s %8s %8s %8s" clock sinks gated min max limit skew limit]
 set figures {}
 foreach clock $domains {
   set values [clock_latencies $clock [dict keys $latency]]
@@ -159,7 +185,14 @@ foreach clock $domains {
   set high [tcl::mathfunc::max {*}$values]
   set limit [expr {[dict exists $insertion_limit $clock] ? [dict get $insertion_limit $clock] : ""}]
   dict set figures $clock [list [llength $values] $low $high $limit [expr {$high - $low}]]
-  say [format "%-8s %6d %8.1f %8.1f %8s %8.1f %8d" $clock [llength $values] $low $high $limit [expr {$high - $low}] $skew_limit]
+  set behind 0
+  foreach name [dict keys $latency] {
+    if {[dict exists $latency $name $clock] && [dict exists $gated $name]} {
+      incr behind
+    }
+  }
+  say [format "%-8s %6d %6d %8.1f %8.1f %8s %8.1f %8d" $clock [llength $values] $behind $low $high $limit \
+    [expr {$high - $low}] $skew_limit]
 }
 dict for {clock entry} $figures {
   lassign $entry count low high limit skew
