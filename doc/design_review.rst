@@ -245,3 +245,65 @@ bounds with the clock period that the design file gives it.
      - minor
      - Table and projection corrected in the plan; the work was ordered by measured timing, not by the projection.
      - the opening timing of release 1.1's layout at 800 ps by clock and path class (``make sg1250-opening``, ``runs/opening_1250.rst``)
+
+Review of the low-power release 1.3
+-----------------------------------
+
+The plan's section on the low-power release 1.3, release 1.1's function at
+45.0 mW or less with gated macro and register clocks on release 1.1's
+outline and pins, was reviewed against the requirements, the plan and its
+locked limits, with the released RTL, the sign-off documentation, the SRAM
+and cell Liberty views and release 1.1's figures read for facts. The cases
+P1 to P7 are this section's own. Found sound: the macro clock-pin energy
+(1.345 pJ an edge whatever ``ce_in`` is, 31.8 mW in all); the fixed macro
+power of 15.0 mW; the access shares of the capture buffers, the current map
+and the twiddle macro; gating at ``ce_in`` keeps release 1.1's function,
+since the SRAM model leaves read data unknown after an edge with ``ce_in``
+low and no unit uses them; resets still reach the gated registers; the
+gate's setup of 60 to 80 ps at SS; the gates stay open in ``shift`` through
+their test enable; the limits file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The previous map is clocked on every edge, not on half. At one lane ``power_map`` enables both previous-map macros with ``map_read`` in both slots, so gated at their enable they keep 6.0 mW, not 3.0, and the block comes to about 42.5 mW before the gates' own power. The FFT banks recount to 32.5%, not 35%.
+     - serious
+     - Each previous-map bank is enabled only for the search reads of its own parity, the bank that the lane takes its data from (``map_read`` is one bit a bank). The estimate is restated at 39.5 mW.
+     - the opening breakdown by macro (``runs/14_opening_power.rst``: 49.5% and 35.2% measured shares, 38.4 mW estimated with own-parity enables); the closing table of release 1.3 beside it; ``make lp-compare``, whose only allowed difference in reads is the previous map's other parity
+   * - P2
+     - A gate on a pulse register repeats the coefficient strobe. A solver gate closed while it waits for sums holds ``update`` at 1, and ``coef_out`` then copies on every phase 0. The solver's sum and solution rings shift on every ``clk_d4`` edge and have no load enable.
+     - serious
+     - Only registers with an RTL load enable are gated, and a gate's enable is the OR of their load conditions and the domain's reset. Pulses, flags, handshakes, the rings and every port register stay on the free-running clock. Release 1.3 gates the split's quarter registers (on ``bin_valid``) and pair search's capture words (on their two loads), the two largest measured savings among load-enabled banks outside the ports.
+     - ``make lp-compare``, every output port of release 1.3 against release 1.1 on every edge of its clock in all twelve bench cases; the locked bench's strobe checks
+   * - P3
+     - A second gate in series takes ``clk_adc`` past 350 ps. The three trees are balanced to one target, so a bank gate added below the divider delays every tree by the gate.
+     - serious
+     - The binding limit is ``clk_adc``'s 350 ps. Each bank gate is placed at the clock root fence, so that its branch starts there and the gate stands in for the branch's first buffer. With the gates at their banks the tree reached 368 ps for ``clk_adc`` at SS after the tree, and with them at the fence 344.5 ps; the final layout reads 321.9 ps.
+     - own clock check after the tree and on the final layout at SS, TT and FF; the crossing report; the sign-off ``clocks`` check
+   * - P4
+     - A port comparison cannot show that gating moved no cycle. Pair search never reads the current map's bins 0, 512 and the multiples of 64, so a gate that drops one of those writes passes every bench case and every port comparison.
+     - serious
+     - Every macro write is compared edge by edge with release 1.1, every read of release 1.3 must be one that release 1.1 made at the same edge and address, and a bound assertion holds each macro gate open at every edge at which its ``ce_in`` is high.
+     - ``make lp-compare`` and ``make lp-compare-bad`` (a copy whose current-map gate drops the write of bin 512 fails the write comparison while every port compares equal); ``make lp-gate-check`` and ``make lp-gate-check-bad``
+   * - P5
+     - The plan's slack figure and gate delay for the enable path were wrong: the worst ``clk_d2``-launched macro input path keeps +180.8 ps at SS in release 1.1, and the gate driving a 25 fF macro clock pin takes 66 to 73 ps.
+     - minor
+     - Figures restated: about +35 ps on the ``clk_adc``-launched enable and +95 ps on the ``clk_d2``-launched one. The early registered enable is kept in reserve for a report that shows less.
+     - the clock-gating checks in the sign-off ``slack`` check of release 1.3
+   * - P6
+     - The fallback enable register lost the slot: one ``clk_d2`` flop cannot tell the read slot from the write slot, so the banks, the current map and the capture buffers would open in both.
+     - minor
+     - The slot selects after the ``clk_d2`` flop, a short ``clk_adc`` path. The fallback was not needed, since the enable paths closed.
+     - the opening and closing power tables by macro
+   * - P7
+     - The AHB registers that load ``hwdata`` are port registers, so gating the register file would put port registers behind a gate and shift the Liberty arcs.
+     - minor
+     - The ``hclk`` domain is not gated, and every port register stays on its free-running clock.
+     - the sign-off port skew of ``clk_adc`` and ``hclk``; the list of gated registers in the run record

@@ -122,6 +122,19 @@ Release 1.0 held ``coef_load`` high for the first of these cycles only.
 Since every strobe then fell on the same phase of a half-rate clock, the
 back end saw every update or none, depending on the phase its divider took.
 
+Release 1.3
+-----------
+
+Release 1.3 gates the clocks of its macros and of two register banks inside
+the block, and its ports, registers and interrupt behave as release 1.1's,
+cycle for cycle. Its scan chains are its own layout's, sixteen of 686 or 687
+flops as in release 1.1. Every port register, the coefficient shadow
+register and strobe, the sample bus registers and every ``hclk`` register
+stay on the free-running clocks, so port budgets and the Liberty model's
+arcs are measured as in release 1.1. In ``shift`` every gate is held open by
+``scan_mode``, so the chains shift through the gated registers like the
+others.
+
 Registers
 ---------
 

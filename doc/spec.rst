@@ -68,6 +68,11 @@ In ``shift`` mode (``scan_mode`` = 1, ``scan_en`` = 1) the clock muxes at the
 enable is held open by ``scan_mode``, and the phase counter and the reset
 synchronizers are held. In ``func`` mode both scan inputs are 0.
 
+Release 1.3 adds clock gates in front of the macros and two register banks
+(section Memories and slots). They gate the same clocks, so no clock is
+added, and ``scan_mode`` holds them open in ``shift`` like the dividers'
+gates.
+
 Scan
 ----
 
@@ -402,6 +407,30 @@ slot and bank-select multiplexers, and must reach the macro within one
 held in a ``clk_adc`` register until the next ``clk_d2`` edge. The macros'
 read data are unspecified after a write and while ``ce_in`` is low, and no
 unit uses them then.
+
+Low-power release 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 has release 1.1's function and ports, and clocks each macro only
+in the slots where it is accessed. Every SRAM wrapper holds a clock gate in
+front of its macro's clock pin, enabled by the wrapper's enable, which is
+also the macro's ``ce_in``. At one lane each previous-map bank is enabled
+only for the search reads of its own parity, because a bin and its images
+share parity and the lane takes its powers from that bank alone. Two register
+banks with a load enable are gated as well: the split's quarter registers,
+which load only while bins arrive (``bin_valid``), and pair search's capture
+words, which load once every eight bins. A register gate also opens while
+the domain's reset is asserted. Every gate opens in ``shift`` through its
+test enable on ``scan_mode``. Pulses, flags, handshakes, the solver's rings,
+the port registers and the whole ``hclk`` domain stay on the free-running
+clocks.
+
+A macro that is not accessed sees no clock edge, so its read data hold the
+last read instead of going unknown. No unit uses them then, as in release
+1.1.
+
+Data layout
+~~~~~~~~~~~
 
 A transform bank word holds one complex point, 32-bit real part in bits
 31:0. Which bank and row hold a point is the transform's choice, provided
