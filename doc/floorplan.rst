@@ -579,3 +579,36 @@ products and the FFT split's power (``runs/opening_1250.rst``). Synthesis and
 repair at the new period closed them without any change to the RTL, the
 floorplan or the flow's settings, and with SLVT at 4.9% of the cells against
 a limit of 28%.
+
+Low-power release 1.3
+---------------------
+
+Release 1.3 is built in ``build/lp`` on release 1.0's floorplan, taken and
+compared in the same way as the speed grade's (``make lp-reference-bad``
+moves ``clk_adc`` by a site and must fail). Its netlist of 48,378 cells fills
+52.89% of the die outside the keep-out, under the 56% bound.
+
+Each SRAM's clock gate (``ICGx4_ASAP7_75t_R``) is moved after global
+placement to the row beside its macro's clock pin, just clear of the halo
+and the end cap, and detailed placement legalizes it there. After the tree
+the root buffer that the tree builder puts behind every gate is removed, so
+the gate drives the macro's clock pin alone on a stub net. The gate then
+takes the place of the last buffer of the macro's branch: its clock pin is
+reached at about 235 ps and the macro pin at 315 to 325 ps at SS (flow
+estimate), against 308 to 316 ps for the ungated macros of release 1.1.
+
+The two register bank gates in ``clk_d2`` (the split's quarters and pair
+search's capture words) are moved to the top edge of the clock root fence.
+Their branches then start at the root like every other branch, and the gate
+stands in for the branch's first buffer. Left at their banks, they made the
+tree builder balance every tree to the gated branches, and ``clk_adc``
+reached 368 ps after the tree. The crossing step of the clock stage skips a
+clock gate's own clock pin, which is ahead of its sinks by the gate and is no
+crossing register.
+
+The three converter trees keep one target. On the final layout at SS
+(``make lp-checks``) ``clk_adc`` reaches 291.3 to 321.9 ps (limit 350 ps),
+``clk_d2`` 300.6 to 317.0 ps and ``clk_d4`` 289.9 to 310.7 ps (limit 420
+ps), with skews of 30.7, 16.4 and 20.8 ps. The clock check counts 10 gated
+sinks on ``clk_adc`` and 1,441 on ``clk_d2``. Crossing skew is at most 20.7
+ps, with no exception.

@@ -124,6 +124,54 @@ The drops of the block and the chip grid add. A chip grid sized for release
 the 2.5%; the chip's grid over a speed-grade block must drop at most 1.08%
 on VDD and 1.21% on VSS, and its own current rises with the clock too.
 
+Low-power release 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 has release 1.1's function and clock with gated macro and
+register clocks. ``make lp-handoff`` collects its views in
+``build/lp/handoff``: GDS, abstract LEF, Liberty at SS, TT and FF at 1,125
+MHz with arcs to both functional clock pins, routed netlist, SPEF, the flat
+``func`` and ``shift`` constraints, the scan chains and the crossing report.
+Its LEF is release 1.1's byte for byte (the target fails otherwise), so it
+drops into release 1.1's slot. Port budgets and port registers are release
+1.1's, and the gates are inside the block, so the chip sees no new clock and
+no new constraint. A chip-level scan test must hold ``scan_mode`` at 1 in
+``shift`` as before, which also opens every gate.
+
+Its supply figures, beside release 1.1's, from the sign-off command's
+``power`` (TT, workload run) and ``ir`` (static, fed at the M9 pin shapes)
+checks. The supply current is the power over the TT supply of 0.7 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 8)
+     - Release 1.3 (run 10)
+   * - Power at TT
+     - 62.2 mW
+     - 37.1 mW
+   * - Supply current at 0.7 V
+     - 88.9 mA
+     - 53.0 mA
+   * - Static IR drop, VDD
+     - 1.28%
+     - 0.70%
+   * - Static IR drop, VSS
+     - 1.16%
+     - 0.67%
+   * - Left to the chip grid of the 2.5%, VDD
+     - 1.22%
+     - 1.80%
+   * - Left to the chip grid of the 2.5%, VSS
+     - 1.34%
+     - 1.83%
+
+A chip grid sized for release 1.1's share serves release 1.3 with margin.
+The figures are averages over the workload run. The static analysis gives
+no peak, and with gated macros the current follows the slots in which they
+are accessed.
+
 Placement in the chip
 ---------------------
 
