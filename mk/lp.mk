@@ -99,9 +99,10 @@ lp-equiv-placed: lp-place
 lp-early: lp-place
 	signoff run $(LP_CONFIG) --early $(LP_PNR)/place.def --out $(LP_DIR)/signoff_early
 
-# Through global placement, with the floorplan comparison and its bad case, equivalence of the placed netlist and
-# the early constraint check.
+# Through global placement, with the floorplan comparison and its bad case, the floorplan check, equivalence of the
+# placed netlist and the early constraint check.
 lp-ci: lp-bench lp-place lp-reference-bad
+	@$(LP_LAYOUT_MAKE) check-floorplan
 	@$(MAKE) --no-print-directory lp-equiv-placed
 	@$(MAKE) --no-print-directory lp-early
 
