@@ -75,3 +75,91 @@ lp-gate-check-bad: lp-source
 	@grep -q 'LPGATE_FAIL .*u_gate_check: enable high' $(LP_COMPARE_DIR)/gate_bad/report.txt \
 	  || { echo "lp-gate-check-bad: no assertion failed"; exit 1; }
 	@echo "lp-gate-check-bad: the assertion failed the late gate enable, as expected"
+
+# MUTANTS
+# Release 1.3's sign-off survivors as RTL patches on the copy, each with the check that must fail it. Survivor 7 is
+# not listed, because the map period counter and the power map's shift both saturate at AVERAGE 8, so that no port
+# and no macro access shows it.
+LP_MUTANT_DIR = $(LP_COMPARE_DIR)/mutants
+LP_MUTANT_CASES = $(CURDIR)/$(LP_MUTANT_DIR)/cases
+LP_MUTANT_BENCH_CASES = $(CURDIR)/tests/cases
+LP_MUTANT_JOBS := 6
+LP_MUTANT_GATE := 14
+LP_MUTANT_ACCESS := 16
+LP_MUTANT_ODD := 23 104
+LP_MUTANT_HANDSHAKE := 95
+LP_MUTANTS := $(LP_MUTANT_GATE) $(LP_MUTANT_ACCESS) $(LP_MUTANT_ODD) $(LP_MUTANT_HANDSHAKE)
+
+.PHONY: lp-mutants
+
+# Argument: runs, each as folder,source,test,case,cases folder,bind file. The log is named by the case.
+define lp_mutant_simulate
+	@for run in $(1); do set -- $$(echo $$run | tr , ' '); rm -rf $$1/$$4.log $$1/$$4.status; mkdir -p $$1; \
+	  for file in tests/cell_models.sv $$6 $$2/rtl/hopak_mmt.sv $(addprefix $$2/,$(LP_COMPARE_BENCH)) $$5/$$4/frame.hex; do \
+	    test -r $$file || { echo "lp-mutants: cannot read $$file"; exit 1; }; done; done
+	@printf '%s\n' $(1) | tr , ' ' | xargs -P $(LP_MUTANT_JOBS) -L 1 sh -c 'timeout $(LP_COMPARE_TIMEOUT) $(LP_COMPARE_SIM) \
+	  tests/cell_models.sv $$1/rtl/*.sv $$1/rtl/models/*.sv $(addprefix $$1/,$(LP_COMPARE_BENCH)) $$5 +test=$$2 +case=$$3 \
+	  +period_ns=$(LP_COMPARE_PERIOD) +cases=$$4 > $$0/$$3.log 2>&1; echo $$? > $$0/$$3.status'
+endef
+
+lp_mutant_runs = $(LP_MUTANT_DIR)/release,$(ECO_SOURCE),workload,workload,$(LP_MUTANT_BENCH_CASES),$(LP_COMPARE_TRACE) \
+  $(LP_MUTANT_DIR)/release,$(ECO_SOURCE),folded,odd_bins,$(LP_MUTANT_CASES),$(LP_COMPARE_TRACE) \
+  $(LP_MUTANT_DIR)/copy,$(LP_SOURCE),folded,odd_bins,$(LP_MUTANT_CASES),$(LP_COMPARE_TRACE) \
+  $(foreach number,$(LP_MUTANT_GATE),$(LP_MUTANT_DIR)/$(number)/gate,$(LP_MUTANT_DIR)/$(number)/source,workload,workload,$(LP_MUTANT_BENCH_CASES),$(LP_COMPARE_GATE)) \
+  $(foreach number,$(LP_MUTANT_ACCESS),$(LP_MUTANT_DIR)/$(number)/copy,$(LP_MUTANT_DIR)/$(number)/source,workload,workload,$(LP_MUTANT_BENCH_CASES),$(LP_COMPARE_TRACE)) \
+  $(foreach number,$(LP_MUTANT_ODD),$(LP_MUTANT_DIR)/$(number)/copy,$(LP_MUTANT_DIR)/$(number)/source,folded,odd_bins,$(LP_MUTANT_CASES),$(LP_COMPARE_TRACE))
+
+# Every bench case has its tones on even bins, which hides survivors 23 and 104, so they run on a case with odd bins
+# that the reference model writes. The clean copy must match release 1.1 on that case first.
+lp-mutants: SHELL := /bin/bash
+lp-mutants: lp-source eco1-source
+	@for number in $(LP_MUTANTS); do test -r tests/cases/lp_mutant_$$number.patch \
+	  || { echo "lp-mutants: no patch for survivor $$number"; exit 1; }; \
+	  rm -rf $(LP_MUTANT_DIR)/$$number && mkdir -p $(LP_MUTANT_DIR)/$$number/source; \
+	  cp -r $(LP_SOURCE)/rtl $(LP_SOURCE)/tb $(LP_MUTANT_DIR)/$$number/source/; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(LP_MUTANT_DIR)/$$number/source < tests/cases/lp_mutant_$$number.patch \
+	  || { echo "lp-mutants: tests/cases/lp_mutant_$$number.patch does not apply"; exit 1; }; done
+	@rm -rf $(LP_MUTANT_CASES) $(LP_MUTANT_DIR)/release $(LP_MUTANT_DIR)/copy
+	python3 tests/lp_compare/odd_bins.py $(LP_MUTANT_CASES)
+	$(call lp_mutant_simulate,$(lp_mutant_runs))
+	@python3 tests/lp_compare/compare.py $(LP_MUTANT_DIR)/copy $(LP_MUTANT_DIR)/release odd_bins \
+	  > $(LP_MUTANT_DIR)/copy/compare.txt; status=$$?; cat $(LP_MUTANT_DIR)/copy/compare.txt; \
+	  test $$status = 0 || { echo "lp-mutants: the clean copy differs from release 1.1 on the odd-bin case"; exit 1; }
+
+# Gate open at idle edges
+	@for number in $(LP_MUTANT_GATE); do folder=$(LP_MUTANT_DIR)/$$number; \
+	  python3 tests/lp_compare/gate_report.py $$folder/gate workload > $$folder/report.txt \
+	    && { cat $$folder/report.txt; echo "lp-mutants: survivor $$number passed the gate check"; exit 1; }; \
+	  grep -q 'LPGATE_FAIL .*u_gate_check: enable and scan_mode low' $$folder/report.txt \
+	    && grep -Eq '^u_fft\.u_bank2 +[0-9]+ +0 +[0-9]+ +[1-9][0-9]*$$' $$folder/report.txt \
+	    || { cat $$folder/report.txt; echo "lp-mutants: survivor $$number failed the gate check for another reason"; exit 1; }; \
+	  echo "lp-mutants: survivor $$number killed by the gate check: $$(grep -E '^u_fft\.u_bank2 ' $$folder/report.txt)"; done
+
+# Extra reads
+	@for number in $(LP_MUTANT_ACCESS); do folder=$(LP_MUTANT_DIR)/$$number; \
+	  python3 tests/lp_compare/compare.py $$folder/copy $(LP_MUTANT_DIR)/release workload > $$folder/compare.txt \
+	    && { cat $$folder/compare.txt; echo "lp-mutants: survivor $$number passed the comparison"; exit 1; }; \
+	  grep -q '^  macro u_fft.u_bank2.u_ram read at .*: not made by release 1.1' $$folder/compare.txt \
+	    || { cat $$folder/compare.txt; echo "lp-mutants: survivor $$number failed the comparison for another reason"; exit 1; }; \
+	  echo "lp-mutants: survivor $$number killed by the comparison: $$(grep '^FAIL' $$folder/compare.txt | paste -sd ' ')"; done
+
+# Odd-bin case
+	@for number in $(LP_MUTANT_ODD); do folder=$(LP_MUTANT_DIR)/$$number; \
+	  python3 tests/lp_compare/compare.py $$folder/copy $(LP_MUTANT_DIR)/release odd_bins > $$folder/compare.txt \
+	    && { cat $$folder/compare.txt; echo "lp-mutants: survivor $$number passed the comparison"; exit 1; }; \
+	  grep -q '^BENCH FAIL' $$folder/copy/odd_bins.log && grep -q '^LPP_END clk_adc' $$folder/copy/odd_bins.log \
+	    && grep -q 'load [0-9]* of case odd_bins' $$folder/compare.txt \
+	    || { cat $$folder/compare.txt; echo "lp-mutants: survivor $$number failed the comparison for another reason"; exit 1; }; \
+	  echo "lp-mutants: survivor $$number killed on the odd-bin case: $$(grep -c 'load [0-9]* of case odd_bins' \
+	    $$folder/copy/odd_bins.log) coefficient loads differ from the reference model"; done
+
+# Transform handshake
+	@for number in $(LP_MUTANT_HANDSHAKE); do folder=$(LP_MUTANT_DIR)/$$number; \
+	  $(MAKE) --no-print-directory check-fft-done CHECKS_DIR=$$folder/checks FFT_CHECK_DESIGN=$(LP_DIR)/design.json \
+	    FFT_CHECK_RTL="tests/cell_models.sv $$(echo $$folder/source/rtl/*.sv $$folder/source/rtl/models/*.sv)" \
+	    > $$folder/fft_done.log 2>&1 && { cat $$folder/fft_done.log; echo "lp-mutants: survivor $$number passed the handshake check"; exit 1; }; \
+	  grep -q '^FAIL single_tone: .*u_handshake_check' $$folder/checks/fft_done/rtl/runs.txt \
+	    || { tail -5 $$folder/fft_done.log; echo "lp-mutants: survivor $$number failed the handshake check for another reason"; exit 1; }; \
+	  echo "lp-mutants: survivor $$number killed by the handshake check in $$(grep -c '^FAIL .*u_handshake_check' \
+	    $$folder/checks/fft_done/rtl/runs.txt) of $$(wc -l < $$folder/checks/fft_done/rtl/runs.txt) runs"; done
+	@echo "lp-mutants: $(words $(LP_MUTANTS)) survivors killed ($(LP_MUTANTS))"
