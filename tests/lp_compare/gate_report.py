@@ -18,14 +18,14 @@ MACROS = [
     "u_power_map.u_map2",
     "u_power_map.u_map3",
 ]
-COUNT = re.compile(r"^LPGATE \S*?\.dut\.(\S+)\.u_gate_check (\d+) (\d+)$")
+COUNT = re.compile(r"^LPGATE \S*?\.dut\.(\S+)\.u_gate_check (\d+) (\d+) (\d+) (\d+)$")
 SHOWN = 5
 ASSERTION = re.compile(r"^ERROR: \S+: \[ProcAssertFail\] concurrent assertion failed$")
 ASSERTION_PLACE = re.compile(r"^\s+Time: (\d+)\s+Scope: \S*?\.dut\.(\S+)$")
 SIMULATOR_ERROR = re.compile(r"^(ERROR|%Error|Error)|\berror:|\bfatal\b", re.IGNORECASE)
 
 
-def read_case(folder, case, checked, violated, notes):
+def read_case(folder, case, checked, violated, idle, opened, notes):
     problems = []
     log = folder / f"{case}.log"
     status = folder / f"{case}.status"
@@ -57,8 +57,12 @@ def read_case(folder, case, checked, violated, notes):
             seen.add(match.group(1))
             checked[match.group(1)] += int(match.group(2))
             violated[match.group(1)] += int(match.group(3))
+            idle[match.group(1)] += int(match.group(4))
+            opened[match.group(1)] += int(match.group(5))
             if int(match.group(3)):
                 problems.append(f"{match.group(1)}: {match.group(3)} edges with the gate closed")
+            if int(match.group(5)):
+                problems.append(f"{match.group(1)}: {match.group(5)} idle edges with the gate open")
     if code != "0" and (code != "1" or not design_assertions):
         problems.append(f"simulator exit {code}")
     if not passed:
@@ -77,31 +81,43 @@ def main():
 
     checked = collections.Counter()
     violated = collections.Counter()
+    idle = collections.Counter()
+    opened = collections.Counter()
     failed = []
     for case in arguments.cases:
         notes = []
-        problems = read_case(arguments.folder, case, checked, violated, notes)
+        problems = read_case(arguments.folder, case, checked, violated, idle, opened, notes)
         for line in notes:
             print(line)
         if problems:
             failed.append(case)
             print(f"FAIL {case}: {len(problems)} problems")
-            for line in problems[:SHOWN]:
-                print(f"  {line}")
+            # Up to SHOWN lines of each kind, so that idle edges with the gate open hide no closed gate.
+            shown = collections.Counter()
+            for line in problems:
+                kind = "idle" if "scan_mode low" in line or "idle edges" in line else "other"
+                shown[kind] += 1
+                if shown[kind] <= SHOWN:
+                    print(f"  {line}")
         else:
             print(f"PASS {case}")
 
-    print(f"{'macro':<24} {'edges checked':>14} {'gate closed':>12}")
+    # An idle edge has enable and scan_mode low, so the gate must stay closed there.
+    print(f"{'macro':<24} {'edges checked':>14} {'gate closed':>12} {'idle edges':>12} {'gate open':>10}")
     for macro in MACROS:
-        print(f"{macro:<24} {checked[macro]:>14} {violated[macro]:>12}")
+        print(f"{macro:<24} {checked[macro]:>14} {violated[macro]:>12} {idle[macro]:>12} {opened[macro]:>10}")
         if checked[macro] == 0 and macro not in failed:
             failed.append(macro)
             print(f"FAIL {macro}: no edge checked")
+        if idle[macro] == 0 and macro not in failed:
+            failed.append(macro)
+            print(f"FAIL {macro}: no idle edge checked")
 
     if failed:
         print(f"lp-gate-check FAIL: {' '.join(failed)}")
         return 1
-    print(f"lp-gate-check PASS: {sum(checked.values())} edges in {len(arguments.cases)} cases, the gate open at every one")
+    print(f"lp-gate-check PASS: {sum(checked.values())} edges in {len(arguments.cases)} cases, the gate open at every one, "
+          f"and closed at every one of {sum(idle.values())} idle edges")
     return 0
 
 
