@@ -211,14 +211,14 @@ early: $(PNR_DIR)/place.odb
 # of the placed netlist and the early constraint check.
 # The speed grade follows through global placement on release 1.0's floorplan, with the floorplan comparison and its
 # bad case, its bench, equivalence of its placed netlist and its early check.
-# Release 1.3 follows the same way, with its side-by-side comparison against release 1.1, the gate check and their
-# bad cases.
+# Release 1.3 follows the same way, with its side-by-side comparison against release 1.1, the gate check, their bad
+# cases and the checks of its mutant survivors.
 ci: model-test bench eco1-bench
 	$(MAKE) place check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-reset check-reset-bad
 	$(MAKE) equiv-placed PLACED_NETLIST=$(PNR_DIR)/$(DESIGN).place.v
 	$(MAKE) early
 	$(MAKE) sg1250-ci
-	$(MAKE) lp-ci lp-compare lp-compare-bad lp-gate-check lp-gate-check-bad
+	$(MAKE) lp-ci lp-compare lp-compare-bad lp-gate-check lp-gate-check-bad lp-mutants
 
 # SIGN-OFF
 # Release 1.0, ECO 1, the speed grade 1250 and the low-power release 1.3, each with the project's own checks and the
@@ -236,7 +236,7 @@ signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	  $(MAKE) sg1250-layout && $(MAKE) -k sg1250-checks sg1250-reference-bad sg1250-handoff || status=1; \
 	  signoff run $(SG_CONFIG) $(SIGNOFF_ARGS) --out $(SG_DIR)/signoff || status=1; \
 	  $(MAKE) lp-layout && $(MAKE) -k lp-checks lp-reference-bad lp-handoff lp-compare lp-compare-bad lp-gate-check \
-	    lp-gate-check-bad || status=1; \
+	    lp-gate-check-bad lp-mutants || status=1; \
 	  $(MAKE) eco1-handoff && $(MAKE) release-digests || status=1; \
 	  signoff run $(LP_CONFIG) $(SIGNOFF_ARGS) --out $(LP_DIR)/signoff || status=1; \
 	  $(MAKE) lp-power || status=1; \
