@@ -296,7 +296,7 @@ their test enable; the limits file.
      - The plan's slack figure and gate delay for the enable path were wrong: the worst ``clk_d2``-launched macro input path keeps +180.8 ps at SS in release 1.1, and the gate driving a 25 fF macro clock pin takes 66 to 73 ps.
      - minor
      - Figures restated: about +35 ps on the ``clk_adc``-launched enable and +95 ps on the ``clk_d2``-launched one. The early registered enable is kept in reserve for a report that shows less.
-     - the clock-gating checks in the sign-off ``slack`` check of release 1.3
+     - the clock-gating checks in the sign-off timing of release 1.3: the worst gate enable keeps +210.2 ps of setup and +173.9 ps of hold at SS in run 10, so the early enable was not needed
    * - P6
      - The fallback enable register lost the slot: one ``clk_d2`` flop cannot tell the read slot from the write slot, so the banks, the current map and the capture buffers would open in both.
      - minor

@@ -158,6 +158,60 @@ Runs
      - 0
      - 0
      - 8,667
+   * - release 1.3 layout 1, macro gates, working tree
+     - ``ecc6bb0``
+     - clock tree (stopped in the crossing step)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release 1.3 layouts 2 and 3, crossing step repaired, gates beside their pins
+     - working tree before ``de970d7``
+     - GDS (flow); macro clock pins up to 365 and 382 ps
+     - met (flow)
+     - 0
+     -
+     - 0
+     -
+     -
+   * - release 1.3 layout 4, root buffers behind the macro gates removed, whole sign-off in the working tree
+     - ``de970d7``
+     - GDS, whole sign-off (``record`` alone failed)
+     - +105.9 ps
+     - 0
+     - +7.3 ps (FF)
+     - 0
+     - 0
+     - 8,662
+   * - release 1.3 layout 5, register gates at their banks, scratch build
+     - ``ca248ef``
+     - GDS (flow), own checks; ``clk_adc`` 368.4 ps after the tree
+     - met (flow)
+     - 0
+     -
+     - 0
+     -
+     -
+   * - release 1.3 layout 6, register gates at the root fence, whole sign-off in the working tree
+     - ``2c6061c``
+     - GDS, whole sign-off (``record`` alone failed)
+     - +88.3 ps
+     - 0
+     - +8.4 ps (FF)
+     - 0
+     - 0
+     - 8,611
+   * - sign-off run 10, releases 1.0, 1.1, 1.2 and 1.3, ``SIGNOFF PASS`` at all four
+     - ``2005608``
+     - release 1.3: synthesis, GDS, views, whole sign-off, own checks
+     - +88.3 ps
+     - 0
+     - +8.4 ps (FF)
+     - 0
+     - 0
+     - 8,611
 
 Records, one a run: ``01_trial_synthesis.rst`` (both trial syntheses),
 ``02_first_signoff.rst`` (run 1), ``03_second_signoff.rst`` (run 2),
@@ -183,4 +237,12 @@ layout at 800 ps, written by ``make sg1250-opening`` in run 9.
 report of the speed grade's layout in run 9, and ``layout_1250.png`` its
 final layout. ``release_digests.sha256`` holds run 8's digests of release
 1.0's and 1.1's final DEFs and release 1.1's hand-off files but the GDS, for
-``make release-digests``.
+``make release-digests``, and run 9's of release 1.2's final DEF and hand-off.
+``14_opening_power.rst`` is the power breakdown of release 1.1 in run 9,
+``15_low_power_1_3.rst`` the record of release 1.3's layouts and
+``16_release_1_3.rst`` that of run 10 and release 1.3's release run. Run 10
+added release 1.3's rows to ``signoff.csv`` and left the others unchanged.
+``power_1_3.rst`` is release 1.3's power beside release 1.1's, written by
+``make lp-power`` in run 10. ``crossings_lp.rst`` and
+``crossings_lp_excerpt.txt`` are the crossing report of release 1.3's
+layout in run 10, and ``layout_lp.png`` its final layout.

@@ -53,3 +53,21 @@ hopak_mmt_eco1,setup_slack_ns,0.100128
 hopak_mmt_eco1,synth_cells,48870
 hopak_mmt_eco1,timed_endpoints,46592
 hopak_mmt_eco1,wire_length_um,429502
+hopak_mmt_lp,bench_frame_cycles,3542
+hopak_mmt_lp,bench_lanes,1
+hopak_mmt_lp,bench_steady_from_ns,31146
+hopak_mmt_lp,bench_steady_to_ns,81506
+hopak_mmt_lp,cell_area_um2,8610.89
+hopak_mmt_lp,core_area_um2,29989.7
+hopak_mmt_lp,die_area_um2,31537.1
+hopak_mmt_lp,excepted_endpoints,956
+hopak_mmt_lp,exceptions,15
+hopak_mmt_lp,frame_interval_ratio,0.988281
+hopak_mmt_lp,hold_slack_ns,0.008358
+hopak_mmt_lp,max_delays_ns,16.6667
+hopak_mmt_lp,period_ns,0.888889
+hopak_mmt_lp,power_mw,37.0867
+hopak_mmt_lp,setup_slack_ns,0.088306
+hopak_mmt_lp,synth_cells,48378
+hopak_mmt_lp,timed_endpoints,46622
+hopak_mmt_lp,wire_length_um,427438

@@ -9,13 +9,119 @@ quarter-rate clock. Eight gains and eight skews of 16 bits go to the
 correction filter with a load strobe that is high for two `clk_adc` cycles.
 Registers sit behind AHB-Lite. The block is hardened flat in ASAP7 at
 1.125 GHz, with eleven SRAMs, one pair-search lane and about 54,800 placed
-standard cells. This is release 1.1, made from release 1.0 by an ECO on its
-routed database. Release 1.2 is a speed grade of the same block at 1.25 GHz
-on the same outline and pins, described in its own section below.
+standard cells. This is release 1.3, the low-power release: release 1.1's
+function in release 1.1's slot, with gated macro and register clocks, at
+37.1 mW against release 1.1's 62.2 mW. Release 1.1 was made from release 1.0
+by an ECO on its routed database, and release 1.2 is a speed grade of
+release 1.1 at 1.25 GHz on the same outline and pins. Each has its own
+section below, and `make signoff` rebuilds and signs off all four.
 
-![Layout](runs/layout.png)
+![Layout of release 1.3](runs/layout_lp.png)
 
-## Targets and results
+## Low-power release 1.3
+
+Release 1.3 is release 1.1's function at `clk_adc` 1,125 MHz with gated
+macro and register clocks. It draws 37.1 mW at TT on the workload run,
+against release 1.1's 62.2 mW and the goal of 45.0 mW. It keeps release
+1.1's outline, keep-out, pins and pin order, so its LEF abstract is release
+1.1's byte for byte and it replaces release 1.1 in the same slot. It is a new
+synthesis and layout in `build/lp`, from a copy of release 1.0's RTL and
+bench with ECO 1's patches and its own patches in `lp/`, one for each unit.
+It has its own locked limits (`signoff/hopak_mmt_lp.limits.toml`: release
+1.1's, with the power goal) and configuration (`signoff/hopak_mmt_lp.toml`),
+whose `[frozen]` table holds ports, pins, pin order and outline against
+release 1.1's final DEF.
+
+Release 1.1's macros took 31.8 mW in their clock pins, charged at every
+edge whether `ce_in` was high or not, and the breakdown of its sign-off
+power (`runs/14_opening_power.rst`) put the measured access shares at 6.5%
+(capture buffers) to 68.5% (twiddle). The changes, in the order of that
+saving:
+
+- Every SRAM wrapper has a clock gate enabled by the wrapper's enable, with
+  its test enable on `scan_mode`. The gate is placed beside its macro and
+  drives the macro's clock pin alone.
+- At one lane each previous-map bank is enabled only for the search reads
+  of its own parity, the bank whose data the lane takes.
+- The split's quarter registers and pair search's capture words, the two
+  load-enabled banks with the largest measured saving outside the ports,
+  sit behind gates on their loads and the domain's reset. Pulses, flags,
+  handshakes, the solver's rings, the port registers and the `hclk` domain
+  stay on the free-running clocks.
+- The bank gates are placed at the clock root fence, so that the three
+  trees keep one target within 350 ps (`runs/15_low_power_1_3.rst`).
+
+| Power at TT, workload run (mW) | Release 1.1 (run 9) | Release 1.3 (run 10) |
+|---|---|---|
+| Total | 62.2 | 37.1 |
+| Macros, with the 15.0 mW that sign-off adds | 48.5 | 24.6 |
+| Macro clock pins | 31.8 | 7.9 |
+| Sequential | 7.4 | 6.6 |
+| Clock tree | 2.9 | 2.5 |
+| Combinational | 3.4 | 3.5 |
+
+Figures from the release run of release 1.3 (`runs/16_release_1_3.rst`) on
+the build of run 10, and, for the rows marked *own*, from the own checks in
+run 10's `make signoff`:
+
+| Target | Limit | Measured |
+|---|---|---|
+| Power, workload run, TT | 45.0 mW | 37.1 mW (62.2 in release 1.1) |
+| Setup at SS, `func` (5% OCV, 3% uncertainty) | >= 0 | +88.3 ps |
+| Hold at SS / TT / FF, `func` (8 ps uncertainty) | >= 0 | +26.0 / +15.1 / +8.4 ps |
+| Setup at SS, `shift` | >= 0 | +4,370 ps |
+| Hold at SS / TT / FF, `shift` | >= 0 | +26.0 / +15.1 / +8.4 ps |
+| Clock-gating checks at SS, worst gate, setup / hold | >= 0 | +210.2 / +173.9 ps |
+| Insertion delay at SS, `clk_adc` / divided clocks (*own*, final) | 350 / 420 ps | 321.9 / 317.0 ps |
+| Insertion delay at SS after the tree, `clk_adc` (*own*) | 350 ps | 344.5 ps |
+| Skew within a domain / across a crossing (*own*, SS) | 80 ps | 30.7 / 20.7 ps |
+| Gated sinks counted in their domain (*own*), `clk_adc` / `clk_d2` | | 10 / 1,441 |
+| Port skew at the `clk_adc` port registers (5% of the period) | 44 ps | 8.0 ps |
+| Static IR drop per rail | 2.5% | 0.70% VDD, 0.67% VSS |
+| Router violations, DRC markers beyond a stock block's | 0 | 0, 0 |
+| Placed standard cells | about 52,000 | 54,770 |
+| Die, pins, pin order, ports against release 1.1 | unchanged | unchanged (`[frozen]`; LEF the same file) |
+| Utilization at placement on the fixed die (*own*) | 56% | 52.89% |
+| SLVT share (*own*) | 28% | 4.3% synthesized, 6.7% final |
+| Four-state reset simulation (*own*) | none unknown | none of 5,390 checks |
+| Scan chains, shift through every chain (*own*) | 16 within 10%, all pass | 686 to 687 flops, 3 lockup latches, 16 pass |
+| Transform start and done handshake (*own*) | every bench run | 12 of 12 |
+| Side by side with release 1.1, every bench case (*own*) | no difference | 12 of 12: ports on every edge, every macro write, every read |
+| Macro gates open at every edge with `ce_in` high (*own*) | all | 1,705,277 of 1,705,277 edges |
+| Frame interval, one lane | 3,584 `clk_d2` cycles | 3,542 (ratio 0.988) |
+| Line / branch coverage | 90% | 99.5% / 98.6% |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 18 |
+
+- Commits: the limits and configuration `8ca31f3`, the source patches
+  `ecc6bb0` and `ca248ef`, the flow's gate placement and tree `de970d7` and
+  `2c6061c`, the comparison `525b946`, and `2005608`, whose clean checkout
+  passed run 10. The release run used run 10's build. The mutant checks
+  (`a33785d`) and later commits add tests and documents; none changes a
+  layout input or a sign-off configuration.
+- Closed: all four configurations, the release bars of release 1.3, every
+  own check on its layout, the floorplan comparison and its bad case, the
+  LEF against release 1.1's, the comparison with release 1.1 and the gate
+  check with their bad cases.
+- Open: nothing in sign-off, and `signoff/pending` is empty. The mutant
+  survivors and the other weaknesses are listed under Status.
+- Integration: release 1.3 draws 53.0 mA at TT and leaves the chip grid
+  1.80% on VDD and 1.83% on VSS of the 2.5% (integration notes, section
+  Low-power release 1.3).
+- CI: `make ci` adds release 1.3's lock, design and bench checks, its flow
+  through global placement with the floorplan comparison and check, the
+  equivalence of its placed netlist, `--early`, the comparison, the gate
+  check, their bad cases and the mutant checks (`make lp-ci lp-compare
+  lp-compare-bad lp-gate-check lp-gate-check-bad lp-mutants`).
+- Rebuild: `make signoff` builds it after releases 1.0 to 1.2; `make
+  lp-layout` alone needs release 1.0's floorplan, which it builds. `make
+  lp-handoff` collects its views in `build/lp/handoff`, and `make lp-power`
+  writes its power beside release 1.1's. The release run is `signoff run
+  signoff/hopak_mmt_lp.toml --release`.
+
+
+## Release 1.1: targets and results
+
+![Layout of release 1.1](runs/layout.png)
 
 Figures from the release run of release 1.1 (`runs/11_release_1_1.rst`) on
 the build of sign-off run 8 (`runs/10_eco1_signoff.rst`), and, for the rows
@@ -63,16 +169,18 @@ release 1.0's is `runs/crossings.rst`.
 
 ## Status
 
-Release 1.1 and the speed grade 1250 (release 1.2) are signed off. `make
-signoff` on a clean checkout of commit `3a5b9c8` (run 9) rebuilt release
-1.0, made ECO 1 on its routed database and built the speed grade. All three
-sign-off configurations, `signoff/hopak_mmt.toml` for release 1.0,
-`signoff/hopak_mmt_eco1.toml` for the ECO and `signoff/hopak_mmt_1250.toml`
-for the speed grade, ended `SIGNOFF PASS` (28, 29 and 29 checks), and every
-own check passed on all three layouts. Release 1.1's release run (on run 8's
-build) and release 1.2's (on run 9's) each passed 30 checks. Nothing is
-open, and `signoff/pending` is empty. Run 9 rebuilt release 1.0's and 1.1's
-final DEFs and release 1.1's hand-off unchanged from run 8.
+Releases 1.1, 1.2 and 1.3 are signed off. `make signoff` on a clean
+checkout of commit `2005608` (run 10) rebuilt release 1.0, made ECO 1 on its
+routed database, built the speed grade and built the low-power release. All
+four sign-off configurations, `signoff/hopak_mmt.toml` for release 1.0,
+`signoff/hopak_mmt_eco1.toml` for the ECO, `signoff/hopak_mmt_1250.toml` for
+the speed grade and `signoff/hopak_mmt_lp.toml` for release 1.3, ended
+`SIGNOFF PASS` (28, 29, 29 and 29 checks), and every own check passed on all
+four layouts. The release runs of releases 1.1 (on run 8's build), 1.2 (on
+run 9's) and 1.3 (on run 10's) each passed 30 checks. Nothing is open, and
+`signoff/pending` is empty. Run 10 rebuilt the final DEFs of releases 1.0
+to 1.2 and the hand-offs of releases 1.1 and 1.2 unchanged from runs 8 and
+9.
 
 The sign-off covers the testbench, coverage and mutants, gate-level
 simulation, crossings, timing in `func` and `shift` at SS, TT and FF, slew,
@@ -140,6 +248,28 @@ Known weaknesses of the verification:
   flow's parasitics, not the sign-off command's extraction; on the speed
   grade's own layout the flow's figure (+65.0 ps) was 12.7 ps below
   sign-off's (+77.7 ps).
+- Release 1.3: four of the thirty mutants over all modules survive the
+  locked bench (26 caught, 26 needed) and two of the twenty in control logic
+  (18 caught, 14 needed). Own checks fail on five of them (`make
+  lp-mutants`): the gate check on a gate held open (14), the comparison on
+  extra reads (16), an odd-bin case written through the reference model on
+  two mutants that the gated macros' held read data hide from every bench
+  case, whose tones all lie on even bins (23, 104), and `check-fft-done`
+  (95). The sixth (7) is release 1.1's first survivor and changes no port
+  or access.
+- Release 1.3: the odd-bin case runs only in `make lp-mutants`, not in the
+  locked bench.
+- Release 1.3: the RTL assertion `u_solver.sums_order_range` fails in the
+  `single_tone` case, in release 1.1's RTL at the same edge as in release
+  1.3's, as the domains' resets release one `clk_d4` edge apart. The
+  comparison accepts it only where both runs fail alike. The sign-off bench
+  does not evaluate assertions, so it never showed there.
+- Release 1.3: the comparison reads the ports at each rising edge of their
+  clock, so a glitch between edges is not compared, and it checks one lane
+  only. It compares read addresses and edges, not read data.
+- Release 1.3: the four-state reset check and the scan shift simulation ran
+  on its RTL and final netlist with the gates in; the reset check does not
+  exercise `scan_mode`.
 
 ## Release 1.1
 
@@ -284,7 +414,11 @@ netlist with the RTL and the early constraint check. For the speed grade it
 then runs its lock, design and bench checks at 0.8 ns, its synthesis and
 layout through global placement on release 1.0's floorplan with the
 floorplan comparison and its bad case, equivalence of its placed netlist
-with its RTL, and its early check (`make sg1250-ci`).
+with its RTL, and its early check (`make sg1250-ci`). Release 1.3 follows
+the same way (`make lp-ci`, with its floorplan check), then runs the
+side-by-side comparison with release 1.1, the gate check, their bad cases and
+the checks of its mutant survivors (`make lp-compare lp-compare-bad
+lp-gate-check lp-gate-check-bad lp-mutants`).
 
 `make signoff` builds release 1.0 to GDS, draws the pictures, writes the
 hand-off views, runs the project's own checks (`make checks`,
@@ -295,19 +429,26 @@ before and after (`make eco1-timing`), the two ECO bad cases, and the whole
 sign-off command with `signoff/hopak_mmt_eco1.toml`. Then it times release
 1.1's layout at 800 ps (`make sg1250-opening`), builds the speed grade
 (`make sg1250-layout`), runs the own checks on it (`make sg1250-checks`),
-its floorplan bad case and its hand-off with the LEF comparison, holds
-release 1.0's and 1.1's layouts and release 1.1's hand-off against their
-digests (`make release-digests`), and runs the whole sign-off command with
-`signoff/hopak_mmt_1250.toml`. It fails if any part fails, and runs every
-part whatever the others give. `make signoff SIGNOFF_ARGS=--record` also
-renews `runs/signoff.csv`. From a clean checkout of commit `3a5b9c8` it took
-63 minutes on 15 cores and ended `SIGNOFF PASS` at all three configurations
-with every own check passing (run 9).
+its floorplan bad case and its hand-off with the LEF comparison, and runs
+the whole sign-off command with `signoff/hopak_mmt_1250.toml`. Last it
+builds release 1.3 (`make lp-layout`), runs the own checks on it (`make
+lp-checks`), its floorplan bad case, its hand-off with the LEF comparison,
+the comparison with release 1.1, the gate check, their bad cases and the
+mutant checks, holds the layouts of releases 1.0 to 1.2 and the hand-offs of
+releases 1.1 and 1.2 against their digests (`make release-digests`), runs
+the whole sign-off command with `signoff/hopak_mmt_lp.toml` and writes the
+power table beside release 1.1's (`make lp-power`). It fails if any part
+fails, and runs every part whatever the others give. `make signoff
+SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. From a clean checkout
+of commit `2005608` it took 97 minutes on 15 cores and ended `SIGNOFF PASS`
+at all four configurations with every own check passing (run 10, before the
+mutant checks were added).
 
 `make handoff` collects what the chip takes for release 1.1 in
 `build/eco1/handoff`, `make handoff-1.0` for release 1.0 in
 `build/handoff`, and `make sg1250-handoff` for the speed grade in
-`build/sg1250/handoff`, with its crossing report: GDS, abstract LEF, Liberty at SS, TT and FF, the
+`build/sg1250/handoff`, with its crossing report, and `make lp-handoff` for
+release 1.3 in `build/lp/handoff`: GDS, abstract LEF, Liberty at SS, TT and FF, the
 routed netlist, SPEF, the flat constraints of both modes and the chain
 report (`doc/integration.rst`). `make handoff-compare
 HANDOFF_REFERENCE=DIR` holds a hand-off against another. Other targets:
@@ -318,7 +459,9 @@ checks`, `make checks-bad` (each own check on a bad input, among them
 model), `make eco-bad` (the ECO stage on a damaged copy of the routed
 database), `make eco1-registers-bad`, `make eco1-bench-release`, and for the
 speed grade `make sg1250-synth`, `sg1250-place`, `sg1250-checks`,
-`sg1250-reference-bad`, `sg1250-opening` and `sg1250-signoff`.
+`sg1250-reference-bad`, `sg1250-opening` and `sg1250-signoff`, and for
+release 1.3 `make lp-synth`, `lp-place`, `lp-checks`, `lp-reference-bad`,
+`lp-compare`, `lp-gate-check`, `lp-mutants`, `lp-power` and `lp-signoff`.
 
 The layout runs in stages (floorplan, place, cts, route, eco, final), each a
 make target that runs again when the content of its inputs changes. The ECO
@@ -352,8 +495,9 @@ Results go to `build/`, which may be a link to a cache folder.
 | `flow/` | layout scripts: set-up, floorplan, macros, pins, power grid, placement, scan, clock tree, routing, ECO, final |
 | `eco/` | ECO 1: the RTL and bench patches and the scripts that read the changed cone and copy it into release 1.0's database |
 | `sg1250/` | patches of the speed grade's own (none so far; the folder does not exist until one is needed) |
+| `lp/` | release 1.3's own patches, one a unit, applied after ECO 1's to a copy in `build/lp` |
 | `scripts/`, `mk/` | the project's own checks |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of release 1.0, ECO 1 and the speed grade 1250 with their common part, the two locked limits files and the list of open items |
+| `signoff/` | sign-off configurations of release 1.0, ECO 1, the speed grade 1250 and release 1.3 with their common part, the three locked limits files and the list of open items |
 | `doc/` | specification, interface notes, floorplan, integration notes, design review |
 | `runs/` | table and records of the runs that decided something, layout picture, report excerpts |
