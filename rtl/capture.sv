@@ -100,8 +100,8 @@ module capture (
         assign write_data[b] = capturing[b] ? {64'd0, sample_data} : split_data;
 
         // The transform and pair search never meet the buffer under capture.
-        assert property (@(posedge clk_adc) disable iff (reset !== 1'b0) capturing[b] |-> !fft_hit && !search_hit && !split_hit);
-        assert property (@(posedge clk_adc) disable iff (reset !== 1'b0) !(fft_hit && search_hit));
+        assert property (@(posedge clk_adc) disable iff ($sampled(reset) !== 1'b0) capturing[b] |-> !fft_hit && !search_hit && !split_hit);
+        assert property (@(posedge clk_adc) disable iff ($sampled(reset) !== 1'b0) !(fft_hit && search_hit));
     end
 
     sram_64x256 u_buffer0 (

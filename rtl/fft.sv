@@ -203,6 +203,6 @@ module fft (
 
     // CHECKS
     // Software loads the twiddle table only while no transform runs.
-    assert property (@(posedge clk_d2) disable iff (reset !== 1'b0) twiddle_write |-> !running);
+    assert property (@(posedge clk_d2) disable iff ($sampled(reset) !== 1'b0) twiddle_write |-> !running);
 
 endmodule

@@ -358,6 +358,6 @@ module fft_control (
     end
 
     // CHECKS
-    assert property (@(posedge clk_d2) disable iff (reset !== 1'b0) start |-> !running);
+    assert property (@(posedge clk_d2) disable iff ($sampled(reset) !== 1'b0) start |-> !running);
 
 endmodule

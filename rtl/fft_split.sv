@@ -168,6 +168,6 @@ module fft_split (
     end
 
     // CHECKS
-    assert property (@(posedge clk_d2) disable iff (reset !== 1'b0) !(deferred && (low_complete || high_complete)));
+    assert property (@(posedge clk_d2) disable iff ($sampled(reset) !== 1'b0) !(deferred && (low_complete || high_complete)));
 
 endmodule

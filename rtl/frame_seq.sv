@@ -408,10 +408,10 @@ module frame_seq (
     end
 
     // CHECKS
-    assert property (@(posedge clk_d2) disable iff (reset !== 1'b0) !(transform_active && search_active && fft_buffer == search_buffer));
-    assert property (@(posedge clk_d2) disable iff (reset !== 1'b0) !(capture_active && transform_active && capture_buffer == fft_buffer));
-    assert property (@(posedge clk_d2) disable iff (reset !== 1'b0) fft_done |-> transform_active);
-    assert property (@(posedge clk_d2) disable iff (reset !== 1'b0) search_done |-> search_active);
-    assert property (@(posedge clk_d2) disable iff (reset !== 1'b0) swap_pending |-> transformed_valid);
+    assert property (@(posedge clk_d2) disable iff ($sampled(reset) !== 1'b0) !(transform_active && search_active && fft_buffer == search_buffer));
+    assert property (@(posedge clk_d2) disable iff ($sampled(reset) !== 1'b0) !(capture_active && transform_active && capture_buffer == fft_buffer));
+    assert property (@(posedge clk_d2) disable iff ($sampled(reset) !== 1'b0) fft_done |-> transform_active);
+    assert property (@(posedge clk_d2) disable iff ($sampled(reset) !== 1'b0) search_done |-> search_active);
+    assert property (@(posedge clk_d2) disable iff ($sampled(reset) !== 1'b0) swap_pending |-> transformed_valid);
 
 endmodule

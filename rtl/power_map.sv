@@ -107,14 +107,14 @@ module power_map (
         end
 
         // Parity alternates between valid cycles, so a bank never holds a waiting bin when new ones arrive.
-        assert property (@(posedge clk_d2) disable iff (reset !== 1'b0) arrive |-> !wait_valid[bank]);
+        assert property (@(posedge clk_d2) disable iff ($sampled(reset) !== 1'b0) arrive |-> !wait_valid[bank]);
     end
 
     assign busy = read_valid[0] || read_valid[1] || wait_valid[0] || wait_valid[1]
                || modify_valid[0] || modify_valid[1] || write_valid[0] || write_valid[1];
 
     // A swap with updates in flight would send them to the other map.
-    assert property (@(posedge clk_d2) disable iff (reset !== 1'b0) swap |-> !busy);
+    assert property (@(posedge clk_d2) disable iff ($sampled(reset) !== 1'b0) swap |-> !busy);
 
     // MACROS
     logic [7:0]  search_address0 [2];

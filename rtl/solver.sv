@@ -589,15 +589,15 @@ module solver (
     end
 
     // CHECKS
-    release_on_time: assert property (@(posedge clk_d4) disable iff (reset !== 1'b0)
+    release_on_time: assert property (@(posedge clk_d4) disable iff ($sampled(reset) !== 1'b0)
         $rose(state == HOLD) |-> release_count < RELEASE_STEP);
-    sums_order_range: assert property (@(posedge clk_d4) disable iff (reset !== 1'b0)
+    sums_order_range: assert property (@(posedge clk_d4) disable iff ($sampled(reset) !== 1'b0)
         state == IDLE && pending |-> sums_order != 3'd0);
-    sum_range: assert property (@(posedge clk_d4) disable iff (reset !== 1'b0)
+    sum_range: assert property (@(posedge clk_d4) disable iff ($sampled(reset) !== 1'b0)
         updating |-> updated < 50'sh0_8000_0000_0000 && updated >= -50'sh0_8000_0000_0000);
-    divisor_range: assert property (@(posedge clk_d4) disable iff (reset !== 1'b0)
+    divisor_range: assert property (@(posedge clk_d4) disable iff ($sampled(reset) !== 1'b0)
         divide_load |-> divisor != 48'd0 && divisor < 48'h4000_0000_0000);
-    a_range: assert property (@(posedge clk_d4) disable iff (reset !== 1'b0)
+    a_range: assert property (@(posedge clk_d4) disable iff ($sampled(reset) !== 1'b0)
         state == SOLVE && (step == 6'd2 || step == 6'd3) |-> shifted >= 0 && shifted < 48'sd16777216);
 
 endmodule
