@@ -90,8 +90,25 @@ create_ndr -name clock_double -width *2 -spacing *2
 # TREES
 # The converter root is the clk_adc mux in the fence; clk_d2 and clk_d4 hang on
 # it behind their gates and are balanced with it, SRAM clock pins included.
+# The tree builder treats fixed cells as obstructions, and around release 1.4's fixed spare cells it clustered the
+# sinks into 290 leaf buffers in place of 381, which left the map macros 12 ps later and clk_adc over its limit. The
+# spares are therefore released for the tree builder, which may shift them, and then put back and fixed where they
+# were, so that the legalization below moves the new buffers instead.
+set spare_cells {}
+foreach inst [$block getInsts] {
+  if {[string match $spare(prefix)* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    lappend spare_cells [list $inst {*}[$inst getLocation] [$inst getOrient]]
+    $inst setPlacementStatus PLACED
+  }
+}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -max_skew $cts(max_skew) -apply_ndr none
+foreach spare_cell $spare_cells {
+  lassign $spare_cell inst x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
 
 # MACRO CLOCK GATES
 # The tree builder gives the net behind each gate a root buffer, even where that net drives one macro clock pin. The

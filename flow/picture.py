@@ -6,6 +6,7 @@ import pya
 HIER = r"(?:\\?/|\.)"
 MACRO_MASTER = r"^fakeram7_"
 PHYSICAL_MASTER = r"^(FILLER|DECAP|TAPCELL)"
+SPARE_GROUP = r"^(spare_g\d+)_"
 
 # UNITS AND COLORS
 # Instance name pattern, label, fill and frame.
@@ -25,6 +26,7 @@ PIN_GROUPS = [
 CELL_FILL = 0xd9d9d9
 KEEPOUT_COLOR = 0xc62828
 FENCE_COLOR = 0xe65100
+SPARE_COLOR = 0x00838f
 PIN_COLOR = 0x303030
 TEXT_COLOR = 0x202020
 
@@ -32,6 +34,7 @@ TEXT_COLOR = 0x202020
 LABEL_SIZE = 3.0
 PIN_LENGTH = 2.5
 PIN_WIDTH = 0.1
+SPARE_MARK = 3.2
 HALO = 0.5
 FRAME = 9.0
 
@@ -129,12 +132,17 @@ canvas.shapes(layer("die")).insert(die)
 
 # CELLS AND MACROS
 cells = pya.Region()
+spares = {}
 found = {index: 0 for index in range(len(UNITS))}
 for instance in top.each_inst():
     master = instance.cell.name
     if re.match(PHYSICAL_MASTER, master):
         continue
     box = instance.bbox(outline)
+    spare = re.match(SPARE_GROUP, instance.property("name") or "")
+    if spare:
+        spares[spare.group(1)] = spares.get(spare.group(1), pya.Box()) + box
+        continue
     if not re.match(MACRO_MASTER, master):
         cells.insert(box)
         continue
@@ -155,6 +163,13 @@ for instance in top.each_inst():
 if not all(found.values()):
     raise RuntimeError(f"picture: a unit has no macro, {found}")
 canvas.shapes(layer("cells")).insert(cells.merged())
+
+# SPARE GROUPS
+# A group is a few microns wide, so each is marked by a square at its centre.
+for box in spares.values():
+    middle = box.to_dtype(dbu).center()
+    mark = pya.DBox(middle.x - SPARE_MARK / 2, middle.y - SPARE_MARK / 2, middle.x + SPARE_MARK / 2, middle.y + SPARE_MARK / 2)
+    canvas.shapes(layer("spares")).insert(mark.to_itype(dbu))
 
 # KEEP-OUT AND CLOCK ROOT FENCE
 canvas.shapes(layer("keepout")).insert(keepout)
@@ -225,6 +240,7 @@ styles = [
     ("cells", CELL_FILL, CELL_FILL, 0),
 ] + [(f"unit{index}", fill, frame, 0) for index, (_, _, fill, frame) in enumerate(UNITS)] + [
     ("fence", FENCE_COLOR, FENCE_COLOR, 0),
+    ("spares", SPARE_COLOR, SPARE_COLOR, 0),
     ("keepout", KEEPOUT_COLOR, KEEPOUT_COLOR, 12),
     ("pins", PIN_COLOR, PIN_COLOR, 0),
     ("halo", 0xffffff, 0xffffff, 0),
@@ -245,4 +261,5 @@ area = ddie.enlarged(FRAME, FRAME)
 width = int(os.environ.get("PICTURE_WIDTH", "820"))
 height = round(width * area.height() / area.width())
 view.save_image_with_options(os.environ["PICTURE"], width, height, 0, 3, 0, area, False)
-print(f"picture: {os.environ['PICTURE']} {width} x {height}, keep-out {keepout.to_dtype(dbu)}, fence {fence_box}")
+print(f"picture: {os.environ['PICTURE']} {width} x {height}, keep-out {keepout.to_dtype(dbu)}, fence {fence_box}, "
+      f"{len(spares)} spare groups")

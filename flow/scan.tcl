@@ -295,14 +295,19 @@ proc place_beside {inst other} {
 # cycle. Each chain leaves through an AND with scan_en, so the scan outputs stay
 # low in functional operation, as in the RTL.
 proc scan_stitch {report} {
-  global scan
+  global scan spare
   set block [ord::get_db_block]
 
   # Units: single flops, and synchronizer pairs kept first stage then second.
   set pairs {}
   set units {}
+  set spares 0
   foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} {
+      continue
+    }
+    if {[string match $spare(prefix)* [$inst getName]]} {
+      incr spares
       continue
     }
     if {[regexp $scan(synchronizer) [$inst getName] -> key]} {
@@ -337,7 +342,7 @@ proc scan_stitch {report} {
   dict for {domain list} $units {
     dict set counts $domain [unit_count $list]
   }
-  puts "Scan: flops per domain $counts"
+  puts "Scan: flops per domain $counts, $spares spare flops left out"
 
   set enable [[$block findBTerm $scan(enable_port)] getNet]
   set lockup_cells 0

@@ -101,6 +101,12 @@ set scan(band) 5.4
 set place(density) 0.60
 set place(report_paths) 3
 
+# SPARES
+# Groups on a staggered lattice, so that every point is within 15 um in x plus y of one.
+set spare(prefix) spare_
+set spare(row_pitch) 15.0
+set spare(group_pitch) 30.0
+
 # CLOCK TREE
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(root_buffer) BUFx24_ASAP7_75t_L

@@ -105,7 +105,15 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 # SINKS
 # Every register and macro clock pin, with the late arrival of each clock's
 # rising edge. Clock gates are part of the tree, not sinks.
-set sinks [all_registers -clock_pins]
+set sinks {}
+set spares 0
+foreach pin [all_registers -clock_pins] {
+  if {[string match $spare(prefix)* [get_full_name [get_cells -of_objects $pin]]]} {
+    incr spares
+  } else {
+    lappend sinks $pin
+  }
+}
 foreach inst [get_cells -quiet -filter "ref_name =~ fakeram7_*" *] {
   lappend sinks [get_pins [get_full_name $inst]/clk]
 }
@@ -172,7 +180,7 @@ proc clock_latencies {clock names} {
 # INSERTION DELAY AND SKEW
 say "\nclock tree at $corner: [file tail $def_file], parasitics $parasitics, late arrivals in ps"
 result clock_arrivals [expr {[llength $unread] == 0}] \
-  "[llength $unread] sinks without a clock arrival[expr {[llength $unread] ? ": [lrange $unread 0 2]" : ""}]"
+  "[llength $unread] sinks without a clock arrival[expr {[llength $unread] ? ": [lrange $unread 0 2]" : ""}], $spares spare flops not judged"
 say [format "%-8s %6s %6s %8s %8s %8s %8s %8s" clock sinks gated min max limit skew limit]
 set figures {}
 foreach clock $domains {

@@ -160,7 +160,8 @@ result keepout_straps [expr {$straps == 0}] "$straps supply shapes inside"
 result keepout_wires [expr {$wires == 0}] "$wires signal shapes inside"
 
 # UTILIZATION
-if {$stage eq "floorplan"} {
+# Judged on the floorplan and again once spare cells are in.
+if {$stage in {floorplan spare}} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -432,8 +433,11 @@ proc feeds_synchronizer {flop} {
 if {$stage ne "floorplan"} {
   set flops {}
   set inside {}
+  set spares 0
   foreach inst [$block getInsts] {
-    if {[regexp $scan_flop [[$inst getMaster] getName]]} {
+    if {[regexp $scan_flop [[$inst getMaster] getName]] && [string match $spare(prefix)* [$inst getName]]} {
+      incr spares
+    } elseif {[regexp $scan_flop [[$inst getMaster] getName]]} {
       dict set flops $inst 1
       if {[regexp $excluded_unit [$inst getName]]} {
         lappend inside [$inst getName]
@@ -528,7 +532,7 @@ if {$stage ne "floorplan"} {
     "[expr {$chain_count - [llength $ungated]}] of $chain_count scan outputs behind an AND with $scan(enable_port)[expr {[llength $ungated] ? ", not chains $ungated" : ""}]"
   set left [llength [dict keys $flops]]
   result scan_chains [expr {[llength $problems] == 0 && $left == 0}] \
-    "$stitched flops stitched, $left left out, [llength $problems] faults [lrange $problems 0 3]"
+    "$stitched flops stitched, $left left out, $spares spare flops not judged, [llength $problems] faults [lrange $problems 0 3]"
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
   result scan_balance [expr {$shortest > 0 && $longest <= (1 + $chain_balance) * $shortest}] \
