@@ -5,7 +5,7 @@ FLOW_SDC := constraints/flow.sdc
 SDC_SOURCES := $(wildcard constraints/*.sdc)
 PNR_DIR := $(BUILD)/pnr
 
-.PHONY: all floorplan place cts route eco eco-bad final gds picture check-floorplan check-floorplan-bad check-final FORCE
+.PHONY: all floorplan place spare cts route eco eco-bad final gds picture check-floorplan check-floorplan-bad check-final FORCE
 all: place
 
 # CLOCK PERIOD AND REFERENCE FLOORPLAN
@@ -14,6 +14,7 @@ all: place
 # environment.
 CLK_ADC_PERIOD ?=
 FLOORPLAN_REFERENCE ?=
+SPARES ?=
 FLOORPLAN_REFERENCE_DEF ?=
 ifneq ($(CLK_ADC_PERIOD),)
 export CLK_ADC_PERIOD
@@ -29,17 +30,21 @@ include $(wildcard mk/eco_bench.mk)
 include mk/sg1250.mk
 include mk/lp.mk
 include $(wildcard mk/lp_*.mk)
+include mk/spare.mk
 
 # STAGE INPUTS
 # A stage runs again when the content of one of its inputs changes, whatever the dates.
 SETUP := flow/settings.tcl flow/setup.tcl
 floorplan_inputs := $(NETLIST) $(SDC_SOURCES) $(SETUP) $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl)
 place_inputs := $(PNR_DIR)/floorplan.odb $(SDC_SOURCES) $(SETUP) flow/place.tcl flow/scan.tcl
-cts_inputs := $(PNR_DIR)/place.odb $(SDC_SOURCES) $(SETUP) flow/cts.tcl
+spare_inputs := $(PNR_DIR)/place.odb $(SDC_SOURCES) $(SETUP) flow/spare.tcl
+cts_previous := $(if $(SPARES),spare,place)
+cts_inputs := $(PNR_DIR)/$(cts_previous).odb $(SDC_SOURCES) $(SETUP) flow/cts.tcl
 route_inputs := $(PNR_DIR)/cts.odb $(SDC_SOURCES) $(SETUP) flow/route.tcl
 eco_inputs := $(PNR_DIR)/route.odb $(SDC_SOURCES) $(SETUP) flow/eco.tcl $(ECO_CASE)
 final_inputs := $(PNR_DIR)/eco.odb $(SDC_SOURCES) $(SETUP) flow/final.tcl
 
+# With SPARES set, the spare groups go in between placement and the clock tree (release 1.4).
 # On a reference floorplan the floorplan stage reads the reference, and placement starts only once the floorplan's
 # pins, macros, fence and keep-out have been compared with it.
 ifneq ($(FLOORPLAN_REFERENCE),)
@@ -54,7 +59,7 @@ $(PNR_DIR)/floorplan_reference.txt: $(PNR_DIR)/floorplan.odb scripts/floorplan_r
 	@mv $@.log $@ && tail -1 $@
 
 place_previous := floorplan
-cts_previous := place
+spare_previous := place
 route_previous := cts
 eco_previous := route
 final_previous := eco
@@ -69,7 +74,7 @@ $(PNR_DIR)/%.inputs: $$($$*_inputs) FORCE
 $(PNR_DIR)/%.odb: $(PNR_DIR)/%.inputs
 	$(call pnr_stage,$*,$($*_previous))
 
-floorplan place cts route eco final: %: $(PNR_DIR)/%.odb
+floorplan place spare cts route eco final: %: $(PNR_DIR)/%.odb
 
 # ECO TEST
 # A copy of the routed database is damaged by the test case, and the ECO stage must
@@ -159,7 +164,7 @@ handoff-views: $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN).lef $(PNR_DIR)/$(DESIGN).gds
 # FLOORPLAN CHECK
 # The floorplan is judged as placement starts, the placed design for its chains,
 # and the final layout again for wires in the keep-out and above M7.
-CHECK_STAGES := floorplan place
+CHECK_STAGES := floorplan place $(if $(SPARES),spare)
 CHECK_FLOORPLAN = for stage in $(CHECK_STAGES); do \
   FLOW_DIR=$(CURDIR)/flow CHECK_DEF=$(PNR_DIR)/$$stage.def CHECK_STAGE=$$stage \
   openroad -threads 8 -no_splash -exit scripts/check_floorplan.tcl || status=1; done; exit $${status:-0}
@@ -173,7 +178,7 @@ CHECK_LISTED = mkdir -p $(PNR_DIR)/logs; log=$(PNR_DIR)/logs/check_$@.log; \
     || { echo "$@: $$rule fails and is not listed in signoff/pending"; exit 1; }; \
   echo "$@: $$rule fails, listed in signoff/pending"; done
 
-check-floorplan: $(PNR_DIR)/place.odb
+check-floorplan: $(PNR_DIR)/$(cts_previous).odb
 	@$(CHECK_LISTED)
 
 check-final: CHECK_STAGES := final
@@ -212,23 +217,29 @@ early: $(PNR_DIR)/place.odb
 # The speed grade follows through global placement on release 1.0's floorplan, with the floorplan comparison and its
 # bad case, its bench, equivalence of its placed netlist and its early check.
 # Release 1.3 follows the same way, with its side-by-side comparison against release 1.1, the gate check, their bad
-# cases and the checks of its mutant survivors.
+# cases and the checks of its mutant survivors, and release 1.4 through its spare stage, with the spare check and its
+# bad cases. Release 1.4's design file is release 1.3's, whose bench has run by then. Every bench case also runs with
+# the RTL's assertions on the RTL of every release, with its bad case.
 ci: model-test bench eco1-bench
+	$(MAKE) assertions assertions-bad
 	$(MAKE) place check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-reset check-reset-bad
 	$(MAKE) equiv-placed PLACED_NETLIST=$(PNR_DIR)/$(DESIGN).place.v
 	$(MAKE) early
 	$(MAKE) sg1250-ci
 	$(MAKE) lp-ci lp-compare lp-compare-bad lp-gate-check lp-gate-check-bad lp-mutants
+	$(MAKE) spare-ci
 
 # SIGN-OFF
-# Release 1.0, ECO 1, the speed grade 1250 and the low-power release 1.3, each with the project's own checks and the
-# sign-off command, one run at a time. Release 1.1's layout is timed at 800 ps before the speed grade is built, and
-# the layouts and hand-offs of releases 1.0 to 1.2 are held against their digests after release 1.3 is built. Every part runs whatever the others' verdicts;
-# any failing fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
+# Release 1.0, ECO 1, the speed grade 1250, the low-power release 1.3 and release 1.4 with spare cells, each with the
+# project's own checks and the sign-off command, one run at a time, and the assertion check on every release's RTL.
+# Release 1.1's layout is timed at 800 ps before the speed grade is built, and the layouts, hand-offs and synthesized
+# netlists of releases 1.0 to 1.3 are held against their digests once release 1.3 is built. Every part runs whatever
+# the others' verdicts; any failing fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 
 signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	@status=0; $(MAKE) -k checks check-floorplan check-final || status=1; \
+	  $(MAKE) -k assertions assertions-bad || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	  $(MAKE) eco1-layout && $(MAKE) -k eco1-checks eco1-timing eco1-registers-bad eco1-bench-release || status=1; \
 	  signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_DIR)/signoff || status=1; \
@@ -240,4 +251,6 @@ signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	  $(MAKE) eco1-handoff && $(MAKE) release-digests || status=1; \
 	  signoff run $(LP_CONFIG) $(SIGNOFF_ARGS) --out $(LP_DIR)/signoff || status=1; \
 	  $(MAKE) lp-power || status=1; \
+	  $(MAKE) spare-layout && $(MAKE) -k spare-checks spare-reference-bad spare-handoff spare-equiv-final || status=1; \
+	  signoff run $(SPARE_CONFIG) $(SIGNOFF_ARGS) --out $(SPARE_DIR)/signoff || status=1; \
 	  test $$status = 0 || echo "make signoff: an own check or the sign-off command failed"; exit $$status

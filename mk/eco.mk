@@ -144,11 +144,12 @@ handoff-compare:
 	  exit $$status
 
 # RELEASES UNCHANGED
-# The final DEFs of releases 1.0, 1.1 and 1.2 and every file of the hand-offs of releases 1.1 and 1.2 but the GDS
-# (whose writer stamps the date; it is streamed from the DEF) against the digests in runs/release_digests.sha256: run
-# 8's clean build for releases 1.0 and 1.1, run 9's for release 1.2. Any difference fails.
+# Against the digests in runs/release_digests.sha256: the final DEFs of releases 1.0 to 1.3, every file of the
+# hand-offs of releases 1.1 to 1.3 but the GDS (whose writer stamps the date; it is streamed from the DEF), and the
+# synthesized netlists of releases 1.0 to 1.3. Run 8's clean build gave releases 1.0 and 1.1, run 9's release 1.2 and
+# run 10's release 1.3 and the netlists. Any difference fails.
 .PHONY: release-digests
 
 release-digests:
 	@sha256sum -c --strict runs/release_digests.sha256
-	@echo "release-digests: release 1.0's layout and the layouts and hand-offs of releases 1.1 and 1.2 are unchanged"
+	@echo "release-digests: the layouts, hand-offs and synthesized netlists of releases 1.0 to 1.3 are unchanged"
