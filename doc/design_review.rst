@@ -307,3 +307,47 @@ their test enable; the limits file.
      - minor
      - The ``hclk`` domain is not gated, and every port register stays on its free-running clock.
      - the sign-off port skew of ``clk_adc`` and ``hclk``; the list of gated registers in the run record
+
+Review of release 1.4 (spare cells)
+-----------------------------------
+
+The plan's section on release 1.4, release 1.3 with spare cells for
+metal-only ECOs on release 1.1's outline and pins, was reviewed against the
+requirements and the plan, with the released RTL, flow scripts, own checks
+and the sign-off command's notes read for facts. The cases C1 to C4 are this
+section's own. Found sound: a group of about 1.5 um2; utilization of about
+53.2% under the 56% bound; leakage in microwatts; protected gates with free
+flip-flops; a tied clock pin is on no clock net; frozen ports, pins, outline
+and LEF unaffected; the scan shift simulation traces chains from the ports;
+the spare flip-flops can serve all four domains through leaf nets below the
+root muxes; the two inverters give the flip-flop's true output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Spare flip-flops with their clock on a tie net stop the scan stitching if they are added before it ("flops on no known clock"), and added after it they fail the floorplan and final checks' ``scan_chains`` and the clock check's ``clock_arrivals``.
+     - serious
+     - Spares carry the prefix ``spare_`` and are added by a stage of their own after placement (stitching, incremental placement, repair) and before the clock tree. The stitching, the floorplan and final checks and the clock check skip and count the prefix, so releases 1.0 to 1.3, which have none, keep their verdicts.
+     - ``make spare-checks``: ``scan_chains`` counts the spare flip-flops as not judged at the spare and final stages, ``clock_arrivals`` counts them after the tree and on the final layout; the release digests of releases 1.0 to 1.3 in run 11
+   * - C2
+     - The solver's ``sums_order_range`` fails in ``single_tone`` in every release's RTL. ``disable iff (reset !== 1'b0)`` reads the current reset, already low after the ``clk_d4`` edge at which the solver's registers are reset (R+8 after the synchronizer's release at R), and evaluates values sampled in reset.
+     - serious
+     - The 17 assertions of that form disable on the sampled reset, in ``rtl/``, with no change to synthesized logic. An own check runs every bench case with the assertions on every release's RTL.
+     - ``runs/17_assertions_at_reset.rst`` (edge table from ``make assertions-trace``); ``make assertions`` on releases 1.0, 1.1, 1.2 and 1.3 and ``make assertions-bad``; the synthesized netlists' digests in ``make release-digests``
+   * - C3
+     - The nearest clock leaf of a domain can be a gated leaf: release 1.3 has 1,441 gated ``clk_d2`` sinks and ten macro gate outputs on ``clk_adc``, which a spare flip-flop would see only when that bank loads.
+     - serious
+     - The spare map names, for each group and domain, the nearest ungated leaf (only buffers and inverters back to the root, no gate but the dividers) and its distance, and an ECO uses only those.
+     - ``make check-spares`` (rule ``spare_leaf`` per domain against the distances derived in the floorplan notes, section Spare cells); the spare map in the hand-off
+   * - C4
+     - A 22 um square grid does not give 15 um in x plus y: the centre of a square is 22 um from every group.
+     - minor
+     - A staggered lattice, rows 15 um apart, groups 30 um apart in a row, alternate rows offset by 15 um.
+     - ``make check-spares`` (rule ``spare_coverage``, every cell of the function within 15 um of a group, on the spare stage and the final layout)

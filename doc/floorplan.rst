@@ -612,3 +612,160 @@ The three converter trees keep one target. On the final layout at SS
 ps), with skews of 30.7, 16.4 and 20.8 ps. The clock check counts 10 gated
 sinks on ``clk_adc`` and 1,441 on ``clk_d2``. Crossing skew is at most 20.7
 ps, with no exception.
+
+Spare cells (release 1.4)
+-------------------------
+
+Release 1.4 is release 1.3's synthesized netlist, the same file, laid out
+again in ``build/spare`` on release 1.0's floorplan, with spare cells in its
+base layers so that a later change of function can be made on the metal and
+via masks alone. The floorplan is taken and compared as for release 1.3
+(``make spare-reference-bad`` moves ``clk_adc`` by a site and must fail).
+
+A group holds two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, one
+``AOI22x1``, one ``OAI22x1``, one ``XOR2x2``, one ``BUFx3``, two ``SDFHx1``
+and two ``TIELOx1``, all in RVT. The spare stage picks each family's most
+used drive and the most used threshold voltage from the placed netlist, and
+the flip-flop is the scan swap's type. A group is 14 cells and 1.79 um2.
+
+Lattice
+~~~~~~~
+
+Rows of groups are 15 um apart and groups 30 um apart in a row, with every
+other row offset by 15 um, starting at the core's lower left corner. Every
+point of the core then lies within 15 um of a lattice point in x plus y, and
+each group serves 450 um2. The stage reads the macros (with their 1.08 um
+halo), the hard placement blockages (the keep-out) and the exclusive regions
+(the clock root fence) from the database, and cuts every row into free
+stretches. A lattice point is kept if a free stretch lies within 15 um of
+it, and it then moves to the nearest free point of such a stretch. The hold
+reserves beside the macros are partial blockages and count as free.
+
+Legalization takes a group over the free sites around its point while the
+design's cells stay locked, so that the placement that the clock tree sees
+is release 1.3's. A group can then end on the far side of a narrow macro
+from the cells that its point served, so the stage measures every cell of
+the design against the placed groups and adds a group at the nearest free
+point of any cell left beyond 15 um, until none is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Lattice points with free sites within 15 um
+     - 77
+   * - Groups added for cells out of reach
+     - 2
+   * - Groups, cells, area
+     - 79, 1,106 cells, 141.7 um2
+   * - Largest group, width plus height
+     - 19.1 um
+   * - Utilization outside the keep-out with the spares
+     - 52.90% at the floorplan, 54.42% at the spare stage with the placed design
+   * - Farthest cell of the function from a group (final layout)
+     - 14.63 um
+
+The plan's estimate was 50 to 55 groups and 80 um2. The narrow macros (the
+FFT banks, the twiddle macro and the map banks) hold lattice points that lie
+within 15 um of free sites on one side or both, and each of these becomes a
+group at the macro's edge, which gives the larger count. The area is still
+about 0.5% of the free core.
+
+Flow
+~~~~
+
+The spare stage (``flow/spare.tcl``) runs after placement, which has
+stitched the scan chains, placed the design again around them, moved the
+clock gates and repaired the design, and before the clock tree. Its groups
+are legalized and then fixed (``FIRM``). The gates, the tie cells and the
+tie nets are marked ``dont_touch``. The flip-flops are not, because a
+protected flip-flop stops the tree builder, and the spare check finds any
+that a later stage removed or resized.
+
+The tree builder treats fixed cells as obstructions. Around the fixed spares
+it clustered the sinks into 290 leaf buffers in place of release 1.3's 381,
+and the map macros came 12 ps later, which took ``clk_adc`` to 356.6 ps after
+the tree. The clock stage therefore releases the spares for the tree builder
+alone, puts every spare back where it was and fixes it again, so that the
+stage's legalization moves the new buffers instead. No spare moves after the
+spare stage, and the spare check compares each group's corner with the
+stage's report.
+
+Every spare has the prefix ``spare_``. The stitching, the floorplan and
+final checks and the clock check skip and count it: the final floorplan
+check reports 158 spare flops not judged in ``scan_chains``, and the
+clock check as many in ``clock_arrivals``. On releases 1.0 to 1.3 each
+counts 0. The four-state reset check simulates the RTL, which has no spares.
+
+Each spare input is tied low by one of its group's two ``TIELOx1`` cells:
+one drives the gates' 18 inputs, the other the flip-flops' data, scan input,
+scan enable and clock pins and the inverters' and buffer's inputs. No tie net
+leaves its group and no spare output has a load. A spare flip-flop's clock
+is on a tie net, so it is on no clock net and in no scan chain.
+
+Using a group in a metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare map (``spare_map.rst`` in the hand-off) gives every spare's
+instance, cell, group and place, and for each group and each of ``clk_adc``,
+``clk_d2``, ``clk_d4`` and ``hclk`` the nearest ungated leaf net and its
+distance.
+
+- A used spare input is taken off its tie net and joined to its new net. The
+  unused inputs of a used gate stay tied.
+- A spare flip-flop's clock pin joins an ungated leaf net of its domain: one
+  with only buffers and inverters back to the domain's root (the output of
+  the root mux for ``clk_adc`` and ``hclk``, and of the divider gate for
+  ``clk_d2`` and ``clk_d4``). The gated leaves of release 1.3 (the split's
+  quarter registers, pair search's capture words and each macro's gate
+  output) clock their banks only when those load.
+- A used spare flip-flop stays out of the scan chains, with its scan enable
+  and scan input tied low, or joins a chain inside a segment of its own
+  domain, since a group has no lockup latch.
+- The ECO keeps every base layer. Its sign-off configuration starts from
+  release 1.4's final DEF and keeps ports, pins, pin order, outline and
+  placement frozen, so that no cell is added, removed, moved or resized,
+  and the clock tree too, with each used spare flip-flop listed under
+  ``except``.
+
+The leaf distance that the spare check allows is the stub length whose
+delay takes the skew margin left in the domain. A stub of length L on M5,
+the clock wires' layer (19.3 ohm/um and 0.172 fF/um in the flow's
+parasitics), adds an Elmore delay of about r c L^2 / 2 to the new
+register's clock, and the domain's skew must stay within 80 ps. With
+release 1.3's final skews at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Skew at SS
+     - Margin
+     - Leaf distance
+     - Worst group, release 1.4
+   * - ``clk_adc``
+     - 30.7 ps
+     - 49.3 ps
+     - 172 um
+     - 123.9 um
+   * - ``clk_d2``
+     - 16.4 ps
+     - 63.6 ps
+     - 196 um
+     - 74.6 um
+   * - ``clk_d4``
+     - 20.8 ps
+     - 59.2 ps
+     - 189 um
+     - 134.2 um
+   * - ``hclk``
+     - 11.6 ps
+     - 68.4 ps
+     - 203 um
+     - 166.4 um
+
+Distances are taken in x plus y to the nearest pin of the leaf net, so the
+routed stub can be longer. The new register's pin load and the slew at its
+pin are not counted. Where a long stub needs the group's spare buffer, the
+buffer's delay comes out of the same margin.

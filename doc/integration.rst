@@ -172,6 +172,42 @@ The figures are averages over the workload run. The static analysis gives
 no peak, and with gated macros the current follows the slots in which they
 are accessed.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is release 1.3 with spare cells in its base layers, for
+metal-only ECOs. ``make spare-handoff`` collects its views in
+``build/spare/handoff``: the same files as release 1.3's, and the spare map
+(``spare_map.rst``). Its LEF is release 1.1's byte for byte, so it drops into
+the same slot, and its ports, clocks and constraints are release 1.3's.
+
+The spare map lists each spare's instance, cell, group and place, and for
+each group the nearest ungated leaf net of ``clk_adc``, ``clk_d2``,
+``clk_d4`` and ``hclk`` with its distance. A metal-only ECO of the block
+takes its cells from the map, and the floorplan notes (section Spare cells)
+give the rules for their clocks, the scan chains and the layers it must
+keep. The spares leave the chip's view of the block unchanged, since their
+inputs are tied inside the block and their outputs drive nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run 10)
+     - Release 1.4 (run 11)
+   * - Power at TT
+     - 37.1 mW
+     - 37.1 mW
+   * - Supply current at 0.7 V
+     - 53.0 mA
+     - 53.0 mA
+   * - Static IR drop, VDD / VSS
+     - 0.70% / 0.67%
+     - 0.58% / 0.61%
+   * - Left to the chip grid of the 2.5%, VDD / VSS
+     - 1.80% / 1.83%
+     - 1.92% / 1.89%
+
 Placement in the chip
 ---------------------
 

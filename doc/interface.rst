@@ -135,6 +135,15 @@ arcs are measured as in release 1.1. In ``shift`` every gate is held open by
 ``scan_mode``, so the chains shift through the gated registers like the
 others.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's synthesized netlist laid out again with spare
+cells, so its ports, registers and interrupt behave as release 1.3's, cycle
+for cycle. Nothing changes at the ports. Its scan chains are release 1.3's,
+since the spares go in after the chains are stitched and are in none of
+them. The spare cells' inputs are tied low and their outputs drive nothing.
+
 Registers
 ---------
 

@@ -641,3 +641,21 @@ outline:
 The layout scripts now hold this outline fixed. A later change to the RTL
 needs a reason from a report, a review or a failing test, and is recorded
 with it in ``runs/``.
+
+Verification
+------------
+
+The capture, transform, split, frame sequencer, power map and solver units
+carry concurrent assertions, each clocked by its unit's clock and disabled
+while the sampled value of the unit's domain reset is other than 0
+(``disable iff ($sampled(reset) !== 1'b0)``). The disable must read the
+sampled reset, as the property does, because ``d4_reset`` falls at the one
+``clk_d4`` edge at which the solver's registers are reset. With the current
+reset, ``sums_order_range`` was evaluated at that edge on values taken in
+reset and failed in the ``single_tone`` case of every release. The design
+was not at fault, since only the solver's ``order`` register, which has no
+reset, loads 7 there and is overwritten by the next take before it is read.
+This is the first RTL change since the freeze, and it leaves every release's
+synthesized netlist the same. ``make assertions`` runs every bench case with
+the assertions evaluated on the RTL of releases 1.0, 1.1, 1.2 and 1.3, and
+fails on any assertion failure.

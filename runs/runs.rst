@@ -212,6 +212,42 @@ Runs
      - 0
      - 0
      - 8,611
+   * - release 1.4 layout 1, spares fixed through the tree
+     - working tree before ``ee2f36e``
+     - GDS (flow), own checks; ``clk_adc`` 356.6 ps after the tree
+     - met (flow)
+     - 0
+     -
+     - 0
+     -
+     -
+   * - release 1.4 layout 2, spares released for the tree builder
+     - working tree before ``ee2f36e``
+     - GDS (flow), spare check; ``clk_adc`` 353.4 ps after the tree, 59 cells out of reach
+     - met (flow)
+     - 0
+     -
+     - 0
+     -
+     -
+   * - release 1.4 layouts 3 and 4, design locked at the spare stage, groups added for coverage, whole sign-off in the working tree
+     - ``ee2f36e``
+     - GDS, whole sign-off (``record`` alone failed), own checks
+     - +87.3 ps
+     - 0
+     - +3.0 ps (FF)
+     - 0
+     - 0
+     - 8,741
+   * - sign-off run 11, releases 1.0 to 1.4, ``SIGNOFF PASS`` at all five
+     - ``cc042a8``
+     - release 1.4: GDS, views, whole sign-off, own checks
+     - +87.3 ps
+     - 0
+     - +3.0 ps (FF)
+     - 0
+     - 0
+     - 8,741
 
 Records, one a run: ``01_trial_synthesis.rst`` (both trial syntheses),
 ``02_first_signoff.rst`` (run 1), ``03_second_signoff.rst`` (run 2),
@@ -246,3 +282,15 @@ added release 1.3's rows to ``signoff.csv`` and left the others unchanged.
 ``make lp-power`` in run 10. ``crossings_lp.rst`` and
 ``crossings_lp_excerpt.txt`` are the crossing report of release 1.3's
 layout in run 10, and ``layout_lp.png`` its final layout.
+``17_assertions_at_reset.rst`` records the assertions' change to the sampled
+reset, and ``assertions_reset_excerpt.txt`` is its edge table at the
+converter reset, written by ``make assertions-trace``.
+``18_spare_cells.rst`` is the record of release 1.4's layouts and
+``19_release_1_4.rst`` that of run 11 and release 1.4's release run. Run 11
+added release 1.4's rows to ``signoff.csv`` and left the others unchanged.
+``crossings_spare.rst`` and ``crossings_spare_excerpt.txt`` are the crossing
+report of release 1.4's layout in run 11, ``spare_map_excerpt.txt`` the head
+of its spare map, and ``layout_spare.png`` its final layout with the spare
+groups marked. ``release_digests.sha256`` now also holds run 10's digests of
+release 1.3's final DEF and hand-off and of the synthesized netlists of
+releases 1.0 to 1.3.

@@ -71,3 +71,21 @@ hopak_mmt_lp,setup_slack_ns,0.088306
 hopak_mmt_lp,synth_cells,48378
 hopak_mmt_lp,timed_endpoints,46622
 hopak_mmt_lp,wire_length_um,427438
+hopak_mmt_spare,bench_frame_cycles,3542
+hopak_mmt_spare,bench_lanes,1
+hopak_mmt_spare,bench_steady_from_ns,31146
+hopak_mmt_spare,bench_steady_to_ns,81506
+hopak_mmt_spare,cell_area_um2,8740.91
+hopak_mmt_spare,core_area_um2,29989.7
+hopak_mmt_spare,die_area_um2,31537.1
+hopak_mmt_spare,excepted_endpoints,956
+hopak_mmt_spare,exceptions,15
+hopak_mmt_spare,frame_interval_ratio,0.988281
+hopak_mmt_spare,hold_slack_ns,0.002998
+hopak_mmt_spare,max_delays_ns,16.6667
+hopak_mmt_spare,period_ns,0.888889
+hopak_mmt_spare,power_mw,37.0956
+hopak_mmt_spare,setup_slack_ns,0.0873
+hopak_mmt_spare,synth_cells,48378
+hopak_mmt_spare,timed_endpoints,46622
+hopak_mmt_spare,wire_length_um,433707

@@ -8,15 +8,108 @@ recursive normal equations for each image order and solves them on a
 quarter-rate clock. Eight gains and eight skews of 16 bits go to the
 correction filter with a load strobe that is high for two `clk_adc` cycles.
 Registers sit behind AHB-Lite. The block is hardened flat in ASAP7 at
-1.125 GHz, with eleven SRAMs, one pair-search lane and about 54,800 placed
-standard cells. This is release 1.3, the low-power release: release 1.1's
-function in release 1.1's slot, with gated macro and register clocks, at
-37.1 mW against release 1.1's 62.2 mW. Release 1.1 was made from release 1.0
-by an ECO on its routed database, and release 1.2 is a speed grade of
-release 1.1 at 1.25 GHz on the same outline and pins. Each has its own
-section below, and `make signoff` rebuilds and signs off all four.
+1.125 GHz, with eleven SRAMs, one pair-search lane and about 55,700 placed
+standard cells, 1,106 of them spares. This is release 1.4, release 1.3 with 79 groups of spare
+cells in its base layers, so that a later change of function can be made on
+the metal and via masks alone. Release 1.3, the low-power release, has
+release 1.1's function in release 1.1's slot, with gated macro and register
+clocks, at 37.1 mW against release 1.1's 62.2 mW. Release 1.1 was made from
+release 1.0 by an ECO on its routed database, and release 1.2 is a speed
+grade of release 1.1 at 1.25 GHz on the same outline and pins. Each has its
+own section below, and `make signoff` rebuilds and signs off all five.
 
-![Layout of release 1.3](runs/layout_lp.png)
+![Layout of release 1.4, spare groups marked](runs/layout_spare.png)
+
+## Release 1.4: spare cells
+
+Release 1.4 is release 1.3 with spare cells, the base for metal-only ECOs.
+It lays out release 1.3's synthesized netlist, the same file by digest, on
+release 1.0's floorplan in `build/spare`, so it keeps release 1.3's
+function, and release 1.1's outline, keep-out, pins and pin order (its LEF
+is release 1.1's byte for byte). Its configuration
+(`signoff/hopak_mmt_spare.toml`) includes release 1.3's locked limits,
+unchanged, with the power goal of 45.0 mW, and freezes ports, pins, pin
+order and outline against release 1.1's final DEF.
+
+- A spare stage (`flow/spare.tcl`) runs after placement, once the scan
+  chains are stitched, and before the clock tree. Each group holds two
+  `INVx1`, two `NAND2x1`, two `NOR2x1`, `AOI22x1`, `OAI22x1`, `XOR2x2`,
+  `BUFx3`, two `SDFHx1` and two `TIELOx1`, in RVT, the design's most used
+  drives and threshold voltage. Every input is tied low inside its group and
+  no output has a load.
+- The groups sit on a staggered lattice (rows 15 um apart, groups 30 um
+  apart, alternate rows offset by 15 um), read against the macros, halos,
+  keep-out and clock root fence. 77 lattice points and 2 groups added where
+  legalization left cells out of reach give 79 groups, 1,106 cells and
+  141.7 um2 (floorplan notes, section Spare cells; `runs/18_spare_cells.rst`).
+- Groups are fixed and their gates, ties and tie nets `dont_touch`. The
+  clock stage releases them for the tree builder, which otherwise builds a
+  tree 12 ps later around fixed cells, and puts them back.
+- Every spare has the prefix `spare_`, which the stitching, the floorplan
+  and final checks and the clock check skip and count.
+- `make check-spares` writes the spare map (each spare's instance, cell,
+  group and place, and each group's nearest ungated leaf of every clock
+  domain) and fails unless every group is complete and tied, no spare is in
+  a chain or on a clock net, every cell of the function is within 15 um of a
+  group, and every group has an ungated leaf of each domain within the
+  distance at which a stub uses up the domain's skew margin (172, 196, 189
+  and 203 um). `make check-spares-bad` removes a group and opens a spare
+  input, and each must fail.
+- The 17 RTL assertions that read the current reset now read the sampled
+  one (`runs/17_assertions_at_reset.rst`). `u_solver.sums_order_range`
+  failed falsely at the converter reset in every release. The synthesized
+  netlists of releases 1.0 to 1.3 kept their digests, and `make assertions`
+  runs every bench case with assertions on the RTL of all four releases.
+
+Figures from the release run of release 1.4 (`runs/19_release_1_4.rst`) on
+the build of run 11, and, for the rows marked *own*, from the own checks in
+run 11's `make signoff`:
+
+| Target | Limit | Release 1.3 (run 10) | Release 1.4 (run 11) |
+|---|---|---|---|
+| Power, workload run, TT | 45.0 mW | 37.1 mW | 37.1 mW |
+| Leakage at TT | | 1.47 mW | 1.47 mW |
+| Setup at SS, `func` | >= 0 | +88.3 ps | +87.3 ps |
+| Hold at SS / TT / FF, `func` | >= 0 | +26.0 / +15.1 / +8.4 ps | +24.3 / +13.6 / +3.0 ps |
+| Setup / hold at SS, `shift` | >= 0 | +4,370 / +26.0 ps | +4,363 / +24.3 ps |
+| Insertion delay at SS after the tree, `clk_adc` (*own*) | 350 ps | 344.5 ps | 348.9 ps |
+| Insertion delay at SS, final, `clk_adc` / divided clocks (*own*) | 350 / 420 ps | 321.9 / 317.0 ps | 327.3 / 332.7 ps |
+| Skew within a domain / across a crossing, SS (*own*) | 80 ps | 30.7 / 20.7 ps | 32.5 / 23.5 ps |
+| Port skew at the `clk_adc` port registers | 44 ps | 8.0 ps | 15.4 ps |
+| Static IR drop, VDD / VSS | 2.5% | 0.70% / 0.67% | 0.58% / 0.61% |
+| Router violations, DRC markers beyond a stock block's | 0 | 0, 0 | 0, 0 |
+| Placed standard cells | about 52,000 | 54,770 | 55,681, 1,106 of them spares |
+| Utilization outside the keep-out (*own*) | 56% | 52.89% at the floorplan | 52.90% at the floorplan, 54.42% with the placed design and spares |
+| Spare groups complete, tied, out of chains and clock nets (*own*) | all | | 79 of 79 |
+| Farthest cell of the function from a group (*own*) | 15 um | | 14.63 um |
+| Farthest group from an ungated leaf, `clk_adc` / `clk_d2` / `clk_d4` / `hclk` (*own*) | 172 / 196 / 189 / 203 um | | 123.9 / 74.6 / 134.2 / 166.4 um |
+| Die, pins, pin order, ports against release 1.1 | unchanged | unchanged | unchanged (`[frozen]`; LEF the same file) |
+| Equivalence of the final netlist with the RTL (*own*) | equivalent | | equivalent |
+| Assertions in every bench case on the RTL of releases 1.0 to 1.3 (*own*) | none fail | `sums_order_range` in `single_tone` | 48 of 48 runs pass |
+| Line / branch coverage, mutants all / control | 90%, 26 / 14 | 99.5% / 98.6%, 26 / 18 | 99.5% / 98.6%, 26 / 18 |
+
+- Commits: the RTL assertions `72bbad3`, the assertion check `4bce998` and
+  `cc042a8`, the spare stage `ee2f36e`, the spare check `f42e2de`, the
+  configuration and make targets `821115e`. Run 11 rebuilt everything from a
+  clean checkout of `cc042a8`; later commits add documents only.
+- Closed: all five configurations, the release bars of release 1.4, every
+  own check on its layout, the spare check and its bad cases, the LEF
+  against release 1.1's, and the digests of releases 1.0 to 1.3.
+- Open: nothing in sign-off, and `signoff/pending` is empty. Weaknesses are
+  listed under Status.
+- CI: `make ci` adds the assertion check and its bad case, and release 1.4
+  through its spare stage with the floorplan comparison and its bad case,
+  the floorplan check at the spare stage, the spare check and its bad cases,
+  equivalence of the netlist with the spares and `--early` (`make
+  assertions assertions-bad spare-ci`). Release 1.4's design file is release
+  1.3's, whose bench runs in `make lp-ci`. The whole `make ci` took 22
+  minutes on a clean checkout of `cc042a8`, within the 25 aimed at, and
+  nothing moved out.
+- Rebuild: `make signoff` builds it after releases 1.0 to 1.3; `make
+  spare-layout` alone needs release 1.3's netlist and release 1.0's
+  floorplan, which it builds. `make spare-handoff` collects its views with
+  the spare map in `build/spare/handoff`. The release run is `signoff run
+  signoff/hopak_mmt_spare.toml --release`.
 
 ## Low-power release 1.3
 
@@ -171,18 +264,21 @@ release 1.0's is `runs/crossings.rst`.
 
 ## Status
 
-Releases 1.1, 1.2 and 1.3 are signed off. `make signoff` on a clean
-checkout of commit `2005608` (run 10) rebuilt release 1.0, made ECO 1 on its
-routed database, built the speed grade and built the low-power release. All
-four sign-off configurations, `signoff/hopak_mmt.toml` for release 1.0,
-`signoff/hopak_mmt_eco1.toml` for the ECO, `signoff/hopak_mmt_1250.toml` for
-the speed grade and `signoff/hopak_mmt_lp.toml` for release 1.3, ended
-`SIGNOFF PASS` (28, 29, 29 and 29 checks), and every own check passed on all
-four layouts. The release runs of releases 1.1 (on run 8's build), 1.2 (on
-run 9's) and 1.3 (on run 10's) each passed 30 checks. Nothing is open, and
-`signoff/pending` is empty. Run 10 rebuilt the final DEFs of releases 1.0
-to 1.2 and the hand-offs of releases 1.1 and 1.2 unchanged from runs 8 and
-9.
+Releases 1.1 to 1.4 are signed off. `make signoff` on a clean checkout of
+commit `cc042a8` (run 11) rebuilt release 1.0, made ECO 1 on its routed
+database, and built the speed grade, the low-power release 1.3 and release
+1.4 with spare cells. All five sign-off configurations,
+`signoff/hopak_mmt.toml` for release 1.0, `signoff/hopak_mmt_eco1.toml` for
+the ECO, `signoff/hopak_mmt_1250.toml` for the speed grade,
+`signoff/hopak_mmt_lp.toml` for release 1.3 and
+`signoff/hopak_mmt_spare.toml` for release 1.4, ended `SIGNOFF PASS` (28,
+29, 29, 29 and 29 checks), and every own check passed on all five layouts,
+the assertion check on the RTL of every release among them. The release
+runs of releases 1.1 (on run 8's build), 1.2 (run 9's), 1.3 (run 10's) and
+1.4 (run 11's) each passed 30 checks. Nothing is open, and
+`signoff/pending` is empty. Run 11 rebuilt the final DEFs of releases 1.0
+to 1.3, the hand-offs of releases 1.1 to 1.3 and the synthesized netlists
+of releases 1.0 to 1.3 unchanged from runs 8, 9 and 10.
 
 The sign-off covers the testbench, coverage and mutants, gate-level
 simulation, crossings, timing in `func` and `shift` at SS, TT and FF, slew,
@@ -261,17 +357,33 @@ Known weaknesses of the verification:
   or access.
 - Release 1.3: the odd-bin case runs only in `make lp-mutants`, not in the
   locked bench.
-- Release 1.3: the RTL assertion `u_solver.sums_order_range` fails in the
-  `single_tone` case, in release 1.1's RTL at the same edge as in release
-  1.3's, as the domains' resets release one `clk_d4` edge apart. The
-  comparison accepts it only where both runs fail alike. The sign-off bench
-  does not evaluate assertions, so it never showed there.
+- The RTL assertion `u_solver.sums_order_range` failed in `single_tone` in
+  every release, because its disable read the current reset. The 17
+  assertions of that form now read the sampled reset, and `make assertions`
+  runs every bench case with assertions on the RTL of every release. The
+  sign-off bench itself still runs without assertions.
 - Release 1.3: the comparison reads the ports at each rising edge of their
   clock, so a glitch between edges is not compared, and it checks one lane
   only. It compares read addresses and edges, not read data.
 - Release 1.3: the four-state reset check and the scan shift simulation ran
   on its RTL and final netlist with the gates in; the reset check does not
   exercise `scan_mode`.
+- Release 1.4: `clk_adc` reaches 348.9 ps after the tree against its
+  350 ps limit (release 1.3: 344.5 ps), and hold at FF keeps +3.0 ps
+  (release 1.3: +8.4 ps). Both pass; the final `clk_adc` is 327.3 ps.
+- Release 1.4: the four-state reset check simulates the RTL, which has no
+  spare cells, so it has nothing to skip or count.
+- Release 1.4: a group spreads over the free sites around its point, up to
+  19.1 um in width plus height, and coverage is measured from each cell's
+  centre to a group's bounding box. The leaf distances are measured to the
+  nearest pin of the leaf net, not along a route, and the derived limits
+  leave out the new register's pin load and slew.
+- Release 1.4: 79 groups, where the plan estimated 50 to 55, since the
+  narrow macros hold lattice points with free sites within reach.
+- Release 1.4: the spare check's bad cases change connectivity only; in the
+  damaged final DEF the routed wire still reaches the opened pin.
+- Release 1.4: no metal-only ECO has been made with the spares, so the ECO
+  rules of the floorplan notes have not been exercised on a layout.
 
 ## Release 1.1
 
@@ -421,6 +533,12 @@ the same way (`make lp-ci`, with its floorplan check), then runs the
 side-by-side comparison with release 1.1, the gate check, their bad cases and
 the checks of its mutant survivors (`make lp-compare lp-compare-bad
 lp-gate-check lp-gate-check-bad lp-mutants`).
+Release 1.4 follows through its spare stage (`make spare-ci`: the floorplan
+comparison and its bad case, the floorplan check with the spares in, the
+spare check and its bad cases, equivalence of the netlist with the spares
+and `--early`). Near the start it runs every bench case with the RTL's
+assertions on every release's RTL, and the check's bad case (`make
+assertions assertions-bad`).
 
 `make signoff` builds release 1.0 to GDS, draws the pictures, writes the
 hand-off views, runs the project's own checks (`make checks`,
@@ -439,12 +557,16 @@ the comparison with release 1.1, the gate check, their bad cases and the
 mutant checks, holds the layouts of releases 1.0 to 1.2 and the hand-offs of
 releases 1.1 and 1.2 against their digests (`make release-digests`), runs
 the whole sign-off command with `signoff/hopak_mmt_lp.toml` and writes the
-power table beside release 1.1's (`make lp-power`). It fails if any part
+power table beside release 1.1's (`make lp-power`). Last it builds release
+1.4 (`make spare-layout`), runs release 1.3's own checks and the spare check
+on it (`make spare-checks`), its floorplan bad case, its hand-off with the
+spare map and the LEF comparison, the equivalence of its final netlist and
+the whole sign-off command with `signoff/hopak_mmt_spare.toml`. The
+assertion check runs after release 1.0's own checks. It fails if any part
 fails, and runs every part whatever the others give. `make signoff
 SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. From a clean checkout
-of commit `2005608` it took 97 minutes on 15 cores and ended `SIGNOFF PASS`
-at all four configurations with every own check passing (run 10, before the
-mutant checks were added).
+of commit `cc042a8` it took 105 minutes on 15 cores and ended `SIGNOFF PASS`
+at all five configurations with every own check passing (run 11).
 
 `make handoff` collects what the chip takes for release 1.1 in
 `build/eco1/handoff`, `make handoff-1.0` for release 1.0 in
@@ -463,9 +585,14 @@ database), `make eco1-registers-bad`, `make eco1-bench-release`, and for the
 speed grade `make sg1250-synth`, `sg1250-place`, `sg1250-checks`,
 `sg1250-reference-bad`, `sg1250-opening` and `sg1250-signoff`, and for
 release 1.3 `make lp-synth`, `lp-place`, `lp-checks`, `lp-reference-bad`,
-`lp-compare`, `lp-gate-check`, `lp-mutants`, `lp-power` and `lp-signoff`.
+`lp-compare`, `lp-gate-check`, `lp-mutants`, `lp-power` and `lp-signoff`,
+and for release 1.4 `make spare-place`, `spare-layout`, `spare-checks`,
+`check-spares`, `check-spares-bad`, `spare-equiv-final`, `spare-handoff` and
+`spare-signoff`, and `make assertions-trace` (the edge table at the
+converter reset).
 
-The layout runs in stages (floorplan, place, cts, route, eco, final), each a
+The layout runs in stages (floorplan, place, cts, route, eco, final, and
+for release 1.4 spare between place and cts), each a
 make target that runs again when the content of its inputs changes. The ECO
 stage repairs what fails at the sign-off corners on the routed database and
 routes the changes again, and copies the database unchanged when nothing
@@ -494,7 +621,7 @@ Results go to `build/`, which may be a link to a cache folder.
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tests/` | model tests, bench vectors and the bad inputs of the own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the layout flow |
-| `flow/` | layout scripts: set-up, floorplan, macros, pins, power grid, placement, scan, clock tree, routing, ECO, final |
+| `flow/` | layout scripts: set-up, floorplan, macros, pins, power grid, placement, scan, spare cells, clock tree, routing, ECO, final |
 | `eco/` | ECO 1: the RTL and bench patches and the scripts that read the changed cone and copy it into release 1.0's database |
 | `sg1250/` | patches of the speed grade's own (none so far; the folder does not exist until one is needed) |
 | `lp/` | release 1.3's own patches, one a unit, applied after ECO 1's to a copy in `build/lp` |
