@@ -73,11 +73,12 @@ Release run
 -----------
 
 ``signoff run signoff/hopak_mmt_spare.toml --release`` ran on run 11's
-build:
+build and took 14 minutes:
 
 .. code-block:: text
 
-   RELEASE_LINE
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS hopak_mmt_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Not run
 -------

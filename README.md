@@ -275,7 +275,7 @@ the ECO, `signoff/hopak_mmt_1250.toml` for the speed grade,
 29, 29, 29 and 29 checks), and every own check passed on all five layouts,
 the assertion check on the RTL of every release among them. The release
 runs of releases 1.1 (on run 8's build), 1.2 (run 9's), 1.3 (run 10's) and
-1.4 (run 11's) each passed 30 checks. Nothing is open, and
+1.4 (run 11's) each passed 30 checks, with the record of 20 of 20. Nothing is open, and
 `signoff/pending` is empty. Run 11 rebuilt the final DEFs of releases 1.0
 to 1.3, the hand-offs of releases 1.1 to 1.3 and the synthesized netlists
 of releases 1.0 to 1.3 unchanged from runs 8, 9 and 10.
