@@ -73,7 +73,7 @@ Release run
 -----------
 
 ``signoff run signoff/hopak_mmt_spare.toml --release`` ran on run 11's
-build and took 14 minutes:
+build and took 12 minutes:
 
 .. code-block:: text
 
