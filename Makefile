@@ -31,6 +31,7 @@ include mk/sg1250.mk
 include mk/lp.mk
 include $(wildcard mk/lp_*.mk)
 include mk/spare.mk
+include $(wildcard mk/eco2*.mk)
 
 # STAGE INPUTS
 # A stage runs again when the content of one of its inputs changes, whatever the dates.
