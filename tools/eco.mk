@@ -11,3 +11,17 @@ define eco_session
 	  echo "$(PNR_TOOL): eco1 $(2): a constraint matches nothing"; exit 1; fi
 	@grep -E '^ECO [a-z ]*:' $(ECO_PNR)/logs/$(2).log
 endef
+
+# Metal ECO in the router on a routed database: the ECO netlist and its binding in, eco.odb out.
+# Arguments: folder, start database, further environment.
+define metal_eco_session
+	@mkdir -p $(1)/logs
+	@echo "$(PNR_TOOL): metal ECO"
+	@FLOW_DIR=$(CURDIR)/flow RESULTS_DIR=$(CURDIR)/$(1) DESIGN_NAME=$(DESIGN) PREVIOUS_DB=$(CURDIR)/$(2) \
+	  SDC_FILES="$(FLOW_SDC)" ECO_CONE=$(1)/cone.tcl ECO_BINDING=$(1)/binding.tcl $(3) \
+	  $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit flow/metal_eco.tcl > $(1)/logs/metal_eco.log 2>&1 \
+	  || { grep -E '^(ECO|Error|\[ERROR)' $(1)/logs/metal_eco.log | tail -20; exit 1; }
+	@if grep -E '^\[WARNING STA-[0-9]+\] .*( not found\.| does nothing)' $(1)/logs/metal_eco.log; then \
+	  echo "$(PNR_TOOL): metal ECO: a constraint matches nothing"; exit 1; fi
+	@grep -E '^ECO [a-z ]*[:0-9]' $(1)/logs/metal_eco.log | grep -v '^ECO \(connect\|move\):'
+endef
