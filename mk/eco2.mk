@@ -37,3 +37,50 @@ eco2-synth: $(ECO2_DIR)/design.json
 
 eco2-netlist: $(ECO2_DIR)/design.json
 	@$(ECO2_SUBMAKE) synth
+
+# METAL ECO
+# On release 1.4's routed database, in a folder of its own. The ECO netlist is bound to unused spares of release
+# 1.4's spare map, and the stage runs again when the content of the database, the netlist or a script changes. Every
+# hclk register is readable on hrdata, so no hclk leaf is free of port registers, and hclk flops may take any ungated
+# leaf.
+ECO2_PNR := $(ECO2_DIR)/pnr
+ECO2_START := $(SPARE_PNR)/final.odb
+ECO2_NETLIST_ECO := eco/hold_eco.v
+ECO2_BASE_MAP := $(SPARE_DIR)/checks/spare_map_final.rst
+ECO2_PORT_LEAVES := hclk
+eco2_stage_inputs = $(ECO2_START) $(ECO2_PNR)/cone.tcl $(ECO2_PNR)/binding.tcl $(SDC_SOURCES) $(SETUP) flow/metal_eco.tcl
+
+.PHONY: eco2-bind eco2-patch eco2-layout
+
+$(ECO2_BASE_MAP): $(SPARE_PNR)/final.odb
+	@$(MAKE) --no-print-directory SPARE_STAGE=final check-spares
+
+$(ECO2_PNR)/cone.tcl: $(ECO2_NETLIST_ECO) scripts/eco_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_netlist.py $< > $@.new && mv $@.new $@
+
+$(ECO2_PNR)/binding.tcl: $(ECO2_NETLIST_ECO) $(ECO2_START) $(ECO2_BASE_MAP) scripts/eco_bind.py scripts/check_spares.py
+	@mkdir -p $(ECO2_PNR)/reports
+	python3 scripts/eco_bind.py --eco $(ECO2_NETLIST_ECO) --def $(SPARE_PNR)/final.def --map $(ECO2_BASE_MAP) \
+	  --lef $(SPARE_LEFS) --leaf-distance $(SPARE_LEAF_DISTANCE) --port-leaves $(ECO2_PORT_LEAVES) --tcl $@.new \
+	  --binding $(ECO2_PNR)/reports/spare_binding.txt --registers $(ECO2_PNR)/reports/register_map.txt \
+	  > $(ECO2_PNR)/reports/binding.log || { cat $(ECO2_PNR)/reports/binding.log; exit 1; }
+	@tail -1 $(ECO2_PNR)/reports/binding.log && mv $@.new $@
+
+eco2-bind: $(ECO2_PNR)/binding.tcl
+
+$(ECO2_PNR)/eco.inputs: $(ECO2_START) $(ECO2_PNR)/cone.tcl $(ECO2_PNR)/binding.tcl FORCE
+	$(call content_stamp,$(eco2_stage_inputs),$(PNR_SETTINGS))
+
+$(ECO2_PNR)/eco.odb: $(ECO2_PNR)/eco.inputs
+	$(call metal_eco_session,$(ECO2_PNR),$(ECO2_START),)
+	@mkdir -p $(ECO2_PNR)/reports && cp $(SPARE_PNR)/reports/scan_chains.txt $(SPARE_PNR)/reports/spare_groups.txt $(ECO2_PNR)/reports/
+
+eco2-patch: $(ECO2_PNR)/eco.odb
+
+# FINAL, GDS AND VIEWS
+ECO2_LAYOUT_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO2_PNR) NETLIST=$(ECO2_NETLIST) VIEWS_DIR=$(ECO2_DIR)/views \
+  HANDOFF_DIR=$(ECO2_DIR)/handoff -o $(ECO2_PNR)/eco.odb
+
+eco2-layout: eco2-patch
+	@$(ECO2_LAYOUT_MAKE) final gds views $(ECO2_DIR)/views/$(DESIGN).lef $(ECO2_PNR)/final.png
