@@ -144,6 +144,16 @@ for cycle. Nothing changes at the ports. Its scan chains are release 1.3's,
 since the spares go in after the chains are stitched and are in none of
 them. The spare cells' inputs are tied low and their outputs drive nothing.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with the coefficient hold, ``CTRL[1]``, made in
+metal on release 1.4's routed database. Its ports are release 1.4's. ``ID``
+reads 0x484D_0002. While the applied ``HOLD`` is 1 no coefficients are
+loaded, and everything else at the ports and registers behaves as in
+release 1.4. The scan chains are release 1.4's, and the four registers that
+hold ``HOLD`` are on none of them.
+
 Registers
 ---------
 
@@ -164,13 +174,13 @@ ERROR response.
    * - 0x000
      - ``ID``
      - RO
-     - 0x484D_0001
-     - block identifier
+     - 0x484D_0002
+     - block identifier (0x484D_0001 in releases 1.0 to 1.4)
    * - 0x004
      - ``CTRL``
      - RW, core
      - 0
-     - [0] ``ENABLE``
+     - [0] ``ENABLE``, [1] ``HOLD`` (release 1.5)
    * - 0x008
      - ``BAND``
      - RW, core
@@ -263,6 +273,36 @@ change reaches every stage of the frames whose transform starts after it.
 ``ENABLE`` = 0 stops further captures, and frames already captured are
 completed.
 
+Coefficient hold
+----------------
+
+``HOLD`` is applied like ``ENABLE``, within one frame interval of the write
+(3,584 ``clk_d2`` cycles at one lane). While the applied ``HOLD`` is 1:
+
+* ``coef_load`` stays 0, and ``coef_gain``, ``coef_skew`` and ``COEF0`` to
+  ``COEF7`` keep the values of the last load.
+* ``FRAMES``, ``PAIRS1`` to ``PAIRS7`` and ``IRQ_STATUS.UPDATE`` follow every
+  analyzed frame, as without the hold.
+
+Once the applied ``HOLD`` is 0, the next solve to end loads the coefficients
+with a normal strobe. A solve that ended during the hold is not loaded.
+
+Software holds the coefficients as follows:
+
+#. Write ``CTRL`` with ``ENABLE`` = 1 and ``HOLD`` = 1.
+#. Wait one frame interval. A strobe seen before then carries a solve that
+   ended before the apply, and none follows.
+#. Calibrate the correction filter.
+#. Write ``CTRL`` with ``ENABLE`` = 1 and ``HOLD`` = 0. The next solve loads.
+
+A bus-side reset during a hold clears ``CTRL.HOLD`` but not the applied
+value, so the hold goes on until the next configuration write, which applies
+``HOLD`` = 0 whatever register it writes. To keep holding, software writes
+``CTRL`` with ``HOLD`` = 1 before any other configuration register. A
+converter-side reset clears the applied value while ``CTRL.HOLD`` still reads
+1, and stops the tracker. The configuration write that restarts it applies
+``HOLD`` = 1 again, and nothing is loaded before that write.
+
 A twiddle write is held with ``hreadyout`` low until the core has answered.
 The core writes the entry and answers OKAY when it is idle, and refuses the
 write, which then gets ERROR, when it is not. Software loads the table after
@@ -278,7 +318,8 @@ Interrupt
 
 ``irq`` is ``IRQ_STATUS.UPDATE`` and ``IRQ_ENABLE.UPDATE``. ``UPDATE`` is set
 when the status copy on the bus side receives a new frame count, and cleared
-by writing 1.
+by writing 1. It is set during a coefficient hold as well, since the frame
+count advances with every solve.
 
 Resets of one side
 ------------------
@@ -293,7 +334,7 @@ Resets of one side
    * - ``adc_rst_n`` released
      - The core leaves reset with the reset configuration (tracker disabled) within 16 ``clk_adc`` cycles, and ``CORE_READY`` reads 1 within three ``hclk`` cycles after that. Software must write the configuration again. A configuration write in the first ``hclk`` cycle after ``CORE_READY`` reads 1 completes with OKAY and is applied.
    * - ``hresetn`` asserted
-     - From the first ``hclk`` edge after ``hresetn`` falls, ``hreadyout`` is 1, ``hresp`` is 0, ``hrdata`` is 0 and ``irq`` is 0, as the master samples them at that edge. These outputs follow the register-file reset, which its synchronizer asserts asynchronously, with no register in between. A transfer held with ``hreadyout`` low therefore ends at that edge. The register file and the status copy return to their reset values. The core keeps running on the configuration it last applied and keeps driving the coefficient pins. A transfer in flight is withdrawn. If the core had already copied it, the copy is complete and valid, because the bus that it reads is held in registers that ``hresetn`` does not clear.
+     - From the first ``hclk`` edge after ``hresetn`` falls, ``hreadyout`` is 1, ``hresp`` is 0, ``hrdata`` is 0 and ``irq`` is 0, as the master samples them at that edge. These outputs follow the register-file reset, which its synchronizer asserts asynchronously, with no register in between. A transfer held with ``hreadyout`` low therefore ends at that edge. The register file and the status copy return to their reset values. The core keeps running on the configuration it last applied, an applied ``HOLD`` included, and keeps driving the coefficient pins. A transfer in flight is withdrawn. If the core had already copied it, the copy is complete and valid, because the bus that it reads is held in registers that ``hresetn`` does not clear.
    * - ``hresetn`` released
      - The first transfer is accepted in the first cycle after the release. A configuration write then waits until any transfer withdrawn by the reset has ended on the core side, and then completes. The status copy is refreshed by the next analyzed frame.
 
@@ -338,3 +379,7 @@ Requests that meet
      - never happens, ``frame_seq`` gives each buffer to one unit
    * - ``ENABLE`` cleared while frames are in flight
      - frames already captured are transformed and searched, then ``IDLE`` is set
+   * - ``HOLD`` applied while a solve is in progress
+     - the solve loads if its output step comes before the applied value reaches the solver, and is dropped otherwise; software waits one frame interval after the write
+   * - Configuration write to any register after ``hresetn`` during a hold
+     - the whole register file is applied, ``HOLD`` = 0 unless ``CTRL`` was written with ``HOLD`` = 1 first

@@ -99,6 +99,9 @@ In ``shift`` every flop runs on ``scan_clk``, so a chain that crosses domains
 is timed on one clock. The floorplan notes give the chains of the current
 layout.
 
+Release 1.5 keeps release 1.4's chains. Its four new registers are spare
+flops outside every chain (section Coefficient hold, release 1.5).
+
 Resets
 ------
 
@@ -368,6 +371,129 @@ then saw every update or none. Release 1.1 changes only this register's next
 state, as an ECO on the routed database of release 1.0 (see the floorplan
 notes).
 
+Coefficient hold, release 1.5
+-----------------------------
+
+The converter back end calibrates its correction filter in the foreground,
+at start-up and after a temperature step, and the coefficients at the filter
+must not change while it does. Release 1.5 adds a hold bit, ``CTRL[1]``
+(``HOLD``), that stops the coefficient loads and nothing else, so the
+tracker keeps following the converter and the first load after the
+calibration is current. Clearing ``ENABLE`` is no substitute, because it
+stops the captures and still lets frames already captured load. Release 1.5
+is otherwise release 1.4, and the change is made in metal on release 1.4's
+routed database with its spare cells.
+
+``HOLD`` is a configuration register bit like ``ENABLE``, read-write with
+reset value 0. A write to any configuration register (``CTRL``, ``BAND``,
+``RATIO``, ``AVERAGE``, ``FREEZE``) transfers the whole register file to
+``clk_d2``, and ``frame_seq`` applies ``HOLD`` with the rest of the
+configuration in the first cycle in which no transform runs. The applied
+value therefore takes effect within one frame interval of the write (3,584
+``clk_d2`` cycles at one lane).
+
+While the applied ``HOLD`` is 1, the solver's output step loads neither its
+``gain`` nor its ``skew`` register and does not raise ``update``:
+
+* ``coef_load`` stays 0, and ``coef_gain``, ``coef_skew`` and ``COEF0`` to
+  ``COEF7`` keep the last loaded values.
+* Captures, transforms, pair search, the sums and the solves go on.
+  ``FRAMES`` (count, ``FROZEN``, ``EMPTY``) and ``PAIRS1`` to ``PAIRS7``
+  follow every frame.
+* The ``UPDATE`` interrupt is raised on every solve, because it follows the
+  frame count, and the solver's ``frame_toggle`` is not gated.
+
+Once the applied ``HOLD`` is 0 again, the next solve loads as before. A
+solve that finished during the hold is never loaded later. The solver reads
+the applied value at its output step, a ``clk_d2`` to ``clk_d4`` path timed
+single-cycle like the other paths between the synchronous domains.
+
+``ID`` reads 0x484D_0002 in release 1.5 and 0x484D_0001 in releases 1.0 to
+1.4, so that software can tell whether ``HOLD`` exists.
+
+Resets
+~~~~~~
+
+The register and its applied value follow the rules of every configuration
+bit. A reset of one side clears only that side's copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Outcome
+   * - ``hresetn`` alone, with the applied ``HOLD`` at 1
+     - ``CTRL.HOLD`` reads 0, but the applied value stays 1 and the core
+       keeps holding. The next write to any configuration register
+       transfers the whole register file and so applies ``HOLD`` = 0 and
+       ``ENABLE`` = 0. A ``BAND`` write after ``hresetn`` ends the hold at its
+       apply. Software that must keep holding through a bus-side reset
+       writes ``CTRL`` with ``HOLD`` = 1 first, and then no ``coef_load``
+       occurs.
+   * - ``adc_rst_n`` alone, with ``CTRL.HOLD`` at 1
+     - The applied value returns to 0 with the rest of the applied
+       configuration, while ``CTRL.HOLD`` still reads 1, as ``ENABLE`` does.
+       The core is disabled until software writes the configuration again,
+       so nothing loads in between, and that write applies ``HOLD`` = 1 from
+       the register file.
+   * - both resets
+     - The register and the applied value are 0.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Reset
+     - Content
+   * - ``u_ahb_regs.hold``
+     - ``hclk``
+     - synchronous, ``h_reset``
+     - ``CTRL.HOLD``
+   * - ``u_ahb_regs.config_bus[63]``
+     - ``hclk``
+     - none
+     - ``HOLD`` in the held configuration bus, loaded with the rest of it
+   * - ``u_frame_seq.staged[63]``
+     - ``clk_d2``
+     - none
+     - ``HOLD`` in the staged configuration
+   * - ``u_frame_seq.hold``
+     - ``clk_d2``
+     - synchronous, ``d2_reset``
+     - applied ``HOLD``, to the solver
+
+Like the rest of the block, each register with a reset has it on the
+synchronized reset of its domain, so a spare flop without a reset pin and a
+gate in front implements each of them. Nothing is added in the ``clk_adc``
+domain, on the ``clk_d4`` to ``clk_adc`` coefficient handoff or on the
+address paths into the macros.
+
+Scan and test coverage
+~~~~~~~~~~~~~~~~~~~~~~
+
+The four registers are spare flops bound in metal, so they are on no scan
+chain and their scan inputs stay tied low. The chains are release 1.4's.
+
+We estimate the stuck-at faults that the change takes out of scan test as
+those of the four flops and of the gates that only they use. In the patched
+synthesized netlist the four registers have nine gates of their own (five
+AO32 and four inverters). Counting two faults for every connected pin,
+with the spare flop's five pins, this gives 116 faults, against 470,312 in
+the 54,575 functional cells of release 1.4's final netlist (without spares,
+fill, taps and macros), or 0.025%. If the metal change needs 35 spare gates
+of up to four pins each, the figure is about 320 faults, still under 0.1%.
+These are counts from the netlists, not the result of a fault simulation.
+
+The estimate leaves out one more loss. The loads of ``gain``, ``skew`` and
+``update`` depend on the applied ``HOLD``, which a scan capture sees as
+unknown unless the pattern clears it through ``d2_reset``. Faults that only
+these loads make visible, about four for each of the 257 bits or roughly
+0.2% of the total, are then lost too.
+
 Memories and slots
 ------------------
 
@@ -566,12 +692,15 @@ overtakes the frame's last updates.
    * - ``forget[3:0]``, ``fraction[15:0]``
      - in
      - ``clk_d2`` registers, latched when the sums of order 1 are taken
+   * - ``hold``
+     - in
+     - release 1.5: ``clk_d2`` register, the applied ``HOLD``, read at the output step
    * - ``gain[127:0]``, ``skew[127:0]``, ``update``
      - out
-     - ``clk_d4`` registers; ``update`` is high for the one ``clk_d4`` cycle after new values are loaded
+     - ``clk_d4`` registers; ``update`` is high for the one ``clk_d4`` cycle after new values are loaded, and neither loads while ``hold`` is 1
    * - ``frame_toggle``, ``frozen[6:0]``, ``empty[6:0]``, ``counts[69:0]``
      - out
-     - ``clk_d4`` registers; the toggle flips with each update, the rest describe that frame (bit ``m-1`` for order ``m``)
+     - ``clk_d4`` registers; the toggle flips at each output step, held or not, and the rest describe that frame (bit ``m-1`` for order ``m``)
 
 .. list-table:: ``coef_out`` (``clk_adc``)
    :header-rows: 1
@@ -659,3 +788,11 @@ This is the first RTL change since the freeze, and it leaves every release's
 synthesized netlist the same. ``make assertions`` runs every bench case with
 the assertions evaluated on the RTL of releases 1.0, 1.1, 1.2 and 1.3, and
 fails on any assertion failure.
+
+Release 1.5's synthesized netlist must differ from release 1.3's by exactly
+the four registers of ``HOLD``, by instance name (``make eco2-registers``).
+The final netlist is compared after each used spare flop has been renamed
+from the register map of the ECO stage: register by register with the
+patched synthesized netlist, which proves the map and each spare's
+polarity, and with the patched RTL as a placed netlist is
+(``make eco2-equiv-map``).
