@@ -167,7 +167,7 @@ handoff-views: $(VIEW_FILES) $(VIEWS_DIR)/$(DESIGN).lef $(PNR_DIR)/$(DESIGN).gds
 # and the final layout again for wires in the keep-out and above M7.
 CHECK_STAGES := floorplan place $(if $(SPARES),spare)
 CHECK_FLOORPLAN = for stage in $(CHECK_STAGES); do \
-  FLOW_DIR=$(CURDIR)/flow CHECK_DEF=$(PNR_DIR)/$$stage.def CHECK_STAGE=$$stage \
+  FLOW_DIR=$(CURDIR)/flow CHECK_DEF=$(PNR_DIR)/$$stage.def CHECK_STAGE=$$stage $(SPARE_USE_ENV) \
   openroad -threads 8 -no_splash -exit scripts/check_floorplan.tcl || status=1; done; exit $${status:-0}
 
 # A rule that fails passes the target only while signoff/pending lists it as floorplan_RULE with its reason.

@@ -4,6 +4,14 @@ CHECKS_NETLIST ?= build/synth/hopak_mmt.synth.v
 CHECKS_SDC := constraints/func.sdc
 CHECKS_CORNERS := ss tt ff
 CHECKS_OPENROAD = openroad -no_splash -threads 1 -exit
+CHECKS_SPEF ?= $(CHECKS_PNR_DIR)/hopak_mmt.spef
+
+# USED SPARES
+# A metal ECO's layout lists the spares it bound and the registers on its spare flops. Both stay empty for releases
+# 1.0 to 1.4, whose checks then skip every spare.
+SPARE_BINDING ?=
+REGISTER_MAP ?=
+SPARE_USE_ENV = SPARE_BINDING=$(SPARE_BINDING) REGISTER_MAP=$(REGISTER_MAP)
 
 CLOCK_STAGE ?= cts
 CROSSING_STAGE ?= final
@@ -12,7 +20,7 @@ SCAN_STAGE ?= final
 
 .PHONY: checks checks-bad check-slvt check-slvt-final check-slvt-bad check-clocks check-clocks-bad crossing-report \
   check-keepout check-keepout-bad check-scan check-scan-bad check-scan-lockup-bad check-views check-views-bad \
-  check-fft-done check-fft-done-bad
+  check-fft-done check-fft-done-bad clock-leaves
 
 # ALL CHECKS
 # In sequence, because the clock check already runs its corners side by side.
@@ -37,18 +45,23 @@ check-slvt-bad:
 
 # CLOCK TREE AND CROSSINGS
 # One session a corner, three at a time on one thread each. A generated clock's
-# latency mixes corners when several are loaded in one session. Arguments: stage,
-# corners, output folder, case file.
-define clock_run
-	@test -r $(CHECKS_PNR_DIR)/$(1).def || { echo "clock check: no $(CHECKS_PNR_DIR)/$(1).def"; exit 1; }
-	@rm -rf $(3) && mkdir -p $(3)
-	@for corner in $(2); do \
-	  ( FLOW_DIR=$(CURDIR)/flow CHECK_DEF=$(CHECKS_PNR_DIR)/$(1).def CHECK_CORNER=$$corner CHECK_SDC=$(CHECKS_SDC) CHECK_REPORT=$(3)/$$corner \
-	    CHECK_SPEF=$(if $(filter final,$(1)),$(CHECKS_PNR_DIR)/hopak_mmt.spef) CHECK_CASE=$(4) \
-	    timeout 1800 $(CHECKS_OPENROAD) scripts/check_clocks.tcl > $(3)/$$corner.log 2>&1; \
-	    echo $$? > $(3)/$$corner.status ) & \
+# latency mixes corners when several are loaded in one session. Arguments: DEF,
+# SPEF or empty, corners, output folder, case file, binding and register map as
+# environment, and anything to write each sink's arrival. The binding is empty
+# unless given, because a make called with one exports it.
+define clock_sessions
+	@test -r $(1) || { echo "clock check: no $(1)"; exit 1; }
+	@rm -rf $(4) && mkdir -p $(4)
+	@for corner in $(3); do \
+	  ( FLOW_DIR=$(CURDIR)/flow CHECK_DEF=$(1) CHECK_CORNER=$$corner CHECK_SDC=$(CHECKS_SDC) CHECK_REPORT=$(4)/$$corner \
+	    CHECK_SPEF=$(2) CHECK_CASE=$(5) SPARE_BINDING= REGISTER_MAP= $(6) $(if $(7),CHECK_ARRIVALS=$(4)/$$corner.arrivals) \
+	    timeout 1800 $(CHECKS_OPENROAD) scripts/check_clocks.tcl > $(4)/$$corner.log 2>&1; \
+	    echo $$? > $(4)/$$corner.status ) & \
 	done; wait
 endef
+
+# Arguments: stage, corners, output folder, case file.
+clock_run = $(call clock_sessions,$(CHECKS_PNR_DIR)/$(1).def,$(if $(filter final,$(1)),$(CHECKS_SPEF)),$(2),$(3),$(4),$(SPARE_USE_ENV))
 
 clock_verdict = for corner in $(2); do \
   sed -n '/^clock tree at/,$$p' $(1)/$$corner.log | grep -v '^PASS'; \
@@ -89,6 +102,28 @@ check-clocks-bad: $(CHECKS_PNR_DIR)/cts.odb
 	  grep -q "^FAIL $$rule:" $(CHECKS_DIR)/clocks/bad/ss.log || { echo "check-clocks missed $$rule"; exit 1; }; done
 	@echo "check-clocks failed the bad case as expected"
 
+# CLOCK ARRIVALS BEFORE AND AFTER A METAL ECO
+# The clock check on the layout before the ECO and on the one after, each sink's arrival written out, and a listing of
+# the leaf nets that feed used spare flops and of the crossing registers at every corner. The layout before is
+# release 1.4's final one unless LEAVES_BEFORE_DEF names another.
+LEAVES_BEFORE_DEF ?= $(SPARE_PNR)/final.def
+LEAVES_BEFORE_SPEF ?= $(SPARE_PNR)/hopak_mmt.spef
+LEAVES_AFTER_DEF ?=
+LEAVES_AFTER_SPEF ?=
+LEAVES_DIR = $(CHECKS_DIR)/clock_leaves
+
+clock-leaves:
+	@test -n "$(LEAVES_AFTER_DEF)" && test -n "$(SPARE_BINDING)" && test -n "$(REGISTER_MAP)" \
+	  || { echo "clock-leaves: set LEAVES_AFTER_DEF, SPARE_BINDING and REGISTER_MAP"; exit 1; }
+	$(call clock_sessions,$(LEAVES_BEFORE_DEF),$(LEAVES_BEFORE_SPEF),$(CHECKS_CORNERS),$(LEAVES_DIR)/before,,,arrivals)
+	$(call clock_sessions,$(LEAVES_AFTER_DEF),$(LEAVES_AFTER_SPEF),$(CHECKS_CORNERS),$(LEAVES_DIR)/after,,$(SPARE_USE_ENV),arrivals)
+	@python3 scripts/clock_leaves.py --before $(LEAVES_DIR)/before --after $(LEAVES_DIR)/after --corners $(CHECKS_CORNERS) \
+	  --binding $(SPARE_BINDING) --register-map $(REGISTER_MAP) > $(LEAVES_DIR)/clock_leaves.rst \
+	  || { rm -f $(LEAVES_DIR)/clock_leaves.rst; exit 1; }
+	@for side in before after; do for corner in $(CHECKS_CORNERS); do \
+	  echo "$$side: $$(tail -1 $(LEAVES_DIR)/$$side/$$corner.txt)"; done; done
+	@echo "clock-leaves: $(LEAVES_DIR)/clock_leaves.rst"
+
 # KEEP-OUT
 keepout_run = FLOW_DIR=$(CURDIR)/flow CHECK_DEF=$(CHECKS_PNR_DIR)/$(1).def CHECK_CASE=$(2) $(CHECKS_OPENROAD) scripts/check_keepout.tcl
 
@@ -113,7 +148,8 @@ check-keepout-bad: $(CHECKS_PNR_DIR)/$(KEEPOUT_STAGE).odb
 define scan_trace
 	@test -r $(CHECKS_PNR_DIR)/$(1).def || { echo "check-scan: no $(CHECKS_PNR_DIR)/$(1).def"; exit 1; }
 	@rm -rf $(2) && mkdir -p $(2)
-	@FLOW_DIR=$(CURDIR)/flow SCAN_DEF=$(CHECKS_PNR_DIR)/$(1).def SCAN_OUT=$(2) CHECK_CASE=$(3) $(CHECKS_OPENROAD) scripts/scan_chains.tcl \
+	@FLOW_DIR=$(CURDIR)/flow SCAN_DEF=$(CHECKS_PNR_DIR)/$(1).def SCAN_OUT=$(2) CHECK_CASE=$(3) $(SPARE_USE_ENV) \
+	  $(CHECKS_OPENROAD) scripts/scan_chains.tcl \
 	  > $(2)/trace.log 2>&1 || { grep -E '^(FAIL|Error)' $(2)/trace.log || tail -3 $(2)/trace.log; exit 1; }
 	@grep '^chain' $(2)/trace.log
 endef

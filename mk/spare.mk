@@ -112,3 +112,97 @@ spare-signoff: spare-design
 # The final netlist, with the spares and the trees, against release 1.3's RTL.
 spare-equiv-final: spare-layout
 	@$(LP_SUBMAKE) EQUIV_DIR=$(SPARE_DIR)/equivalence_final equiv-placed PLACED_NETLIST=$(SPARE_PNR)/$(DESIGN).final.v
+
+# USED SPARES ON A TEST LAYOUT
+# Until a metal ECO's layout exists, the checks of used spares run on a copy of release 1.4's final DEF in which
+# tests/cases/spare_use_layout.py binds four spare flops and a gate and writes their binding and register map. The
+# new connections have no wires, so the copy is timed with estimated parasitics, and so is release 1.4's layout where
+# the two are compared.
+SPARE_USE_DIR := $(BUILD)/spare_use
+SPARE_USE_PNR := $(SPARE_USE_DIR)/pnr
+SPARE_USE_BINDING := $(SPARE_USE_PNR)/reports/spare_binding.txt
+SPARE_USE_REGISTERS := $(SPARE_USE_PNR)/reports/register_map.txt
+SPARE_USE_BAD := $(SPARE_USE_DIR)/checks/bad
+SPARE_USE_CLOCK_CASE := tests/cases/register_map_clock_bad.py
+SPARE_USE_CHAIN_CASE := tests/cases/register_map_chain_bad.py
+SPARE_USE_MAKE = $(MAKE) --no-print-directory -o $(SPARE_USE_PNR)/final.odb CHECKS_PNR_DIR=$(SPARE_USE_PNR) \
+  CHECKS_DIR=$(SPARE_USE_DIR)/checks CHECKS_SPEF= SPARE_BINDING=$(SPARE_USE_BINDING) REGISTER_MAP=$(SPARE_USE_REGISTERS)
+# Arguments: register map, log.
+spare_use_floorplan = FLOW_DIR=$(CURDIR)/flow CHECK_DEF=$(SPARE_USE_PNR)/final.def CHECK_STAGE=final \
+  SPARE_BINDING=$(SPARE_USE_BINDING) REGISTER_MAP=$(1) $(CHECKS_OPENROAD) scripts/check_floorplan.tcl > $(2) 2>&1
+
+.PHONY: spare-use-layout spare-use-checks spare-use-leaves spare-use-clocks-bad spare-use-chains-bad spare-use-inputs-bad
+
+spare-use-layout: $(SPARE_USE_PNR)/final.def
+
+$(SPARE_USE_PNR)/final.def: tests/cases/spare_use_layout.py $(SPARE_PNR)/final.def $(SPARE_MAP)
+	@rm -rf $(SPARE_USE_PNR)
+	python3 tests/cases/spare_use_layout.py $(SPARE_PNR)/final.def $(SPARE_MAP) $(SPARE_USE_PNR)
+
+# The clock check and crossing report at every corner, the final floorplan check with its chain check, and the scan
+# chains with their shift simulation.
+spare-use-checks: spare-use-layout
+	@$(SPARE_USE_MAKE) crossing-report check-scan
+	@$(call clock_verdict,$(SPARE_USE_DIR)/checks/clocks/final,$(CHECKS_CORNERS))
+	@$(call spare_use_floorplan,$(SPARE_USE_REGISTERS),$(SPARE_USE_DIR)/checks/floorplan_final.log); status=$$?; \
+	  grep -E '^(PASS|FAIL|check_floorplan)' $(SPARE_USE_DIR)/checks/floorplan_final.log \
+	  || tail -3 $(SPARE_USE_DIR)/checks/floorplan_final.log; exit $$status
+
+spare-use-leaves: spare-use-layout
+	@$(SPARE_USE_MAKE) clock-leaves LEAVES_BEFORE_SPEF= LEAVES_AFTER_DEF=$(SPARE_USE_PNR)/final.def
+
+# A tied spare flop mapped as a register and a register mapped to the wrong domain, at the slow corner.
+spare-use-clocks-bad: spare-use-layout
+	@python3 $(SPARE_USE_CLOCK_CASE) $(SPARE_USE_BINDING) $(SPARE_USE_REGISTERS) $(SPARE_USE_BAD)
+	$(call clock_sessions,$(SPARE_USE_PNR)/final.def,,ss,$(SPARE_USE_BAD)/clocks,,SPARE_BINDING=$(SPARE_USE_BAD)/spare_binding.txt \
+	  REGISTER_MAP=$(SPARE_USE_BAD)/register_map.txt)
+	@if ( $(call clock_verdict,$(SPARE_USE_BAD)/clocks,ss) ) > /dev/null; then \
+	  echo "spare-use-clocks-bad: the clock check passed the bad case"; exit 1; fi
+	@grep -q '^check_clocks ss:' $(SPARE_USE_BAD)/clocks/ss.log || { echo "spare-use-clocks-bad: the run did not finish"; exit 1; }
+	@grep '^FAIL' $(SPARE_USE_BAD)/clocks/ss.log
+	@sed -n 's/^# expect: //p' $(SPARE_USE_CLOCK_CASE) | while read -r fault; do \
+	  grep '^FAIL spare_registers:' $(SPARE_USE_BAD)/clocks/ss.log | grep -qF "$$fault" \
+	    || { echo "spare-use-clocks-bad: no spare_registers fault '$$fault'"; exit 1; }; done
+	@echo "spare-use-clocks-bad: the clock check failed the bad case as expected"
+
+# An unscanned spare flop left out of the register map and a chained flop listed in it must fail the chain check,
+# and the chained one the trace of the chains too.
+spare-use-chains-bad: spare-use-layout
+	@mkdir -p $(SPARE_USE_BAD)
+	@python3 $(SPARE_USE_CHAIN_CASE) $(SPARE_USE_REGISTERS) $(SPARE_USE_BAD)/register_map_chain.txt
+	@if $(call spare_use_floorplan,$(SPARE_USE_BAD)/register_map_chain.txt,$(SPARE_USE_BAD)/floorplan_chain.log); then \
+	  echo "spare-use-chains-bad: the chain check passed the bad case"; exit 1; fi
+	@grep -q '^check_floorplan final:' $(SPARE_USE_BAD)/floorplan_chain.log \
+	  || { tail -3 $(SPARE_USE_BAD)/floorplan_chain.log; echo "spare-use-chains-bad: the run did not finish"; exit 1; }
+	@grep '^FAIL' $(SPARE_USE_BAD)/floorplan_chain.log
+	@sed -n 's/^# expect: //p' $(SPARE_USE_CHAIN_CASE) | while read -r fault; do \
+	  grep '^FAIL scan_register_map:' $(SPARE_USE_BAD)/floorplan_chain.log | grep -qF "$$fault" \
+	    || { echo "spare-use-chains-bad: no scan_register_map fault '$$fault'"; exit 1; }; done
+	@if FLOW_DIR=$(CURDIR)/flow SCAN_DEF=$(SPARE_USE_PNR)/final.def SCAN_OUT=$(SPARE_USE_BAD)/scan \
+	  SPARE_BINDING=$(SPARE_USE_BINDING) REGISTER_MAP=$(SPARE_USE_BAD)/register_map_chain.txt \
+	  $(CHECKS_OPENROAD) scripts/scan_chains.tcl > $(SPARE_USE_BAD)/scan_chain.log 2>&1; then \
+	  echo "spare-use-chains-bad: the chain trace passed the bad case"; exit 1; fi
+	@grep '^FAIL scan_trace: .*u_solver.update on .* is in a chain' $(SPARE_USE_BAD)/scan_chain.log \
+	  || { tail -3 $(SPARE_USE_BAD)/scan_chain.log; echo "spare-use-chains-bad: the trace did not name the chained register"; exit 1; }
+	@echo "spare-use-chains-bad: the chain check and the trace failed the bad case as expected"
+
+# A register map with a line of six fields must stop the chain check, and a listing whose arrivals of one corner end
+# early must stop as well.
+SPARE_USE_UNREAD_CASE := tests/cases/register_map_unread.txt
+SPARE_USE_CUT_CASE := tests/cases/arrivals_cut.py
+
+spare-use-inputs-bad: spare-use-layout
+	@mkdir -p $(SPARE_USE_BAD)
+	@if $(call spare_use_floorplan,$(SPARE_USE_UNREAD_CASE),$(SPARE_USE_BAD)/floorplan_unread.log); then \
+	  echo "spare-use-inputs-bad: the chain check read the malformed register map"; exit 1; fi
+	@grep 'spare use: .* line 3 not read' $(SPARE_USE_BAD)/floorplan_unread.log \
+	  || { tail -3 $(SPARE_USE_BAD)/floorplan_unread.log; echo "spare-use-inputs-bad: no message on the malformed line"; exit 1; }
+	@test -r $(SPARE_USE_DIR)/checks/clock_leaves/after/ss.arrivals || { echo "spare-use-inputs-bad: run make spare-use-leaves first"; exit 1; }
+	@python3 $(SPARE_USE_CUT_CASE) $(SPARE_USE_DIR)/checks/clock_leaves/after ss $(SPARE_USE_BAD)/arrivals_cut
+	@if python3 scripts/clock_leaves.py --before $(SPARE_USE_DIR)/checks/clock_leaves/before --after $(SPARE_USE_BAD)/arrivals_cut \
+	  --corners $(CHECKS_CORNERS) --binding $(SPARE_USE_BINDING) --register-map $(SPARE_USE_REGISTERS) \
+	  > $(SPARE_USE_BAD)/arrivals_cut.rst 2> $(SPARE_USE_BAD)/arrivals_cut.log; then \
+	  echo "spare-use-inputs-bad: the listing took the cut arrivals"; exit 1; fi
+	@expected=$$(sed -n 's/^# expect: //p' $(SPARE_USE_CUT_CASE)); grep -F "$$expected" $(SPARE_USE_BAD)/arrivals_cut.log \
+	  || { cat $(SPARE_USE_BAD)/arrivals_cut.log; echo "spare-use-inputs-bad: the listing did not say '$$expected'"; exit 1; }
+	@echo "spare-use-inputs-bad: both inputs were refused as expected"

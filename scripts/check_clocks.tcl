@@ -1,4 +1,5 @@
 source [file join $::env(FLOW_DIR) settings.tcl]
+source [file join [file dirname [info script]] spare_use.tcl]
 
 # LIMITS
 # Insertion delay and skew in ps, from the specification. hclk has a skew limit only.
@@ -11,6 +12,12 @@ set domains {clk_adc clk_d2 clk_d4 hclk}
 set crossings {
   clk_adc clk_d2 1 clk_d2 clk_adc 1 clk_adc clk_d4 1 clk_d4 clk_adc 1
   clk_d2 clk_d4 0 clk_d4 clk_d2 0
+}
+# With a register map the configuration crossing is listed as well, because the ECO's held-bus bit joins it, and so
+# it is in a run for the record before and after an ECO. Its bound ignores clock latency, so neither its edges nor
+# its skew are compared.
+if {[dict size $register_map] > 0 || ([info exists ::env(CHECK_ARRIVALS)] && $::env(CHECK_ARRIVALS) ne "")} {
+  lappend crossings hclk clk_d2 0
 }
 
 set corner $::env(CHECK_CORNER)
@@ -107,11 +114,16 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 # rising edge. Clock gates are part of the tree, not sinks.
 set sinks {}
 set spares 0
+set used_flops {}
 foreach pin [all_registers -clock_pins] {
-  if {[string match $spare(prefix)* [get_full_name [get_cells -of_objects $pin]]]} {
+  set cell_name [get_full_name [get_cells -of_objects $pin]]
+  if {[unused_spare $cell_name]} {
     incr spares
   } else {
     lappend sinks $pin
+  }
+  if {[dict exists $spare_binding $cell_name]} {
+    dict set used_flops $cell_name [get_full_name $pin]
   }
 }
 foreach inst [get_cells -quiet -filter "ref_name =~ fakeram7_*" *] {
@@ -144,11 +156,14 @@ proc gated_sink {pin} {
 set latency {}
 set unread {}
 set gated {}
+set sink_nets {}
 foreach pin $sinks {
   if {[regexp {^ICG} [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
   }
   set name [get_full_name $pin]
+  set net [get_nets -quiet -of_objects $pin]
+  dict set sink_nets $name [expr {[llength $net] ? [get_full_name $net] : "-"}]
   if {[gated_sink $pin]} {
     dict set gated $name 1
   }
@@ -180,7 +195,7 @@ proc clock_latencies {clock names} {
 # INSERTION DELAY AND SKEW
 say "\nclock tree at $corner: [file tail $def_file], parasitics $parasitics, late arrivals in ps"
 result clock_arrivals [expr {[llength $unread] == 0}] \
-  "[llength $unread] sinks without a clock arrival[expr {[llength $unread] ? ": [lrange $unread 0 2]" : ""}], $spares spare flops not judged"
+  "[llength $unread] sinks without a clock arrival[expr {[llength $unread] ? ": [lrange $unread 0 2]" : ""}], $spares spare flops not judged[expr {[dict size $spare_binding] ? ", [dict size $used_flops] used spare flops judged" : ""}]"
 say [format "%-8s %6s %6s %8s %8s %8s %8s %8s" clock sinks gated min max limit skew limit]
 set figures {}
 foreach clock $domains {
@@ -208,6 +223,49 @@ dict for {clock entry} $figures {
     result "insertion $clock" [expr {$high <= $limit}] [format "%.1f ps at most, limit %d ps, %d sinks" $high $limit $count]
   }
   result "skew $clock" [expr {$skew <= $skew_limit}] [format "%.1f ps, limit %d ps" $skew $skew_limit]
+}
+
+# REGISTERS ON SPARE FLOPS
+# Every flop that the ECO bound implements a register of the map, clocked from an ungated leaf by that register's
+# domain alone.
+set register_rows {}
+if {[dict size $used_flops] > 0 || [dict size $register_map] > 0} {
+  set faults {}
+  dict for {instance entry} $register_map {
+    lassign $entry register output domain
+    if {![dict exists $used_flops $instance]} {
+      lappend faults "$register on $instance, which is no bound flop"
+      lappend register_rows [list $register $instance $output $domain none "" -]
+      continue
+    }
+    set pin [dict get $used_flops $instance]
+    set clocks [expr {[dict exists $latency $pin] ? [dict keys [dict get $latency $pin]] : {}}]
+    if {[llength $clocks] == 0} {
+      lappend faults "$register on $instance without a clock"
+    } elseif {$clocks ne [list $domain]} {
+      lappend faults "$register on $instance clocked by [join $clocks ,], not $domain"
+    }
+    if {[dict exists $gated $pin]} {
+      lappend faults "$register on $instance behind a clock gate"
+    }
+    set arrival [expr {[dict exists $latency $pin $domain] ? [dict get $latency $pin $domain] : ""}]
+    lappend register_rows [list $register $instance $output $domain [expr {[llength $clocks] ? [join $clocks ,] : "none"}] \
+      $arrival [expr {[dict exists $sink_nets $pin] ? [dict get $sink_nets $pin] : "-"}]]
+  }
+  dict for {instance pin} $used_flops {
+    if {![dict exists $register_map $instance]} {
+      lappend faults "$instance bound but in no register map entry"
+    }
+  }
+  say "\nregisters on spare flops at $corner: clock arrival in ps"
+  say [format "%-34s %-18s %-9s %-8s %-8s %8s  %s" register spare output domain clock arrival leaf]
+  foreach row $register_rows {
+    lassign $row register instance output domain clocks arrival net
+    say [format "%-34s %-18s %-9s %-8s %-8s %8s  %s" $register $instance $output $domain $clocks \
+      [expr {$arrival eq "" ? "-" : [format "%.1f" $arrival]}] $net]
+  }
+  result spare_registers [expr {[llength $faults] == 0}] \
+    "[dict size $register_map] registers mapped, [dict size $used_flops] spare flops bound, [llength $faults] faults[expr {[llength $faults] ? ": [join [lrange $faults 0 3] {; }]" : ""}]"
 }
 
 # CROSSING PATHS
@@ -246,11 +304,15 @@ proc through_lockup {path} {
 # Paths from the launch clock's register that the first edge after launch captures.
 proc single_cycle {from to} {
   set steps {clk_adc 2 clk_d2 4 clk_d4 8}
+  if {![dict exists $steps $from] || ![dict exists $steps $to]} {
+    return ""
+  }
   return [expr {min([dict get $steps $from], [dict get $steps $to])}]
 }
 
 set rows {}
 set summary {}
+set crossing_roles {}
 foreach {from to judged} $crossings {
   set paths {}
   set data_pins {}
@@ -270,7 +332,7 @@ foreach {from to judged} $crossings {
       }
       set cycles [expr {$capture_step - $launch_step}]
       set expected [expr {$role eq "setup" ? [single_cycle $from $to] : 0}]
-      if {$cycles != $expected} {
+      if {[single_cycle $from $to] ne "" && $cycles != $expected} {
         lappend exception [format "%s edge %+.1f ps off single-cycle" $role [expr {($cycles - $expected) * $grid}]]
       }
       dict set paths $endpoint $role [list [ps [$end slack]] $launch_pin $capture_pin $exception]
@@ -319,12 +381,20 @@ foreach {from to judged} $crossings {
   }
   set launch [clock_latencies $from [dict keys $launch_pins]]
   set capture [clock_latencies $to [dict keys $capture_pins]]
+  foreach {role role_pins} [list launch $launch_pins capture $capture_pins] {
+    foreach pin [dict keys $role_pins] {
+      dict lappend crossing_roles $pin "$from->$to:$role"
+    }
+  }
   if {[dict size $paths] == 0} {
     dict set summary "$from $to" [list 0 {} {} {} {} {} $judged 0]
     continue
   }
   set skew [expr {max([tcl::mathfunc::max {*}$launch] - [tcl::mathfunc::min {*}$capture], \
                       [tcl::mathfunc::max {*}$capture] - [tcl::mathfunc::min {*}$launch])}]
+  if {[single_cycle $from $to] eq ""} {
+    set skew ""
+  }
   dict set summary "$from $to" [list [dict size $paths] \
     [expr {[llength $setup_slacks] ? [tcl::mathfunc::min {*}$setup_slacks] : ""}] \
     [expr {[llength $hold_slacks] ? [tcl::mathfunc::min {*}$hold_slacks] : ""}] \
@@ -397,6 +467,66 @@ dict for {latch entry} $lockup_rows {
     [number [dict get $entry hold]] [dict get $entry endpoint]]
 }
 
+# PATHS OF THE REGISTERS ON SPARE FLOPS
+# Worst setup and hold slack of the paths that leave and enter each mapped register, by pair of clocks.
+proc register_paths {direction pin} {
+  set groups {}
+  foreach role {setup hold} delay {max min} {
+    foreach end [find_timing_paths $direction $pin -path_delay $delay -group_path_count 10000 -endpoint_path_count 1] {
+      set clocks {}
+      foreach side {startpoint_clock endpoint_clock} {
+        set clock [get_property $end $side]
+        lappend clocks [expr {$clock in {"" NULL} ? "none" : [get_name $clock]}]
+      }
+      set pair [join $clocks ->]
+      dict set groups $pair endpoints [get_full_name [$end pin]] 1
+      set slack [ps [$end slack]]
+      if {![dict exists $groups $pair $role] || $slack < [dict get $groups $pair $role]} {
+        dict set groups $pair $role $slack
+      }
+      if {[$end is_path_delay]} {
+        dict set groups $pair exception "max or min delay"
+      }
+    }
+  }
+  return $groups
+}
+
+set register_path_rows {}
+foreach row $register_rows {
+  lassign $row register instance
+  if {![dict exists $used_flops $instance]} {
+    continue
+  }
+  set clock_pin [get_pins [dict get $used_flops $instance]]
+  set data_pin [get_pins -quiet $instance/D]
+  foreach {direction pin} [list from $clock_pin to $data_pin] {
+    if {[llength $pin] == 0} {
+      continue
+    }
+    dict for {pair entry} [register_paths -$direction $pin] {
+      set exception [expr {[dict exists $entry exception] ? [list [dict get $entry exception]] : {}}]
+      foreach role {setup hold} {
+        if {![dict exists $entry $role]} {
+          dict set entry $role ""
+          lappend exception "no $role check"
+        }
+      }
+      lappend register_path_rows [list $register [expr {$direction eq "from" ? "out" : "in"}] $pair \
+        [dict size [dict get $entry endpoints]] [dict get $entry setup] [dict get $entry hold] \
+        [expr {[llength $exception] ? [join $exception ", "] : "none"}]]
+    }
+  }
+}
+if {[llength $register_rows] > 0} {
+  say "\npaths of the registers on spare flops at $corner: worst slack in ps"
+  say [format "%-34s %-4s %-16s %9s %8s %8s  %s" register side clocks endpoints setup hold exception]
+  foreach row $register_path_rows {
+    lassign $row register side pair count setup hold exception
+    say [format "%-34s %-4s %-16s %9d %8s %8s  %s" $register $side $pair $count [number $setup] [number $hold] $exception]
+  }
+}
+
 # REPORT SECTION
 set channel [open $report.rst w]
 set title "Corner $corner"
@@ -426,6 +556,22 @@ dict for {latch entry} $lockup_rows {
   puts $channel [format "  %-18s %-18s %8s %8s  %-60s %s" $latch [dict get $entry clocks] [number [dict get $entry setup]] \
     [number [dict get $entry hold]] [dict get $entry endpoint] [expr {$exception eq "" ? "none" : $exception}]]
 }
+if {[llength $register_rows] > 0} {
+  puts $channel "\nRegisters that the ECO placed on spare flops, with the clock arrival at each and the worst slack of the"
+  puts $channel "paths that leave (out) and enter (in) it:\n"
+  puts $channel "::\n"
+  puts $channel [format "  %-34s %-18s %-9s %-8s %-8s %8s  %s" register spare output domain clock arrival leaf]
+  foreach row $register_rows {
+    lassign $row register instance output domain clocks arrival net
+    puts $channel [format "  %-34s %-18s %-9s %-8s %-8s %8s  %s" $register $instance $output $domain $clocks [number $arrival] $net]
+  }
+  puts $channel ""
+  puts $channel [format "  %-34s %-4s %-16s %9s %8s %8s  %s" register side clocks endpoints setup hold exception]
+  foreach row $register_path_rows {
+    lassign $row register side pair count setup hold exception
+    puts $channel [format "  %-34s %-4s %-16s %9d %8s %8s  %s" $register $side $pair $count [number $setup] [number $hold] $exception]
+  }
+}
 dict for {pair paths} $rows {
   lassign $pair from to
   set heading "$from to $to at $corner"
@@ -450,6 +596,27 @@ dict for {pair paths} $rows {
   }
 }
 close $channel
+
+# ARRIVALS FOR THE RECORD
+# Every sink with its clock net and the crossings it takes part in, for the listing before and after an ECO.
+if {[info exists ::env(CHECK_ARRIVALS)] && $::env(CHECK_ARRIVALS) ne ""} {
+  set channel [open $::env(CHECK_ARRIVALS) w]
+  puts $channel "# sink, clock, late arrival in ps, clock net, crossings"
+  set written 0
+  foreach name [concat [dict keys $latency] $unread] {
+    set roles [expr {[dict exists $crossing_roles $name] ? [join [dict get $crossing_roles $name] ,] : "-"}]
+    if {[dict exists $latency $name]} {
+      dict for {clock arrival} [dict get $latency $name] {
+        puts $channel [format "sink %s %s %.1f %s %s" $name $clock $arrival [dict get $sink_nets $name] $roles]
+      }
+    } else {
+      puts $channel [format "sink %s - - %s %s" $name [dict get $sink_nets $name] $roles]
+    }
+    incr written
+  }
+  puts $channel "end $corner [file tail $def_file] $written sinks"
+  close $channel
+}
 
 say "check_clocks $corner: $failed failed"
 set channel [open $report.txt w]

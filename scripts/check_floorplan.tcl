@@ -1,4 +1,5 @@
 source [file join $::env(FLOW_DIR) settings.tcl]
+source [file join [file dirname [info script]] spare_use.tcl]
 
 # TARGETS
 set target_utilization 53.0
@@ -435,7 +436,7 @@ if {$stage ne "floorplan"} {
   set inside {}
   set spares 0
   foreach inst [$block getInsts] {
-    if {[regexp $scan_flop [[$inst getMaster] getName]] && [string match $spare(prefix)* [$inst getName]]} {
+    if {[regexp $scan_flop [[$inst getMaster] getName]] && [unused_spare [$inst getName]]} {
       incr spares
     } elseif {[regexp $scan_flop [[$inst getMaster] getName]]} {
       dict set flops $inst 1
@@ -445,6 +446,7 @@ if {$stage ne "floorplan"} {
     }
   }
   result scan_exclusions [expr {[llength $inside] == 0}] "[llength $inside] scan flops in the clock and reset unit"
+  set judged_flops $flops
 
   set lengths {}
   set problems {}
@@ -530,6 +532,34 @@ if {$stage ne "floorplan"} {
     "$lockups_seen lockup latches, [llength $lockup_problems] faults [lrange $lockup_problems 0 3]"
   result scan_outputs [expr {[llength $ungated] == 0}] \
     "[expr {$chain_count - [llength $ungated]}] of $chain_count scan outputs behind an AND with $scan(enable_port)[expr {[llength $ungated] ? ", not chains $ungated" : ""}]"
+  # The register map names the flops that stay out of the chains, and no others.
+  if {[dict size $spare_binding] > 0} {
+    set unlisted {}
+    set unscanned {}
+    set listed_out 0
+    foreach flop [dict keys $flops] {
+      if {[dict exists $register_map [$flop getName]]} {
+        dict unset flops $flop
+        dict set unscanned $flop 1
+        incr listed_out
+      } else {
+        lappend unlisted [$flop getName]
+      }
+    }
+    set map_faults {}
+    dict for {instance entry} $register_map {
+      set inst [$block findInst $instance]
+      if {$inst eq "NULL" || ![regexp $scan_flop [[$inst getMaster] getName]]} {
+        lappend map_faults "[lindex $entry 0] on $instance, which is no scan flop of the layout"
+      } elseif {[dict exists $judged_flops $inst] && ![dict exists $flops $inst] && ![dict exists $unscanned $inst]} {
+        lappend map_faults "[lindex $entry 0] on $instance, which is in a chain"
+      } elseif {![dict exists $spare_binding $instance]} {
+        lappend map_faults "[lindex $entry 0] on $instance, which the binding does not list"
+      }
+    }
+    result scan_register_map [expr {[llength $map_faults] == 0 && [llength $unlisted] == 0}] \
+      "$listed_out of [dict size $register_map] listed registers out of the chains, [llength $unlisted] unscanned flops not listed[expr {[llength $unlisted] ? " ([lrange $unlisted 0 3])" : ""}], [llength $map_faults] faults [lrange $map_faults 0 3]"
+  }
   set left [llength [dict keys $flops]]
   result scan_chains [expr {[llength $problems] == 0 && $left == 0}] \
     "$stitched flops stitched, $left left out, $spares spare flops not judged, [llength $problems] faults [lrange $problems 0 3]"

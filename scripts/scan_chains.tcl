@@ -1,4 +1,5 @@
 source [file join $::env(FLOW_DIR) settings.tcl]
+source [file join [file dirname [info script]] spare_use.tcl]
 
 set out_dir $::env(SCAN_OUT)
 file mkdir $out_dir
@@ -125,6 +126,13 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
   lappend lockups $latches
   lappend inverts $parity
   puts [format "chain %2d: %5d flops, %d lockup latches, %s" $chain $length $latches [expr {$parity ? "inverting" : "not inverting"}]]
+}
+# The registers of the ECO's register map are not scanned.
+dict for {instance entry} $register_map {
+  set inst [$block findInst $instance]
+  if {$inst ne "NULL" && [dict exists $seen $inst]} {
+    lappend problems "[lindex $entry 0] on $instance is in a chain"
+  }
 }
 if {[llength $problems] > 0} {
   puts "FAIL scan_trace: [join $problems {; }]"
