@@ -649,6 +649,78 @@ def read_chains(path):
     return chains
 
 
+# REPORTS OF THE ECO STAGE
+def report_lines(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        if line.strip() and not line.startswith("#"):
+            yield number, line.strip()
+
+
+def read_binding(path):
+    pattern = re.compile(r"^cell (\S+) (\S+) (\S+) (\S+)$")
+    binding = {}
+    cells = set()
+    for number, line in report_lines(path):
+        match = pattern.match(line)
+        if not match:
+            raise InputError(f"{path}:{number}: unread line: {line}")
+        cell, master, spare, group = match.groups()
+        if spare in binding or cell in cells:
+            raise InputError(f"{path}:{number}: {spare if spare in binding else cell} listed twice")
+        binding[spare] = (cell, master, group)
+        cells.add(cell)
+    if not binding:
+        raise InputError(f"{path}: no cell listed")
+    return binding
+
+
+def read_registers(path):
+    pattern = re.compile(r"^register (\S+) (\S+) (same|inverted) (\S+)$")
+    registers = {}
+    for number, line in report_lines(path):
+        match = pattern.match(line)
+        if not match:
+            raise InputError(f"{path}:{number}: unread line: {line}")
+        register, spare, output, domain = match.groups()
+        if domain not in DOMAINS:
+            raise InputError(f"{path}:{number}: unknown domain {domain}")
+        if spare in registers:
+            raise InputError(f"{path}:{number}: {spare} listed twice")
+        registers[spare] = (register, output, domain)
+    return registers
+
+
+def read_base_map(path):
+    # Instance, cell and place of every spare in the sections Spares and Used spares of an earlier map.
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}")
+    spares = {}
+    section = None
+    for number, line in enumerate(lines, 1):
+        following = lines[number] if number < len(lines) else ""
+        if line and following and set(following) == {"-"} and len(following) == len(line):
+            section = line if line in ("Spares", "Used spares") else None
+            continue
+        words = line.split()
+        if section is None or not line.startswith("  ") or words[:1] in ([], ["instance"]):
+            continue
+        if len(words) < 5 or not SPARE_NAME.match(words[0]) or words[0] in spares:
+            raise InputError(f"{path}:{number}: unread line in {section}: {line.strip()}")
+        try:
+            spares[words[0]] = (words[1], float(words[3]), float(words[4]))
+        except ValueError:
+            raise InputError(f"{path}:{number}: unread place: {line.strip()}")
+    if not spares:
+        raise InputError(f"{path}: no spare listed")
+    return spares
+
+
 # RULES
 failed = []
 
@@ -705,11 +777,21 @@ def check(arguments, layout, masters, netlist):
     groups = read_groups(arguments.groups)
     chains = read_chains(arguments.scan_chains)
     spares, physical, function, macros = classify(layout, masters)
+    binding, registers, base = {}, {}, {}
+    if arguments.binding:
+        binding = read_binding(arguments.binding)
+        registers = read_registers(arguments.registers)
+        base = read_base_map(arguments.base_map)
+    used = {name for name in binding if name in spares}
+    kind = "unused spare" if binding else "spare"
 
     print(f"layout {arguments.layout}: {len(layout.components)} components, {len(layout.nets)} nets")
     print(f"counted: {len(function)} function cells, {len(macros)} macros, {len(spares)} spares, "
           + ", ".join(f"{count} {label}" for label, count in physical.items()))
     print(f"listed: {len(groups)} groups in {arguments.groups}, {len(chains)} scan chains in {arguments.scan_chains}")
+    if binding:
+        print(f"bound: {len(binding)} spares in {arguments.binding}, {len(registers)} registers in "
+              f"{arguments.registers}, {len(base)} spares in {arguments.base_map}")
 
     # GROUPS
     members = defaultdict(dict)
@@ -749,6 +831,23 @@ def check(arguments, layout, masters, netlist):
            f"{len(groups)} groups listed, {complete} complete, {len(spares)} spares, {len(outside)} outside a group"
            + (f": {examples(problems)}" if problems else ""))
 
+    # PLACES AGAINST THE BASE MAP
+    if binding:
+        moved = []
+        for name, component in sorted(spares.items()):
+            x, y = component.x / layout.dbu, component.y / layout.dbu
+            entry = base.get(name)
+            if entry is None:
+                moved.append(f"{name} not in the base map")
+            elif entry[0] != component.master:
+                moved.append(f"{name} is {component.master}, was {entry[0]}")
+            elif abs(x - entry[1]) + abs(y - entry[2]) > PLACE_TOLERANCE:
+                moved.append(f"{name} at ({x:.3f}, {y:.3f}), was at ({entry[1]:.3f}, {entry[2]:.3f})")
+        moved += [f"{name} missing" for name in sorted(set(base) - set(spares))]
+        result("spare_places", not moved,
+               f"{len(spares)} spares, {len(base)} in the base map, {len(moved)} moved, changed or missing"
+               + (f": {examples(moved)}" if moved else ""))
+
     # TIES AND LOADS
     ties_wrong, loaded = [], []
     inputs_judged = outputs_judged = 0
@@ -758,7 +857,9 @@ def check(arguments, layout, masters, netlist):
             net = f"{SPARE_PREFIX}{group}_{suffix}"
             tie = roles.get(role)
             if net not in layout.nets:
-                ties_wrong.append(f"no net {net}")
+                # An ECO can leave a tie net without loads, and the router may then drop it.
+                if not binding:
+                    ties_wrong.append(f"no net {net}")
                 continue
             if tie is None or netlist.drivers(net) != [(tie.name, TIE_OUTPUT)]:
                 ties_wrong.append(f"{net} driven by {examples(f'{i}/{p}' for i, p in netlist.drivers(net)) or 'nothing'}")
@@ -769,6 +870,8 @@ def check(arguments, layout, masters, netlist):
                 ties_wrong.append(f"{net} reaches {examples(strangers)}")
             tie_nets[net] = tie.name
         for role, component in roles.items():
+            if component.name in used:
+                continue
             for pin, entry in masters[component.master].pins.items():
                 if entry[1] in ("POWER", "GROUND"):
                     continue
@@ -784,10 +887,11 @@ def check(arguments, layout, masters, netlist):
                     if net is not None and len(layout.nets[net]) > 1:
                         loaded.append(f"{component.name}/{pin} drives {net}")
     result("spare_ties", not ties_wrong and inputs_judged > 0,
-           f"{inputs_judged} spare inputs, {len(ties_wrong)} off their own group's tie nets"
+           f"{inputs_judged} {kind} inputs, {len(ties_wrong)} off their own group's tie nets"
            + (f": {examples(ties_wrong)}" if ties_wrong else ""))
     result("spare_loads", not loaded and outputs_judged > 0,
-           f"{outputs_judged} spare outputs, {len(loaded)} with a load" + (f": {examples(loaded)}" if loaded else ""))
+           f"{outputs_judged} {kind} outputs, {len(loaded)} with a load"
+           + (f": {examples(loaded)}" if loaded else ""))
 
     # SCAN CHAINS AND CLOCK NETS
     chained = sorted({name for _, _, names in chains for name in names if name.startswith(SPARE_PREFIX)})
@@ -804,16 +908,33 @@ def check(arguments, layout, masters, netlist):
            f"{len(notes)} stops at pins other than buffers, gates and clock pins"
            + (f": {'; '.join(notes)}" if notes else ""))
     on_clock = sorted(f"{instance}/{pin} on {net}" for net in clock_nets for instance, pin in layout.nets[net]
-                      if instance in spares)
+                      if instance in spares and instance not in used)
     result("spare_clock", not on_clock and len(clock_nets) > 0,
-           f"{len(clock_nets)} clock nets, {len(on_clock)} spare pins on them"
+           f"{len(clock_nets)} clock nets, {len(on_clock)} {kind} pins on them"
            + (f": {examples(on_clock)}" if on_clock else ""))
 
+    if binding:
+        problems = check_binding(layout, masters, netlist, spares, binding, registers, trees, clock_nets)
+        flops = sum(1 for name in used if SCAN_FLOP.match(spares[name].master))
+        result("spare_binding", not problems,
+               f"{len(binding)} spares bound, {flops} of them flops, {len(registers)} registers, "
+               f"{len(problems)} fault{'' if len(problems) == 1 else 's'}"
+               + (f": {examples(problems)}" if problems else ""))
+        for problem in problems[:20]:
+            print(f"    {problem}")
+
     # COVERAGE
+    # With a binding, a group counts while it keeps one unused cell, and the reach of each cell type is reported
+    # beside the rule (floorplan notes, section Spare check on a layout with used spares).
+    serving = boxes
+    if binding:
+        serving = {group: box for group, box in boxes.items()
+                   if any(role not in TIES and component.name not in used
+                          for role, component in members[group].items())}
     distances = []
-    for name in function if boxes else ():
+    for name in function if serving else ():
         x, y = centre(layout, masters, name)
-        distance, group = min((box_distance(box, x, y), group) for group, box in boxes.items())
+        distance, group = min((box_distance(box, x, y), group) for group, box in serving.items())
         distances.append((distance, x, y, name, SPARE_PREFIX + group))
     if distances:
         distances.sort(reverse=True)
@@ -824,33 +945,160 @@ def check(arguments, layout, masters, netlist):
         for distance, x, y, name, group in worst_places(distances) if beyond else ():
             print(f"    {distance:6.2f} um: {name} at ({x:.2f}, {y:.2f}), nearest group {group}")
     else:
-        result("spare_coverage", False, f"{len(function)} function cells, {len(boxes)} groups placed")
+        result("spare_coverage", False, f"{len(function)} function cells, {len(serving)} groups placed")
+    reach = type_reach(members, used, serving, distances) if binding and distances else []
+    for family, count, beyond, worst in reach:
+        print(f"reach {family}: {count} groups with an unused cell, {beyond} function cells farther than "
+              f"{COVERAGE_LIMIT:g} um, worst {worst:.2f} um")
 
     # UNGATED LEAVES
+    # The distance serves a new flop, so a group whose flops are all used is listed in the map but not judged.
+    judged = list(boxes)
+    label = "groups"
+    if binding:
+        judged = [group for group in boxes if any(SCAN_FLOP.match(component.master) and component.name not in used
+                                                 for component in members[group].values())]
+        label = "groups with an unused flop"
     nearest = {}
     for domain in DOMAINS:
         points = leaf_pins(netlist, trees[domain])
         for group, box in boxes.items():
             nearest[(group, domain)] = min(((box_distance(box, x, y), net) for x, y, net in points),
                                            default=(math.inf, None))
-        if not boxes or not points:
-            result(f"spare_leaf {domain}", False, f"{len(boxes)} groups placed, {len(points)} ungated leaf pins")
+        if not judged or not points:
+            result(f"spare_leaf {domain}", False, f"{len(judged)} {label} placed, {len(points)} ungated leaf pins")
             continue
         limit = arguments.leaf_distance[domain]
-        far = [group for group in boxes if nearest[(group, domain)][0] > limit]
-        distance, group = max((nearest[(group, domain)][0], group) for group in boxes)
+        far = [group for group in judged if nearest[(group, domain)][0] > limit]
+        distance, group = max((nearest[(group, domain)][0], group) for group in judged)
         result(f"spare_leaf {domain}", not far,
-               f"{len(boxes)} groups, {len(far)} farther than {limit:g} um from an ungated leaf, "
+               f"{len(judged)} {label}, {len(far)} farther than {limit:g} um from an ungated leaf, "
                f"worst {distance:.2f} um at {SPARE_PREFIX}{group} ({nearest[(group, domain)][1]})")
 
-    write_map(arguments, layout, masters, trees, groups, members, boxes, nearest)
+    write_map(arguments, layout, masters, trees, groups, members, boxes, nearest, binding, registers, reach)
 
 
-def write_map(arguments, layout, masters, trees, groups, members, boxes, nearest):
+def check_binding(layout, masters, netlist, spares, binding, registers, trees, clock_nets):
+    problems = []
+    tie_nets = set()
+    for name in spares:
+        match = SPARE_NAME.match(name)
+        if match and match.group(2) in TIES and layout.pin_net.get((name, TIE_OUTPUT)):
+            tie_nets.add(layout.pin_net[(name, TIE_OUTPUT)])
+
+    # BOUND SPARES
+    for name, (cell, master, group) in binding.items():
+        match = SPARE_NAME.match(name)
+        if name not in spares or not match or match.group(2) not in ROLES:
+            problems.append(f"{name} (for {cell}) is not a spare of the layout")
+            continue
+        component = spares[name]
+        role = match.group(2)
+        if SPARE_PREFIX + match.group(1) != group:
+            problems.append(f"{name} is in {SPARE_PREFIX}{match.group(1)}, the binding says {group}")
+        if component.master != master:
+            problems.append(f"{name} is {component.master}, the binding says {master}")
+        if role in TIES:
+            problems.append(f"{name} (for {cell}) is a tie cell")
+            continue
+        flop = SCAN_FLOP.match(component.master) is not None
+        register = registers.get(name)
+        if flop and register is None:
+            problems.append(f"{name} (for {cell}) is a flop that the register map does not name")
+        elif register and not flop:
+            problems.append(f"{name} (for {cell}) is no flop, the register map names it for {register[0]}")
+        own_ties = {f"{SPARE_PREFIX}{match.group(1)}_{suffix}" for suffix in TIES.values()}
+        clock = netlist.clock_pin(name) if flop else None
+        tied = []
+        for pin, entry in masters[component.master].pins.items():
+            if entry[1] in ("POWER", "GROUND"):
+                continue
+            net = layout.pin_net.get((name, pin))
+
+            # A used flop stays out of the chains with its scan enable and scan input tied low.
+            if flop and pin in ("SE", "SI"):
+                if net not in own_ties:
+                    problems.append(f"{name}/{pin} on {net or 'no net'}, not on a tie net of its group")
+                continue
+            if entry[0] == "INPUT":
+                if net is None:
+                    problems.append(f"{name}/{pin} open")
+                elif net in tie_nets:
+                    tied.append(pin)
+                elif not netlist.drivers(net):
+                    problems.append(f"{name}/{pin} on {net}, which has no driver")
+                elif pin == clock and register:
+                    tree = trees[register[2]]
+                    if net not in tree.sinks:
+                        problems.append(f"{name}/{pin} on {net}, not a leaf net of {register[2]}")
+                    elif net in tree.gated:
+                        problems.append(f"{name}/{pin} on {net}, a gated leaf of {register[2]}")
+                elif net in clock_nets:
+                    problems.append(f"{name}/{pin} on clock net {net}")
+                continue
+            loads = netlist.loads(net) if net is not None else []
+            if not loads:
+                problems.append(f"{name}/{pin} (for {cell}) drives no load")
+            elif net in clock_nets:
+                problems.append(f"{name}/{pin} drives clock net {net}")
+            scan_inputs = [f"{instance}/{load}" for instance, load in loads if instance != "PIN" and load == "SI"
+                           and SCAN_FLOP.match(layout.components[instance].master)]
+            if scan_inputs:
+                problems.append(f"{name}/{pin} drives the scan input {examples(scan_inputs)}")
+        if tied:
+            problems.append(f"{name} (for {cell}) still tied at {' '.join(tied)}")
+    for name, (register, _, _) in registers.items():
+        if name not in binding:
+            problems.append(f"register {register} on {name}, which the binding does not name")
+
+    # CONNECTED SPARES OUTSIDE THE BINDING
+    for name, component in sorted(spares.items()):
+        match = SPARE_NAME.match(name)
+        if name in binding or not match or match.group(2) in TIES:
+            continue
+        own_ties = {f"{SPARE_PREFIX}{match.group(1)}_{suffix}" for suffix in TIES.values()}
+        connected = []
+        for pin, entry in masters[component.master].pins.items():
+            net = layout.pin_net.get((name, pin))
+            if entry[1] in ("POWER", "GROUND") or net is None:
+                continue
+            if (entry[0] == "INPUT" and net not in own_ties) or (entry[0] != "INPUT" and len(layout.nets[net]) > 1):
+                connected.append(f"{pin} on {net}")
+        if connected:
+            problems.append(f"{name} connected ({', '.join(connected)}) but not in the binding")
+    return problems
+
+
+def type_reach(members, used, serving, distances):
+    # Per cell type: the groups that keep an unused cell of it, and the function cells beyond the coverage
+    # limit from all of them. Only cells whose nearest serving group lacks the type are measured again.
+    reach = []
+    for family in dict.fromkeys(prefix for role, prefix in ROLES.items() if role not in TIES):
+        keeping = {group: box for group, box in serving.items()
+                   if any(re.match(rf"^{family}" + FLAVOR, component.master) and component.name not in used
+                          for component in members[group].values())}
+        values = []
+        for distance, x, y, name, group in distances:
+            if group[len(SPARE_PREFIX):] not in keeping:
+                distance = min((box_distance(box, x, y) for box in keeping.values()), default=math.inf)
+            values.append(distance)
+        reach.append((family, len(keeping), sum(1 for value in values if value > COVERAGE_LIMIT), max(values)))
+    return reach
+
+
+def write_map(arguments, layout, masters, trees, groups, members, boxes, nearest, binding=None, registers=None,
+              reach=()):
+    binding = binding or {}
+    sources = arguments.layout.split('/')[-1]
+    if binding:
+        sources += f" and {arguments.binding.split('/')[-1]}"
     lines = ["Spare map", "=========", ""]
-    lines += [f"Written by scripts/check_spares.py from {arguments.layout.split('/')[-1]}, not edited by hand. "
+    lines += [f"Written by scripts/check_spares.py from {sources}, not edited by hand. "
               "Places are lower-left corners in um. A distance is x plus y in um, from the group's bounding box "
               "to the nearest pin of the net.", ""]
+    if binding:
+        lines += ["Used spares are bound to a cell of a metal-only change. Spares lists the unused ones, which "
+                  "the next change can take.", ""]
     lines += ["Clock roots", "-----------", "", "::", ""]
     lines.append(f"  {'domain':8} {'root pin':36} {'root net':24} {'ungated leaves':>14} {'gated leaves':>12}")
     for domain in DOMAINS:
@@ -871,12 +1119,32 @@ def write_map(arguments, layout, masters, trees, groups, members, boxes, nearest
             distance, net = nearest[(group, domain)]
             cells.append(f"{(net or '-') + f' {distance:.2f}':40}")
         lines.append(f"  {SPARE_PREFIX + group:12} {lattice:>16} {placed:>16}  " + "  ".join(cells).rstrip())
+    if binding:
+        lines += ["", "Used spares", "-----------", "",
+                  "A flop's register column gives the RTL register, whether QN is that register's value (same) or "
+                  "its complement (inverted), and the clock domain.", "", "::", ""]
+        lines.append(f"  {'instance':24} {'cell':24} {'group':12} {'x':>9} {'y':>9}  {'ECO cell':32} register")
+        for group in groups:
+            for role in ROLES:
+                component = members.get(group, {}).get(role)
+                if component is not None and component.name in binding:
+                    register = " ".join((registers or {}).get(component.name, ("-",)))
+                    lines.append(f"  {component.name:24} {component.master:24} {SPARE_PREFIX + group:12} "
+                                 f"{component.x / layout.dbu:9.3f} {component.y / layout.dbu:9.3f}  "
+                                 f"{binding[component.name][0]:32} {register}")
+        lines += ["", "Reach by type", "-------------", "",
+                  f"Function cells farther than {COVERAGE_LIMIT:g} um from every group that keeps an unused cell "
+                  "of the type. This is measured, not judged, since a metal-only change cannot add spares.", "",
+                  "::", ""]
+        lines.append(f"  {'type':8} {'groups':>6} {'cells beyond':>12} {'worst um':>9}")
+        for family, count, beyond, worst in reach:
+            lines.append(f"  {family:8} {count:6d} {beyond:12d} {worst:9.2f}")
     lines += ["", "Spares", "------", "", "::", ""]
     lines.append(f"  {'instance':24} {'cell':24} {'group':12} {'x':>9} {'y':>9}")
     for group in groups:
         for role in ROLES:
             component = members.get(group, {}).get(role)
-            if component is not None:
+            if component is not None and component.name not in binding:
                 lines.append(f"  {component.name:24} {component.master:24} {SPARE_PREFIX + group:12} "
                              f"{component.x / layout.dbu:9.3f} {component.y / layout.dbu:9.3f}")
     try:
@@ -955,6 +1223,9 @@ def main():
     parser.add_argument("--leaf-distance", nargs="+", metavar="DOMAIN=UM",
                         help="largest distance from a group to an ungated leaf of each domain (um)")
     parser.add_argument("--map", help="spare map to write")
+    parser.add_argument("--binding", help="spare binding of a metal-only change (every used spare)")
+    parser.add_argument("--registers", help="register map of the change (the used spare flops)")
+    parser.add_argument("--base-map", help="spare map of the layout that the change starts from")
     parser.add_argument("--survey", action="store_true",
                         help="only measure each function cell's distance to the ungated leaves (no spares needed)")
     arguments = parser.parse_args()
@@ -963,6 +1234,9 @@ def main():
                    if getattr(arguments, option) is None]
         if missing:
             parser.error("missing " + ", ".join("--" + option.replace("_", "-") for option in missing))
+        given = [option for option in ("binding", "registers", "base_map") if getattr(arguments, option) is not None]
+        if given and len(given) < 3:
+            parser.error("--binding, --registers and --base-map go together")
         limits = {}
         for item in arguments.leaf_distance:
             domain, _, value = item.partition("=")
