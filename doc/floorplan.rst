@@ -450,7 +450,8 @@ The strobe's timing before and after, from ``make eco1-timing`` in run 8
 
 The pin lost up to 16 ps of setup at SS because the register's output now
 also drives the new inverter, 3.7 um away. Sign-off run 8 passed on this
-layout (``runs/10_eco1_signoff.rst``), and its figures are in the README.
+layout (``runs/10_eco1_signoff.rst``), and its figures are in the release
+notes (section Release 1.1).
 
 Scan chains
 -----------
@@ -712,8 +713,11 @@ instance, cell, group and place, and for each group and each of ``clk_adc``,
 ``clk_d2``, ``clk_d4`` and ``hclk`` the nearest ungated leaf net and its
 distance.
 
-- A used spare input is taken off its tie net and joined to its new net. The
-  unused inputs of a used gate stay tied.
+- A used spare input is taken off its tie net and joined to its new net.
+  Every input of a used gate is joined, since the binding does not say
+  which inputs a cell uses, and the spare check fails a used gate with an
+  input left on a tie net. The ECO netlist therefore uses each gate with
+  all its inputs.
 - A spare flip-flop's clock pin joins an ungated leaf net of its domain: one
   with only buffers and inverters back to the domain's root (the output of
   the root mux for ``clk_adc`` and ``hclk``, and of the divider gate for
@@ -721,8 +725,9 @@ distance.
   quarter registers, pair search's capture words and each macro's gate
   output) clock their banks only when those load.
 - A used spare flip-flop stays out of the scan chains, with its scan enable
-  and scan input tied low, or joins a chain inside a segment of its own
-  domain, since a group has no lockup latch.
+  and scan input tied low. Joining a chain would need a segment of its own
+  domain, since a group has no lockup latch, and the spare check does not
+  accept it.
 - The ECO keeps every base layer. Its sign-off configuration starts from
   release 1.4's final DEF and keeps ports, pins, pin order, outline and
   placement frozen, so that no cell is added, removed, moved or resized,
@@ -769,3 +774,74 @@ Distances are taken in x plus y to the nearest pin of the leaf net, so the
 routed stub can be longer. The new register's pin load and the slew at its
 pin are not counted. Where a long stub needs the group's spare buffer, the
 buffer's delay comes out of the same margin.
+
+Spare check on a layout with used spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage writes two files into its layout's ``reports`` folder. The
+spare binding (``spare_binding.txt``) lists every used spare with the ECO
+cell that it implements, its cell and its group. The register map
+(``register_map.txt``) lists every used spare flip-flop with its RTL
+register, the polarity of ``QN`` (``same`` or ``inverted``) and its clock
+domain. Given both files and the spare map of the layout that the change
+starts from, ``make eco2-check-spares`` splits the spares into used and
+unused ones. Unused spares keep release 1.4's rules. The rule
+``spare_places`` holds every spare, used or not, to the cell and place of
+the base map, and ``spare_binding`` holds the used ones to the binding:
+
+- The instance is a spare of the group that the binding names, of the
+  binding's cell, and not a tie cell.
+- No input is open, on a tie net or on a net without a driver. A used
+  flip-flop's scan enable and scan input stay on its group's tie net.
+- Its output has at least one load and drives no scan input.
+- No pin is on a clock net, except a flip-flop's clock pin, which must be
+  on an ungated leaf net of the register map's domain.
+- Every bound flip-flop is in the register map, and every register there
+  is bound.
+- A spare outside the binding with an input off its group's tie nets or a
+  loaded output fails too (and fails ``spare_ties`` or ``spare_loads``).
+
+Coverage counts every group that keeps one unused gate or flip-flop, and is
+measured to the group's whole bounding box as before. It asks for a group
+within 15 um, not a group of every cell type, because a metal-only change
+cannot add spares and the reach of a type shrinks with every use. The reach
+of each type is measured and written in the map (section Reach by type),
+but not judged. The leaf distance serves a new flip-flop, so it is judged
+for the groups that keep an unused flip-flop. The map written with a
+binding adds the section Used spares, with the ECO cell or register that
+each serves, and lists only the unused spares under Spares, so that it is
+the base map of the next change.
+
+The check reads connectivity from the DEF. It does not read the routing,
+the polarity in the register map (equivalence proves it) or whether a leaf
+clocks a crossing or port register. Until the ECO stage has made a layout,
+``make eco2-spares-case`` binds six spares of two groups in a copy of
+release 1.4's final DEF (``tests/cases/spare_binding_layout.py``) and runs
+the check on it. ``make eco2-check-spares-bad`` adds a tied spare to the
+binding, leaves a connected spare out of it and gives a register another
+domain, and each must fail ``spare_binding``. It also moves an unused spare
+by a site, which must fail ``spare_places``.
+
+Mask list
+~~~~~~~~~
+
+``make eco2-masks`` compares release 1.5's GDS with release 1.4's, layer by
+layer, and writes ``mask_list.txt``. Routing metals and their vias (M1 to M9
+and V1 to V9) are metal masks. Every other layer is a base layer: well,
+fin, gate, cut, active, implants, threshold voltage layers, LIG, LISD, V0,
+the cell boundary and any layer that the kit's layer properties do not
+name. Names come from the platform's KLayout layer properties. The command
+fails when a base layer differs or an input cannot be read.
+
+The GDS writer stamps dates, so shapes are compared, not bytes. Cells are
+matched by name, first by their own shapes and placements. A layer on
+which every cell agrees is the same. A layer on which only the top cell
+differs is compared flat in a window made of the changed shapes and the
+boxes of the changed placements. Any other layer, and one whose window
+holds more than 2,000 polygons or a fifth of the die, is compared flat over
+the die in 50 um tiles on four threads. On release 1.4's GDS against a copy
+with a wire and a via moved (``make eco2-masks-case``) the run takes about
+15 s and 0.7 GB. Release 1.3 against release 1.4 (``make eco2-masks-bad``),
+whose spare cells and clock buffers change the base layers, takes about
+85 s and 1.6 GB and must fail on them.
+

@@ -30,6 +30,7 @@ run 4's, so ``runs/signoff.csv`` did not change.
    SIGNOFF PASS hopak_mmt: 28 passed; not applicable: frozen, antenna,
    rebuilt, levels, faults, record
 
-The two survivors are discussed in the README: the first changes no output
-by the RTL's own saturation, the second was traced by hand in simulation and
-leaves every transform's end on the same edge in the workload run.
+The two survivors are discussed in the release notes (section Release 1.0).
+The first changes no output by the RTL's own saturation, and the second was
+traced by hand in simulation and leaves every transform's end on the same
+edge in the workload run.

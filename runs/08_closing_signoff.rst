@@ -150,4 +150,4 @@ netlist without assertions. The specification now states the start and done
 handshake, and ``make check-fft-done`` binds a checker for it into a build of
 its own. All twelve runs pass, and ``check-fft-done-bad``, which applies the
 same change by hand, fails on the checker. Survivor 7 stays, with its
-reasoning in the README.
+reasoning in the release notes (section Release 1.0).
