@@ -84,3 +84,64 @@ ECO2_LAYOUT_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO2_PNR) NETLIST=$(EC
 
 eco2-layout: eco2-patch
 	@$(ECO2_LAYOUT_MAKE) final gds views $(ECO2_DIR)/views/$(DESIGN).lef $(ECO2_PNR)/final.png
+
+# OWN CHECKS
+# Release 1.3's checks on release 1.5's layout, netlist, views and RTL copy, with the binding and register map, so that
+# only unused spares are skipped and the four new registers are measured in their domains. The clock tree check after
+# the tree stage and the floorplan check of the placed design are left out, because the ECO keeps release 1.4's tree
+# and placement, which [frozen] base_layers holds.
+ECO2_BINDING := $(ECO2_PNR)/reports/spare_binding.txt
+ECO2_REGISTER_MAP := $(ECO2_PNR)/reports/register_map.txt
+ECO2_CHECKS_MAKE = $(ECO2_LAYOUT_MAKE) CHECKS_PNR_DIR=$(ECO2_PNR) CHECKS_DIR=$(ECO2_DIR)/checks \
+  CHECKS_NETLIST=$(ECO2_NETLIST) XCHECK_DIR=$(ECO2_DIR)/checks/reset \
+  XCHECK_RTL="$(wildcard $(ECO2_SOURCE)/rtl/*.sv) $(wildcard rtl/models/*.sv)" FFT_CHECK_DESIGN=$(ECO2_DIR)/design.json \
+  FFT_CHECK_RTL="tests/cell_models.sv $(wildcard $(ECO2_SOURCE)/rtl/*.sv) $(wildcard rtl/models/*.sv)" \
+  SPARE_BINDING=$(ECO2_BINDING) REGISTER_MAP=$(ECO2_REGISTER_MAP)
+ECO2_CHECKS := check-reset check-slvt check-slvt-final check-clocks-final crossing-report check-keepout check-scan \
+  check-views check-fft-done check-final
+
+.PHONY: eco2-checks eco2-clock-leaves eco2-crossing-entry eco2-handoff eco2-bind-bad
+
+eco2-checks: eco2-layout eco2-source
+	@$(ECO2_CHECKS_MAKE) -k $(ECO2_CHECKS)
+
+# Latency of the touched leaves and of the crossing registers on release 1.4's and release 1.5's final layouts.
+eco2-clock-leaves: eco2-layout
+	@$(ECO2_CHECKS_MAKE) clock-leaves LEAVES_AFTER_DEF=$(ECO2_PNR)/final.def LEAVES_AFTER_SPEF=$(ECO2_PNR)/$(DESIGN).spef
+
+# The configuration crossing entry must name the spare that the register map gives the held-bus bit.
+eco2-crossing-entry: $(ECO2_PNR)/eco.odb
+	@spare=$$(awk '$$1 == "register" && $$2 == "u_ahb_regs.config_bus[63]" {print $$3}' $(ECO2_REGISTER_MAP)); \
+	  test -n "$$spare" || { echo "eco2-crossing-entry: the register map has no held-bus bit"; exit 1; }; \
+	  grep -q "^from = \[\"$$spare\"\]" $(ECO2_CONFIG) \
+	  || { echo "eco2-crossing-entry: $(ECO2_CONFIG) does not name $$spare"; exit 1; }; \
+	  echo "eco2-crossing-entry: the configuration crossing names $$spare"
+
+# HAND-OFF
+# Release 1.4's hand-off files with the new spare map and the mask list; the abstract must equal release 1.1's.
+eco2-handoff: eco2-layout
+	@$(ECO2_CHECKS_MAKE) crossing-report handoff-views
+	@$(MAKE) --no-print-directory eco2-check-spares eco2-masks
+	cp $(ECO2_DIR)/checks/crossings.rst $(ECO2_DIR)/checks/spare_map.rst $(ECO2_DIR)/checks/mask_list.txt \
+	  $(ECO2_BINDING) $(ECO2_REGISTER_MAP) $(ECO2_DIR)/handoff/
+	@cmp $(ECO2_DIR)/handoff/$(DESIGN).lef $(ECO_DIR)/views/$(DESIGN).lef \
+	  && echo "eco2-handoff: the LEF equals release 1.1's" || { echo "eco2-handoff: the LEF differs from release 1.1's"; exit 1; }
+
+# BAD ECO NETLISTS
+# On the layout of the spare stage, which CI builds: a netlist that reads a net the design does not hold, and one that
+# needs more AOI22 cells than there are spares, must each stop the binding with its message.
+ECO2_BIND_BAD := $(ECO2_DIR)/bind_bad
+ECO2_BIND_CASES := tests/cases/eco_netlist_unknown_net.v tests/cases/eco_netlist_no_spare.v
+
+eco2-bind-bad:
+	@$(MAKE) --no-print-directory SPARE_STAGE=spare check-spares > /dev/null
+	@mkdir -p $(ECO2_BIND_BAD)
+	@for case in $(ECO2_BIND_CASES); do name=$$(basename $$case .v); \
+	  if python3 scripts/eco_bind.py --eco $$case --def $(SPARE_PNR)/spare.def --map $(SPARE_DIR)/checks/spare_map_spare.rst \
+	    --lef $(SPARE_LEFS) --leaf-distance $(SPARE_LEAF_DISTANCE) --port-leaves $(ECO2_PORT_LEAVES) \
+	    --tcl $(ECO2_BIND_BAD)/$$name.tcl --binding $(ECO2_BIND_BAD)/$$name.binding \
+	    --registers $(ECO2_BIND_BAD)/$$name.registers > $(ECO2_BIND_BAD)/$$name.log 2>&1; then \
+	    echo "eco2-bind-bad: $$name was bound"; exit 1; fi; \
+	  message=$$(sed -n 's/^\/\/ expect: //p' $$case); grep "$$message" $(ECO2_BIND_BAD)/$$name.log \
+	    || { cat $(ECO2_BIND_BAD)/$$name.log; echo "eco2-bind-bad: $$name did not stop with '$$message'"; exit 1; }; done
+	@echo "eco2-bind-bad: both netlists stopped the binding as expected"
