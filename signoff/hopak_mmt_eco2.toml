@@ -28,3 +28,37 @@ gds = "$eco2/pnr/hopak_mmt.gds"
 start = "build/spare/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 reason = "release 1.5 is made on the metal and via masks of release 1.4's wafers, in release 1.1's slot"
+
+# ECO FIGURES
+# Bounds set from the ECO netlist (eco/hold_eco.v) and its binding before the stage ran. No cell is added,
+# removed, moved or resized, since the 28 cells of the netlist are spares of release 1.4. The nets that can be
+# routed again are the 28 new nets (one an ECO cell output), the 21 design nets the netlist reads, the 6 further
+# nets that lose a moved pin, the two tie nets of each of the 6 groups used and the 4 clock leaves that gain a
+# flop: 71.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 71
+
+# CROSSINGS
+# The HOLD bit of the held configuration bus is spare_g56_dff1 (register map of the metal ECO). The hclk to clk_d2
+# bounds of the configuration bus are set by clock, so the constraints need no new name.
+[[crossing]]
+scheme = "qualified"
+from = ["spare_g56_dff1"]
+reason = "the HOLD bit of the held configuration bus, loaded only while the handshake is idle and copied by clk_d2 once the synchronized request is high, as the rest of the bus"
