@@ -219,8 +219,10 @@ early: $(PNR_DIR)/place.odb
 # bad case, its bench, equivalence of its placed netlist and its early check.
 # Release 1.3 follows the same way, with its side-by-side comparison against release 1.1, the gate check, their bad
 # cases and the checks of its mutant survivors, and release 1.4 through its spare stage, with the spare check and its
-# bad cases. Release 1.4's design file is release 1.3's, whose bench has run by then. Every bench case also runs with
-# the RTL's assertions on the RTL of every release, with its bad case.
+# bad cases. Release 1.4's design file is release 1.3's, whose bench has run by then. Release 1.5 adds its bench on
+# its copy, the register-list comparison and its bad case, the ECO netlist's bad inputs, which must stop the binding
+# on the spare stage's layout, and the map equivalence's bad case. Every bench case also runs with the RTL's
+# assertions on the RTL of every release, with its bad case.
 ci: model-test bench eco1-bench
 	$(MAKE) assertions assertions-bad
 	$(MAKE) place check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-reset check-reset-bad
@@ -229,10 +231,11 @@ ci: model-test bench eco1-bench
 	$(MAKE) sg1250-ci
 	$(MAKE) lp-ci lp-compare lp-compare-bad lp-gate-check lp-gate-check-bad lp-mutants
 	$(MAKE) spare-ci
+	$(MAKE) eco2-ci
 
 # SIGN-OFF
-# Release 1.0, ECO 1, the speed grade 1250, the low-power release 1.3 and release 1.4 with spare cells, each with the
-# project's own checks and the sign-off command, one run at a time, and the assertion check on every release's RTL.
+# Release 1.0, ECO 1, the speed grade 1250, the low-power release 1.3, release 1.4 with spare cells and release 1.5
+# with its metal-only ECO, each with the project's own checks and the sign-off command, one run at a time, and the assertion check on every release's RTL.
 # Release 1.1's layout is timed at 800 ps before the speed grade is built, and the layouts, hand-offs and synthesized
 # netlists of releases 1.0 to 1.3 are held against their digests once release 1.3 is built. Every part runs whatever
 # the others' verdicts; any failing fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
@@ -254,4 +257,8 @@ signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	  $(MAKE) lp-power || status=1; \
 	  $(MAKE) spare-layout && $(MAKE) -k spare-checks spare-reference-bad spare-handoff spare-equiv-final || status=1; \
 	  signoff run $(SPARE_CONFIG) $(SIGNOFF_ARGS) --out $(SPARE_DIR)/signoff || status=1; \
+	  $(MAKE) eco2-layout && $(MAKE) -k eco2-checks eco2-clock-leaves eco2-crossing-entry eco2-registers \
+	    eco2-registers-bad eco2-bind-bad eco2-bench-release eco2-check-spares eco2-check-spares-bad eco2-masks \
+	    eco2-masks-bad eco2-handoff eco2-equiv-map eco2-equiv-map-bad || status=1; \
+	  signoff run $(ECO2_CONFIG) $(SIGNOFF_ARGS) --out $(ECO2_DIR)/signoff || status=1; \
 	  test $$status = 0 || echo "make signoff: an own check or the sign-off command failed"; exit $$status

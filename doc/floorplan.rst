@@ -730,9 +730,9 @@ distance.
   accept it.
 - The ECO keeps every base layer. Its sign-off configuration starts from
   release 1.4's final DEF and keeps ports, pins, pin order, outline and
-  placement frozen, so that no cell is added, removed, moved or resized,
-  and the clock tree too, with each used spare flip-flop listed under
-  ``except``.
+  ``base_layers`` frozen, so that no cell is added, removed, moved or
+  resized and the fill and taps stay, with goals of 0 on the cell figures
+  and a bound on the rerouted nets taken from the ECO netlist.
 
 The leaf distance that the spare check allows is the stub length whose
 delay takes the skew margin left in the domain. A stub of length L on M5,
@@ -774,6 +774,49 @@ Distances are taken in x plus y to the nearest pin of the leaf net, so the
 routed stub can be longer. The new register's pin load and the slew at its
 pin are not counted. Where a long stub needs the group's spare buffer, the
 buffer's delay comes out of the same margin.
+
+Metal ECO procedure
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 was the first change made this way. The stage serves any later
+metal ECO, since it reads an ECO netlist and a spare map, and no instance
+name of its own.
+
+- The change is written as one structural Verilog module of spare cell
+  types (``eco/hold_eco.v``). Its inputs carry the names of the nets of the
+  routed design that it reads: register outputs, ports and nets found by
+  their function in the routed netlist (by random simulation of the cells'
+  Liberty functions against the RTL's expressions). An output is a new net,
+  and its ``eco_pins`` attribute lists the design pins that move onto it. A
+  flop's clock is an input with ``eco_clock`` naming its domain, and its
+  ``eco_register`` attribute names the RTL register and the polarity of
+  ``QN``. The netlist was written by hand and checked by the same random
+  simulation before layout.
+- ``scripts/eco_bind.py`` binds each cell to an unused spare of its type in
+  the group nearest, in x plus y, to the pins the cell connects (the nearest
+  pin of every net it reads, each pin that moves onto its output and the
+  cells already bound), in three passes. It stops on a net the design lacks
+  or a cell type with too few free spares.
+- Each flop takes the nearest ungated leaf of its domain whose sinks hold
+  no crossing register and no port register, within the leaf distance of
+  the spare map. Every ``hclk`` register reaches ``hrdata`` through the read
+  mux, so no ``hclk`` leaf is free of port registers, and ``hclk`` flops take
+  the nearest ungated leaf. The crossings from ``hclk`` are timed with
+  ``-ignore_clock_latency``, so the leaf's latency moves no crossing bound.
+- ``flow/metal_eco.tcl`` lifts dont_touch from the bound spares, their tie
+  nets and the moved pins' cells, takes the used inputs off the ties (a
+  flop's scan enable and scan input stay), makes the connections, and puts
+  dont_touch back. The wires of every touched signal net are removed, and
+  an incremental global route and detailed route follow. The clock leaves
+  keep their wires, so the router adds the branch to the new sink and
+  reroutes only what it must. The stage fails if any touched net has a wire
+  inside the clock root fence.
+- The layout has no metal fill, and filler and tap cells are base layers, so
+  nothing is refilled. Repair with spare buffers and inverters or on upper
+  layers was not needed in release 1.5.
+- Release 1.5 used groups ``spare_g48``, ``spare_g49`` (``frame_seq`` and
+  the solver), ``spare_g56``, ``spare_g64``, ``spare_g72`` and ``spare_g73``
+  (register file and read mux).
 
 Spare check on a layout with used spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

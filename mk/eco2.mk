@@ -145,3 +145,10 @@ eco2-bind-bad:
 	  message=$$(sed -n 's/^\/\/ expect: //p' $$case); grep "$$message" $(ECO2_BIND_BAD)/$$name.log \
 	    || { cat $(ECO2_BIND_BAD)/$$name.log; echo "eco2-bind-bad: $$name did not stop with '$$message'"; exit 1; }; done
 	@echo "eco2-bind-bad: both netlists stopped the binding as expected"
+
+# CONTINUOUS INTEGRATION
+# Everything of release 1.5 that runs without a routed database.
+.PHONY: eco2-ci
+
+eco2-ci: eco2-source
+	@$(MAKE) --no-print-directory eco2-bench eco2-registers eco2-registers-bad eco2-bind-bad eco2-equiv-map-bad
