@@ -144,12 +144,12 @@ handoff-compare:
 	  exit $$status
 
 # RELEASES UNCHANGED
-# Against the digests in runs/release_digests.sha256: the final DEFs of releases 1.0 to 1.3, every file of the
-# hand-offs of releases 1.1 to 1.3 but the GDS (whose writer stamps the date; it is streamed from the DEF), and the
-# synthesized netlists of releases 1.0 to 1.3. Run 8's clean build gave releases 1.0 and 1.1, run 9's release 1.2 and
-# run 10's release 1.3 and the netlists. Any difference fails.
+# Against the digests in runs/release_digests.sha256: the final DEFs of releases 1.0 to 1.4, every file of the
+# hand-offs of releases 1.1 to 1.4 but the GDS (whose writer stamps the date; it is streamed from the DEF), and the
+# synthesized netlists of releases 1.0 to 1.3. Run 8's clean build gave releases 1.0 and 1.1, run 9's release 1.2,
+# run 10's release 1.3 and the netlists, and run 11's release 1.4. Any difference fails.
 .PHONY: release-digests
 
 release-digests:
 	@sha256sum -c --strict runs/release_digests.sha256
-	@echo "release-digests: the layouts, hand-offs and synthesized netlists of releases 1.0 to 1.3 are unchanged"
+	@echo "release-digests: the layouts and hand-offs of releases 1.0 to 1.4 and the synthesized netlists are unchanged"

@@ -103,10 +103,13 @@ def crossing_or_port(netlist, domain_of):
             labels |= fanin[net]
         for net in outputs_of.get(name, []):
             labels |= fanout[net]
+        kinds = set()
         if "port" in labels:
-            flagged[name] = "port register"
-        elif labels - {domain, "other"}:
-            flagged[name] = "crossing register"
+            kinds.add("port register")
+        if labels - {domain, "other", "port"}:
+            kinds.add("crossing register")
+        if kinds:
+            flagged[name] = kinds
     return flagged
 
 
@@ -218,7 +221,7 @@ def main():
         sx, sy = place(instance, "CLK")
         best = None
         for leaf, sinks in trees[domain].sinks.items():
-            kinds = {flagged[sink] for sink, _ in sinks if sink in flagged}
+            kinds = set().union(*(flagged[sink] for sink, _ in sinks if sink in flagged))
             if domain in options.port_leaves:
                 kinds.discard("port register")
             if leaf in trees[domain].gated or kinds:
@@ -230,7 +233,7 @@ def main():
         if best is None or best[0] > limits[domain]:
             stop(f"no ungated {domain} leaf without crossing or port registers within {limits[domain]} um of {instance}")
         leaves[cell] = (best[1], domain, best[0])
-        ports = sum(1 for sink, _ in trees[domain].sinks[best[1]] if flagged.get(sink) == "port register")
+        ports = sum(1 for sink, _ in trees[domain].sinks[best[1]] if "port register" in flagged.get(sink, ()))
         if ports:
             print(f"note: {cell} takes {domain} leaf {best[1]}, which clocks {ports} port registers")
 

@@ -33,8 +33,8 @@ reason = "release 1.5 is made on the metal and via masks of release 1.4's wafers
 # Bounds set from the ECO netlist (eco/hold_eco.v) and its binding before the stage ran. No cell is added,
 # removed, moved or resized, since the 28 cells of the netlist are spares of release 1.4. The nets that can be
 # routed again are the 28 new nets (one an ECO cell output), the 21 design nets the netlist reads, the 6 further
-# nets that lose a moved pin, the two tie nets of each of the 6 groups used and the 4 clock leaves that gain a
-# flop: 71.
+# nets that lose a moved pin, the two tie nets of each of the 6 groups used and the 3 clock leaves that gain a
+# flop (both hclk flops share one leaf): 70.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -53,7 +53,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 71
+max = 70
 
 # CROSSINGS
 # The HOLD bit of the held configuration bus is spare_g56_dff1 (register map of the metal ECO). The hclk to clk_d2
