@@ -235,9 +235,10 @@ ci: model-test bench eco1-bench
 
 # SIGN-OFF
 # Release 1.0, ECO 1, the speed grade 1250, the low-power release 1.3, release 1.4 with spare cells and release 1.5
-# with its metal-only ECO, each with the project's own checks and the sign-off command, one run at a time, and the assertion check on every release's RTL.
+# with its metal-only ECO, each with the project's own checks and the sign-off command, one run at a time, and the
+# assertion check on every release's RTL.
 # Release 1.1's layout is timed at 800 ps before the speed grade is built, and the layouts, hand-offs and synthesized
-# netlists of releases 1.0 to 1.3 are held against their digests once release 1.3 is built. Every part runs whatever
+# netlists of releases 1.0 to 1.4 are held against their digests once release 1.4 is built. Every part runs whatever
 # the others' verdicts; any failing fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 
@@ -252,11 +253,12 @@ signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	  signoff run $(SG_CONFIG) $(SIGNOFF_ARGS) --out $(SG_DIR)/signoff || status=1; \
 	  $(MAKE) lp-layout && $(MAKE) -k lp-checks lp-reference-bad lp-handoff lp-compare lp-compare-bad lp-gate-check \
 	    lp-gate-check-bad lp-mutants || status=1; \
-	  $(MAKE) eco1-handoff && $(MAKE) release-digests || status=1; \
+	  $(MAKE) eco1-handoff || status=1; \
 	  signoff run $(LP_CONFIG) $(SIGNOFF_ARGS) --out $(LP_DIR)/signoff || status=1; \
 	  $(MAKE) lp-power || status=1; \
 	  $(MAKE) spare-layout && $(MAKE) -k spare-checks spare-reference-bad spare-handoff spare-equiv-final || status=1; \
 	  signoff run $(SPARE_CONFIG) $(SIGNOFF_ARGS) --out $(SPARE_DIR)/signoff || status=1; \
+	  $(MAKE) release-digests || status=1; \
 	  $(MAKE) eco2-layout && $(MAKE) -k eco2-checks eco2-clock-leaves eco2-crossing-entry eco2-registers \
 	    eco2-registers-bad eco2-bind-bad eco2-bench-release eco2-check-spares eco2-check-spares-bad eco2-masks \
 	    eco2-masks-bad eco2-handoff eco2-equiv-map eco2-equiv-map-bad || status=1; \
