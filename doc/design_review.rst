@@ -351,3 +351,43 @@ root muxes; the two inverters give the flip-flop's true output.
      - minor
      - A staggered lattice, rows 15 um apart, groups 30 um apart in a row, alternate rows offset by 15 um.
      - ``make check-spares`` (rule ``spare_coverage``, every cell of the function within 15 um of a group, on the spare stage and the final layout)
+
+Review of release 1.5 (metal-only ECO 2, coefficient hold)
+----------------------------------------------------------
+
+The plan's section on release 1.5, a coefficient hold bit made on release
+1.4's routed database with its spare cells, was reviewed against the
+requirements and the plan, with release 1.4's layout, spare map, own checks
+and the sign-off command's notes read for facts. The cases M1 to M4 are
+this section's own. Run 12 (``runs/20_release_1_5.rst``) is the run that
+covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Used spares can be neither matched by name nor renamed. Kept under their spare names, the new registers are skipped by the own checks as spares, and a crossing entry with the RTL name matches nothing. Renamed, the frozen comparison sees a cell removed and one added, and the chain check finds four unscanned flops.
+     - serious
+     - Used spares keep their names. The stage writes a register map (RTL register, spare, polarity, domain) and a spare binding. The crossing entry names the held-bus bit's spare from the map, the own checks skip only unused spares and count used spare flops in their domains, and the chain check accepts exactly the mapped unscanned flops.
+     - ``signoff run --only frozen,equiv,rtl,crossings`` on the first ECO database: ``frozen`` and ``crossings`` passed, ``equiv`` and ``rtl`` could not pair three of the spare flops (``tool:`` rows in ``signoff/pending``); ``make eco2-equiv-map`` (undecided on 41 accumulator bits) and its swapped-map bad case; ``make eco2-crossing-entry``; the clock check and crossing report list the four registers; ``make eco2-check-spares``
+   * - M2
+     - A bus-side reset and any configuration write release the hold. After ``hresetn`` alone, a ``BAND`` write transfers the whole register file and applies ``HOLD`` = 0.
+     - serious
+     - The specification states the rule as the design behaves: the next configuration write after ``hresetn`` applies the register file's values, ``HOLD`` = 0 among them, and software that must keep holding writes ``CTRL`` with ``HOLD`` = 1 first.
+     - bench run ``reset_ahb`` (``hresetn`` alone during a hold, followed once by a ``BAND`` write and once by a ``CTRL`` write with ``HOLD`` = 1), on the RTL and, in sign-off's gate-level bench, on the final netlist
+   * - M3
+     - The ``UPDATE`` interrupt would stop with ``update``.
+     - not a fault
+     - The interrupt follows the frame count, which follows the solver's ``frame_toggle``, and that is not gated.
+     - bench run ``registers`` (``FRAMES`` and ``UPDATE`` advance on every solve during a hold)
+   * - M4
+     - The ECO reroutes clock leaves and crowds the clock root: a spare flop joins a leaf that clocks crossing registers, the router replaces the leaf's wiring, and new wires pass beside the ``clk_adc`` branches.
+     - serious
+     - A used flop takes the nearest ungated leaf that clocks no crossing register and, outside ``hclk``, no port register. The leaf keeps its wires, the stage fails if a touched net enters the clock root fence, and the clock check runs on both layouts.
+     - ``make eco2-clock-leaves`` (each leaf kept all its segments but one; no crossing register moved by more than 0.3 ps); the crossing report at SS, TT and FF; the stage's fence check

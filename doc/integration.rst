@@ -208,6 +208,52 @@ inputs are tied inside the block and their outputs drive nothing.
      - 1.80% / 1.83%
      - 1.92% / 1.89%
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is release 1.4 with the coefficient hold, changed on the metal
+and via masks alone. ``make eco2-handoff`` collects its views in
+``build/eco2/handoff``: release 1.4's files, the new spare map, the spare
+binding, the register map and the mask list. Its LEF is release 1.1's byte
+for byte, and its ports, clocks and constraints are release 1.3's. ``ID``
+reads 0x484D_0002 (0x484D_0001 up to release 1.4).
+
+The masks to order are those of the layers that differ from release 1.4's
+GDS, written by ``scripts/mask_layers.py`` from the two files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Changed
+   * - M2, M3, M4, M5, M6, M7
+     - yes
+   * - V1, V2, V3, V4, V5, V6
+     - yes
+   * - M1, V0 and every base layer (well, fin, gate, active, selects, LIG, LISD, Vt)
+     - no
+
+A calibration of the correction filter is bracketed by a hold:
+
+1. Write ``CTRL`` with ``HOLD`` = 1 and ``ENABLE`` as it was. Coefficients
+   stop loading within one frame interval (3,584 ``clk_d2`` cycles at one
+   lane), and ``FRAMES``, ``PAIRS*`` and the ``UPDATE`` interrupt go on.
+2. Calibrate the filter.
+3. Write ``CTRL`` with ``HOLD`` = 0. The next solve loads, and no solve
+   that ended during the hold is loaded later.
+
+After ``hresetn`` alone the register reads 0 but the core keeps holding
+until the next configuration write, which applies the whole register file.
+Software that must keep the hold writes ``CTRL`` with ``HOLD`` = 1 before any
+other configuration register. After ``adc_rst_n`` alone the core stops
+holding while ``HOLD`` still reads 1, and software writes ``CTRL`` again.
+
+The spare map of release 1.5 (``spare_map.rst`` in the hand-off) lists the
+28 used spares with the ECO cell or register each serves, and the 1,078
+unused ones with release 1.4's rules, and is the base of the next metal ECO.
+Power and IR drop are release 1.4's within rounding (37.1 mW, 0.58% /
+0.61%).
+
 Placement in the chip
 ---------------------
 

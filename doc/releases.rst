@@ -51,8 +51,9 @@ sign-off configurations ended ``SIGNOFF PASS``:
 Every own check passed on all five layouts, the assertion check on the RTL
 of every release among them. The release runs of releases 1.1 (on run 8's
 build), 1.2 (run 9's), 1.3 (run 10's) and 1.4 (run 11's) each passed 30
-checks, with the record of 20 of 20. Nothing is open, and ``signoff/pending``
-is empty. Run 11 rebuilt the final DEFs of releases 1.0 to 1.3, the
+checks, with the record of 20 of 20, and nothing was open for them.
+Release 1.5 went through the sign-off command in run 12 on run 11's
+build, and its open rows are listed in its section. Run 11 rebuilt the final DEFs of releases 1.0 to 1.3, the
 hand-offs of releases 1.1 to 1.3 and the synthesized netlists of releases
 1.0 to 1.3 unchanged from runs 8, 9 and 10. ``make release-digests`` holds
 them against ``runs/release_digests.sha256``.
@@ -186,8 +187,9 @@ metal, so the change is made on release 1.4's routed database with its
 spare cells, on the metal and via masks alone. It is the first use of the
 spares. Releases 1.0 to 1.4 stay buildable and unchanged.
 
-Release 1.5 has not been built or signed off yet, so this section holds its
-function and its method, and no figures.
+Release 1.5 is laid out and checked, and not signed off: run 12 ended
+``SIGNOFF OPEN`` with three rows in ``signoff/pending`` (Results below). The
+run record is ``runs/20_release_1_5.rst``.
 
 Function
 ~~~~~~~~
@@ -286,14 +288,74 @@ Sign-off configuration
 ``signoff/hopak_mmt_eco2.toml`` includes release 1.3's locked limits
 (``signoff/hopak_mmt_lp.limits.toml``) and times both modes with release 1.3's
 constraints. Its ``[frozen]`` table holds ports, pins, pin order, outline and
-the base layers against release 1.4's final DEF. Goals on the frozen
-figures are to be added with the ECO stage: no cell added, removed, moved or
-resized, and a bound on the nets routed again, set from the changed cone
-before the run. The locked bench with ECO 1's patch and the patch for ``HOLD``
-and ``ID``, coverage and mutants, the four-state reset check, the scan shift
-simulation, the crossing report at SS, TT and FF, the clock check on release
-1.4's and release 1.5's final layouts and every other own check are to run
-on release 1.5.
+the base layers against release 1.4's final DEF. Its goals allow no cell
+added, removed, moved or resized, and at most 70 nets routed again, a bound
+set from the ECO netlist and its binding before the run. The held-bus bit's
+spare (``spare_g56_dff1``) joins the configuration crossing.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (run 11)
+     - Release 1.5 (run 12)
+   * - Setup at SS / hold at FF, ``func``
+     - +87.3 / +3.0 ps
+     - +87.3 / +3.0 ps
+   * - ``clk_adc`` / divided clocks at SS, final
+     - 327.3 / 332.7 ps
+     - 327.3 / 332.7 ps
+   * - Power at TT
+     - 37.096 mW
+     - 37.101 mW
+   * - Spares in use
+     - 0 of 1,106
+     - 28 in 6 groups
+   * - Cells added, removed, resized, moved
+     - ``-``
+     - 0
+   * - Nets routed again (bound 70)
+     - ``-``
+     - 72
+   * - Mask layers changed
+     - ``-``
+     - M2 to M7, V1 to V6
+
+``make eco2-checks``, the spare check with the binding, the mask list, the
+clock leaves before and after, the hand-off and the bad cases of every new
+check passed. The open rows:
+
+- ``equiv`` and ``rtl`` (``tool:``): sign-off pairs 11,001 of 11,004
+  registers, but not three of the spare flops that keep their spare names,
+  and reports the 257 registers they feed as different. The own paired
+  comparison over the register map was undecided on 41 bits of
+  ``u_solver.accumulator``, outside the ECO's cone. The function of the final
+  netlist rests on sign-off's gate-level bench (24 of 24 runs).
+- ``goals``: 72 nets were routed again against the bound of 70, because the
+  router moved a few segments of two neighbouring register-file nets.
+
+Weaknesses
+~~~~~~~~~~
+
+- The final netlist's function is not proved (above).
+- The router moves neighbouring nets, so the rerouted-net bound from the
+  ECO netlist does not hold, and no held-wire routing was tried.
+- The two ``hclk`` flops share the one ``hclk`` leaf with no crossing
+  register, 40 and 48 um away, and its port register moved by 12.9 ps at SS.
+  Every ``hclk`` register is readable on ``hrdata``, so no ``hclk`` leaf is
+  free of port registers.
+- The four new registers are on no scan chain.
+- The bench checks the hold inside three existing runs, since the design
+  file allows twelve runs. A mutant that drops the reset of
+  ``u_frame_seq.hold`` may survive it, since every write that enables the
+  tracker applies ``HOLD`` again from the register.
+- The reset check does not catch a missing reset of ``u_frame_seq.hold``.
+- The ECO netlist was written by hand, and the nets it reads were found by
+  a one-off random simulation that is not in the repository.
+- ``make signoff`` was not run from a clean checkout for release 1.5.
 
 Release 1.4: spare cells
 ------------------------

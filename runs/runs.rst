@@ -294,3 +294,13 @@ of its spare map, and ``layout_spare.png`` its final layout with the spare
 groups marked. ``release_digests.sha256`` now also holds run 10's digests of
 release 1.3's final DEF and hand-off and of the synthesized netlists of
 releases 1.0 to 1.3.
+``20_release_1_5.rst`` is the record of release 1.5, the metal-only ECO of
+the coefficient hold, and of run 12, its sign-off on run 11's build, which
+ended ``SIGNOFF OPEN`` with three rows in ``signoff/pending``. Run 12 added
+release 1.5's rows to ``signoff.csv``. ``crossings_eco2.rst`` and
+``crossings_eco2_excerpt.txt`` are the crossing report of its layout,
+``clock_leaves_eco2.rst`` the clock arrivals of release 1.4's and release
+1.5's layouts, ``mask_list_eco2.txt`` the mask list, ``spare_map_eco2_excerpt.txt``
+the used spares of its spare map and ``layout_eco2.png`` its final layout.
+``release_digests.sha256`` now also holds run 11's digests of release 1.4's
+final DEF and hand-off.

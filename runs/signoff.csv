@@ -53,6 +53,24 @@ hopak_mmt_eco1,setup_slack_ns,0.100128
 hopak_mmt_eco1,synth_cells,48870
 hopak_mmt_eco1,timed_endpoints,46592
 hopak_mmt_eco1,wire_length_um,429502
+hopak_mmt_eco2,bench_frame_cycles,3542
+hopak_mmt_eco2,bench_lanes,1
+hopak_mmt_eco2,bench_steady_from_ns,31146
+hopak_mmt_eco2,bench_steady_to_ns,81506
+hopak_mmt_eco2,cell_area_um2,8740.91
+hopak_mmt_eco2,core_area_um2,29989.7
+hopak_mmt_eco2,die_area_um2,31537.1
+hopak_mmt_eco2,excepted_endpoints,958
+hopak_mmt_eco2,exceptions,15
+hopak_mmt_eco2,frame_interval_ratio,0.988281
+hopak_mmt_eco2,hold_slack_ns,0.002998
+hopak_mmt_eco2,max_delays_ns,16.6667
+hopak_mmt_eco2,period_ns,0.888889
+hopak_mmt_eco2,power_mw,37.1009
+hopak_mmt_eco2,setup_slack_ns,0.087329
+hopak_mmt_eco2,synth_cells,49061
+hopak_mmt_eco2,timed_endpoints,46630
+hopak_mmt_eco2,wire_length_um,434312
 hopak_mmt_lp,bench_frame_cycles,3542
 hopak_mmt_lp,bench_lanes,1
 hopak_mmt_lp,bench_steady_from_ns,31146
