@@ -208,4 +208,7 @@ Not run
 
 ``make signoff`` from a clean checkout was not run for release 1.5; releases
 1.0 to 1.4 were taken from run 11's build, which ``make release-digests``
-holds. The release run ``--release`` fails while the three rows are open.
+holds. The release run on the same build (``signoff run
+signoff/hopak_mmt_eco2.toml --release``) ended ``SIGNOFF FAIL`` with 27
+checks passing, the record among them, and ``equiv``, ``rtl`` and ``goals``
+failing, since the release bars allow no open row.

@@ -84,9 +84,9 @@ Release 1.5 is laid out and checked but not signed off. Run 12 ended
   netlist before the run, because the router moved a few segments of two
   neighbouring nets.
 
-Every own check passed on release 1.5's layout. Its release run fails while
-these rows are open, and `make signoff` was not run from a clean checkout
-for release 1.5.
+Every own check passed on release 1.5's layout. Its release run on the same
+build ended `SIGNOFF FAIL` (27 checks passed, the same three failed), and
+`make signoff` was not run from a clean checkout for release 1.5.
 
 Weaknesses that still hold for the newest layout are listed below, and the
 release notes list those of every release.
