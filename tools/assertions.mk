@@ -1,19 +1,20 @@
 # RTL ASSERTIONS ON EVERY RELEASE
 # Every bench case of each copy's design file, with the RTL's assertions evaluated, at most eight simulations at once.
-# mk/eco.mk, mk/sg1250.mk and mk/lp.mk are read after this file, so their folders are named here only through
-# recursive variables.
+# mk/eco.mk, mk/sg1250.mk, mk/lp.mk and mk/eco2.mk are read after this file, so their folders are named here only
+# through recursive variables.
 ASSERTIONS_DIR = $(BUILD)/assertions
 ASSERTIONS_JOBS := 8
 ASSERTIONS_TIMEOUT := 120
 ASSERTIONS_SIM := poppy sim --top hopak_mmt_tb --timescale 1ns/1ps --seed 1 --threads 1 --build-threads 1
 ASSERTIONS_COPIES = release_1.0,design.json,. eco1,$(ECO_DIR)/design.json,$(ECO_SOURCE) \
-  sg1250,$(SG_DIR)/design.json,$(SG_SOURCE) release_1.3,$(LP_DIR)/design.json,$(LP_SOURCE)
+  sg1250,$(SG_DIR)/design.json,$(SG_SOURCE) release_1.3,$(LP_DIR)/design.json,$(LP_SOURCE) \
+  release_1.5,$(ECO2_DIR)/design.json,$(ECO2_SOURCE)
 ASSERTIONS_BAD_CASE := tests/cases/assertion_consequent_broken.patch
 ASSERTIONS_BAD_SCOPE := hopak_mmt_tb.dut.u_solver.divisor_range
 ASSERTIONS_BAD_COPY = broken,$(ASSERTIONS_DIR)/bad/design.json,$(ASSERTIONS_DIR)/bad/source
 ASSERTIONS_TRACE := tests/assertions/reset_trace.sv
 
-.PHONY: assertions assertions-bad assertions-trace
+.PHONY: assertions assertions-bad assertions-trace eco2-hold-reset-bad
 
 # Argument: run list, one simulation a line as folder, case, clk_adc period and files. Each run's exit code goes into
 # CASE.status beside its log, and a run past the time-out ends with code 124.
@@ -35,24 +36,52 @@ define assertions_check
 	  test $$status = 0 || test -n "$(3)" || { echo "assertions: failed, logs in $(1)"; exit 1; }
 endef
 
-assertions: eco1-source sg1250-source lp-source
+assertions: eco1-source sg1250-source lp-source eco2-source
 	$(call assertions_check,$(ASSERTIONS_DIR)/check,$(ASSERTIONS_COPIES))
+
+# BAD CASES
+# Arguments: folder, the source folders to copy and the case's patch. The copy and its design file go into the folder.
+define assertions_bad_copy
+	@rm -rf $(1)/source && mkdir -p $(1)/source
+	@cp -r $(2) $(1)/source/
+	@patch -p1 -s --no-backup-if-mismatch -d $(1)/source < $(3) || { echo "$@: $(3) does not apply"; exit 1; }
+	@python3 scripts/eco_design.py design.json $(1)/source > $(1)/design.json
+endef
+
+# Arguments: summary, copy name and scope. The check must fail, name the scope, and have no run fail otherwise.
+define assertions_bad_verdict
+	@if grep -q '^ASSERTIONS PASS' $(1); then echo "$@: the check passed the bad copy"; exit 1; fi
+	@grep -q '^$(2) .* FAIL  .*$(3) x' $(1) || { echo "$@: $(3) not named"; exit 1; }
+	@! grep -q '^$(2) .* ERROR ' $(1) || { echo "$@: a run failed for another reason"; exit 1; }
+endef
 
 # A copy of release 1.0 whose divisor bound is too tight by 2^16 must fail the check in the solver's divisor_range.
 assertions-bad:
-	@rm -rf $(ASSERTIONS_DIR)/bad/source && mkdir -p $(ASSERTIONS_DIR)/bad/source
-	@cp -r rtl tb $(ASSERTIONS_DIR)/bad/source/
-	@patch -p1 -s --no-backup-if-mismatch -d $(ASSERTIONS_DIR)/bad/source < $(ASSERTIONS_BAD_CASE) \
-	  || { echo "assertions-bad: $(ASSERTIONS_BAD_CASE) does not apply"; exit 1; }
-	@python3 scripts/eco_design.py design.json $(ASSERTIONS_DIR)/bad/source > $(ASSERTIONS_DIR)/bad/design.json
+	$(call assertions_bad_copy,$(ASSERTIONS_DIR)/bad,rtl tb,$(ASSERTIONS_BAD_CASE))
 	$(call assertions_check,$(ASSERTIONS_DIR)/bad/check,$(ASSERTIONS_BAD_COPY),expect failure)
-	@if grep -q '^ASSERTIONS PASS' $(ASSERTIONS_DIR)/bad/check/summary.txt; then \
-	  echo "assertions-bad: the broken consequent passed"; exit 1; fi
-	@grep -q '^broken .* FAIL  .*$(ASSERTIONS_BAD_SCOPE) x' $(ASSERTIONS_DIR)/bad/check/summary.txt \
-	  || { echo "assertions-bad: $(ASSERTIONS_BAD_SCOPE) not named"; exit 1; }
-	@! grep -q '^broken .* ERROR ' $(ASSERTIONS_DIR)/bad/check/summary.txt \
-	  || { echo "assertions-bad: a run failed for another reason"; exit 1; }
+	$(call assertions_bad_verdict,$(ASSERTIONS_DIR)/bad/check/summary.txt,broken,$(ASSERTIONS_BAD_SCOPE))
 	@echo "assertions-bad: the check failed the broken consequent, naming $(ASSERTIONS_BAD_SCOPE), as expected"
+
+# Release 1.5's copy without the converter reset of the applied hold must fail hold_cleared. Every run meets it
+# after the power-on reset, where the hold is unknown, and reset_adc must meet it again after its converter reset
+# during a hold, where the hold is still 1.
+ASSERTIONS_HOLD_DIR = $(ASSERTIONS_DIR)/hold_reset_bad
+ASSERTIONS_HOLD_CASE := tests/cases/hold_reset_removed.patch
+ASSERTIONS_HOLD_SCOPE := hopak_mmt_tb.dut.u_frame_seq.hold_cleared
+ASSERTIONS_HOLD_COPY = hold_reset,$(ASSERTIONS_HOLD_DIR)/design.json,$(ASSERTIONS_HOLD_DIR)/source
+ASSERTIONS_HOLD_LOG = $(ASSERTIONS_HOLD_DIR)/check/hold_reset/reset_adc.log
+ASSERTIONS_HOLD_MARK := CHECK converter reset during a hold
+
+eco2-hold-reset-bad: eco2-source
+	$(call assertions_bad_copy,$(ASSERTIONS_HOLD_DIR),$(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/tb,$(ASSERTIONS_HOLD_CASE))
+	$(call assertions_check,$(ASSERTIONS_HOLD_DIR)/check,$(ASSERTIONS_HOLD_COPY),expect failure)
+	$(call assertions_bad_verdict,$(ASSERTIONS_HOLD_DIR)/check/summary.txt,hold_reset,$(ASSERTIONS_HOLD_SCOPE))
+	@awk -v mark='$(ASSERTIONS_HOLD_MARK)' -v scope='$(ASSERTIONS_HOLD_SCOPE)' \
+	  'index($$0, mark) == 1 { after = 1 } after && $$(NF - 1) == "Scope:" && $$NF == scope { found++ } \
+	  END { print found + 0; exit found == 0 }' $(ASSERTIONS_HOLD_LOG) > $(ASSERTIONS_HOLD_DIR)/after_hold.txt \
+	  || { echo "$@: no failure of $(ASSERTIONS_HOLD_SCOPE) after '$(ASSERTIONS_HOLD_MARK)' in $(ASSERTIONS_HOLD_LOG)"; exit 1; }
+	@echo "$@: the check failed the copy without the reset, naming $(ASSERTIONS_HOLD_SCOPE)," \
+	  "$$(cat $(ASSERTIONS_HOLD_DIR)/after_hold.txt) times after the converter reset during a hold, as expected"
 
 # WAVEFORM AT THE CONVERTER RESET
 # single_tone on release 1.3's copy and on release 1.0, with the edge table of tests/assertions bound in.
