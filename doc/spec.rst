@@ -439,6 +439,16 @@ bit. A reset of one side clears only that side's copy.
    * - both resets
      - The register and the applied value are 0.
 
+The applied ``HOLD`` must be 0 in the ``clk_d2`` cycle after every cycle of
+``d2_reset``. After ``adc_rst_n`` alone it cannot reach the solver or a port
+before the next configuration write. The reset clears ``ENABLE`` and the
+pending configuration, and the bus side withdraws its request and raises a
+new one only for a write, so no capture starts and the solver, which is reset
+too, never reaches the output step that reads ``HOLD``. That write applies
+``HOLD`` in the same cycle as ``ENABLE``, so a missing reset of the applied
+value is not visible at the ports, and the assertion ``hold_cleared`` in
+``frame_seq`` checks the rule instead.
+
 Registers
 ~~~~~~~~~
 
@@ -786,8 +796,9 @@ was not at fault, since only the solver's ``order`` register, which has no
 reset, loads 7 there and is overwritten by the next take before it is read.
 This is the first RTL change since the freeze, and it leaves every release's
 synthesized netlist the same. ``make assertions`` runs every bench case with
-the assertions evaluated on the RTL of releases 1.0, 1.1, 1.2 and 1.3, and
-fails on any assertion failure.
+the assertions evaluated on the RTL of releases 1.0, 1.1, 1.2, 1.3 and 1.5,
+and fails on any assertion failure. Release 1.5's ``hold_cleared`` has no
+disable, because a reset cycle is its antecedent.
 
 Release 1.5's synthesized netlist must differ from release 1.3's by exactly
 the four registers of ``HOLD``, by instance name (``make eco2-registers``).

@@ -119,6 +119,14 @@
              end
          end
      end
+@@ -414,4 +417,7 @@
+     assert property (@(posedge clk_d2) disable iff ($sampled(reset) !== 1'b0) search_done |-> search_active);
+     assert property (@(posedge clk_d2) disable iff ($sampled(reset) !== 1'b0) swap_pending |-> transformed_valid);
+ 
++    // The reset cycle is the antecedent here, so this check has no disable.
++    hold_cleared: assert property (@(posedge clk_d2) reset |=> !hold);
++
+ endmodule
 --- a/rtl/hopak_mmt.sv
 +++ b/rtl/hopak_mmt.sv
 @@ -119,6 +119,7 @@
