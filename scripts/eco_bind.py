@@ -2,9 +2,11 @@
 
 Usage: eco_bind.py --eco ECO.v --def FINAL.def --map SPARE_MAP.rst --lef LEF... --leaf-distance DOMAIN=UM...
                    --tcl BINDING.tcl --binding SPARE_BINDING.txt --registers REGISTER_MAP.txt
+                   [--port-leaves DOMAIN...] [--prefer-groups GROUP...]
 
 Each cell takes the group that is nearest, in x plus y, to the pins it connects: the nearest pin of every design
-net it reads, each design pin that moves onto its output, and the cells of the netlist already bound. A flop takes
+net it reads, each design pin that moves onto its output, and the cells of the netlist already bound. Groups named
+by --prefer-groups are taken first, while one of them has a free cell of the type. A flop takes
 the nearest ungated leaf of its domain whose sinks hold no crossing register and no port register.
 """
 import argparse
@@ -125,6 +127,8 @@ def main():
     parser.add_argument("--registers", required=True)
     parser.add_argument("--port-leaves", nargs="*", default=[],
                         help="domains whose leaves may clock port registers, because all of them do")
+    parser.add_argument("--prefer-groups", nargs="*", default=[],
+                        help="groups whose free cells are taken before those of any other group")
     options = parser.parse_args()
 
     name, inputs, clocks, moves, cells, pins, registers = eco_netlist.parse(options.eco)
@@ -139,6 +143,9 @@ def main():
     except check_spares.InputError as error:
         stop(str(error))
     spares = read_spares(options.map)
+    unknown = set(options.prefer_groups) - {group for _, group, _, _ in spares.values()}
+    if unknown:
+        stop(f"preferred groups {' '.join(sorted(unknown))} have no free spare in {options.map}")
 
     # DESIGN NETS AND PINS
     def design_net(net):
@@ -205,7 +212,41 @@ def main():
             bound.pop(cell, None)
             taken = set(bound.values())
             choices = [instance for instance in free[master_of[cell]] if instance not in taken]
-            bound[cell] = min(choices, key=lambda instance: (cost(cell, instance, bound), instance))
+            preferred = [instance for instance in choices if spares[instance][1] in options.prefer_groups]
+            bound[cell] = min(preferred or choices, key=lambda instance: (cost(cell, instance, bound), instance))
+
+    # IMPROVEMENT
+    # The passes above settle on the first cells' choices. Swaps of two cells of one type, and moves to a free spare
+    # that the preference allows, are kept while they shorten the sum of all distances.
+    def total():
+        return sum(cost(cell, bound[cell], bound) for cell in bound)
+
+    def allowed(instance):
+        return not options.prefer_groups or spares[instance][1] in options.prefer_groups
+
+    improved = True
+    while improved:
+        improved = False
+        for first in order:
+            for second in order:
+                if first >= second or master_of[first] != master_of[second]:
+                    continue
+                before = total()
+                bound[first], bound[second] = bound[second], bound[first]
+                if total() < before - 1e-6:
+                    improved = True
+                else:
+                    bound[first], bound[second] = bound[second], bound[first]
+        for cell in order:
+            for instance in free[master_of[cell]]:
+                if instance in bound.values() or not allowed(instance):
+                    continue
+                before, previous = total(), bound[cell]
+                bound[cell] = instance
+                if total() < before - 1e-6:
+                    improved = True
+                else:
+                    bound[cell] = previous
 
     # CLOCK LEAVES
     domain_of = register_domains(netlist, trees)
@@ -256,7 +297,8 @@ def main():
     for cell, (leaf, domain, distance) in leaves.items():
         print(f"leaf {cell} ({bound[cell]}) on {domain} leaf {leaf}, {distance:.1f} um")
     groups = sorted({spares[instance][1] for instance in bound.values()})
-    print(f"eco_bind: {len(bound)} cells in {len(groups)} groups ({' '.join(groups)}), {len(leaves)} clock leaves")
+    print(f"eco_bind: {len(bound)} cells in {len(groups)} groups ({' '.join(groups)}), {len(leaves)} clock leaves, "
+          f"{total():.1f} um in all")
 
 
 if __name__ == "__main__":

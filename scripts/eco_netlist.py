@@ -5,7 +5,8 @@ Usage: eco_netlist.py ECO.v > cone.tcl
 Ports are nets of the routed design. An input carries its release net name; an input with eco_clock names a clock
 domain; an output is a new net, and its eco_pins attribute lists the design pins that move onto it. A flop with
 eco_register names the RTL register it implements and whether its QN is the register's value (same) or its
-complement (inverted).
+complement (inverted). Only inverted is taken: a flop whose Q holds the complement of its register makes the
+register-by-register equivalence fail, so D must take the register's next value.
 """
 import re
 import sys
@@ -59,6 +60,9 @@ def parse(path):
         if "eco_register" in attributes:
             if attributes.get("eco_output") not in ("same", "inverted"):
                 raise SystemExit(f"eco_netlist: {name} needs eco_output same or inverted")
+            if attributes["eco_output"] == "same":
+                raise SystemExit(f"eco_netlist: {name} holds the complement of {attributes['eco_register']} "
+                                 "(eco_output same); its D must take the register's next value")
             registers.append((name, attributes["eco_register"], attributes["eco_output"]))
     driven = {net for cell, pin, net in pins if pin in ("Y", "QN")}
     for net in wires:
