@@ -116,12 +116,15 @@ $(PNR_DIR)/$(DESIGN).gds: $(PNR_DIR)/final.odb
 
 # PICTURE
 # KLayout draws the DEF of a stage without its wires: cells, macros by unit, keep-out, clock root fence and pins.
+# PICTURE_SPARE_BINDING marks the spare groups that a metal ECO uses.
 PICTURE_WIDTH := 820
+PICTURE_SPARE_BINDING :=
 
 picture: $(PNR_DIR)/place.png $(PNR_DIR)/final.png
 
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/picture.py
 	PICTURE_LEFS="$(GDS_LEFS)" PICTURE_DEF=$(PNR_DIR)/$*.def PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  PICTURE_SPARE_BINDING="$(PICTURE_SPARE_BINDING)" \
 	  klayout -zz -r flow/picture.py > $(PNR_DIR)/logs/$*_picture.log 2>&1 || { tail -5 $(PNR_DIR)/logs/$*_picture.log; exit 1; }
 
 # HAND-OFF VIEWS
@@ -222,9 +225,9 @@ early: $(PNR_DIR)/place.odb
 # bad cases. Release 1.4's design file is release 1.3's, whose bench has run by then. Release 1.5 adds its bench on
 # its copy, the register-list comparison and its bad case, the ECO netlist's bad inputs, which must stop the binding
 # on the spare stage's layout, and the map equivalence's bad case. Every bench case also runs with the RTL's
-# assertions on the RTL of every release, with its bad case.
+# assertions on the RTL of every release, with two bad cases (a broken consequent, and no reset of the applied hold).
 ci: model-test bench eco1-bench
-	$(MAKE) assertions assertions-bad
+	$(MAKE) assertions assertions-bad eco2-hold-reset-bad
 	$(MAKE) place check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-reset check-reset-bad
 	$(MAKE) equiv-placed PLACED_NETLIST=$(PNR_DIR)/$(DESIGN).place.v
 	$(MAKE) early
@@ -244,7 +247,7 @@ ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 
 signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	@status=0; $(MAKE) -k checks check-floorplan check-final || status=1; \
-	  $(MAKE) -k assertions assertions-bad || status=1; \
+	  $(MAKE) -k assertions assertions-bad eco2-hold-reset-bad || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	  $(MAKE) eco1-layout && $(MAKE) -k eco1-checks eco1-timing eco1-registers-bad eco1-bench-release || status=1; \
 	  signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_DIR)/signoff || status=1; \
@@ -259,7 +262,7 @@ signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	  $(MAKE) spare-layout && $(MAKE) -k spare-checks spare-reference-bad spare-handoff spare-equiv-final || status=1; \
 	  signoff run $(SPARE_CONFIG) $(SIGNOFF_ARGS) --out $(SPARE_DIR)/signoff || status=1; \
 	  $(MAKE) release-digests || status=1; \
-	  $(MAKE) eco2-layout && $(MAKE) -k eco2-checks eco2-clock-leaves eco2-crossing-entry eco2-registers \
+	  $(MAKE) eco2-layout && $(MAKE) -k eco2-checks eco2-reroute eco2-reroute-bad eco2-clock-leaves eco2-crossing-entry eco2-registers \
 	    eco2-registers-bad eco2-bind-bad eco2-bench-release eco2-check-spares eco2-check-spares-bad eco2-masks \
 	    eco2-masks-bad eco2-handoff eco2-equiv-map eco2-equiv-map-bad || status=1; \
 	  signoff run $(ECO2_CONFIG) $(SIGNOFF_ARGS) --out $(ECO2_DIR)/signoff || status=1; \

@@ -785,18 +785,25 @@ name of its own.
 - The change is written as one structural Verilog module of spare cell
   types (``eco/hold_eco.v``). Its inputs carry the names of the nets of the
   routed design that it reads: register outputs, ports and nets found by
-  their function in the routed netlist (by random simulation of the cells'
-  Liberty functions against the RTL's expressions). An output is a new net,
-  and its ``eco_pins`` attribute lists the design pins that move onto it. A
-  flop's clock is an input with ``eco_clock`` naming its domain, and its
+  their function in the routed netlist. An output is a new net, and its
+  ``eco_pins`` attribute lists the design pins that move onto it. A flop's
+  clock is an input with ``eco_clock`` naming its domain, and its
   ``eco_register`` attribute names the RTL register and the polarity of
-  ``QN``. The netlist was written by hand and checked by the same random
-  simulation before layout.
+  ``QN``. The netlist was written by hand.
+- Every flop holds its RTL register's value: ``D`` takes the register's
+  next value, and the register is read through ``QN`` and a spare
+  inverter. A flop whose ``Q`` holds the complement makes sign-off's
+  register-by-register equivalence fail, so ``scripts/eco_netlist.py``
+  refuses a flop marked ``eco_output = "same"``.
 - ``scripts/eco_bind.py`` binds each cell to an unused spare of its type in
   the group nearest, in x plus y, to the pins the cell connects (the nearest
   pin of every net it reads, each pin that moves onto its output and the
-  cells already bound), in three passes. It stops on a net the design lacks
-  or a cell type with too few free spares.
+  cells already bound), in three passes. Swaps between cells of one type and
+  moves to free spares follow while they shorten the sum of all distances.
+  Groups named with ``--prefer-groups`` are taken first while one has a free
+  cell of the type, so that a second change reuses the groups whose masks
+  already change. It stops on a net the design lacks or a cell type with
+  too few free spares.
 - Each flop takes the nearest ungated leaf of its domain whose sinks hold
   no crossing register and no port register, within the leaf distance of
   the spare map. Every ``hclk`` register reaches ``hrdata`` through the read
@@ -811,6 +818,13 @@ name of its own.
   keep their wires, so the router adds the branch to the new sink and
   reroutes only what it must. The stage fails if any touched net has a wire
   inside the clock root fence.
+- The router moves sound wires to make way for new ones, and dont_touch does
+  not stop it. During the detailed route every net that the stage does not
+  touch is therefore marked special, so that its wires are fixed shapes to
+  the router, and is made a signal net again after it. The stage writes the
+  touched nets and the leaves (``reports/metal_eco_nets.txt``), and ``make
+  eco2-reroute`` compares the final DEF with the start net by net: only
+  those nets may change, and each leaf keeps every wire segment but one.
 - The layout has no metal fill, and filler and tap cells are base layers, so
   nothing is refilled. Repair with spare buffers and inverters or on upper
   layers was not needed in release 1.5.

@@ -134,11 +134,38 @@ dict for {name net} $touched {
 puts "ECO spares: [dict size $spares] bound, [dict size $new_nets] new nets, [dict size $leaves] clock leaves\
   ([join [dict keys $leaves]])"
 puts "ECO rerouted: [llength $rerouted] signal nets: [lsort $rerouted]"
+set nets_file [open [file join $reports metal_eco_nets.txt] w]
+foreach name [lsort $rerouted] {
+  puts $nets_file "touched $name"
+}
+foreach name [lsort [dict keys $leaves]] {
+  puts $nets_file "leaf $name"
+}
+close $nets_file
 global_route -end_incremental
+
+# HELD WIRES
+# The router may move sound wires to make way for new ones. Every net that the ECO does not touch is marked
+# dont_touch for the detailed route and released after it, so that only the touched nets and the clock leaves
+# change. Nets that were dont_touch before stay so.
+set held_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $touched $name]
+      || [dict exists $leaves $name]} {
+    continue
+  }
+  $net setSpecial
+  lappend held_nets $net
+}
+puts "ECO held: [llength $held_nets] nets keep their wires"
 
 lassign [split $routing(signal_layers) -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -output_drc [file join $reports metal_eco_drc.rpt]
+foreach net $held_nets {
+  $net clearSpecial
+}
 check_antennas -report_file [file join $reports metal_eco_antennas.rpt]
 
 # CLOCK ROOT FENCE
@@ -211,4 +238,5 @@ puts "ECO worst setup slack [format %.1f [worst_slack -max -scene $setup_corner]
 foreach corner $hold_corners {
   puts "ECO worst hold slack $corner [format %.1f [worst_slack -min -scene $corner]] ps"
 }
+report_check_types -max_slew -max_capacitance -violators -digits 1 > [file join $reports metal_eco_slew.rpt]
 puts "ECO slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"

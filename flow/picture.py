@@ -27,6 +27,7 @@ CELL_FILL = 0xd9d9d9
 KEEPOUT_COLOR = 0xc62828
 FENCE_COLOR = 0xe65100
 SPARE_COLOR = 0x00838f
+USED_SPARE_COLOR = 0xd81b60
 PIN_COLOR = 0x303030
 TEXT_COLOR = 0x202020
 
@@ -35,6 +36,7 @@ LABEL_SIZE = 3.0
 PIN_LENGTH = 2.5
 PIN_WIDTH = 0.1
 SPARE_MARK = 3.2
+USED_SPARE_MARK = 6.0
 HALO = 0.5
 FRAME = 9.0
 
@@ -165,11 +167,32 @@ if not all(found.values()):
 canvas.shapes(layer("cells")).insert(cells.merged())
 
 # SPARE GROUPS
-# A group is a few microns wide, so each is marked by a square at its centre.
-for box in spares.values():
+# A group is a few microns wide, so each is marked by a square at its centre. Groups that a metal ECO uses (the
+# group column of its spare binding) get a larger square of their own colour.
+used = set()
+binding_path = os.environ.get("PICTURE_SPARE_BINDING", "")
+if binding_path:
+    for line in open(binding_path):
+        fields = line.split()
+        if fields and fields[0] == "cell":
+            used.add(fields[-1])
+    if not used or not used <= set(spares):
+        raise RuntimeError(f"picture: {binding_path} names no group, or groups that the layout lacks")
+for name, box in spares.items():
     middle = box.to_dtype(dbu).center()
-    mark = pya.DBox(middle.x - SPARE_MARK / 2, middle.y - SPARE_MARK / 2, middle.x + SPARE_MARK / 2, middle.y + SPARE_MARK / 2)
-    canvas.shapes(layer("spares")).insert(mark.to_itype(dbu))
+    size = USED_SPARE_MARK if name in used else SPARE_MARK
+    mark = pya.DBox(middle.x - size / 2, middle.y - size / 2, middle.x + size / 2, middle.y + size / 2)
+    canvas.shapes(layer("used_spares" if name in used else "spares")).insert(mark.to_itype(dbu))
+
+# LEGEND OF THE USED GROUPS
+if used:
+    middle = pya.DPoint(die.to_dtype(dbu).left + USED_SPARE_MARK, die.to_dtype(dbu).top + FRAME / 2)
+    mark = pya.DBox(middle.x - USED_SPARE_MARK / 2, middle.y - USED_SPARE_MARK / 2,
+                    middle.x + USED_SPARE_MARK / 2, middle.y + USED_SPARE_MARK / 2)
+    canvas.shapes(layer("used_spares")).insert(mark.to_itype(dbu))
+    text = f"{len(used)} SPARE GROUPS USED BY THE ECO"
+    width = font.text(text, dbu, LABEL_SIZE / font.dheight()).bbox().width() * dbu
+    label(text, middle.x + USED_SPARE_MARK + width / 2, middle.y)
 
 # KEEP-OUT AND CLOCK ROOT FENCE
 canvas.shapes(layer("keepout")).insert(keepout)
@@ -241,6 +264,7 @@ styles = [
 ] + [(f"unit{index}", fill, frame, 0) for index, (_, _, fill, frame) in enumerate(UNITS)] + [
     ("fence", FENCE_COLOR, FENCE_COLOR, 0),
     ("spares", SPARE_COLOR, SPARE_COLOR, 0),
+    ("used_spares", USED_SPARE_COLOR, USED_SPARE_COLOR, 0),
     ("keepout", KEEPOUT_COLOR, KEEPOUT_COLOR, 12),
     ("pins", PIN_COLOR, PIN_COLOR, 0),
     ("halo", 0xffffff, 0xffffff, 0),
@@ -262,4 +286,4 @@ width = int(os.environ.get("PICTURE_WIDTH", "820"))
 height = round(width * area.height() / area.width())
 view.save_image_with_options(os.environ["PICTURE"], width, height, 0, 3, 0, area, False)
 print(f"picture: {os.environ['PICTURE']} {width} x {height}, keep-out {keepout.to_dtype(dbu)}, fence {fence_box}, "
-      f"{len(spares)} spare groups")
+      f"{len(spares)} spare groups, {len(used)} used")

@@ -48,6 +48,9 @@ ECO2_START := $(SPARE_PNR)/final.odb
 ECO2_NETLIST_ECO := eco/hold_eco.v
 ECO2_BASE_MAP := $(SPARE_DIR)/checks/spare_map_final.rst
 ECO2_PORT_LEAVES := hclk
+# The groups of release 1.5's first layout, whose masks already change: a cell takes another group only where none of
+# these has a free cell of its type.
+ECO2_GROUPS := spare_g48 spare_g49 spare_g56 spare_g64 spare_g72 spare_g73
 eco2_stage_inputs = $(ECO2_START) $(ECO2_PNR)/cone.tcl $(ECO2_PNR)/binding.tcl $(SDC_SOURCES) $(SETUP) flow/metal_eco.tcl
 
 .PHONY: eco2-bind eco2-patch eco2-layout
@@ -62,7 +65,7 @@ $(ECO2_PNR)/cone.tcl: $(ECO2_NETLIST_ECO) scripts/eco_netlist.py
 $(ECO2_PNR)/binding.tcl: $(ECO2_NETLIST_ECO) $(ECO2_START) $(ECO2_BASE_MAP) scripts/eco_bind.py scripts/check_spares.py
 	@mkdir -p $(ECO2_PNR)/reports
 	python3 scripts/eco_bind.py --eco $(ECO2_NETLIST_ECO) --def $(SPARE_PNR)/final.def --map $(ECO2_BASE_MAP) \
-	  --lef $(SPARE_LEFS) --leaf-distance $(SPARE_LEAF_DISTANCE) --port-leaves $(ECO2_PORT_LEAVES) --tcl $@.new \
+	  --lef $(SPARE_LEFS) --leaf-distance $(SPARE_LEAF_DISTANCE) --port-leaves $(ECO2_PORT_LEAVES) --prefer-groups $(ECO2_GROUPS) --tcl $@.new \
 	  --binding $(ECO2_PNR)/reports/spare_binding.txt --registers $(ECO2_PNR)/reports/register_map.txt \
 	  > $(ECO2_PNR)/reports/binding.log || { cat $(ECO2_PNR)/reports/binding.log; exit 1; }
 	@tail -1 $(ECO2_PNR)/reports/binding.log && mv $@.new $@
@@ -80,7 +83,7 @@ eco2-patch: $(ECO2_PNR)/eco.odb
 
 # FINAL, GDS AND VIEWS
 ECO2_LAYOUT_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO2_PNR) NETLIST=$(ECO2_NETLIST) VIEWS_DIR=$(ECO2_DIR)/views \
-  HANDOFF_DIR=$(ECO2_DIR)/handoff -o $(ECO2_PNR)/eco.odb
+  HANDOFF_DIR=$(ECO2_DIR)/handoff PICTURE_SPARE_BINDING=$(ECO2_PNR)/reports/spare_binding.txt -o $(ECO2_PNR)/eco.odb
 
 eco2-layout: eco2-patch
 	@$(ECO2_LAYOUT_MAKE) final gds views $(ECO2_DIR)/views/$(DESIGN).lef $(ECO2_PNR)/final.png
@@ -109,6 +112,29 @@ eco2-checks: eco2-layout eco2-source
 eco2-clock-leaves: eco2-layout
 	@$(ECO2_CHECKS_MAKE) clock-leaves LEAVES_AFTER_DEF=$(ECO2_PNR)/final.def LEAVES_AFTER_SPEF=$(ECO2_PNR)/$(DESIGN).spef
 
+# REROUTED NETS
+# Release 1.4's and release 1.5's final DEFs, net by net: only the nets that the stage touched may change, and each
+# clock leaf keeps every wire segment but one. A copy with one held net's segment moved must fail, naming that net.
+ECO2_REROUTE_CASE := tests/cases/reroute_neighbour_moved.py
+eco2_reroute = timeout 300 python3 scripts/reroute_check.py --start $(SPARE_PNR)/final.def --eco $(1) \
+  --nets $(ECO2_PNR)/reports/metal_eco_nets.txt --report $(2)
+
+.PHONY: eco2-reroute eco2-reroute-bad
+
+eco2-reroute: eco2-layout
+	@mkdir -p $(ECO2_DIR)/checks
+	@$(call eco2_reroute,$(ECO2_PNR)/final.def,$(ECO2_DIR)/checks/reroute.txt) | grep -v '^touched'
+
+eco2-reroute-bad: eco2-layout
+	@mkdir -p $(ECO2_DIR)/checks/bad
+	@net=$$(python3 $(ECO2_REROUTE_CASE) $(ECO2_PNR)/final.def $(ECO2_DIR)/checks/bad/neighbour_moved.def) \
+	  || { echo "eco2-reroute-bad: the case could not be written"; exit 1; }; \
+	  if $(call eco2_reroute,$(ECO2_DIR)/checks/bad/neighbour_moved.def,$(ECO2_DIR)/checks/bad/reroute.txt) > /dev/null; \
+	  then echo "eco2-reroute-bad: the moved net passed"; exit 1; fi; \
+	  grep "^FAIL held $$net:" $(ECO2_DIR)/checks/bad/reroute.txt \
+	  || { echo "eco2-reroute-bad: $$net not named"; exit 1; }; \
+	  echo "eco2-reroute-bad: the check failed the moved net $$net as expected"
+
 # The configuration crossing entry must name the spare that the register map gives the held-bus bit.
 eco2-crossing-entry: $(ECO2_PNR)/eco.odb
 	@spare=$$(awk '$$1 == "register" && $$2 == "u_ahb_regs.config_bus[63]" {print $$3}' $(ECO2_REGISTER_MAP)); \
@@ -131,7 +157,8 @@ eco2-handoff: eco2-layout
 # On the layout of the spare stage, which CI builds: a netlist that reads a net the design does not hold, and one that
 # needs more AOI22 cells than there are spares, must each stop the binding with its message.
 ECO2_BIND_BAD := $(ECO2_DIR)/bind_bad
-ECO2_BIND_CASES := tests/cases/eco_netlist_unknown_net.v tests/cases/eco_netlist_no_spare.v
+ECO2_BIND_CASES := tests/cases/eco_netlist_unknown_net.v tests/cases/eco_netlist_no_spare.v \
+  tests/cases/eco_netlist_complement.v
 
 eco2-bind-bad:
 	@$(MAKE) --no-print-directory SPARE_STAGE=spare check-spares > /dev/null
@@ -144,7 +171,7 @@ eco2-bind-bad:
 	    echo "eco2-bind-bad: $$name was bound"; exit 1; fi; \
 	  message=$$(sed -n 's/^\/\/ expect: //p' $$case); grep "$$message" $(ECO2_BIND_BAD)/$$name.log \
 	    || { cat $(ECO2_BIND_BAD)/$$name.log; echo "eco2-bind-bad: $$name did not stop with '$$message'"; exit 1; }; done
-	@echo "eco2-bind-bad: both netlists stopped the binding as expected"
+	@echo "eco2-bind-bad: every bad netlist stopped the binding as expected"
 
 # CONTINUOUS INTEGRATION
 # Everything of release 1.5 that runs without a routed database.

@@ -30,11 +30,11 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 reason = "release 1.5 is made on the metal and via masks of release 1.4's wafers, in release 1.1's slot"
 
 # ECO FIGURES
-# Bounds set from the ECO netlist (eco/hold_eco.v) and its binding before the stage ran. No cell is added,
-# removed, moved or resized, since the 28 cells of the netlist are spares of release 1.4. The nets that can be
-# routed again are the 28 new nets (one an ECO cell output), the 21 design nets the netlist reads, the 6 further
-# nets that lose a moved pin, the two tie nets of each of the 6 groups used and the 3 clock leaves that gain a
-# flop (both hclk flops share one leaf): 70.
+# Bounds set from the ECO netlist (eco/hold_eco.v) and its binding before the sign-off run. No cell is added,
+# removed, moved or resized, since the 33 cells of the netlist are spares of release 1.4. The nets that can be
+# routed again are the 33 new nets (one for each cell output), the 21 design nets that the netlist reads, the 6
+# further nets that lose a moved pin, the two tie nets of each of the 6 groups used, and the 3 clock leaves that gain
+# a flop (both hclk flops share one leaf): 75. Every other signal wire is held during the ECO's route.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -53,7 +53,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 70
+max = 75
 
 # CROSSINGS
 # The HOLD bit of the held configuration bus is spare_g56_dff1 (register map of the metal ECO). The hclk to clk_d2
