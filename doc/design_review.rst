@@ -360,7 +360,8 @@ The plan's section on release 1.5, a coefficient hold bit made on release
 requirements and the plan, with release 1.4's layout, spare map, own checks
 and the sign-off command's notes read for facts. The cases M1 to M4 are
 this section's own. Run 12 (``runs/20_release_1_5.rst``) is the run that
-covers them.
+covers them. A review of run 12 added M5 to M8, which run 13
+(``runs/21_release_1_5_signoff.rst``) covers.
 
 .. list-table::
    :header-rows: 1
@@ -391,3 +392,23 @@ covers them.
      - serious
      - A used flop takes the nearest ungated leaf that clocks no crossing register and, outside ``hclk``, no port register. The leaf keeps its wires, the stage fails if a touched net enters the clock root fence, and the clock check runs on both layouts.
      - ``make eco2-clock-leaves`` (each leaf kept all its segments but one; no crossing register moved by more than 0.3 ps); the crossing report at SS, TT and FF; the stage's fence check
+   * - M5
+     - Two of the four ECO flops hold the complement of their RTL registers: the held-bus and staged bits take an AOI22's output on ``D`` and are read from ``QN`` unchanged (``eco_output = "same"``). Sign-off's comparison then finds no partner for them or for the applied hold behind them, and reports the 257 registers they feed as different. The ``tool:`` rows of run 12 blamed the comparison.
+     - serious
+     - Every ECO flop holds its register's value: ``D`` takes the next value through a spare inverter after the AOI22, and the register is read through ``QN`` and a second inverter. The ECO netlist reader refuses a flop marked ``same``.
+     - ``equiv`` and ``rtl`` of run 13 pair every register (``rtl`` passes); ``make eco2-bind-bad`` (run 12's netlist, ``tests/cases/eco_netlist_complement.v``, stops the binding)
+   * - M6
+     - The router moves segments of neighbouring nets (``net5268``, ``u_ahb_regs._0382_``) to make way for the ECO's wires, so more nets change than the ECO touches.
+     - serious
+     - Every net that the stage does not touch is a special net during the detailed route, so its wires are fixed shapes. Marking them dont_touch was tried first and did not hold them. The bound on rerouted nets is set from the ECO netlist and its binding before the sign-off run.
+     - ``make eco2-reroute`` and its bad case (a held net's segment moved); ``goals`` of run 13 (75 nets, at most 75)
+   * - M7
+     - No test sees a missing converter reset of the applied hold, since the next configuration write applies ``HOLD`` together with ``ENABLE``.
+     - minor
+     - The specification states why it cannot reach a port, and the assertion ``hold_cleared`` checks the reset.
+     - ``make assertions`` on release 1.5's copy; ``make eco2-hold-reset-bad`` (a copy without the reset fails ``hold_cleared``)
+   * - M8
+     - The run record cites a check of the ECO netlist by random simulation that is not in the repository.
+     - minor
+     - The claim is taken out of the record. The netlist is checked on the layout by sign-off's ``rtl`` and ``equiv`` and by the gate-level bench.
+     - run 13's record

@@ -349,10 +349,22 @@ Weaknesses
   free of port registers.
 - The four new registers are on no scan chain.
 - The bench checks the hold inside three existing runs, since the design
-  file allows twelve runs. A mutant that drops the reset of
-  ``u_frame_seq.hold`` may survive it, since every write that enables the
-  tracker applies ``HOLD`` again from the register.
-- The reset check does not catch a missing reset of ``u_frame_seq.hold``.
+  file allows twelve runs.
+- No bench case can see a missing reset of ``u_frame_seq.hold``, and the
+  four-state reset check only looks at ports. After ``adc_rst_n`` alone
+  ``ENABLE`` and the pending configuration are 0, and the bus side sends the
+  register file again only on a configuration write, so no frame reaches the
+  solver's output step, the only reader of the applied value. That write
+  applies ``HOLD`` in the same cycle as ``ENABLE``, so the stale value is
+  overwritten before it can stop a load. The assertion
+  ``u_frame_seq.hold_cleared`` (the applied value is 0 in the cycle after a
+  ``d2_reset`` cycle) now catches it. ``make assertions`` runs all twelve
+  bench cases on release 1.5's copy, and ``make eco2-hold-reset-bad`` runs
+  them on a copy without the reset (``tests/cases/hold_reset_removed.patch``),
+  where every run fails the assertion after the power-on reset, with the hold
+  unknown, and ``reset_adc`` fails it again after its converter reset during
+  a hold. The sign-off bench and its mutants run without assertions, so a
+  sign-off mutant that drops this reset still survives there.
 - The ECO netlist was written by hand, and the nets it reads were found by
   a one-off random simulation that is not in the repository.
 - ``make signoff`` was not run from a clean checkout for release 1.5.

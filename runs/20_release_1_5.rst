@@ -42,11 +42,8 @@ The model needed no patch, since a hold loads nothing new.
 
 The ECO netlist (``eco/hold_eco.v``) was written by hand: 24 gates and 4
 flops of the spare types, reading 21 nets of release 1.4 that were found by
-their function, and moving 14 design pins onto 5 new nets. Before layout, a
-random simulation of the routed netlist's Liberty functions, with and
-without the netlist, gave the expected next state for all 11,148 registers
-and all 32 bits of ``hrdata``. That script was a one-off and is not in the
-repository.
+their function, and moving 14 design pins onto 5 new nets. No committed
+check compared the netlist with the RTL before layout.
 
 Binding and routing
 -------------------
