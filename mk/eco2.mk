@@ -169,7 +169,7 @@ eco2-bind-bad:
 	    --tcl $(ECO2_BIND_BAD)/$$name.tcl --binding $(ECO2_BIND_BAD)/$$name.binding \
 	    --registers $(ECO2_BIND_BAD)/$$name.registers > $(ECO2_BIND_BAD)/$$name.log 2>&1; then \
 	    echo "eco2-bind-bad: $$name was bound"; exit 1; fi; \
-	  message=$$(sed -n 's/^\/\/ expect: //p' $$case); grep "$$message" $(ECO2_BIND_BAD)/$$name.log \
+	  message=$$(sed -n 's/^\/\/ expect: //p' $$case); grep -F "$$message" $(ECO2_BIND_BAD)/$$name.log \
 	    || { cat $(ECO2_BIND_BAD)/$$name.log; echo "eco2-bind-bad: $$name did not stop with '$$message'"; exit 1; }; done
 	@echo "eco2-bind-bad: every bad netlist stopped the binding as expected"
 

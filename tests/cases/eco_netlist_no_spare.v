@@ -1,7 +1,8 @@
 // Coefficient hold with more AOI22 cells than the design has spares.
 // expect: cells need AOI22x1_ASAP7_75t_R
 // Inputs are release 1.4 nets, found by their function. An eco_pins attribute moves the named release pins onto the
-// net, and eco_clock names the domain whose ungated leaf clocks a flop.
+// net, and eco_clock names the domain whose ungated leaf clocks a flop. Every flop holds its register's value and is
+// read through QN and an inverter.
 module hold_eco (
     _3879_, \u_ahb_regs._0495_ , net5254, \u_ahb_regs._0487_ , \u_ahb_regs._0488_ , net3683,
     \u_ahb_regs._0540_ , \u_ahb_regs._0539_ , net32, _2987_, _3863_, _4084_, _4027_,
@@ -47,11 +48,11 @@ module hold_eco (
     (* eco_pins = "u_solver.update$_DFF_P_/D u_solver._16479_/A1 u_solver._16478_/A2 u_solver._16478_/A3" *) output load_g;
 
     wire hold_qn, hold_value, select_n, select, hold_mux_n, hold_next;
-    wire bus_next, bus_value;
+    wire bus_next_n, bus_next, bus_qn, bus_value;
     wire id_low_n, id_n, id, ctrl_hold_n, read_set, read_word_n;
-    wire staged_next, staged_value;
+    wire staged_next_n, staged_next, staged_qn, staged_value;
     wire apply_n, apply, applied_mux_n, applied_next, applied_qn, applied;
-    wire applied_run_n;
+    wire applied_run_n, load_n;
     wire extra_0, extra_1, extra_2, extra_3, extra_4, extra_5, extra_6, extra_7, extra_8, extra_9, extra_10, extra_11, extra_12, extra_13, extra_14, extra_15, extra_16, extra_17, extra_18, extra_19, extra_20, extra_21, extra_22, extra_23, extra_24, extra_25, extra_26, extra_27, extra_28, extra_29, extra_30, extra_31, extra_32, extra_33, extra_34, extra_35, extra_36, extra_37, extra_38, extra_39, extra_40, extra_41, extra_42, extra_43, extra_44, extra_45, extra_46, extra_47, extra_48, extra_49, extra_50, extra_51, extra_52, extra_53, extra_54, extra_55, extra_56, extra_57, extra_58, extra_59, extra_60, extra_61, extra_62, extra_63, extra_64, extra_65, extra_66, extra_67, extra_68, extra_69, extra_70, extra_71, extra_72, extra_73, extra_74, extra_75, extra_76, extra_77, extra_78, extra_79;
 
     // HOLD REGISTER
@@ -67,9 +68,11 @@ module hold_eco (
 
     // HELD BUS BIT
     AOI22x1_ASAP7_75t_R bus_mux_aoi (.A1(\u_ahb_regs._0540_ ), .A2(select), .B1(\u_ahb_regs._0539_ ),
-        .B2(bus_value), .Y(bus_next));
-    (* eco_register = "u_ahb_regs.config_bus[63]", eco_output = "same" *)
-    SDFHx1_ASAP7_75t_R bus_reg (.CLK(hclk), .D(bus_next), .QN(bus_value));
+        .B2(bus_value), .Y(bus_next_n));
+    INVx1_ASAP7_75t_R bus_next_inv (.A(bus_next_n), .Y(bus_next));
+    (* eco_register = "u_ahb_regs.config_bus[63]", eco_output = "inverted" *)
+    SDFHx1_ASAP7_75t_R bus_reg (.CLK(hclk), .D(bus_next), .QN(bus_qn));
+    INVx1_ASAP7_75t_R bus_value_inv (.A(bus_qn), .Y(bus_value));
 
     // READ DATA
     NOR2x1_ASAP7_75t_R id_low_nor (.A(net32), .B(_2987_), .Y(id_low_n));
@@ -83,9 +86,11 @@ module hold_eco (
 
     // STAGED BIT
     AOI22x1_ASAP7_75t_R staged_mux_aoi (.A1(\u_frame_seq._0217_ ), .A2(bus_value), .B1(net899),
-        .B2(staged_value), .Y(staged_next));
-    (* eco_register = "u_frame_seq.staged[63]", eco_output = "same" *)
-    SDFHx1_ASAP7_75t_R staged_reg (.CLK(clk_d2), .D(staged_next), .QN(staged_value));
+        .B2(staged_value), .Y(staged_next_n));
+    INVx1_ASAP7_75t_R staged_next_inv (.A(staged_next_n), .Y(staged_next));
+    (* eco_register = "u_frame_seq.staged[63]", eco_output = "inverted" *)
+    SDFHx1_ASAP7_75t_R staged_reg (.CLK(clk_d2), .D(staged_next), .QN(staged_qn));
+    INVx1_ASAP7_75t_R staged_value_inv (.A(staged_qn), .Y(staged_value));
 
     // APPLIED HOLD
     NAND2x1_ASAP7_75t_R apply_nand (.A(\u_frame_seq._0305_ ), .B(\u_frame_seq._0153_ ), .Y(apply_n));
@@ -101,7 +106,8 @@ module hold_eco (
     NAND2x1_ASAP7_75t_R applied_run_nand (.A(applied), .B(net3369), .Y(applied_run_n));
     NAND2x1_ASAP7_75t_R keep_nand (.A(net2517), .B(applied_run_n), .Y(keep_g));
     INVx1_ASAP7_75t_R keep_inv (.A(keep_g), .Y(keep_gn));
-    NOR2x1_ASAP7_75t_R load_nor (.A(\u_solver._07419_ ), .B(applied), .Y(load_g));
+    NOR2x1_ASAP7_75t_R load_nor (.A(\u_solver._07419_ ), .B(applied), .Y(load_n));
+    BUFx3_ASAP7_75t_R load_buf (.A(load_n), .Y(load_g));
     AOI22x1_ASAP7_75t_R extra_aoi_0 (.A1(net32), .A2(net32), .B1(net32), .B2(net32), .Y(extra_0));
     AOI22x1_ASAP7_75t_R extra_aoi_1 (.A1(net32), .A2(net32), .B1(net32), .B2(net32), .Y(extra_1));
     AOI22x1_ASAP7_75t_R extra_aoi_2 (.A1(net32), .A2(net32), .B1(net32), .B2(net32), .Y(extra_2));

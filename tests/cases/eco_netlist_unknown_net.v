@@ -1,7 +1,8 @@
 // Coefficient hold with one read net misnamed.
 // expect: reads missing_net, which the design does not hold
 // Inputs are release 1.4 nets, found by their function. An eco_pins attribute moves the named release pins onto the
-// net, and eco_clock names the domain whose ungated leaf clocks a flop.
+// net, and eco_clock names the domain whose ungated leaf clocks a flop. Every flop holds its register's value and is
+// read through QN and an inverter.
 module hold_eco (
     _3879_, \u_ahb_regs._0495_ , net5254, \u_ahb_regs._0487_ , \u_ahb_regs._0488_ , net3683,
     \u_ahb_regs._0540_ , \u_ahb_regs._0539_ , net32, _2987_, missing_net, _4084_, _4027_,
@@ -47,11 +48,11 @@ module hold_eco (
     (* eco_pins = "u_solver.update$_DFF_P_/D u_solver._16479_/A1 u_solver._16478_/A2 u_solver._16478_/A3" *) output load_g;
 
     wire hold_qn, hold_value, select_n, select, hold_mux_n, hold_next;
-    wire bus_next, bus_value;
+    wire bus_next_n, bus_next, bus_qn, bus_value;
     wire id_low_n, id_n, id, ctrl_hold_n, read_set, read_word_n;
-    wire staged_next, staged_value;
+    wire staged_next_n, staged_next, staged_qn, staged_value;
     wire apply_n, apply, applied_mux_n, applied_next, applied_qn, applied;
-    wire applied_run_n;
+    wire applied_run_n, load_n;
 
     // HOLD REGISTER
     INVx1_ASAP7_75t_R hold_value_inv (.A(hold_qn), .Y(hold_value));
@@ -66,9 +67,11 @@ module hold_eco (
 
     // HELD BUS BIT
     AOI22x1_ASAP7_75t_R bus_mux_aoi (.A1(\u_ahb_regs._0540_ ), .A2(select), .B1(\u_ahb_regs._0539_ ),
-        .B2(bus_value), .Y(bus_next));
-    (* eco_register = "u_ahb_regs.config_bus[63]", eco_output = "same" *)
-    SDFHx1_ASAP7_75t_R bus_reg (.CLK(hclk), .D(bus_next), .QN(bus_value));
+        .B2(bus_value), .Y(bus_next_n));
+    INVx1_ASAP7_75t_R bus_next_inv (.A(bus_next_n), .Y(bus_next));
+    (* eco_register = "u_ahb_regs.config_bus[63]", eco_output = "inverted" *)
+    SDFHx1_ASAP7_75t_R bus_reg (.CLK(hclk), .D(bus_next), .QN(bus_qn));
+    INVx1_ASAP7_75t_R bus_value_inv (.A(bus_qn), .Y(bus_value));
 
     // READ DATA
     NOR2x1_ASAP7_75t_R id_low_nor (.A(net32), .B(_2987_), .Y(id_low_n));
@@ -82,9 +85,11 @@ module hold_eco (
 
     // STAGED BIT
     AOI22x1_ASAP7_75t_R staged_mux_aoi (.A1(\u_frame_seq._0217_ ), .A2(bus_value), .B1(net899),
-        .B2(staged_value), .Y(staged_next));
-    (* eco_register = "u_frame_seq.staged[63]", eco_output = "same" *)
-    SDFHx1_ASAP7_75t_R staged_reg (.CLK(clk_d2), .D(staged_next), .QN(staged_value));
+        .B2(staged_value), .Y(staged_next_n));
+    INVx1_ASAP7_75t_R staged_next_inv (.A(staged_next_n), .Y(staged_next));
+    (* eco_register = "u_frame_seq.staged[63]", eco_output = "inverted" *)
+    SDFHx1_ASAP7_75t_R staged_reg (.CLK(clk_d2), .D(staged_next), .QN(staged_qn));
+    INVx1_ASAP7_75t_R staged_value_inv (.A(staged_qn), .Y(staged_value));
 
     // APPLIED HOLD
     NAND2x1_ASAP7_75t_R apply_nand (.A(\u_frame_seq._0305_ ), .B(\u_frame_seq._0153_ ), .Y(apply_n));
@@ -100,5 +105,6 @@ module hold_eco (
     NAND2x1_ASAP7_75t_R applied_run_nand (.A(applied), .B(net3369), .Y(applied_run_n));
     NAND2x1_ASAP7_75t_R keep_nand (.A(net2517), .B(applied_run_n), .Y(keep_g));
     INVx1_ASAP7_75t_R keep_inv (.A(keep_g), .Y(keep_gn));
-    NOR2x1_ASAP7_75t_R load_nor (.A(\u_solver._07419_ ), .B(applied), .Y(load_g));
+    NOR2x1_ASAP7_75t_R load_nor (.A(\u_solver._07419_ ), .B(applied), .Y(load_n));
+    BUFx3_ASAP7_75t_R load_buf (.A(load_n), .Y(load_g));
 endmodule
