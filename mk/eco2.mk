@@ -105,7 +105,7 @@ ECO2_CHECKS := check-reset check-slvt check-slvt-final check-clocks-final crossi
 
 .PHONY: eco2-checks eco2-clock-leaves eco2-crossing-entry eco2-handoff eco2-bind-bad
 
-eco2-checks: eco2-layout eco2-source
+eco2-checks: eco2-layout eco2-netlist
 	@$(ECO2_CHECKS_MAKE) -k $(ECO2_CHECKS)
 
 # Latency of the touched leaves and of the crossing registers on release 1.4's and release 1.5's final layouts.
