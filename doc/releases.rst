@@ -21,42 +21,46 @@ releases built on it, unless a later section says otherwise.
 Sign-off
 --------
 
-Run 11 ran ``make signoff`` on a clean checkout of commit ``cc042a8``. It
-rebuilt release 1.0, made ECO 1 on its routed database, and built the speed
-grade, the low-power release 1.3 and release 1.4 with spare cells. All five
-sign-off configurations ended ``SIGNOFF PASS``:
+Run 13 ran ``make signoff`` on a clean checkout of commit ``c3d834e``. It
+rebuilt release 1.0, made ECO 1 on its routed database, built the speed
+grade, the low-power release 1.3 and release 1.4 with spare cells, and made
+release 1.5 on release 1.4's routed database. The first five sign-off
+configurations ended ``SIGNOFF PASS``, and release 1.5's stays open:
 
 .. list-table::
    :header-rows: 1
 
    * - Release
      - Configuration
-     - Checks passed in run 11
+     - Verdict in run 13
    * - 1.0
      - ``signoff/hopak_mmt.toml``
-     - 28
+     - ``SIGNOFF PASS``, 27 passed
    * - 1.1 (ECO 1)
      - ``signoff/hopak_mmt_eco1.toml``
-     - 29
+     - ``SIGNOFF PASS``, 28 passed
    * - 1.2 (speed grade 1250)
      - ``signoff/hopak_mmt_1250.toml``
-     - 29
+     - ``SIGNOFF PASS``, 28 passed
    * - 1.3 (low power)
      - ``signoff/hopak_mmt_lp.toml``
-     - 29
+     - ``SIGNOFF PASS``, 28 passed
    * - 1.4 (spare cells)
      - ``signoff/hopak_mmt_spare.toml``
-     - 29
+     - ``SIGNOFF PASS``, 28 passed
+   * - 1.5 (coefficient hold)
+     - ``signoff/hopak_mmt_eco2.toml``
+     - ``SIGNOFF OPEN``, 27 passed, ``equiv`` open
 
-Every own check passed on all five layouts, the assertion check on the RTL
-of every release among them. The release runs of releases 1.1 (on run 8's
-build), 1.2 (run 9's), 1.3 (run 10's) and 1.4 (run 11's) each passed 30
-checks, with the record of 20 of 20, and nothing was open for them.
-Release 1.5 went through the sign-off command in run 12 on run 11's
-build, and its open rows are listed in its section. Run 11 rebuilt the final DEFs of releases 1.0 to 1.3, the
-hand-offs of releases 1.1 to 1.3 and the synthesized netlists of releases
-1.0 to 1.3 unchanged from runs 8, 9 and 10. ``make release-digests`` holds
-them against ``runs/release_digests.sha256``.
+Outside a release run the check ``record`` is not applicable, so each
+configuration counts one check fewer than in run 11. Every own check passed
+on all six layouts, the assertion check on the RTL of every release among
+them. The release runs of releases 1.1 to 1.4 (runs 8 to 11) each passed 30
+checks. Release 1.5's release run on run 13's build ended ``SIGNOFF FAIL``
+with ``equiv`` alone failing. Run 13 rebuilt the final DEFs of releases 1.0
+to 1.4, their hand-offs and the synthesized netlists of releases 1.0 to 1.3
+unchanged, and ``make release-digests`` holds them against
+``runs/release_digests.sha256``.
 
 The sign-off covers the testbench, coverage and mutants, gate-level
 simulation, crossings, timing in ``func`` and ``shift`` at SS, TT and FF, slew,
@@ -187,9 +191,13 @@ metal, so the change is made on release 1.4's routed database with its
 spare cells, on the metal and via masks alone. It is the first use of the
 spares. Releases 1.0 to 1.4 stay buildable and unchanged.
 
-Release 1.5 is laid out and checked, and not signed off: run 12 ended
-``SIGNOFF OPEN`` with three rows in ``signoff/pending`` (Results below). The
-run record is ``runs/20_release_1_5.rst``.
+Release 1.5 is laid out and checked, and not signed off. Run 12, the first
+attempt, ended ``SIGNOFF OPEN`` with three rows open
+(``runs/20_release_1_5.rst``). Run 13 laid it out again with the ECO's flops
+at their registers' polarity and the other wires held, from a clean
+checkout with every earlier release (``runs/21_release_1_5_signoff.rst``).
+``rtl`` and ``goals`` pass there, and ``equiv`` stays open in
+``signoff/pending`` (Results below).
 
 Function
 ~~~~~~~~
@@ -268,12 +276,15 @@ Logic and layout
   and the new identifier change two bits of the read mux.
 - The changed cone is written as a netlist of spare cell types only. A
   metal ECO stage binds each new cell to an unused spare of its type, near
-  the pins that it connects, and routes the touched nets again. It adds,
+  the pins that it connects, and routes the touched nets again while every
+  other wire is held. It adds,
   removes, moves and resizes no cell, and repairs a timing or slew miss only
   with spare buffers and inverters and by routing on upper layers.
-- Used spares keep their instance names, and the stage writes a register
-  map (RTL register, spare instance, output polarity) from which the
-  constraints, the crossing entries and the own checks name them. A used
+- Every new flop holds its RTL register's value (``D`` takes the next value,
+  and the register is read through ``QN`` and a spare inverter). Used spares
+  keep their instance names, and the stage writes a register map (RTL
+  register, spare instance, output polarity) from which the constraints,
+  the crossing entries and the own checks name them. A used
   spare flop takes its clock from an ungated leaf net of its domain that
   clocks no crossing register and no port register. ECO wires and refill
   stay outside the clock root fence.
@@ -289,9 +300,10 @@ Sign-off configuration
 (``signoff/hopak_mmt_lp.limits.toml``) and times both modes with release 1.3's
 constraints. Its ``[frozen]`` table holds ports, pins, pin order, outline and
 the base layers against release 1.4's final DEF. Its goals allow no cell
-added, removed, moved or resized, and at most 70 nets routed again, a bound
-set from the ECO netlist and its binding before the run. The held-bus bit's
-spare (``spare_g56_dff1``) joins the configuration crossing.
+added, removed, moved or resized, and at most 75 nets routed again, a bound
+set from the ECO netlist and its binding before the run (70 in run 12,
+for 28 cells). The held-bus bit's spare (``spare_g56_dff1``) joins the
+configuration crossing.
 
 Results
 ~~~~~~~
@@ -301,52 +313,67 @@ Results
 
    * - Figure
      - Release 1.4 (run 11)
-     - Release 1.5 (run 12)
+     - Release 1.5, run 12
+     - Release 1.5, run 13
    * - Setup at SS / hold at FF, ``func``
+     - +87.3 / +3.0 ps
      - +87.3 / +3.0 ps
      - +87.3 / +3.0 ps
    * - ``clk_adc`` / divided clocks at SS, final
      - 327.3 / 332.7 ps
      - 327.3 / 332.7 ps
+     - 327.3 / 332.7 ps
    * - Power at TT
      - 37.096 mW
      - 37.101 mW
+     - 37.102 mW
    * - Spares in use
      - 0 of 1,106
      - 28 in 6 groups
+     - 33 in the same 6 groups
    * - Cells added, removed, resized, moved
      - ``-``
      - 0
-   * - Nets routed again (bound 70)
+     - 0
+   * - Nets routed again (bound)
      - ``-``
-     - 72
+     - 72 (70)
+     - 75 (75), no other net moved
    * - Mask layers changed
      - ``-``
      - M2 to M7, V1 to V6
+     - M2 to M7, V1 to V6
+   * - Sign-off
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF OPEN``, 26 passed
+     - ``SIGNOFF OPEN``, 27 passed, ``equiv`` open
 
-``make eco2-checks``, the spare check with the binding, the mask list, the
-clock leaves before and after, the hand-off and the bad cases of every new
-check passed. The open rows:
+In run 13 ``make eco2-checks``, the rerouted-net comparison, the spare check
+with the binding, the mask list, the clock leaves before and after, the
+hand-off and the bad cases of every new check passed. The open row:
 
-- ``equiv`` and ``rtl`` (``tool:``): sign-off pairs 11,001 of 11,004
-  registers, but not three of the spare flops that keep their spare names,
-  and reports the 257 registers they feed as different. The own paired
-  comparison over the register map was undecided on 41 bits of
-  ``u_solver.accumulator``, outside the ECO's cone. The function of the final
-  netlist rests on sign-off's gate-level bench (24 of 24 runs).
-- ``goals``: 72 nets were routed again against the bound of 70, because the
-  router moved a few segments of two neighbouring register-file nets.
+- ``equiv`` (``tool:``): every register pairs, and ports, outputs, clocks,
+  resets and macros are proved equal to the resynthesized RTL, but the next
+  state of 45 bits of ``u_solver.accumulator`` stays undecided. Their
+  multiply-accumulate cone lies outside the ECO's cone, and release 1.3's
+  synthesis, which the layout keeps, and release 1.5's resynthesis built it
+  differently. The comparison's SAT sweep ends without an answer, also with
+  four times the patience. ``rtl`` passes on the same netlist, with those
+  bits among the points that rest on its random runs. The stand-in, ``make
+  eco2-equiv-map``, compares the netlist register by register with the
+  resynthesis and ended undecided on 41 of the same bits after 3,000 s.
 
 Weaknesses
 ~~~~~~~~~~
 
-- The final netlist's function is not proved (above).
-- The router moves neighbouring nets, so the rerouted-net bound from the
-  ECO netlist does not hold, and no held-wire routing was tried.
+- The final netlist is not proved equal to the resynthesized RTL in the 45
+  accumulator bits (above). Their cone is release 1.4's, whose final netlist
+  was proved equal to release 1.3's synthesis, but that argument is
+  reasoning, not a check.
 - The two ``hclk`` flops share the one ``hclk`` leaf with no crossing
-  register, 40 and 48 um away, and its port register moved by 12.9 ps at SS.
-  Every ``hclk`` register is readable on ``hrdata``, so no ``hclk`` leaf is
-  free of port registers.
+  register, 40 and 48 um away, and its port register moved by 12.9 ps at SS
+  in run 12. Every ``hclk`` register is readable on ``hrdata``, so no
+  ``hclk`` leaf is free of port registers.
 - The four new registers are on no scan chain.
 - The bench checks the hold inside three existing runs, since the design
   file allows twelve runs.
@@ -366,8 +393,13 @@ Weaknesses
   a hold. The sign-off bench and its mutants run without assertions, so a
   sign-off mutant that drops this reset still survives there.
 - The ECO netlist was written by hand, and the nets it reads were found by
-  a one-off random simulation that is not in the repository.
-- ``make signoff`` was not run from a clean checkout for release 1.5.
+  a one-off random simulation that is not in the repository. No committed
+  check compares it with the RTL before layout; sign-off's ``rtl`` does so
+  on the layout.
+- The metal ECO stage holds the other wires by marking them special nets
+  for the detailed route. A route that cannot close without moving a
+  neighbour would leave router violations, which the stage reports but does
+  not stop on, and sign-off's routing and DRC checks would fail.
 
 Release 1.4: spare cells
 ------------------------

@@ -248,6 +248,24 @@ Runs
      - 0
      - 0
      - 8,741
+   * - sign-off run 12, release 1.5 on run 11's build, ``SIGNOFF OPEN``
+     - ``21bc864``
+     - release 1.5: metal ECO, GDS, views, whole sign-off, own checks
+     - +87.3 ps
+     - 0
+     - +3.0 ps (FF)
+     - 0
+     - 0
+     - 8,741
+   * - sign-off run 13, releases 1.0 to 1.5 from a clean checkout, ``SIGNOFF PASS`` at five, release 1.5 open
+     - ``c3d834e``
+     - release 1.5: metal ECO, GDS, views, whole sign-off, own checks
+     - +87.3 ps
+     - 0
+     - +3.0 ps (FF)
+     - 0
+     - 0
+     - 8,741
 
 Records, one a run: ``01_trial_synthesis.rst`` (both trial syntheses),
 ``02_first_signoff.rst`` (run 1), ``03_second_signoff.rst`` (run 2),
@@ -304,3 +322,11 @@ release 1.5's rows to ``signoff.csv``. ``crossings_eco2.rst`` and
 the used spares of its spare map and ``layout_eco2.png`` its final layout.
 ``release_digests.sha256`` now also holds run 11's digests of release 1.4's
 final DEF and hand-off.
+``21_release_1_5_signoff.rst`` is the record of run 13, ``make signoff`` on
+a clean checkout, with release 1.5 made again at the RTL's polarity and with
+held wires, and of its release run. Run 13 renewed every row of
+``signoff.csv``. ``crossings_eco2.rst``, ``crossings_eco2_excerpt.txt``,
+``clock_leaves_eco2.rst``, ``mask_list_eco2.txt``,
+``spare_map_eco2_excerpt.txt`` and ``layout_eco2.png`` now come from run 13,
+and ``reroute_eco2.txt`` is its net-by-net comparison with release 1.4's
+final DEF, written by ``make eco2-reroute``.

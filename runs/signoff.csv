@@ -66,11 +66,11 @@ hopak_mmt_eco2,frame_interval_ratio,0.988281
 hopak_mmt_eco2,hold_slack_ns,0.002998
 hopak_mmt_eco2,max_delays_ns,16.6667
 hopak_mmt_eco2,period_ns,0.888889
-hopak_mmt_eco2,power_mw,37.1009
-hopak_mmt_eco2,setup_slack_ns,0.087329
+hopak_mmt_eco2,power_mw,37.1015
+hopak_mmt_eco2,setup_slack_ns,0.087325
 hopak_mmt_eco2,synth_cells,49061
 hopak_mmt_eco2,timed_endpoints,46630
-hopak_mmt_eco2,wire_length_um,434312
+hopak_mmt_eco2,wire_length_um,434355
 hopak_mmt_lp,bench_frame_cycles,3542
 hopak_mmt_lp,bench_lanes,1
 hopak_mmt_lp,bench_steady_from_ns,31146

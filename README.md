@@ -10,40 +10,41 @@ correction filter with a load strobe that is high for two `clk_adc` cycles.
 Registers sit behind AHB-Lite. The block is hardened flat in ASAP7 at
 1.125 GHz, with eleven SRAMs, one pair-search lane and about 55,700 placed
 standard cells, 1,106 of them spares. Release 1.5 adds a coefficient hold
-bit (`CTRL[1]`) as a metal-only change of release 1.4, built from 28 of its
+bit (`CTRL[1]`) as a metal-only change of release 1.4, built from 33 of its
 spare cells.
 
 <img src="runs/layout_eco2.png" width="360" alt="Layout of release 1.5 with the spare groups marked">
 
 ## Targets and results
 
-The table gives release 1.5's figures from run 12
-([record](runs/20_release_1_5.rst)) and the project's own checks on its
-layout. Release 1.5 is not signed off: run 12 ended `SIGNOFF OPEN` with
-three rows open (see Status). The power and IR drop figures rest on
-typical-only SRAM views and are estimates.
+The table gives release 1.5's figures from run 13
+([record](runs/21_release_1_5_signoff.rst)), a clean `make signoff` at
+commit `c3d834e`, and the project's own checks on its layout. Release 1.5 is
+not signed off: its sign-off ended `SIGNOFF OPEN` with `equiv` open (see
+Status). The power and IR drop figures rest on typical-only SRAM views and
+are estimates.
 
 | Target | Limit | Release 1.5 | Run |
 |---|---|---|---|
-| Setup at SS, `func`: `clk_adc` 1,125 MHz, `clk_d2`, `clk_d4`, `hclk` 250 MHz | >= 0 | +87.3 ps | 12 |
-| Hold at SS / TT / FF, `func` | >= 0 | +24.3 / +13.6 / +3.0 ps | 12 |
-| Setup / hold at SS, `shift` (`scan_clk` 100 MHz) | >= 0 | +4,363 / +24.3 ps | 12 |
-| Insertion delay at SS, `clk_adc` after the tree (release 1.4's tree) / final, divided clocks final | 350 / 350 / 420 ps | 348.9 / 327.3 / 332.7 ps | 11, 12, own |
-| Skew at SS within a domain / across a crossing | 80 ps | 32.5 / 23.6 ps | 12, own |
-| Crossings `clk_d2` / `clk_d4` to `clk_adc`, setup at SS, exceptions | >= 0, none | +176.3 / +403.3 ps, none | 12, own ([excerpt](runs/crossings_eco2_excerpt.txt)) |
-| New `clk_d2` to `clk_d4` path from the applied `HOLD`, setup / hold at SS | >= 0 | +980.9 / +145.2 ps | 12, own |
-| Port skew at the `clk_adc` port registers | 44 ps | 15.3 ps | 12 |
-| Static IR drop, VDD / VSS (estimate) | 2.5% | 0.58% / 0.61% | 12 |
-| Power, workload run at TT (estimate) | 45.0 mW | 37.1 mW | 12 |
-| Placed standard cells | about 52,000 | 55,681, 28 of the 1,106 spares in use | 12 |
-| Die, pins, pin order, ports, base layers | release 1.1's, release 1.4's | unchanged, LEF the same file; masks M2 to M7, V1 to V6 changed | 12, own |
-| Cells added, removed, resized, moved / nets routed again | 0 / at most 70 | 0 / 72 (open) | 12 |
-| Router violations, DRC markers beyond a stock block's | 0 | 0, 0 | 12 |
-| Frame interval, one lane (`clk_d2` cycles) | 3,584 | 3,542 (ratio 0.988) | 12 |
-| Line / branch coverage | 90% | 99.5% / 98.6% | 12 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | 12 |
-| Unused spares complete and tied, farthest cell from a group | all, 15 um | 79 groups, 14.63 um | 12, own |
-| Equivalence of the final netlist with the RTL | equivalent | open (gate-level bench 24 of 24) | 12 |
+| Setup at SS, `func`: `clk_adc` 1,125 MHz, `clk_d2`, `clk_d4`, `hclk` 250 MHz | >= 0 | +87.3 ps | 13 |
+| Hold at SS / TT / FF, `func` | >= 0 | +24.3 / +13.6 / +3.0 ps | 13 |
+| Setup / hold at SS, `shift` (`scan_clk` 100 MHz) | >= 0 | +4,363 / +24.3 ps | 13 |
+| Insertion delay at SS, `clk_adc` after the tree (release 1.4's tree) / final, divided clocks final | 350 / 350 / 420 ps | 348.9 / 327.3 / 332.7 ps | 11, 13, own |
+| Skew at SS within a domain / across a crossing | 80 ps | 32.5 / 23.6 ps | 13, own |
+| Crossings `clk_d2` / `clk_d4` to `clk_adc`, setup at SS, exceptions | >= 0, none | +176.3 / +403.4 ps, none | 13, own ([excerpt](runs/crossings_eco2_excerpt.txt)) |
+| New `clk_d2` to `clk_d4` path from the applied `HOLD`, setup / hold at SS | >= 0 | +925.1 / +152.7 ps | 13, own |
+| Port skew at the `clk_adc` port registers | 44 ps | 15.4 ps | 13 |
+| Static IR drop, VDD / VSS (estimate) | 2.5% | 0.58% / 0.61% | 13 |
+| Power, workload run at TT (estimate) | 45.0 mW | 37.1 mW | 13 |
+| Placed standard cells | about 52,000 | 55,681, 33 of the 1,106 spares in use | 13 |
+| Die, pins, pin order, ports, base layers | release 1.1's, release 1.4's | unchanged, LEF the same file; masks M2 to M7, V1 to V6 changed | 13, own |
+| Cells added, removed, resized, moved / nets routed again | 0 / at most 75 | 0 / 75, no other net moved | 13, own |
+| Router violations, DRC markers beyond a stock block's | 0 | 0, 0 | 13 |
+| Frame interval, one lane (`clk_d2` cycles) | 3,584 | 3,542 (ratio 0.988) | 13 |
+| Line / branch coverage | 90% | 99.5% / 98.6% | 13 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | 13 |
+| Unused spares complete and tied, farthest cell from a group | all, 15 um | 79 groups, 14.63 um | 13, own |
+| Equivalence of the final netlist with the resynthesized RTL / the RTL | equivalent | open: 45 accumulator bits undecided / `rtl` passes | 13 |
 
 ## Releases
 
@@ -54,7 +55,7 @@ column (hand-offs without their GDS, whose writer stamps the date) against
 
 | Release | Sign-off configuration | Change | Signing run | Commit | Digests |
 |---|---|---|---|---|---|
-| 1.5 | `signoff/hopak_mmt_eco2.toml` | coefficient hold bit `CTRL[1]`, metal-only on release 1.4's spares | run 12, open | `21bc864` | none listed (not signed off) |
+| 1.5 | `signoff/hopak_mmt_eco2.toml` | coefficient hold bit `CTRL[1]`, metal-only on release 1.4's spares | run 13, open (`equiv`) | `c3d834e` | none listed (not signed off) |
 | 1.4 | `signoff/hopak_mmt_spare.toml` | release 1.3 with 79 spare groups in the base layers | run 11 and its release run | `cc042a8` | final DEF, hand-off (its netlist is release 1.3's) |
 | 1.3 | `signoff/hopak_mmt_lp.toml` | gated macro and register clocks, 37.1 mW against 62.2 mW | run 10 and its release run | `2005608` | final DEF, hand-off, netlist |
 | 1.2 | `signoff/hopak_mmt_1250.toml` | speed grade, `clk_adc` at 1,250 MHz | run 9 and its release run | `3a5b9c8` | final DEF, hand-off, netlist |
@@ -64,29 +65,32 @@ column (hand-offs without their GDS, whose writer stamps the date) against
 ## Status
 
 Releases 1.1 to 1.4 are signed off. `make signoff` on a clean checkout of
-commit `cc042a8` (run 11) rebuilt releases 1.0 to 1.3 and built release 1.4,
-and all five configurations ended `SIGNOFF PASS` with every own check
-passing. The release runs of releases 1.1 to 1.4 each passed 30 checks,
-with the record of 20 of 20. Nothing is open in their sign-off.
+commit `c3d834e` (run 13) rebuilt releases 1.0 to 1.4, all five
+configurations ended `SIGNOFF PASS` with every own check passing, and their
+layouts, hand-offs and synthesized netlists matched the digests of runs 8
+to 11. Their release runs (runs 8 to 11) each passed 30 checks, with the
+record of 20 of 20. Nothing is open in their sign-off.
 
-Release 1.5 is laid out and checked but not signed off. Run 12 ended
-`SIGNOFF OPEN` with 26 checks passing and three rows in `signoff/pending`:
+Release 1.5 is laid out and checked but not signed off. Run 13 made it
+again with every new register at the RTL's polarity and the other wires
+held during the route, and ended `SIGNOFF OPEN` with 27 checks passing. One row is open in
+`signoff/pending`:
 
-- `equiv` and `rtl` (a `tool:` row): sign-off's comparison pairs 11,001 of
-  11,004 registers but not three of the four new registers, which are spare
-  flops that keep their spare names, so the 257 registers they feed are
-  reported as different. The stand-in, `make eco2-equiv-map`, compares the
-  netlist with the spares renamed from the register map register by
-  register. It was left undecided on 41 accumulator bits outside the ECO's
-  cone, so the final netlist's function is not proved. The sign-off
-  gate-level bench passes all 24 runs on it.
-- `goals`: 72 nets were routed again against a bound of 70 set from the ECO
-  netlist before the run, because the router moved a few segments of two
-  neighbouring nets.
+- `equiv` (a `tool:` row): every register pairs, and ports, outputs,
+  clocks, resets and macros are proved equal to the resynthesized RTL, but
+  the next state of 45 bits of `u_solver.accumulator` stays undecided. Their
+  multiply-accumulate cone is outside the ECO's cone, and the layout's
+  synthesis (release 1.3's) and the resynthesis built it differently. The
+  same run with four times the patience left the same bits. `rtl` passes,
+  with those bits among the points that rest on its random runs. The
+  stand-in, `make eco2-equiv-map`, compares the netlist register by
+  register with the resynthesis, and ended undecided on 41 of the same bits
+  after 3,000 s.
 
-Every own check passed on release 1.5's layout. Its release run on the same
-build ended `SIGNOFF FAIL` (27 checks passed, the same three failed), and
-`make signoff` was not run from a clean checkout for release 1.5.
+The release run on run 13's build (`signoff run signoff/hopak_mmt_eco2.toml
+--release`) ended `SIGNOFF FAIL` with 28 checks passing, the record of 20 of
+20 among them, and `equiv` failing, since a release allows no open row.
+`rtl` and `goals`, open in run 12, pass.
 
 Weaknesses that still hold for the newest layout are listed below, and the
 release notes list those of every release.
@@ -95,9 +99,12 @@ release notes list those of every release.
   the power and IR drop figures, are estimates.
 - ASAP7 has no antenna rules and no LVS deck with devices. Sign-off traced
   metal and vias to the cells' pins.
+- Release 1.5's final netlist is not proved equal to its resynthesis in 45
+  accumulator bits (above).
 - Sign-off's comparison of the final netlist with the RTL is not a full
-  proof, because the bits of the butterfly's `high_result` rest on 20,000
-  random cycles (564 of 34,302 compare points in release 1.1). Toggle
+  proof, because multiplier bits (the butterfly's `high_result`, and in
+  release 1.5 the solver's accumulator) rest on 20,000 random cycles (567
+  of 34,328 compare points in release 1.5). Toggle
   coverage is not measured, and the sign-off bench runs without assertions
   (`make assertions` runs every bench case with them).
 - Five of the six mutants that survive the locked bench are caught only by
@@ -113,6 +120,9 @@ release notes list those of every release.
 - Every `hclk` register is readable on `hrdata`, so the `hclk` flops of a
   metal ECO always sit on a leaf with a port register.
 - The four new registers of release 1.5 are on no scan chain.
+- The metal ECO stage holds the untouched wires as special nets during its
+  route. A change that cannot be routed without moving a neighbour leaves
+  router violations, which the stage reports but does not stop on.
 
 ## Building
 
@@ -126,15 +136,17 @@ netlist with the RTL and the early constraint check. Release 1.1 gets the
 lock, design and bench checks of its patched copy, and releases 1.2 and 1.3
 those of their own. Release 1.5 gets its bench on its copy, the register-list
 comparison and the bad ECO netlists on the spare stage's layout. The own
-checks run with their bad inputs. The whole run took 32 minutes on a clean
-checkout of `7792ca6`, beside other jobs on the same machine.
+checks run with their bad inputs. The whole run took 38 minutes on a clean
+checkout of `c3d834e`, at a lower priority beside run 13 on the same
+machine.
 
 `make signoff` builds releases 1.0 to 1.5 to GDS in order, with their
 pictures and hand-off views, runs the project's own checks and the whole
 sign-off command with each configuration, and holds the earlier releases
 against their digests. It runs every part whatever the others give, and
 fails if any fails. With `SIGNOFF_ARGS=--record` it also renews
-`runs/signoff.csv`. Run 11 took 105 minutes on 15 cores. A release run is
+`runs/signoff.csv`. Run 13 took 222 minutes on 15 cores, with the CI run and a release run
+beside it for part of the time. A release run is
 `signoff run signoff/NAME.toml --release` on that build.
 
 The layout runs in stages (floorplan, place, cts, route, eco, final, and for
