@@ -7,6 +7,10 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).synth.v
 SYNTH_SDC := constraints/func.sdc
 SYNTH_THREADS := 8
 SYNTH_EFFORT ?= high
+# SYNTH_SCRIPT: tools/synth.tcl, or tools/synth_record.tcl, which runs it unchanged and then writes choices.txt, the
+# record of how the operators were built. SYNTH_LIKE: an earlier build's record that synth_record.tcl follows.
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH_LIKE ?=
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 EQUIV_DIR := build/eqcheck
 PLACED_NETLIST ?=
@@ -21,7 +25,8 @@ SYNTH_LIBS := $(foreach vt,L R SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p
     SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib)) \
   $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_64x256.lib fakeram7_128x64.lib fakeram7_256x32.lib)
 
-SYNTH_INPUTS := design.json $(SYNTH_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk
+SYNTH_INPUTS := design.json $(SYNTH_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/synth.mk \
+  $(filter-out tools/synth.tcl,$(SYNTH_SCRIPT)) $(SYNTH_LIKE)
 SYNTH_SETTINGS = $(shell gatesyn --version 2>&1) effort=$(SYNTH_EFFORT) threads=$(SYNTH_THREADS) \
   platform=$(PLATFORM_DIR) includes=$(SYNTH_INCLUDES)$(if $(CLK_ADC_PERIOD), period=$(CLK_ADC_PERIOD))
 EQUIV_INPUTS := $(SYNTH_DIR)/inputs.sha256 $(SYNTH_NETLIST) tools/eqcheck.yaml.in
@@ -37,7 +42,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(SYNTH_DIR)/inputs.sha256: synth-inputs-changed
+$(SYNTH_DIR)/inputs.sha256: synth-inputs-changed $(SYNTH_LIKE)
 	@test -n "$(SYNTH_FILES)" || { echo "synth: design.json lists no RTL files" >&2; exit 1; }
 	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
@@ -54,10 +59,10 @@ synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/timing.txt
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "gatesyn: $(SYNTH_TOP), effort $(SYNTH_EFFORT)"
 	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_FILES="$(SYNTH_FILES)" SYNTH_INCLUDES="$(SYNTH_INCLUDES)" SYNTH_SDC=$(SYNTH_SDC) \
-	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_LIKE=$(SYNTH_LIKE) \
+	  gatesyn $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { grep -E 'ERROR|Error' $(SYNTH_DIR)/synth.log | head -20; exit 1; }
-	@grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
+	@grep -E 'FLOW-04[0-2]|FLOW-063|PROOF-001' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/count.txt
 
 # Ideal clocks and no wires, in the layout tool, which also shows that it reads the constraints.
