@@ -26,11 +26,40 @@ $(ECO2_DIR)/design.json: $(ECO2_DIR)/source.sha256
 	@python3 scripts/eco_design.py design.json $(ECO2_SOURCE) $(if $(ECO2_MODEL_PATCH),--model) > $@
 	@echo "eco2: $(ECO2_PATCHES) $(ECO2_MODEL_PATCH) applied to $(ECO2_SOURCE)"
 
+# RECORD OF RELEASE 1.3'S OPERATORS
+# Release 1.3's synthesis script runs unchanged on release 1.3's copy, in a folder of its own, and then writes the
+# record of how each operator was built and which polarity each register took (choices.txt). The step fails unless
+# its netlist equals release 1.3's, both as built here and by its release digest, so that the record is the one of
+# the netlist that release 1.3's layout holds.
+ECO2_LP_RECORD := $(ECO2_DIR)/lp_record
+ECO2_LIKE := $(ECO2_LP_RECORD)/choices.txt
+ECO2_LP_DIGEST_NAME := build/lp/synth/$(DESIGN).synth.v
+
+.PHONY: eco2-lp-record
+
+eco2-lp-record: $(ECO2_LIKE)
+
+# The sub-makes are told the script and record outright, since a make that builds release 1.5's netlist hands its own
+# on to them.
+$(ECO2_LIKE): $(LP_DIR)/design.json FORCE
+	@$(LP_SUBMAKE) SYNTH_SCRIPT=tools/synth.tcl SYNTH_LIKE= synth
+	@$(MAKE) --no-print-directory SYNTH_DIR=$(ECO2_LP_RECORD) SYNTH_FILES="$(LP_SOURCE)/rtl/*.sv" \
+	  SYNTH_SCRIPT=tools/synth_record.tcl SYNTH_LIKE= synth
+	@test -s $@ || { echo "eco2-lp-record: no record in $@"; exit 1; }
+	@built=$$(sha256sum < $(LP_NETLIST) | cut -d' ' -f1); \
+	  recorded=$$(awk '$$2 == "$(ECO2_LP_DIGEST_NAME)" {print $$1}' runs/release_digests.sha256); \
+	  again=$$(sha256sum < $(ECO2_LP_RECORD)/$(DESIGN).synth.v | cut -d' ' -f1); \
+	  test -n "$$recorded" || { echo "eco2-lp-record: runs/release_digests.sha256 holds no $(ECO2_LP_DIGEST_NAME)"; exit 1; }; \
+	  echo "eco2-lp-record: release 1.3 $$recorded, built $$built, with the record $$again"; \
+	  test "$$again" = "$$built" -a "$$again" = "$$recorded" \
+	    || { echo "eco2-lp-record: the netlist written with the record differs from release 1.3's"; exit 1; }
+
 # SYNTHESIS
+# The patched copy with release 1.3's settings, following release 1.3's record.
 ECO2_SYNTH := $(ECO2_DIR)/synth
 ECO2_NETLIST := $(ECO2_SYNTH)/$(DESIGN).synth.v
 ECO2_SUBMAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO2_SYNTH) SYNTH_FILES="$(ECO2_SOURCE)/rtl/*.sv" \
-  EQUIV_DIR=$(ECO2_DIR)/equivalence
+  EQUIV_DIR=$(ECO2_DIR)/equivalence SYNTH_SCRIPT=tools/synth_record.tcl SYNTH_LIKE=$(ECO2_LIKE)
 
 eco2-synth: $(ECO2_DIR)/design.json
 	@$(ECO2_SUBMAKE) synth equiv-synth
