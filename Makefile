@@ -32,6 +32,7 @@ include mk/lp.mk
 include $(wildcard mk/lp_*.mk)
 include mk/spare.mk
 include $(wildcard mk/eco2*.mk)
+include $(wildcard mk/2l*.mk)
 
 # STAGE INPUTS
 # A stage runs again when the content of one of its inputs changes, whatever the dates.
