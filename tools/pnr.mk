@@ -5,7 +5,7 @@ PNR_TOOL := laypnr
 PNR_THREADS := 8
 # A layout at another clk_adc period, or on a reference floorplan, names them in its stamps; release 1.0's stay as they were.
 PNR_SETTINGS = $(PNR_TOOL) $(shell $(PNR_TOOL) --version 2>/dev/null | head -1) threads $(PNR_THREADS)$(if $(CLK_ADC_PERIOD), \
-  period $(CLK_ADC_PERIOD))$(if $(FLOORPLAN_REFERENCE), reference $(FLOORPLAN_REFERENCE))
+  period $(CLK_ADC_PERIOD))$(if $(FLOORPLAN_REFERENCE), reference $(FLOORPLAN_REFERENCE))$(if $(FLOORPLAN_DIE), die $(FLOORPLAN_DIE))
 
 define pnr_stage
 	@mkdir -p $(PNR_DIR)/logs
