@@ -16,11 +16,19 @@ CLK_ADC_PERIOD ?=
 FLOORPLAN_REFERENCE ?=
 SPARES ?=
 FLOORPLAN_REFERENCE_DEF ?=
+FLOORPLAN_DIE ?=
+RELEASE_SETTINGS ?=
 ifneq ($(CLK_ADC_PERIOD),)
 export CLK_ADC_PERIOD
 endif
 ifneq ($(FLOORPLAN_REFERENCE),)
 export FLOORPLAN_REFERENCE
+endif
+ifneq ($(FLOORPLAN_DIE),)
+export FLOORPLAN_DIE
+endif
+ifneq ($(RELEASE_SETTINGS),)
+export RELEASE_SETTINGS
 endif
 
 include $(wildcard tools/*.mk)
@@ -36,7 +44,7 @@ include $(wildcard mk/2l*.mk)
 
 # STAGE INPUTS
 # A stage runs again when the content of one of its inputs changes, whatever the dates.
-SETUP := flow/settings.tcl flow/setup.tcl
+SETUP := flow/settings.tcl flow/setup.tcl $(RELEASE_SETTINGS)
 floorplan_inputs := $(NETLIST) $(SDC_SOURCES) $(SETUP) $(addprefix flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl)
 place_inputs := $(PNR_DIR)/floorplan.odb $(SDC_SOURCES) $(SETUP) flow/place.tcl flow/scan.tcl
 spare_inputs := $(PNR_DIR)/place.odb $(SDC_SOURCES) $(SETUP) flow/spare.tcl

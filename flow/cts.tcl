@@ -138,10 +138,13 @@ foreach gate $gates {
       odb::dbNet_destroy $stub
       $macro_pin connect $gated
       incr unbuffered
+      if {$cts(macro_gate_cell) ne ""} {
+        $gate swapMaster [[ord::get_db] findMaster $cts(macro_gate_cell)]
+      }
     }
   }
 }
-puts "Clock tree: $unbuffered macro clock gates drive their macros alone"
+puts "Clock tree: $unbuffered macro clock gates drive their macros alone[expr {$cts(macro_gate_cell) ne "" ? ", as $cts(macro_gate_cell)" : ""}]"
 
 # Trunk nets get the wide rule, leaf nets at the registers keep the default.
 set ruled 0

@@ -31,6 +31,13 @@ USED_SPARE_COLOR = 0xd81b60
 PIN_COLOR = 0x303030
 TEXT_COLOR = 0x202020
 
+# HIGHLIGHTS
+# PICTURE_HIGHLIGHT draws the cells of chosen units in colours of their own, as "pattern=label;pattern=label" with
+# instance name patterns. PICTURE_DENSITY=BIN draws the standard cells as their area share in square bins of that
+# side (um) instead.
+HIGHLIGHT_COLORS = [0x1565c0, 0xc62828, 0x2e7d32, 0x6a1b9a]
+DENSITY_STEPS = [(0.3, 0xe3f2fd), (0.5, 0x90caf9), (0.6, 0x42a5f5), (0.7, 0x1e88e5), (0.8, 0x0d47a1), (2.0, 0x000000)]
+
 # Sizes on the die (um)
 LABEL_SIZE = 3.0
 PIN_LENGTH = 2.5
@@ -133,6 +140,14 @@ def label(text, x, y, vertical=False, size=LABEL_SIZE, room=None):
 canvas.shapes(layer("die")).insert(die)
 
 # CELLS AND MACROS
+highlights = []
+for entry in filter(None, os.environ.get("PICTURE_HIGHLIGHT", "").split(";")):
+    pattern, _, text = entry.partition("=")
+    highlights.append((re.compile(pattern), text, pya.Region()))
+if len(highlights) > len(HIGHLIGHT_COLORS):
+    raise RuntimeError("picture: more highlights than colours")
+density_bin = float(os.environ.get("PICTURE_DENSITY", "0") or 0)
+cell_boxes = []
 cells = pya.Region()
 spares = {}
 found = {index: 0 for index in range(len(UNITS))}
@@ -146,7 +161,14 @@ for instance in top.each_inst():
         spares[spare.group(1)] = spares.get(spare.group(1), pya.Box()) + box
         continue
     if not re.match(MACRO_MASTER, master):
-        cells.insert(box)
+        name = instance.property("name") or ""
+        for pattern, text, region in highlights:
+            if pattern.match(name):
+                region.insert(box)
+                break
+        else:
+            cells.insert(box)
+        cell_boxes.append(box)
         continue
     name = instance.property("name")
     for index, (pattern, text, fill, frame) in enumerate(UNITS):
@@ -164,7 +186,46 @@ for instance in top.each_inst():
     label(text.format(match.group(1)), dbox.center().x, dbox.center().y, vertical, room=room)
 if not all(found.values()):
     raise RuntimeError(f"picture: a unit has no macro, {found}")
-canvas.shapes(layer("cells")).insert(cells.merged())
+if density_bin > 0:
+    # Each bin takes the colour of its cell area over its own area.
+    step = round(density_bin / dbu)
+    columns = (die.width() + step - 1) // step
+    filled = {}
+    for box in cell_boxes:
+        for column in range((box.left - die.left) // step, (box.right - 1 - die.left) // step + 1):
+            for row in range((box.bottom - die.bottom) // step, (box.top - 1 - die.bottom) // step + 1):
+                bin_box = pya.Box(die.left + column * step, die.bottom + row * step,
+                                  die.left + (column + 1) * step, die.bottom + (row + 1) * step)
+                overlap = box & bin_box
+                filled[(column, row)] = filled.get((column, row), 0) + overlap.area()
+    for (column, row), area in filled.items():
+        share = area / step / step
+        for index, (limit, _) in enumerate(DENSITY_STEPS):
+            if share < limit:
+                break
+        bin_box = pya.Box(die.left + column * step, die.bottom + row * step,
+                          die.left + (column + 1) * step, die.bottom + (row + 1) * step) & die
+        canvas.shapes(layer(f"density{index}")).insert(bin_box)
+    # The legend stands above the north edge, east of the AHB-Lite pins.
+    x = die.to_dtype(dbu).right - 19.0 * (len(DENSITY_STEPS) - 1)
+    for index, (limit, _) in enumerate(DENSITY_STEPS[:-1]):
+        middle = pya.DPoint(x + index * 19.0, die.to_dtype(dbu).top + FRAME / 2)
+        mark = pya.DBox(middle.x - SPARE_MARK / 2, middle.y - SPARE_MARK / 2, middle.x + SPARE_MARK / 2,
+                        middle.y + SPARE_MARK / 2)
+        canvas.shapes(layer(f"density{index}")).insert(mark.to_itype(dbu))
+        label(f"<{round(100 * limit)}%", middle.x + SPARE_MARK / 2 + 6.0, middle.y)
+else:
+    canvas.shapes(layer("cells")).insert(cells.merged())
+    x = die.to_dtype(dbu).left + SPARE_MARK
+    for index, (_, text, region) in enumerate(highlights):
+        canvas.shapes(layer(f"highlight{index}")).insert(region.merged())
+        middle = pya.DPoint(x, die.to_dtype(dbu).top + FRAME / 2)
+        mark = pya.DBox(middle.x - SPARE_MARK / 2, middle.y - SPARE_MARK / 2, middle.x + SPARE_MARK / 2,
+                        middle.y + SPARE_MARK / 2)
+        canvas.shapes(layer(f"highlight{index}")).insert(mark.to_itype(dbu))
+        width = font.text(text, dbu, LABEL_SIZE / font.dheight()).bbox().width() * dbu
+        label(text, middle.x + SPARE_MARK + width / 2, middle.y)
+        x += 2 * SPARE_MARK + width + 6.0
 
 # SPARE GROUPS
 # A group is a few microns wide, so each is marked by a square at its centre. Groups that a metal ECO uses (the
@@ -261,6 +322,8 @@ view.clear_layers()
 styles = [
     ("die", 0x000000, 0x404040, 1),
     ("cells", CELL_FILL, CELL_FILL, 0),
+] + [(f"highlight{index}", HIGHLIGHT_COLORS[index], HIGHLIGHT_COLORS[index], 0) for index in range(len(highlights))] + [
+    (f"density{index}", color, color, 0) for index, (_, color) in enumerate(DENSITY_STEPS)
 ] + [(f"unit{index}", fill, frame, 0) for index, (_, _, fill, frame) in enumerate(UNITS)] + [
     ("fence", FENCE_COLOR, FENCE_COLOR, 0),
     ("spares", SPARE_COLOR, SPARE_COLOR, 0),

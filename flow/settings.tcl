@@ -42,6 +42,11 @@ set floorplan(core_margin) 2.16
 # that netlist (14,448.7 um2) gave this die, 31,537.1 um2.
 set floorplan(die) {217.512 144.990}
 set floorplan(max_utilization) 0.56     ;# on the fixed die, for a netlist other than the one that sized it
+# A derivative on an outline of its own names its die in FLOORPLAN_DIE (width and height in um), or sizes it from
+# its own netlist with the word derive.
+if {[info exists ::env(FLOORPLAN_DIE)] && $::env(FLOORPLAN_DIE) ne ""} {
+  set floorplan(die) [expr {$::env(FLOORPLAN_DIE) eq "derive" ? {} : $::env(FLOORPLAN_DIE)}]
+}
 set floorplan(keepout_layers) {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set floorplan(keepout_halo) 0.054           ;# um, beyond the keep-out on M3 and up
 set floorplan(tap_distance) 25
@@ -116,6 +121,7 @@ set cts(delay_buffer) BUFx4_ASAP7_75t_L
 set cts(setup_margin) 10
 set cts(hold_margin) 10
 set cts(slew_margin) 10                 ;# percent of each slew and load limit
+set cts(macro_gate_cell) ""             ;# a cell for the gates that drive a macro clock pin alone, if not the RTL's
 
 # ROUTING
 set route(layer_adjustment) 0.25
@@ -131,3 +137,9 @@ set rc_rules [file join $platform_dir rcx_patterns.rules]
 set eco(setup_margin) 5
 set eco(hold_margin) 2
 set eco(slew_margin) 10
+
+# RELEASE SETTINGS
+# A release on an outline of its own names the values that differ from these in a file of its own.
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+  source $::env(RELEASE_SETTINGS)
+}

@@ -182,6 +182,11 @@ if {$stage in {floorplan spare}} {
     set bound [expr {100 * $floorplan(max_utilization)}]
     result utilization [expr {$utilization <= $bound}] \
       [format "%.2f %% of %.1f um2 outside the keep-out, at most %.0f %% on the reference die" $utilization $free $bound]
+  } elseif {$stage eq "spare"} {
+    # The die was sized at the start of placement; the spare groups and placement's buffers come after it.
+    set bound [expr {100 * $floorplan(max_utilization)}]
+    result utilization [expr {$utilization <= $bound}] \
+      [format "%.2f %% of %.1f um2 outside the keep-out with the spares, at most %.0f %%" $utilization $free $bound]
   } else {
     result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
       [format "%.2f %% of %.1f um2 outside the keep-out" $utilization $free]

@@ -17,6 +17,8 @@ import sys
 
 CELL = "hopak_mmt"
 KEEPOUT_SHARE = 0.25
+SITE = 0.054                # um, placement site width
+ROW = 0.27                  # um, row height
 METALS = [f"M{index}" for index in range(1, 10)]
 VOLTAGES = {"ss": 0.63, "tt": 0.70, "ff": 0.77}
 SUPPLIES = {"VDD", "VSS"}
@@ -135,8 +137,9 @@ def main(argv):
            f"missing {sorted(def_pins - lef_pins)[:5]}, extra {sorted(lef_pins - def_pins)[:5]}")
     layers = {layer for layer, _ in rects}
     result("lef_layers", set(METALS) <= layers, f"obstructed metals {sorted(layers & set(METALS))}")
+    # The floorplan puts the keep-out's edges on the site and row grids, up to half a site or a row from W/4.
     side = KEEPOUT_SHARE * width
-    keepout = (die[2] - side, die[1], die[2], die[1] + side)
+    keepout = (die[2] - side + SITE / 2, die[1], die[2], die[1] + side - ROW / 2)
     inside = [(layer, rect) for layer, rect in rects
               if rect[0] < keepout[2] and rect[2] > keepout[0] and rect[1] < keepout[3] and rect[3] > keepout[1]]
     result("lef_keepout", not inside,
