@@ -254,6 +254,50 @@ unused ones with release 1.4's rules, and is the base of the next metal ECO.
 Power and IR drop are release 1.4's within rounding (37.1 mW, 0.58% /
 0.61%).
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is a separate product with two pair-search lanes, for a
+converter whose coefficients must follow temperature faster. Its function,
+ports, register map and constraints are release 1.5's, and it analyzes a
+frame every 2,700 ``clk_d2`` cycles at most instead of every 3,584. Its
+hand-off goes to a folder of its own, ``build/2l/handoff``, with the same
+file names as the one-lane releases, so the two hand-offs must be kept
+apart by their folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 to 1.5
+     - Release 2.0
+   * - Module and cell name
+     - ``hopak_mmt``
+     - ``hopak_mmt``
+   * - ``ID`` (0x000)
+     - 0x484D_0001, 0x484D_0002 from release 1.5
+     - 0x484D_0002
+   * - ``LANES`` (0x024)
+     - 1
+     - 2
+   * - Frame interval, at most
+     - 3,584 ``clk_d2`` cycles
+     - 2,700 ``clk_d2`` cycles
+   * - Outline and abstract LEF
+     - release 1.1's
+     - its own, larger, with the same pin edges and pin order
+   * - Hand-off folder
+     - ``build/eco2/handoff`` for release 1.5
+     - ``build/2l/handoff``
+
+Software tells the products apart by ``LANES``, since the module name and
+``ID`` are the same. The chip floorplan tells them apart by the LEF, and a
+release 2.0 block needs a slot of its own. A chip cannot instantiate both
+products under the one module name, so a chip that needs both renames one
+of them. With ``HOLD`` (release 1.5), coefficients stop loading within one
+frame interval, 2,700 ``clk_d2`` cycles at two lanes. Power and IR drop of
+release 2.0 are not measured yet.
+
 Placement in the chip
 ---------------------
 

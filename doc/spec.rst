@@ -504,6 +504,220 @@ unknown unless the pattern clears it through ``d2_reset``. Faults that only
 these loads make visible, about four for each of the 257 bits or roughly
 0.2% of the total, are then lost too.
 
+Two-lane release 2.0
+--------------------
+
+Release 2.0 is a second product for a converter whose coefficients must
+follow temperature faster. It has release 1.5's function with two
+pair-search lanes and is built from RTL on an outline of its own. Its source
+is release 1.5's source copy with the top's ``LANES`` default set to 2 and
+the patches in ``2l/``. The module keeps the name ``hopak_mmt``, ``ID``
+reads release 1.5's 0x484D_0002 and the ``LANES`` register reads 2.
+Releases 1.0 to 1.5 are unchanged. The integration notes say how the two
+products are told apart.
+
+The frame interval is ``max(2700, 3584/LANES)`` ``clk_d2`` cycles, which is
+2,700 at two lanes. The transform sets it, because a pass of pair search
+takes 1,792 cycles plus its fill and overlaps the next transform. The
+workload run measures 2,582 cycles between ``coef_load`` pulses in steady
+state, against 3,542 at one lane, so the coefficients are updated in 27%
+less time.
+
+Size
+~~~~
+
+The first two-lane synthesis, with release 1.3's settings at the slow
+corner, beside release 1.5's synthesized netlist:
+
+.. list-table:: Standard cells by unit
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.5, one lane
+     - Release 2.0, two lanes
+     - Change
+   * - top level
+     - 1,501
+     - 1,505
+     - +4
+   * - ``u_ahb_regs``
+     - 1,681
+     - 1,675
+     - -6
+   * - ``u_capture``
+     - 795
+     - 792
+     - -3
+   * - ``u_clock_reset``
+     - 22
+     - 22
+     - 0
+   * - ``u_coef_out``
+     - 519
+     - 520
+     - +1
+   * - ``u_fft``
+     - 18,765
+     - 18,794
+     - +29
+   * - ``u_frame_seq``
+     - 1,518
+     - 1,527
+     - +9
+   * - ``u_pair_search``
+     - 10,108
+     - 16,628
+     - +6,520
+   * - ``u_power_map``
+     - 1,661
+     - 1,548
+     - -113
+   * - ``u_solver``
+     - 12,293
+     - 12,202
+     - -91
+   * - total
+     - 48,863
+     - 55,213
+     - +6,350
+   * - flops
+     - 10,994
+     - 11,559
+     - +565
+   * - cell area
+     - 7,337.5 um2
+     - 8,252.7 um2
+     - +12.5%
+
+The macros take 6,130.7 um2 in both. The second lane and its pipeline add
+6,520 cells and all 565 new flops to pair search. Release 1.5's netlist
+follows release 1.3's record of operator choices, and release 2.0's is
+synthesized without a record. The two-lane copy synthesized the same way at
+one lane has 49,061 cells and 10,226 in pair search, so the second lane
+costs 6,402 cells, as the plan estimated (about 6,400). The other units
+have the same RTL at both lane counts and change by at most 113 cells,
+about as much as the two one-lane syntheses differ (133 cells in the
+transform).
+
+The patches of ``2l/`` after the lane count add assertions and write the
+bank enables in a new form with the same function (below). The netlist with
+them is the same file by digest.
+
+The synthesis is 9 cells smaller than the trial synthesis at two lanes
+(55,222 cells), which reached 58,383 cells at placement. Release 1.0 grew by
+5.4% from placement to its final layout (51,982 to 54,787 cells), so the
+plan's estimate stands: about 61,500 functional cells in the final layout,
+about 1,150 spare cells, and about 62,700 placed standard cells.
+
+Solver schedule
+~~~~~~~~~~~~~~~
+
+At two lanes pair search ends an order every 256 ``clk_d2`` cycles (128
+``clk_d4`` cycles), against 512 at one lane, and no excluded bin gives a
+spare cycle. The solver reads an order's sums from the ``sums_*`` registers
+of pair search, which hold them until the next order's sums are copied in.
+``sums_count``, ``sums_a0`` and ``sums_b0_*`` are copied two ``clk_d2``
+cycles before the next toggle, ``sums_a1`` and ``sums_b1_*`` one cycle
+before it, and ``sums_a2`` with it. The toggle reaches the solver on the
+next ``clk_d4`` edge, one or two ``clk_d2`` cycles after it flips (at most
+one ``clk_d4`` cycle). The seven toggles of a pass are a whole number of
+``clk_d4`` cycles apart, so every order of a pass sees the same delay.
+
+.. list-table:: Solver cycles for one order (``clk_d4``)
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - take (``sums_count``, the order, and ``FORGET`` and ``FRACTION`` with order 1)
+     - 1
+   * - wait for the order's slot in the sum ring
+     - 0 to 48
+   * - steps 0 to 6, update of the seven stored sums (the last word is read at the end of step 5)
+     - 7
+   * - steps 7 to 9, end of the normalization and the freeze test
+     - 3
+   * - steps 10 to 53, the determinant as divisor and the four divisions
+     - 44
+   * - wait for the order's slot in the solution ring (orders 1 to 7: 3, 4, 5, 6, 7, 1, 2)
+     - 1 to 7
+
+An order therefore takes at most 110 cycles (order 5 after the longest ring
+wait). A frozen order ends after the freeze test, and an order with no pair
+after the take. The inverse DFT starts a fixed 112 cycles after order 7 is
+taken, runs 120 cycles (15 for each of the eight outputs) and is followed by
+the output step. From the toggle of order 1 to the output step a frame thus
+takes at most 1 + 6 x 128 + 112 + 120 + 1 = 1,002 cycles, set by the pace at
+which pair search hands over the orders.
+
+.. list-table:: Schedule at two lanes (``clk_d4`` cycles)
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Workload run
+     - Budget
+     - Margin
+   * - toggle to take (the crossing)
+     - 1
+     - 0.5 or 1
+     -
+     -
+   * - cycles per order, take to the next possible take
+     - 110
+     - 57 to 109
+     - 127 (128 less the crossing)
+     - 17
+   * - take to the last read of the order's sums
+     - 54
+     - 7 to 54
+     - 126 (to the next order's first copy)
+     - 72
+   * - take of order 7 to the end of its solve
+     - 104
+     - 67 to 100
+     - 112 (start of the inverse DFT)
+     - 8
+   * - toggle of order 1 to the output step
+     - 1,002
+     - 1,001 or 1,002
+     - 1,350 (2,700 ``clk_d2`` cycles)
+     - 348
+
+The workload run gives 70 orders in 10 frames (``make 2l-solver-schedule``).
+Its output steps are 1,290 or 1,291 cycles apart, so the solver is idle for
+288 or 289 cycles before each frame's first order. The solver takes every
+order before the next arrives with one set of sums, and no second register
+set is needed.
+
+The assertion ``sums_taken_on_time`` in the solver fails when an order's
+sums arrive before the solver has taken the previous order's. At the
+``clk_d4`` edge that first sees a new toggle, the cycle before it must not
+have found the solver with an order to take, waiting for its ring slot, or
+at a step below 6, since the next order's sums replace the held ones from
+two ``clk_d2`` cycles before the toggle.
+
+Map reads and bank enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At one lane a bin and its images share parity, so a step reads one bank of
+the previous map in both slots, and the banks alternate as ``k`` steps. At
+two lanes lane 0 takes the even bin ``k`` and lane 1 the odd bin ``k+1``.
+Each lane reads its bin's power in the read slot and its image's power in
+the write slot, so both banks are read in both slots of every ``clk_d2``
+cycle of a pass. The second read of each bank waits in its ``clk_adc``
+register until the next ``clk_d2`` edge. These paths are timed single-cycle
+like the other macro paths, with no exception, and the crossing report of
+the two-lane layout must list them.
+
+Each previous-map bank is enabled by its bit of ``map_read`` from pair
+search, which is the OR over the lanes of the lane's read of that bank
+(``lane_map_read``). At two lanes lane 0 reads only the even bank and lane 1
+only the odd bank, so both bits follow the lanes' valid. An enable taken
+from lane 0's parity alone, which is always even at two lanes, would leave
+the odd bank's clock gate shut, and lane 1 would take that macro's last
+output. The assertion ``lane_bank_enabled`` in pair search fails when the
+bank of any lane's bin is not enabled while the lane reads.
+
 Memories and slots
 ------------------
 
@@ -807,3 +1021,16 @@ from the register map of the ECO stage: register by register with the
 patched synthesized netlist, which proves the map and each spare's
 polarity, and with the patched RTL as a placed netlist is
 (``make eco2-equiv-map``).
+
+Release 2.0's copy adds two assertions, ``sums_taken_on_time`` in the solver
+and ``lane_bank_enabled`` in pair search (section Two-lane release 2.0).
+``make 2l-assertions`` runs every bench case on that copy with every
+assertion evaluated, ``hold_cleared`` and those of the power map among them.
+``make 2l-order-assertion-bad`` applies ``tests/cases/solver_slow.patch``,
+whose solver ends each solve 64 ``clk_d4`` cycles later, and must see
+``sums_taken_on_time`` fail in the workload run. ``make 2l-gate-check`` runs
+release 1.3's bound check of the macro clock gates on every case at two
+lanes. A copy whose odd bank's enable drops lane 1's term fails
+``lane_bank_enabled`` and the bench in every case. The macro's clock then
+stops after its last access as the current map, a write, and the model
+gives lane 1 unknown powers.

@@ -35,3 +35,61 @@ L2_SUBMAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(L2_SYNTH) SYNTH_FILES="$(L
 
 2l-netlist: $(L2_DIR)/design.json
 	@$(L2_SUBMAKE) synth
+
+# LAYOUT
+# Release 1.0's floorplan, pin, grid, spare and clock scripts on the release's own outline, with the spare groups
+# added between placement and the clock tree as in release 1.4.
+L2_PNR := $(L2_DIR)/pnr
+# The floorplan sized the die from the first two-lane synthesis at 53.03 %, and the first placement met it (floorplan
+# notes, section Release 2.0 outline), so it is fixed here. FLOORPLAN_DIE=derive sizes it again from the netlist.
+L2_DIE ?= 224.370 149.580
+L2_LAYOUT_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(L2_PNR) NETLIST=$(L2_NETLIST) VIEWS_DIR=$(L2_DIR)/views \
+  HANDOFF_DIR=$(L2_DIR)/handoff FLOORPLAN_DIE="$(L2_DIE)" RELEASE_SETTINGS=flow/settings_2l.tcl SPARES=1
+
+.PHONY: 2l-floorplan 2l-place 2l-cts 2l-route 2l-layout
+
+2l-floorplan: 2l-netlist
+	@$(L2_LAYOUT_MAKE) floorplan
+
+2l-place: 2l-netlist
+	@$(L2_LAYOUT_MAKE) spare $(L2_PNR)/place.png $(L2_PNR)/spare.png $(L2_PNR)/place_lanes.png $(L2_PNR)/place_density.png
+
+2l-cts: 2l-netlist
+	@$(L2_LAYOUT_MAKE) cts
+
+2l-route: 2l-netlist
+	@$(L2_LAYOUT_MAKE) route
+
+2l-layout: 2l-netlist
+	@$(L2_LAYOUT_MAKE) final gds views $(L2_DIR)/views/$(DESIGN).lef $(L2_PNR)/place.png $(L2_PNR)/final.png
+
+# OWN CHECKS
+# Release 1.4's checks on release 2.0's layout, netlist, views and RTL copy, the spare check included.
+L2_CHECKS_MAKE = $(L2_LAYOUT_MAKE) CHECKS_PNR_DIR=$(L2_PNR) CHECKS_DIR=$(L2_DIR)/checks CHECKS_NETLIST=$(L2_NETLIST) \
+  XCHECK_DIR=$(L2_DIR)/checks/reset XCHECK_RTL="$(wildcard $(L2_SOURCE)/rtl/*.sv) $(wildcard rtl/models/*.sv)" \
+  FFT_CHECK_DESIGN=$(L2_DIR)/design.json \
+  FFT_CHECK_RTL="tests/cell_models.sv $(wildcard $(L2_SOURCE)/rtl/*.sv) $(wildcard rtl/models/*.sv)"
+L2_CHECKS := check-reset check-slvt check-slvt-final check-clocks-cts check-clocks-final crossing-report check-keepout \
+  check-scan check-views check-fft-done check-floorplan check-final
+
+.PHONY: 2l-checks 2l-check-floorplan
+
+2l-check-floorplan: 2l-place
+	@$(L2_CHECKS_MAKE) check-floorplan
+
+2l-checks: 2l-layout
+	@$(L2_CHECKS_MAKE) -k $(L2_CHECKS)
+
+# PICTURES
+# The placed design with each pair-search lane in a colour of its own, and its cell density in 5 um bins.
+L2_LANES := ^u_pair_search[./]u_lane0[./]=pair-search lane 0;^u_pair_search[./]gen_second_lane[./]=pair-search lane 1
+
+$(L2_PNR)/place_lanes.png: $(L2_PNR)/spare.odb flow/picture.py
+	PICTURE_LEFS="$(GDS_LEFS)" PICTURE_DEF=$(L2_PNR)/spare.def PICTURE=$@ PICTURE_HIGHLIGHT='$(L2_LANES)' \
+	  klayout -zz -r flow/picture.py > $(L2_PNR)/logs/place_lanes_picture.log 2>&1 \
+	  || { tail -5 $(L2_PNR)/logs/place_lanes_picture.log; exit 1; }
+
+$(L2_PNR)/place_density.png: $(L2_PNR)/spare.odb flow/picture.py
+	PICTURE_LEFS="$(GDS_LEFS)" PICTURE_DEF=$(L2_PNR)/spare.def PICTURE=$@ PICTURE_DENSITY=5 \
+	  klayout -zz -r flow/picture.py > $(L2_PNR)/logs/place_density_picture.log 2>&1 \
+	  || { tail -5 $(L2_PNR)/logs/place_density_picture.log; exit 1; }
