@@ -206,6 +206,12 @@ foreach clock $domains {
   }
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
+  foreach name [dict keys $latency] {
+    if {[dict exists $latency $name $clock] && [dict get $latency $name $clock] == $high} {
+      dict set latest $clock $name
+      break
+    }
+  }
   set limit [expr {[dict exists $insertion_limit $clock] ? [dict get $insertion_limit $clock] : ""}]
   dict set figures $clock [list [llength $values] $low $high $limit [expr {$high - $low}]]
   set behind 0
@@ -220,7 +226,8 @@ foreach clock $domains {
 dict for {clock entry} $figures {
   lassign $entry count low high limit skew
   if {$limit ne ""} {
-    result "insertion $clock" [expr {$high <= $limit}] [format "%.1f ps at most, limit %d ps, %d sinks" $high $limit $count]
+    result "insertion $clock" [expr {$high <= $limit}] \
+      [format "%.1f ps at most, limit %d ps, %d sinks, latest %s" $high $limit $count [dict get $latest $clock]]
   }
   result "skew $clock" [expr {$skew <= $skew_limit}] [format "%.1f ps, limit %d ps" $skew $skew_limit]
 }
