@@ -235,6 +235,8 @@ early: $(PNR_DIR)/place.odb
 # its copy, the register-list comparison and its bad case, the ECO netlist's bad inputs, which must stop the binding
 # on the spare stage's layout, and the map equivalence's bad case. Every bench case also runs with the RTL's
 # assertions on the RTL of every release, with two bad cases (a broken consequent, and no reset of the applied hold).
+# Release 2.0 follows through its spare stage, with the floorplan check, equivalence of its placed netlist, its early
+# check and its RTL assertions at two lanes with the slow-solver case.
 ci: model-test bench eco1-bench
 	$(MAKE) assertions assertions-bad eco2-hold-reset-bad
 	$(MAKE) place check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-reset check-reset-bad
@@ -244,11 +246,12 @@ ci: model-test bench eco1-bench
 	$(MAKE) lp-ci lp-compare lp-compare-bad lp-gate-check lp-gate-check-bad lp-mutants
 	$(MAKE) spare-ci
 	$(MAKE) eco2-ci
+	$(MAKE) 2l-ci
 
 # SIGN-OFF
-# Release 1.0, ECO 1, the speed grade 1250, the low-power release 1.3, release 1.4 with spare cells and release 1.5
-# with its metal-only ECO, each with the project's own checks and the sign-off command, one run at a time, and the
-# assertion check on every release's RTL.
+# Release 1.0, ECO 1, the speed grade 1250, the low-power release 1.3, release 1.4 with spare cells, release 1.5
+# with its metal-only ECO and the two-lane release 2.0, each with the project's own checks and the sign-off command,
+# one run at a time, and the assertion check on every release's RTL.
 # Release 1.1's layout is timed at 800 ps before the speed grade is built, and the layouts, hand-offs and synthesized
 # netlists of releases 1.0 to 1.4 are held against their digests once release 1.4 is built. Every part runs whatever
 # the others' verdicts; any failing fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
@@ -273,6 +276,9 @@ signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	  $(MAKE) release-digests || status=1; \
 	  $(MAKE) eco2-layout && $(MAKE) -k eco2-checks eco2-reroute eco2-reroute-bad eco2-clock-leaves eco2-crossing-entry eco2-registers \
 	    eco2-registers-bad eco2-bind-bad eco2-bench-release eco2-check-spares eco2-check-spares-bad eco2-masks \
-	    eco2-masks-bad eco2-handoff eco2-equiv-map eco2-equiv-map-bad || status=1; \
+	    eco2-masks-bad eco2-handoff || status=1; \
 	  signoff run $(ECO2_CONFIG) $(SIGNOFF_ARGS) --out $(ECO2_DIR)/signoff || status=1; \
+	  $(MAKE) 2l-layout && $(MAKE) -k 2l-checks 2l-check-floorplan 2l-check-spares 2l-check-spares-bad 2l-handoff \
+	    2l-assertions 2l-order-assertion-bad 2l-gate-check 2l-solver-schedule || status=1; \
+	  signoff run $(L2_CONFIG) $(SIGNOFF_ARGS) --out $(L2_DIR)/signoff || status=1; \
 	  test $$status = 0 || echo "make signoff: an own check or the sign-off command failed"; exit $$status

@@ -93,3 +93,52 @@ $(L2_PNR)/place_density.png: $(L2_PNR)/spare.odb flow/picture.py
 	PICTURE_LEFS="$(GDS_LEFS)" PICTURE_DEF=$(L2_PNR)/spare.def PICTURE=$@ PICTURE_DENSITY=5 \
 	  klayout -zz -r flow/picture.py > $(L2_PNR)/logs/place_density_picture.log 2>&1 \
 	  || { tail -5 $(L2_PNR)/logs/place_density_picture.log; exit 1; }
+
+# SPARE CHECK
+# Release 1.4's spare map and rules on release 2.0's final layout, with its two bad cases.
+L2_SPARE_MAP := $(L2_DIR)/checks/spare_map_final.rst
+l2_spare_check = timeout 600 python3 scripts/check_spares.py $(1) --lef $(SPARE_LEFS) \
+  --groups $(L2_PNR)/reports/spare_groups.txt --scan-chains $(L2_PNR)/reports/scan_chains.txt \
+  --leaf-distance $(SPARE_LEAF_DISTANCE) --map $(2)
+
+.PHONY: 2l-check-spares 2l-check-spares-bad 2l-handoff 2l-equiv-placed 2l-early 2l-ci 2l-signoff
+
+2l-check-spares: 2l-layout
+	@mkdir -p $(L2_DIR)/checks
+	@$(call l2_spare_check,$(L2_PNR)/final.def,$(L2_SPARE_MAP)) > $(L2_DIR)/checks/spares_final.log 2>&1; status=$$?; \
+	  grep -E '^(layout|counted|listed|PASS|FAIL|check_spares)' $(L2_DIR)/checks/spares_final.log; \
+	  test $$status = 0 || { echo "2l-check-spares: failed, see $(L2_DIR)/checks/spares_final.log"; exit 1; }
+
+2l-check-spares-bad: 2l-layout
+	@mkdir -p $(L2_DIR)/checks/bad
+	@for case in $(SPARE_BAD_CASES); do name=$$(basename $$case .py); \
+	  python3 $$case $(L2_PNR)/final.def > $(L2_DIR)/checks/bad/$$name.def || exit 1; \
+	  if $(call l2_spare_check,$(L2_DIR)/checks/bad/$$name.def,$(L2_DIR)/checks/bad/$$name.rst) \
+	    > $(L2_DIR)/checks/bad/$$name.log 2>&1; then echo "2l-check-spares-bad: $$name passed"; exit 1; fi; \
+	  rule=$$(sed -n 's/^# expect: //p' $$case); grep "^FAIL $$rule:" $(L2_DIR)/checks/bad/$$name.log \
+	    || { tail -5 $(L2_DIR)/checks/bad/$$name.log; echo "2l-check-spares-bad: $$name did not fail $$rule"; exit 1; }; \
+	done
+
+# HAND-OFF
+# Release 1.0's hand-off files, the crossing report and the spare map, in the release's own folder.
+2l-handoff: 2l-layout
+	@$(L2_CHECKS_MAKE) crossing-report handoff-views
+	@$(MAKE) --no-print-directory 2l-check-spares
+	cp $(L2_DIR)/checks/crossings.rst $(L2_SPARE_MAP) $(L2_DIR)/handoff/
+
+# EARLY CHECKS AND CONTINUOUS INTEGRATION
+2l-equiv-placed: 2l-place
+	@$(L2_SUBMAKE) equiv-placed PLACED_NETLIST=$(L2_PNR)/$(DESIGN).spare.v
+
+2l-early: 2l-place
+	signoff run $(L2_CONFIG) --early $(L2_PNR)/spare.def --out $(L2_DIR)/signoff_early
+
+# Through the spare stage, with the floorplan check, equivalence of the placed netlist, the early constraint check
+# and the RTL assertions at two lanes with the slow-solver case.
+2l-ci: 2l-place
+	@$(L2_CHECKS_MAKE) check-floorplan
+	@$(MAKE) --no-print-directory 2l-equiv-placed 2l-early 2l-assertions 2l-order-assertion-bad
+
+# SIGN-OFF
+2l-signoff:
+	signoff run $(L2_CONFIG) $(SIGNOFF_ARGS) --out $(L2_DIR)/signoff

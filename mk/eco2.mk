@@ -207,4 +207,4 @@ eco2-bind-bad:
 .PHONY: eco2-ci
 
 eco2-ci: eco2-source
-	@$(MAKE) --no-print-directory eco2-bench eco2-registers eco2-registers-bad eco2-bind-bad eco2-equiv-map-bad
+	@$(MAKE) --no-print-directory eco2-bench eco2-registers eco2-registers-bad eco2-bind-bad

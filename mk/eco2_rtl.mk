@@ -35,7 +35,8 @@ eco2-registers-bad: lp-synth $(ECO2_DIR)/design.json
 # EQUIVALENCE OVER THE REGISTER MAP
 # Each used spare flop of the final netlist takes the name of its register as synthesized. The copy is compared
 # register by register with the patched synthesized netlist, which proves the map, and then with the patched RTL as a
-# placed netlist is.
+# placed netlist is. Run by hand: it is no longer part of make ci or make signoff, because the sign-off's equiv check
+# makes the same comparison and it leaves the same accumulator bits undecided.
 ECO2_MAP_NETLIST ?= $(ECO2_DIR)/pnr/$(DESIGN).final.v
 ECO2_REGISTER_MAP ?= $(ECO2_DIR)/pnr/reports/register_map.txt
 ECO2_MAP_DIR ?= $(ECO2_DIR)/equivalence_map
