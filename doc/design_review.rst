@@ -361,7 +361,8 @@ requirements and the plan, with release 1.4's layout, spare map, own checks
 and the sign-off command's notes read for facts. The cases M1 to M4 are
 this section's own. Run 12 (``runs/20_release_1_5.rst``) is the run that
 covers them. A review of run 12 added M5 to M8, which run 13
-(``runs/21_release_1_5_signoff.rst``) covers.
+(``runs/21_release_1_5_signoff.rst``) covers. A review of run 13 added M9,
+which the equivalence trial of ``runs/22_release_1_5_reference.rst`` covers.
 
 .. list-table::
    :header-rows: 1
@@ -412,3 +413,52 @@ covers them. A review of run 12 added M5 to M8, which run 13
      - minor
      - The claim is taken out of the record. The netlist is checked on the layout by sign-off's ``rtl`` and ``equiv`` and by the gate-level bench.
      - run 13's record
+   * - M9
+     - ``equiv`` was listed as a fault of the sign-off command, but the reference resynthesis had not been told to build the operators as release 1.3's synthesis built them, which the synthesis tool offers for this case.
+     - serious
+     - A step of release 1.5's build runs release 1.3's unchanged synthesis script, writes its operator record and fails unless its netlist equals release 1.3's by digest; release 1.5's reference follows the record. The comparison then decides everything but 46 accumulator bits, and the row is a miss of the project, because the record is not followed for the solver, whose module the ECO changes.
+     - ``make eco2-lp-record`` (digest against the built and released netlist); the ``equiv`` trial of ``runs/22_release_1_5_reference.rst``
+
+Review of release 2.0 (two-lane derivative)
+-------------------------------------------
+
+The plan's sections on release 2.0 and on the equivalence reference after a
+metal ECO were reviewed against the requirements and the plan. The cases D1
+to D5 are this section's own. The reviewer's spare count (about 850) did not
+hold against release 1.4's measured 79 groups on a smaller die; release
+2.0's lattice gave 80 groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The solver was budgeted per frame, but sums arrive per order: at two lanes every 128 ``clk_d4`` cycles. A solver of 170 cycles an order passes the frame budget yet loses order 5's sums to order 6's.
+     - serious
+     - The specification counts the solver's cycles per order (at most 110 against 127, the 128 less the crossing) and per frame (1,002 against 1,350), with margins. The assertion ``sums_taken_on_time`` fails when an order's sums arrive before the solver has taken the previous order's. No second register set is needed.
+     - ``make 2l-assertions`` (every two-lane bench case); ``make 2l-order-assertion-bad`` (a solver 64 cycles slower fails it in 10 of 12 cases); ``make 2l-solver-schedule``; the workload's coefficients against the model and the frame interval goal in sign-off
+   * - D2
+     - The two-lane low-power proof had no valid reference: release 1.1's RTL differs in ``ID`` and ``HOLD``.
+     - serious
+     - The reference is an ungated copy of release 1.5's function at two lanes.
+     - the port and macro access comparison at two lanes and its bad case (odd-bank enable without lane 1)
+   * - D3
+     - The outline estimate gave 50.3%, and spares were counted before they exist.
+     - minor
+     - Utilization is counted as for release 1.0 and the spares come after placement. The outline is derived from the first two-lane synthesis (224.370 x 149.580 um, 53.03%).
+     - ``make 2l-check-floorplan`` on the first placement; floorplan notes, section Release 2.0 outline
+   * - D4
+     - At two lanes lane 1 reads the odd bank on every cycle, so a bank enable taken from lane 0's parity would leave the odd bank's gate shut.
+     - minor
+     - Each bank's enable is the OR over the lanes of a read of that bank, written per lane (``2l/02_map_read_lanes.patch``), with the assertion ``lane_bank_enabled`` for each lane.
+     - ``make 2l-assertions``; ``make 2l-gate-check``; the mutant that drops lane 1's term
+   * - D5
+     - Writing the operator record into the shared synthesis script would change release 1.3's frozen script.
+     - minor
+     - A step of release 1.5's build runs the unchanged script through a wrapper (``tools/synth_record.tcl``), writes the record and fails unless its netlist equals release 1.3's digest. Release 2.0 writes its record from the start.
+     - ``make eco2-lp-record``; ``make release-digests`` (releases 1.0 to 1.4)

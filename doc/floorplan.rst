@@ -902,3 +902,97 @@ with a wire and a via moved (``make eco2-masks-case``) the run takes about
 whose spare cells and clock buffers change the base layers, takes about
 85 s and 1.6 GB and must fail on them.
 
+
+Release 2.0 outline
+-------------------
+
+Release 2.0 has two pair-search lanes and an outline of its own. It is built
+in ``build/2l`` by release 1.0's floorplan, pin, grid, spare and clock
+scripts, with the die and a file of changed settings
+(``flow/settings_2l.tcl``) as the only inputs that differ. Macros, pins, the
+clock root fence, the spare lattice and the keep-out are placed by query
+relative to the outline, as for release 1.0.
+
+The outline follows the rule of section Outline. The floorplan derives it
+from the first two-lane synthesis when ``FLOORPLAN_DIE=derive`` is given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells after synthesis (55,213 cells)
+     - 8,252.7 um2
+   * - Added by the scan swap (11,559 flops)
+     - 841.8 um2
+   * - Macros
+     - 6,312.4 um2
+   * - Die
+     - 224.370 x 149.580 um (33,561.3 um2)
+   * - Core outside the keep-out
+     - 29,055.7 um2
+   * - Utilization at the start of placement
+     - 53.03%
+   * - Utilization with the spare groups and placement's buffers
+     - 54.58%, bound 56%
+
+The first placement met 53% with this die, so the die was fixed in
+``mk/2l.mk`` and joined the sign-off configuration as a goal on
+``die_area_um2``. The plan's estimate was near 225 by 150 um. The spare
+groups come after placement, as in release 1.4, and the floorplan check
+bounds the spare stage at 56%, as it does on a die sized for another
+netlist. The lattice gave 80 groups (1,120 cells, 142.3 um2); one group was
+added by the coverage pass.
+
+Macros
+~~~~~~
+
+The FFT group and the capture buffers stand on the west edge and keep their
+places exactly. The map row follows the east edge and the keep-out's top,
+so each map macro moved 6.858 um east and 2.160 um north against release
+1.0. No macro, pin group or fence was placed by hand.
+
+The second lane adds about 6,500 cells to ``u_pair_search``. Placement put
+each lane in two parts (``runs/layout_2l_lanes.png``): one in the gap
+between map banks 0 and 1, and one near the middle of the die, lane 1
+east of the twiddle table and west of the clock root, lane 0 west of map
+bank 0 and east of the clock root. The density map (``runs/layout_2l_density.png``,
+5 um bins) shows no bin over 80% outside the capture channel, where the
+sample registers and port buffers stand as in release 1.0.
+
+Changed settings
+~~~~~~~~~~~~~~~~
+
+Two numbers differ from release 1.0's settings, both in the clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.0
+     - Release 2.0
+     - Reason
+   * - Cell of the gates that drive a macro clock pin alone
+     - ``ICGx4_ASAP7_75t_R`` (the RTL's)
+     - ``ICGx4_ASAP7_75t_L``
+     - The west FFT banks and capture buffers reached 357.0 ps at SS after the tree stage, against 350 ps.
+   * - Root buffer
+     - ``BUFx24_ASAP7_75t_L``
+     - ``BUFx24_ASAP7_75t_SL``
+     - The sample registers in the capture channel then reached 350.1 ps. The root buffer is common to every sink.
+
+With both, ``clk_adc`` reaches 331.3 ps at SS after the tree stage and
+319.6 ps on the routed layout (layout of commit ``de3be9c``). The tree
+stage swaps the macro gates after the tree is built, and the scan shift
+simulation takes the low-Vt gate's model from ``tests/cell_models_layout.sv``.
+
+First layout
+~~~~~~~~~~~~
+
+At placement the worst setup slack at SS was +513.6 ps under ideal clocks,
+and hold +27.8 ps at SS and +0.2 ps at FF. Global routing left 118 gcell
+edges over their adjusted capacity by one track each, all with free tracks,
+at the sample bus's entry into the capture channel (x 51 to 52 um, south
+edge), as in the one-lane releases. Detailed routing ended with no
+violation, and the ECO stage found nothing to repair: setup +35.8 ps at SS,
+hold +23.3 ps at SS and +7.9 ps at FF.
