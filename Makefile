@@ -236,7 +236,8 @@ early: $(PNR_DIR)/place.odb
 # on the spare stage's layout, and the map equivalence's bad case. Every bench case also runs with the RTL's
 # assertions on the RTL of every release, with two bad cases (a broken consequent, and no reset of the applied hold).
 # Release 2.0 follows through its spare stage, with the floorplan check, equivalence of its placed netlist, its early
-# check and its RTL assertions at two lanes with the slow-solver case.
+# check, its RTL assertions at two lanes with the slow-solver case, and its bench with the odd-bin case, the gate and
+# bank check, the comparison with its ungated reference and its mutants, each with its bad case.
 ci: model-test bench eco1-bench
 	$(MAKE) assertions assertions-bad eco2-hold-reset-bad
 	$(MAKE) place check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-reset check-reset-bad
@@ -279,6 +280,7 @@ signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	    eco2-masks-bad eco2-handoff || status=1; \
 	  signoff run $(ECO2_CONFIG) $(SIGNOFF_ARGS) --out $(ECO2_DIR)/signoff || status=1; \
 	  $(MAKE) 2l-layout && $(MAKE) -k 2l-checks 2l-check-floorplan 2l-check-spares 2l-check-spares-bad 2l-handoff \
-	    2l-assertions 2l-order-assertion-bad 2l-gate-check 2l-solver-schedule || status=1; \
+	    2l-assertions 2l-order-assertion-bad 2l-solver-schedule 2l-bench 2l-bench-bad 2l-reference-bad 2l-gate-check \
+	    2l-gate-check-bad 2l-compare 2l-compare-bad 2l-mutants 2l-mutants-bad || status=1; \
 	  signoff run $(L2_CONFIG) $(SIGNOFF_ARGS) --out $(L2_DIR)/signoff || status=1; \
 	  test $$status = 0 || echo "make signoff: an own check or the sign-off command failed"; exit $$status

@@ -1028,9 +1028,23 @@ and ``lane_bank_enabled`` in pair search (section Two-lane release 2.0).
 assertion evaluated, ``hold_cleared`` and those of the power map among them.
 ``make 2l-order-assertion-bad`` applies ``tests/cases/solver_slow.patch``,
 whose solver ends each solve 64 ``clk_d4`` cycles later, and must see
-``sums_taken_on_time`` fail in the workload run. ``make 2l-gate-check`` runs
-release 1.3's bound check of the macro clock gates on every case at two
-lanes. A copy whose odd bank's enable drops lane 1's term fails
-``lane_bank_enabled`` and the bench in every case. The macro's clock then
-stops after its last access as the current map, a write, and the model
-gives lane 1 unknown powers.
+``sums_taken_on_time`` fail in the workload run. A copy whose odd bank's
+enable drops lane 1's term fails ``lane_bank_enabled`` and the bench in every
+case. The macro's clock then stops after its last access as the current map,
+a write, and the model gives lane 1 unknown powers.
+
+Release 2.0 runs two lanes, and lane 1 takes only odd bins. Every bench case
+has its tones on even bins, so lane 1 sees no tone there, and the two-lane
+runs add a case that the reference model writes with a tone in every image
+class of bins 1 to 63 (``odd_bins``, run as the folded test).
+``make 2l-bench`` runs the bench cases with the assertions evaluated and the
+odd-bin case on the two-lane copy, and holds the workload run to the lane
+count and the frame-interval goal. ``make 2l-compare`` compares the gated
+copy with an ungated reference of the same function, release 1.1's RTL with
+ECO 2's patches and the two-lane default, on every port and macro access as
+for release 1.3. At two lanes lane 0 reads the even bank and lane 1 the odd
+bank in both slots, so the copy must make every read that the reference
+makes. ``make 2l-gate-check`` binds release 1.3's gate assertion and a check
+that each previous-map bank is enabled at exactly the edges at which some
+lane reads it. ``make 2l-mutants`` runs the two-lane mutants of
+``tests/cases`` against these checks.

@@ -13,14 +13,17 @@ L2_CONFIG := signoff/$(DESIGN)_2l.toml
 2l-source: $(L2_DIR)/design.json
 
 $(L2_DIR)/source.sha256: FORCE
-	$(call content_stamp,$(ECO_COPIED) $(wildcard model/*.py) $(L2_PATCHES) $(ECO2_MODEL_PATCH) scripts/eco_design.py,)
+	$(call content_stamp,$(ECO_COPIED) $(wildcard model/*.py) $(L2_PATCHES) $(ECO2_MODEL_PATCH) scripts/eco_design.py mk/2l.mk,)
 
+# Lane 1 takes only odd bins, and the locked cases have their tones on even bins, so the design file adds a run of the
+# odd-bin case that the reference model writes (mk/2l_bench.mk).
 $(L2_DIR)/design.json: $(L2_DIR)/source.sha256
 	@rm -rf $(L2_SOURCE) && mkdir -p $(L2_SOURCE)
 	@cp -r rtl tb model $(L2_SOURCE)/
 	@for patch in $(L2_PATCHES) $(ECO2_MODEL_PATCH); do \
 	  patch -p1 -s --no-backup-if-mismatch -d $(L2_SOURCE) < $$patch || { echo "2l: $$patch does not apply"; exit 1; }; done
-	@python3 scripts/eco_design.py design.json $(L2_SOURCE) $(if $(ECO2_MODEL_PATCH),--model) > $@
+	@python3 scripts/eco_design.py design.json $(L2_SOURCE) $(if $(ECO2_MODEL_PATCH),--model) \
+	  --run "+test=folded +case=odd_bins +cases=$(L2_DIR)/cases" --data $(L2_DIR)/cases > $@
 	@echo "2l: $(L2_PATCHES) $(ECO2_MODEL_PATCH) applied to $(L2_SOURCE)"
 
 # SYNTHESIS
@@ -133,11 +136,14 @@ l2_spare_check = timeout 600 python3 scripts/check_spares.py $(1) --lef $(SPARE_
 2l-early: 2l-place
 	signoff run $(L2_CONFIG) --early $(L2_PNR)/spare.def --out $(L2_DIR)/signoff_early
 
-# Through the spare stage, with the floorplan check, equivalence of the placed netlist, the early constraint check
-# and the RTL assertions at two lanes with the slow-solver case.
+# Through the spare stage, with the floorplan check, equivalence of the placed netlist, the early constraint check,
+# the RTL assertions at two lanes with the slow-solver case, and the two-lane bench, gate check, comparison and
+# mutants with their bad cases.
 2l-ci: 2l-place
 	@$(L2_CHECKS_MAKE) check-floorplan
 	@$(MAKE) --no-print-directory 2l-equiv-placed 2l-early 2l-assertions 2l-order-assertion-bad
+	@$(MAKE) --no-print-directory 2l-bench 2l-bench-bad 2l-reference-bad 2l-gate-check 2l-gate-check-bad 2l-compare \
+	  2l-compare-bad 2l-mutants 2l-mutants-bad
 
 # SIGN-OFF
 2l-signoff:

@@ -4,7 +4,7 @@
 L2_ASSERTIONS_DIR = $(ASSERTIONS_DIR)/2l
 L2_ASSERTIONS_COPY = release_2.0,$(L2_DIR)/design.json,$(L2_SOURCE)
 
-.PHONY: 2l-assertions 2l-order-assertion-bad 2l-gate-check 2l-solver-schedule
+.PHONY: 2l-assertions 2l-order-assertion-bad 2l-solver-schedule
 
 2l-assertions: 2l-source
 	$(call assertions_check,$(L2_ASSERTIONS_DIR)/check,$(L2_ASSERTIONS_COPY))
@@ -26,17 +26,6 @@ L2_ORDER_BAD_SUMMARY = $(L2_ORDER_BAD_DIR)/check/summary.txt
 	  || { echo "$@: $(L2_ORDER_BAD_SCOPE) not named in the workload run"; exit 1; }
 	@echo "$@: the check failed the slow solver, naming $(L2_ORDER_BAD_SCOPE) in" \
 	  "$$(grep -c '$(L2_ORDER_BAD_SCOPE) x' $(L2_ORDER_BAD_SUMMARY)) runs, as expected"
-
-# MACRO CLOCK GATES
-# Release 1.3's bound check on every bench case of the two-lane copy: each wrapper's gate opens at every edge at which
-# its macro is enabled and at no other functional edge. The simulations are tools/lp_compare.mk's.
-L2_GATE_DIR = $(L2_DIR)/gate_check
-L2_GATE_RUNS = $(foreach case,$(LP_COMPARE_CASES),$(L2_GATE_DIR),$(L2_SOURCE),$(case),$(LP_COMPARE_GATE))
-
-2l-gate-check: 2l-source
-	@rm -rf $(L2_GATE_DIR)
-	$(call lp_simulate,$(L2_GATE_RUNS))
-	@python3 tests/lp_compare/gate_report.py $(L2_GATE_DIR) $(LP_COMPARE_CASES)
 
 # SOLVER SCHEDULE
 # The workload run on the two-lane copy with the probe of tests/assertions bound in. It prints, for each order, the

@@ -28,12 +28,15 @@ SHOWN = 5
 ASSERTION = re.compile(r"^ERROR: \S+: \[ProcAssertFail\] concurrent assertion failed$")
 ASSERTION_PLACE = re.compile(r"^\s+Time: (\d+)\s+Scope: (\S+)$")
 SIMULATOR_ERROR = re.compile(r"^(ERROR|%Error|Error)|\berror:|\bfatal\b", re.IGNORECASE)
+REFERENCE = "release 1.1"
+LANES = 1
 
 
 class Run:
     def __init__(self, path):
         self.path = path
         self.problems = []
+        self.traced = True
         self.passed = False
         self.ports = {clock: [] for clock in PORTS}
         self.port_edges = {}
@@ -53,6 +56,7 @@ class Run:
     def read_log(self):
         if not self.path.is_file():
             self.problems.append(f"no trace {self.path}")
+            self.traced = False
             return
         status = self.path.with_suffix(".status")
         code = status.read_text().strip() if status.is_file() else "missing"
@@ -62,6 +66,7 @@ class Run:
                 self.passed = True
             elif line.startswith("LP"):
                 if not self.read_trace_line(line.split()):
+                    self.traced = False
                     self.problems.append(f"unparsed line in {self.path.name}: {line.strip()[:100]}")
             elif ASSERTION.match(line) and number + 1 < len(lines) and ASSERTION_PLACE.match(lines[number + 1]):
                 place = ASSERTION_PLACE.match(lines[number + 1])
@@ -75,11 +80,14 @@ class Run:
             self.problems.append(f"no BENCH PASS in {self.path}")
         for clock in PORTS:
             if self.port_edges.get(clock, 0) == 0:
+                self.traced = False
                 self.problems.append(f"no {clock} edges traced in {self.path.name}")
         for macro in MACROS:
             if macro not in self.macro_ends:
+                self.traced = False
                 self.problems.append(f"no trace end of {macro} in {self.path.name}")
         if not self.search_end:
+            self.traced = False
             self.problems.append(f"no trace end of pair search in {self.path.name}")
 
     def read_trace_line(self, words):
@@ -119,7 +127,7 @@ def compare_ports(copy, release):
     for clock, names in PORTS.items():
         edges = copy.port_edges.get(clock, 0)
         if edges != release.port_edges.get(clock, 0):
-            differences.append(f"{clock}: {edges} edges in the copy, {release.port_edges.get(clock, 0)} in release 1.1")
+            differences.append(f"{clock}: {edges} edges in the copy, {release.port_edges.get(clock, 0)} in {REFERENCE}")
             continue
         compared[clock] = edges
         changes = {"copy": {edge: (time, values) for edge, time, values in copy.ports[clock]},
@@ -138,7 +146,7 @@ def compare_ports(copy, release):
                         copy_value = copy_values[index] if copy_values else "none"
                         release_value = release_values[index] if release_values else "none"
                         differences.append(f"port {name} at {clock} edge {edge}, {nanoseconds(time)}: "
-                                           f"copy {copy_value}, release 1.1 {release_value}")
+                                           f"copy {copy_value}, {REFERENCE} {release_value}")
     return differences, compared
 
 
@@ -146,7 +154,7 @@ def compare_writes(copy, release):
     differences = []
     for access in sorted((copy.writes - release.writes) + (release.writes - copy.writes)):
         time, macro, kind, address, data = access
-        where = "only in the copy" if copy.writes[access] > release.writes[access] else "only in release 1.1"
+        where = "only in the copy" if copy.writes[access] > release.writes[access] else f"only in {REFERENCE}"
         differences.append(f"macro {macro} {kind} at {nanoseconds(time)}, address {address}, data {data}: {where}")
     return differences
 
@@ -154,6 +162,9 @@ def compare_writes(copy, release):
 def read_may_be_missing(release, access):
     # A search read of a previous-map bank whose parity differs from the searched bin's parity (pair search's bin_2
     # at that edge) delivers data that no unit takes, so the copy may leave it out. Every other read must be kept.
+    # At two lanes lane 1 takes the odd bank in both slots, so no read may be left out.
+    if LANES != 1:
+        return False
     time, macro, _ = access
     match = MAP_MACRO.search(macro)
     if not match or time not in release.search:
@@ -167,7 +178,7 @@ def read_may_be_missing(release, access):
 def compare_reads(copy, release):
     differences = []
     for time, macro, address in sorted(copy.reads - release.reads):
-        differences.append(f"macro {macro} read at {nanoseconds(time)}, address {address}: not made by release 1.1")
+        differences.append(f"macro {macro} read at {nanoseconds(time)}, address {address}: not made by {REFERENCE}")
     left_out = 0
     for access in sorted(release.reads - copy.reads):
         if read_may_be_missing(release, access):
@@ -175,7 +186,7 @@ def compare_reads(copy, release):
         else:
             time, macro, address = access
             differences.append(f"macro {macro} read at {nanoseconds(time)}, address {address}: "
-                               f"made by release 1.1, missing in the copy")
+                               f"made by {REFERENCE}, missing in the copy")
     return differences, left_out
 
 
@@ -190,11 +201,19 @@ def report(case, check, differences, summary, noun="differences"):
 
 
 def main():
+    global REFERENCE, LANES
     parser = argparse.ArgumentParser()
     parser.add_argument("copy", type=Path)
     parser.add_argument("release", type=Path)
     parser.add_argument("cases", nargs="+")
+    parser.add_argument("--reference", default=REFERENCE, help="name of the reference run in the report")
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=LANES)
+    parser.add_argument("--name", default="lp-compare", help="name of the check in the verdict line")
+    parser.add_argument("--compare-failing-runs", action="store_true",
+                        help="compare complete traces of a case whose bench failed, which still fails the case")
     arguments = parser.parse_args()
+    REFERENCE = arguments.reference
+    LANES = arguments.lanes
 
     failed = []
     for case in arguments.cases:
@@ -204,13 +223,14 @@ def main():
         if problems:
             report(case, "runs", problems, "", "problems")
             failed.append(case)
-            continue
+            if not (arguments.compare_failing_runs and copy.traced and release.traced):
+                continue
 
         # A design assertion that fails in both runs at the same edge belongs to release 1.1's own RTL, so it is
         # printed and the traces are still compared. One that fails in only one run is a difference.
         assertion_differences = [f"assertion {scope} at {nanoseconds(time)}: only in the copy"
                                  for time, scope in sorted(copy.assertions - release.assertions)]
-        assertion_differences += [f"assertion {scope} at {nanoseconds(time)}: only in release 1.1"
+        assertion_differences += [f"assertion {scope} at {nanoseconds(time)}: only in {REFERENCE}"
                                   for time, scope in sorted(release.assertions - copy.assertions)]
         assertions_pass = not assertion_differences or report(case, "assertions", assertion_differences, "")
         for time, scope in sorted(copy.assertions & release.assertions):
@@ -226,16 +246,18 @@ def main():
                              f"{sum(release.writes.values()) - unknown} writes, {unknown} edges with ce_in unknown")
 
         read_differences, left_out = compare_reads(copy, release)
-        reads_pass = report(case, "reads", read_differences,
-                            f"{len(copy.reads)} reads, {left_out} of release 1.1's left out "
-                            f"(previous map, other parity)")
-        if not (assertions_pass and ports_pass and writes_pass and reads_pass):
+        if LANES == 1:
+            left_out_text = f"{left_out} of {REFERENCE}'s left out (previous map, other parity)"
+        else:
+            left_out_text = f"none of {REFERENCE}'s left out"
+        reads_pass = report(case, "reads", read_differences, f"{len(copy.reads)} reads, {left_out_text}")
+        if not (assertions_pass and ports_pass and writes_pass and reads_pass) and case not in failed:
             failed.append(case)
 
     if failed:
-        print(f"lp-compare FAIL: {len(failed)} of {len(arguments.cases)} cases differ ({' '.join(failed)})")
+        print(f"{arguments.name} FAIL: {len(failed)} of {len(arguments.cases)} cases differ ({' '.join(failed)})")
         return 1
-    print(f"lp-compare PASS: {len(arguments.cases)} cases")
+    print(f"{arguments.name} PASS: {len(arguments.cases)} cases")
     return 0
 
 

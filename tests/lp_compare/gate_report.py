@@ -19,13 +19,14 @@ MACROS = [
     "u_power_map.u_map3",
 ]
 COUNT = re.compile(r"^LPGATE \S*?\.dut\.(\S+)\.u_gate_check (\d+) (\d+) (\d+) (\d+)$")
+BANK_COUNT = re.compile(r"^LPBANK \S*?\.dut\.u_bank_check (\d+) (\d+) (\d+)$")
 SHOWN = 5
 ASSERTION = re.compile(r"^ERROR: \S+: \[ProcAssertFail\] concurrent assertion failed$")
 ASSERTION_PLACE = re.compile(r"^\s+Time: (\d+)\s+Scope: \S*?\.dut\.(\S+)$")
 SIMULATOR_ERROR = re.compile(r"^(ERROR|%Error|Error)|\berror:|\bfatal\b", re.IGNORECASE)
 
 
-def read_case(folder, case, checked, violated, idle, opened, notes):
+def read_case(folder, case, checked, violated, idle, opened, notes, banks=None):
     problems = []
     log = folder / f"{case}.log"
     status = folder / f"{case}.status"
@@ -33,6 +34,7 @@ def read_case(folder, case, checked, violated, idle, opened, notes):
         return [f"no log {log}"]
     code = status.read_text().strip() if status.is_file() else "missing"
     seen = set()
+    bank_counts = []
     passed = False
     design_assertions = 0
     lines = log.read_text().splitlines()
@@ -49,6 +51,12 @@ def read_case(folder, case, checked, violated, idle, opened, notes):
             notes.append(f"NOTE {case}: assertion {place.group(2)} failed at {int(place.group(1)) / 1000:.3f} ns")
         elif SIMULATOR_ERROR.search(line):
             problems.append(f"simulator error: {line.strip()[:100]}")
+        elif line.startswith("LPBANK") and banks is not None:
+            match = BANK_COUNT.match(line.strip())
+            if not match:
+                problems.append(f"unparsed line: {line.strip()[:100]}")
+                continue
+            bank_counts.append(tuple(int(group) for group in match.groups()))
         elif line.startswith("LPGATE"):
             match = COUNT.match(line.strip())
             if not match or match.group(1) not in MACROS:
@@ -70,6 +78,16 @@ def read_case(folder, case, checked, violated, idle, opened, notes):
     for macro in MACROS:
         if macro not in seen:
             problems.append(f"no count of {macro}")
+    if banks is not None:
+        if len(bank_counts) != 1:
+            problems.append(f"{len(bank_counts)} counts of the previous-map bank check, not one")
+        for lanes, edges, violations in bank_counts:
+            banks["edges"] += edges
+            banks["violations"] += violations
+            if lanes != banks["lanes"]:
+                problems.append(f"the bank check ran at {lanes} lanes, not {banks['lanes']}")
+            if violations:
+                problems.append(f"previous map: {violations} edges with a bank enable other than the lanes' reads")
     return problems
 
 
@@ -77,7 +95,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=Path)
     parser.add_argument("cases", nargs="+")
+    parser.add_argument("--lanes", type=int, choices=(1, 2),
+                        help="also read the previous-map bank check, which must have run at this lane count")
+    parser.add_argument("--name", default="lp-gate-check", help="name of the check in the verdict line")
     arguments = parser.parse_args()
+    banks = None if arguments.lanes is None else {"lanes": arguments.lanes, "edges": 0, "violations": 0}
 
     checked = collections.Counter()
     violated = collections.Counter()
@@ -86,7 +108,7 @@ def main():
     failed = []
     for case in arguments.cases:
         notes = []
-        problems = read_case(arguments.folder, case, checked, violated, idle, opened, notes)
+        problems = read_case(arguments.folder, case, checked, violated, idle, opened, notes, banks)
         for line in notes:
             print(line)
         if problems:
@@ -113,10 +135,17 @@ def main():
             failed.append(macro)
             print(f"FAIL {macro}: no idle edge checked")
 
+    if banks is not None:
+        print(f"previous-map banks at {banks['lanes']} lanes: {banks['edges']} edges checked, "
+              f"{banks['violations']} with an enable other than the lanes' reads")
+        if banks["edges"] == 0 and "banks" not in failed:
+            failed.append("banks")
+            print("FAIL banks: no edge of the previous map checked")
+
     if failed:
-        print(f"lp-gate-check FAIL: {' '.join(failed)}")
+        print(f"{arguments.name} FAIL: {' '.join(failed)}")
         return 1
-    print(f"lp-gate-check PASS: {sum(checked.values())} edges in {len(arguments.cases)} cases, the gate open at every one, "
+    print(f"{arguments.name} PASS: {sum(checked.values())} edges in {len(arguments.cases)} cases, the gate open at every one, "
           f"and closed at every one of {sum(idle.values())} idle edges")
     return 0
 
