@@ -13,17 +13,15 @@ L2_CONFIG := signoff/$(DESIGN)_2l.toml
 2l-source: $(L2_DIR)/design.json
 
 $(L2_DIR)/source.sha256: FORCE
-	$(call content_stamp,$(ECO_COPIED) $(wildcard model/*.py) $(L2_PATCHES) $(ECO2_MODEL_PATCH) scripts/eco_design.py mk/2l.mk,)
+	$(call content_stamp,$(ECO_COPIED) $(wildcard model/*.py) $(L2_PATCHES) $(ECO2_MODEL_PATCH) scripts/eco_design.py,)
 
-# Lane 1 takes only odd bins, and the locked cases have their tones on even bins, so the design file adds a run of the
-# odd-bin case that the reference model writes (mk/2l_bench.mk).
+# The odd-bin case that the sign-off configuration's extra bench reads is written with the copy (mk/2l_bench.mk).
 $(L2_DIR)/design.json: $(L2_DIR)/source.sha256
 	@rm -rf $(L2_SOURCE) && mkdir -p $(L2_SOURCE)
 	@cp -r rtl tb model $(L2_SOURCE)/
 	@for patch in $(L2_PATCHES) $(ECO2_MODEL_PATCH); do \
 	  patch -p1 -s --no-backup-if-mismatch -d $(L2_SOURCE) < $$patch || { echo "2l: $$patch does not apply"; exit 1; }; done
-	@python3 scripts/eco_design.py design.json $(L2_SOURCE) $(if $(ECO2_MODEL_PATCH),--model) \
-	  --run "+test=folded +case=odd_bins +cases=$(L2_DIR)/cases" --data $(L2_DIR)/cases > $@
+	@python3 scripts/eco_design.py design.json $(L2_SOURCE) $(if $(ECO2_MODEL_PATCH),--model) > $@
 	@echo "2l: $(L2_PATCHES) $(ECO2_MODEL_PATCH) applied to $(L2_SOURCE)"
 
 # SYNTHESIS

@@ -1,27 +1,16 @@
 """Write the design file of a patched copy of the source.
 
-Usage: eco_design.py DESIGN.json FOLDER [CLK_ADC_PERIOD_PS] [--model] [--run PLUSARGS --data FOLDER]
-         > FOLDER/../design.json
+Usage: eco_design.py DESIGN.json FOLDER [CLK_ADC_PERIOD_PS] [--model] > FOLDER/../design.json
 
 The copy's RTL and bench lie under FOLDER; the release's cases, model, specification and macro models stay where
 they are. With a period, clk_adc's period and target are set to it, so that bench, gate-level simulation and power
-run at that clock. With --model, the copy holds the model too. --run adds a bench run with these plusargs, and
---data a folder of cases that it reads.
+run at that clock. With --model, the copy holds the model too.
 """
 import json
 import sys
 
-words = sys.argv[1:]
-extra = {}
-for option in ("--run", "--data"):
-    if option in words:
-        index = words.index(option)
-        if index + 1 >= len(words):
-            sys.exit(__doc__)
-        extra[option] = words[index + 1]
-        del words[index:index + 2]
-arguments = [argument for argument in words if argument != "--model"]
-copied_model = "--model" in words
+arguments = [argument for argument in sys.argv[1:] if argument != "--model"]
+copied_model = "--model" in sys.argv[1:]
 if len(arguments) not in (2, 3):
     sys.exit(__doc__)
 source, folder = arguments[0], arguments[1]
@@ -46,9 +35,5 @@ if len(arguments) == 3:
         sys.exit("eco_design: no clk_adc clock in the design file")
     clocks[0]["period_ns"] = period_ns
     clocks[0]["target_ns"] = period_ns
-if "--run" in extra:
-    design["bench"]["plusargs"].append(extra["--run"])
-if "--data" in extra:
-    design["bench"]["data"].append(extra["--data"])
 json.dump(design, sys.stdout, indent=2)
 print()
