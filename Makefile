@@ -283,4 +283,5 @@ signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	    2l-assertions 2l-order-assertion-bad 2l-solver-schedule 2l-bench 2l-bench-bad 2l-reference-bad 2l-gate-check \
 	    2l-gate-check-bad 2l-compare 2l-compare-bad 2l-mutants 2l-mutants-bad || status=1; \
 	  signoff run $(L2_CONFIG) $(SIGNOFF_ARGS) --out $(L2_DIR)/signoff || status=1; \
+	  $(MAKE) 2l-power || status=1; \
 	  test $$status = 0 || echo "make signoff: an own check or the sign-off command failed"; exit $$status

@@ -146,3 +146,13 @@ l2_spare_check = timeout 600 python3 scripts/check_spares.py $(1) --lef $(SPARE_
 # SIGN-OFF
 2l-signoff:
 	signoff run $(L2_CONFIG) $(SIGNOFF_ARGS) --out $(L2_DIR)/signoff
+
+# POWER
+# Release 2.0's sign-off power beside release 1.3's, by category, unit and macro, from the two sign-off folders.
+.PHONY: 2l-power
+
+2l-power:
+	@mkdir -p $(L2_DIR)
+	python3 scripts/power_breakdown.py $(LP_DIR)/signoff $(L2_DIR)/signoff --limits signoff/$(DESIGN)_2l.limits.toml --no-estimate \
+	  > $(L2_DIR)/power_breakdown.rst.new
+	@mv $(L2_DIR)/power_breakdown.rst.new $(L2_DIR)/power_breakdown.rst && echo "2l-power: $(L2_DIR)/power_breakdown.rst"

@@ -457,6 +457,8 @@ def main():
     parser.add_argument("folders", nargs="+", type=Path, help="sign-off output folder: release 1.1's, then optionally release 1.3's")
     parser.add_argument("--limits", type=Path, default=ROOT / "signoff" / "hopak_mmt_lp.limits.toml")
     parser.add_argument("--banks", type=int, default=12, help="register banks listed")
+    parser.add_argument("--no-estimate", action="store_true",
+                        help="leave out the estimate of macro clock gating, which only an ungated first folder has")
     arguments = parser.parse_args()
     if len(arguments.folders) > 2:
         parser.error("one or two folders")
@@ -468,7 +470,7 @@ def main():
             result = breakdown(folder, fixed)
             result["fixed"] = check(result)
             results.append(result)
-        found = estimate(results[0])
+        found = None if arguments.no_estimate else estimate(results[0])
     except Broken as error:
         print(f"power_breakdown: {error}", file=sys.stderr)
         return 1
@@ -479,7 +481,7 @@ def main():
         print_banks(result, arguments.banks)
         print_macros(result)
         print_access(result, found if index == 0 else None)
-        if index == 0:
+        if index == 0 and found is not None:
             print_estimate(result, found)
     return 0
 
