@@ -176,6 +176,163 @@ spare-place``, ``spare-layout``, ``spare-checks``, ``check-spares``,
 ``spare-signoff``, and ``make assertions-trace`` (the edge table at the
 converter reset).
 
+Release 2.0: two lanes
+----------------------
+
+.. image:: ../runs/layout_2l.png
+   :width: 480px
+   :alt: Layout of release 2.0
+
+A second converter product needs the coefficients to follow temperature
+faster. Release 2.0 is Hopak-MMT with two pair-search lanes: release 1.5's
+function (ECO 1's two-cycle ``coef_load``, release 1.3's gated clocks and
+the ``HOLD`` bit, as RTL) with ``LANES`` = 2, built from RTL to GDS on an
+outline of its own. It is a separate product, so releases 1.0 to 1.5 stay
+as they are. The module keeps the name ``hopak_mmt`` and ``ID`` reads
+release 1.5's 0x484D_0002. ``LANES`` reads 2, and the hand-off goes to
+``build/2l/handoff`` (integration notes, section Release 2.0).
+
+Function and size
+~~~~~~~~~~~~~~~~~
+
+The source is release 1.5's copy with three patches of its own
+(``2l/``): the top's ``LANES`` default of 2, the previous-map bank enables
+written as the OR over the lanes with the assertion ``lane_bank_enabled``,
+and the solver's assertion ``sums_taken_on_time``. The last two leave the
+synthesized netlist unchanged, by digest. The frame interval is 2,582
+``clk_d2`` cycles in the workload run against 3,542 at one lane, so a frame
+is analyzed 27% sooner.
+
+At two lanes an order's sums arrive every 128 ``clk_d4`` cycles. The solver
+takes each order in at most 110 cycles against 127 (the 128 less the
+crossing) and a frame in 1,002 cycles against 1,350, so no second register
+set is needed (specification, section Two-lane release 2.0). The first
+two-lane synthesis has 55,213 standard cells, 6,520 more than release 1.5
+in ``u_pair_search``, and the layout 62,996 placed cells with 1,120 spares
+in 80 groups.
+
+Outline and layout
+~~~~~~~~~~~~~~~~~~
+
+The floorplan derived the outline from that synthesis by release 1.0's rule,
+224.370 x 149.580 um at 53.03% (floorplan notes, section Release 2.0
+outline). The map row moved 6.858 um east and 2.160 um north against
+release 1.0, and the FFT group and capture buffers kept their places. Two
+clock tree settings differ from release 1.0's, both for ``clk_adc``'s
+insertion delay on the wider die: the gates that drive a macro clock pin
+alone are low-Vt, and the root buffer is SLVT.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/hopak_mmt_2l.toml`` includes the locked limits of this product
+(``signoff/hopak_mmt_2l.limits.toml``: release 1.3's clocks, corners, port
+budgets and IR drop, 125,000 cells, the frame interval within 2,700
+``clk_d2`` cycles and two lanes) with a goal on the die area (33,561.3
+um2), and times both modes with release 1.3's constraints. The odd-bin case
+runs as an extra bench, since lane 1 takes only odd bins and every locked
+case has its tones on even bins.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 2.0, run 14
+   * - Setup at SS, ``func`` / ``shift``
+     - >= 0
+     - +51.7 / +4,404.8 ps
+   * - Hold at SS / TT / FF
+     - >= 0
+     - +23.3 / +15.5 / +7.8 ps
+   * - ``clk_adc`` at SS after the tree / final, divided clocks final
+     - 350 / 350 / 420 ps
+     - 331.3 / 319.6 / 320.3 ps
+   * - Skew within a domain / across a crossing, SS
+     - 80 ps
+     - 38.5 / 23.3 ps
+   * - Static IR drop
+     - 2.5%
+     - 0.87%
+   * - Power, workload at TT (estimate)
+     - none
+     - 40.28 mW
+   * - Frame interval (``clk_d2`` cycles), lanes
+     - 2,700, 2
+     - 2,582 (ratio 0.956), 2
+   * - Placed standard cells / synthesized
+     - 125,000
+     - 62,996 / 55,213
+   * - SLVT share of the final cells
+     - 28%
+     - 6.3%
+   * - Line / branch coverage
+     - 90%
+     - 99.5% / 98.6%
+   * - Mutants caught, all / control
+     - 85% / 70%
+     - 28 / 18 of 30 / 20 with the odd-bin case, 25 of 30 without it
+
+The second-slot reads of the previous map now carry data. Each bank's
+``previous_second`` register takes the read of the second slot on
+``clk_adc`` and holds it to the next ``clk_d2`` edge. The crossing report
+(``runs/crossings_2l.rst``) lists both legs at every corner: into the
+registers the worst setup slack is +394.6 ps at SS (hold +83.9 ps at FF),
+and from them into the lanes +577.0 ps at SS (hold +37.2 ps at FF).
+
+Power at TT in the workload run rises from release 1.3's 37.09 mW to 40.28
+mW (``make 2l-power``, ``runs/power_2_0.rst``, both from the sign-off
+folders of run 13 and run 14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3 (mW)
+     - Release 2.0 (mW)
+     - Reason
+   * - Macros (Liberty power and fixed power)
+     - 24.56
+     - 26.73
+     - A frame takes 2,582 ``clk_d2`` cycles instead of 3,542, so the FFT banks and twiddle table are clocked 27% more often over the run (342.9 against 435.8 edges a microsecond), and the map banks 22 to 33% more, since both previous-map banks are now read on every search cycle.
+   * - ``u_fft``
+     - 3.09
+     - 3.54
+     - More frames in the same run time.
+   * - ``u_pair_search``
+     - 1.65
+     - 2.09
+     - The second lane (565 more registers), and the search runs every 2,582 cycles.
+   * - ``u_solver``, ``u_capture``, ``u_power_map``, registers and outputs
+     - 4.07
+     - 4.05
+     - About the same. The solver works per frame and idles longer at one lane.
+   * - Clock tree buffers
+     - 2.43
+     - 2.54
+     - The wider die and the gated clocks running more often.
+   * - Repair, hold and port buffers
+     - 1.25
+     - 1.32
+     - More hold buffers on the wider die (2,477 against 2,263).
+
+No power goal is set for this product.
+
+Weaknesses
+~~~~~~~~~~
+
+- No locked bench case gives lane 1 a tone, since every case has its tones
+  on even bins. The odd-bin case runs in the project's own two-lane checks
+  and as the sign-off configuration's extra bench, which does not count at
+  a release. Three sign-off mutants in lane 1 and in the odd image address
+  survive the locked bench alone, so a release run fails ``mutants`` (25 of
+  30 against 26).
+- The power figures rest on typical-only SRAM views and are estimates, as
+  for the one-lane releases.
+
 Release 1.5: coefficient hold
 -----------------------------
 

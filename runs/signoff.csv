@@ -35,6 +35,25 @@ hopak_mmt_1250,setup_slack_ns,0.077733
 hopak_mmt_1250,synth_cells,48898
 hopak_mmt_1250,timed_endpoints,46592
 hopak_mmt_1250,wire_length_um,424827
+hopak_mmt_2l,bench_frame_cycles,2582
+hopak_mmt_2l,bench_lanes,2
+hopak_mmt_2l,bench_steady_from_ns,26353
+hopak_mmt_2l,bench_steady_to_ns,63058
+hopak_mmt_2l,cell_area_um2,9782.48
+hopak_mmt_2l,core_area_um2,31964.5
+hopak_mmt_2l,die_area_um2,33561.3
+hopak_mmt_2l,excepted_endpoints,958
+hopak_mmt_2l,exceptions,15
+hopak_mmt_2l,frame_interval_ratio,0.956296
+hopak_mmt_2l,hold_slack_ns,0.007798
+hopak_mmt_2l,lanes,2
+hopak_mmt_2l,max_delays_ns,16.6667
+hopak_mmt_2l,period_ns,0.888889
+hopak_mmt_2l,power_mw,40.2796
+hopak_mmt_2l,setup_slack_ns,0.051726
+hopak_mmt_2l,synth_cells,55213
+hopak_mmt_2l,timed_endpoints,48896
+hopak_mmt_2l,wire_length_um,478525
 hopak_mmt_eco1,bench_frame_cycles,3542
 hopak_mmt_eco1,bench_lanes,1
 hopak_mmt_eco1,bench_steady_from_ns,31146
