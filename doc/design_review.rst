@@ -446,7 +446,7 @@ hold against release 1.4's measured 79 groups on a smaller die; release
      - The two-lane low-power proof had no valid reference: release 1.1's RTL differs in ``ID`` and ``HOLD``.
      - serious
      - The reference is an ungated copy of release 1.5's function at two lanes.
-     - the port and macro access comparison at two lanes and its bad case (odd-bank enable without lane 1)
+     - ``make 2l-compare`` (release 1.1's RTL with ECO 2's patches at two lanes as the ungated reference, every port and macro access in 13 cases) and ``make 2l-compare-bad`` (the odd-bank enable without lane 1 fails the read comparison in every case)
    * - D3
      - The outline estimate gave 50.3%, and spares were counted before they exist.
      - minor
@@ -456,7 +456,7 @@ hold against release 1.4's measured 79 groups on a smaller die; release
      - At two lanes lane 1 reads the odd bank on every cycle, so a bank enable taken from lane 0's parity would leave the odd bank's gate shut.
      - minor
      - Each bank's enable is the OR over the lanes of a read of that bank, written per lane (``2l/02_map_read_lanes.patch``), with the assertion ``lane_bank_enabled`` for each lane.
-     - ``make 2l-assertions``; ``make 2l-gate-check``; the mutant that drops lane 1's term
+     - ``make 2l-assertions``; ``make 2l-gate-check`` with its previous-map bank check; ``make 2l-gate-check-bad`` and ``make 2l-mutants`` with ``tests/cases/2l_odd_bank_lane1_dropped.patch``, the mutant that drops lane 1's term (caught by the bench, the odd-bin case, the comparison and the bank check)
    * - D5
      - Writing the operator record into the shared synthesis script would change release 1.3's frozen script.
      - minor

@@ -12,6 +12,8 @@ later change of function can be made on the metal and via masks alone.
 Release 1.5 is the first such change. From release 1.1 on, every release
 keeps release 1.1's outline, keep-out, pins and pin order, and its abstract
 LEF is release 1.1's byte for byte, so it drops into the same slot.
+Release 2.0 is a second product, with two pair-search lanes and an outline
+of its own, built from release 1.5's function as RTL.
 
 Each release has its own sign-off configuration in ``signoff/``, and
 ``make signoff`` rebuilds and signs off every one of them from a clean
@@ -509,9 +511,9 @@ In run 13 ``make eco2-checks``, the rerouted-net comparison, the spare check
 with the binding, the mask list, the clock leaves before and after, the
 hand-off and the bad cases of every new check passed. The open row:
 
-- ``equiv`` (``tool:``): every register pairs, and ports, outputs, clocks,
-  resets and macros are proved equal to the resynthesized RTL, but the next
-  state of 45 bits of ``u_solver.accumulator`` stays undecided. Their
+- ``equiv``: every register pairs, and ports, outputs, clocks, resets and
+  macros are proved equal to the resynthesized RTL, but the next state of
+  45 bits of ``u_solver.accumulator`` stays undecided. Their
   multiply-accumulate cone lies outside the ECO's cone, and release 1.3's
   synthesis, which the layout keeps, and release 1.5's resynthesis built it
   differently. The comparison's SAT sweep ends without an answer, also with
@@ -520,10 +522,21 @@ hand-off and the bad cases of every new check passed. The open row:
   eco2-equiv-map``, compares the netlist register by register with the
   resynthesis and ended undecided on 41 of the same bits after 3,000 s.
 
+Run 13 listed this row as a fault of the sign-off command. The reference
+now follows release 1.3's operator record, written by release 1.3's
+unchanged script after a digest check of its netlist
+(``runs/22_release_1_5_reference.rst``). It follows 81 of 83 operators, not
+the solver's, whose module the ECO changes, and ``equiv`` on run 13's
+layout left 46 bits undecided (``accumulator[4]`` to ``[49]``) in 744 s. A
+trial with every operator followed built the solver's multiply-accumulate
+the same way, unlike release 1.3. The reference is therefore not built like
+the layout, and the row is a miss of the project. ``make eco2-equiv-map``
+left ``make ci`` and ``make signoff``.
+
 Weaknesses
 ~~~~~~~~~~
 
-- The final netlist is not proved equal to the resynthesized RTL in the 45
+- The final netlist is not proved equal to the resynthesized RTL in the 46
   accumulator bits (above). Their cone is release 1.4's, whose final netlist
   was proved equal to release 1.3's synthesis, but that argument is
   reasoning, not a check.

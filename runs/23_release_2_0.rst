@@ -70,3 +70,38 @@ tones on even bins. The odd-bin case of the project's own checks was added
 as a thirteenth bench run, which the design check refused (at most 12),
 and then as an extra bench, with which ``mutants`` passed 28 of 30 and 18
 of 20. The extra bench does not count at a release.
+
+Run 14 is ``signoff run signoff/hopak_mmt_2l.toml --record`` on the same
+build at commit ``94779a1``, which added release 2.0's rows to
+``signoff.csv``. It took 1,111 s.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1044 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+   PASS  rtl          7 of 7 items passed, 1111 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS hopak_mmt_2l: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release run on the same build (``--release``, ``build/2l/signoff_release``)
+passed the record (21 of 21) and failed ``mutants`` alone:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 896 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   SIGNOFF FAIL hopak_mmt_2l (not signed off): 28 passed; failed: mutants
+
+The survivors are the same five as in the trial. Mutants 14, 16 and 95
+survive in release 1.3 too, where the project's own checks catch them
+(``make lp-mutants``). Mutants 3, 23 and 28 need a tone on an odd bin, which
+only the extra bench gives, and ``make 2l-mutants`` kills the same kinds of
+fault with the odd-bin case. The row cannot stand in ``signoff/pending``,
+since nothing fails under it outside a release. Release 2.0 is therefore
+signed off outside a release run only, and its release needs a locked case
+with a tone on an odd bin.
+
+Release 2.0's own checks on L3 (``make 2l-checks``, the spare check and its
+bad cases, the hand-off, and every two-lane check of ``mk/2l_*.mk`` with its
+bad case) passed on this build. The whole ``make signoff`` from a clean
+checkout is run 15.

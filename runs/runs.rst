@@ -266,6 +266,51 @@ Runs
      - 0
      - 0
      - 8,741
+   * - release 1.5's reference with release 1.3's operator record, ``equiv`` and ``rtl`` on run 13's layout
+     - ``643306c``
+     - release 1.5: sign-off ``--only equiv,rtl``
+     - +87.3 ps
+     - 0
+     - +3.0 ps (FF)
+     - 0
+     - 0
+     - 8,741
+   * - release 2.0 layout L1, release 1.0's settings on the derived die
+     - ``96ebb87``
+     - release 2.0: routed, own checks
+     - +74.0 ps
+     - 0
+     - +5.9 ps (FF)
+     - 0
+     - 0
+     - -
+   * - release 2.0 layout L2, low-Vt macro clock gates
+     - ``266ed61``
+     - release 2.0: routed, own checks
+     - +78.7 ps
+     - 0
+     - +5.8 ps (FF)
+     - 0
+     - 0
+     - -
+   * - release 2.0 layout L3, SLVT root buffer, whole sign-off trial
+     - ``de3be9c``
+     - release 2.0: routed, own checks, whole sign-off
+     - +51.7 ps
+     - 0
+     - +7.8 ps (FF)
+     - 0
+     - 0
+     - 9,782
+   * - sign-off run 14, release 2.0 on the working build, ``SIGNOFF PASS``
+     - ``94779a1``
+     - release 2.0: whole sign-off with ``--record``, release run
+     - +51.7 ps
+     - 0
+     - +7.8 ps (FF)
+     - 0
+     - 0
+     - 9,782
 
 Records, one a run: ``01_trial_synthesis.rst`` (both trial syntheses),
 ``02_first_signoff.rst`` (run 1), ``03_second_signoff.rst`` (run 2),
@@ -330,3 +375,14 @@ held wires, and of its release run. Run 13 renewed every row of
 ``spare_map_eco2_excerpt.txt`` and ``layout_eco2.png`` now come from run 13,
 and ``reroute_eco2.txt`` is its net-by-net comparison with release 1.4's
 final DEF, written by ``make eco2-reroute``.
+``22_release_1_5_reference.rst`` is the record of release 1.5's
+equivalence trial with a reference that follows release 1.3's operator
+record. ``23_release_2_0.rst`` is the record of release 2.0's layouts L1 to
+L3 and of run 14, its sign-off on the working build with ``--record``,
+which added release 2.0's rows to ``signoff.csv``, and of its release run.
+``layout_2l.png``, ``layout_2l_lanes.png`` and ``layout_2l_density.png``
+(placement with the lanes coloured, and cell density in 5 um bins),
+``crossings_2l.rst`` with ``crossings_2l_excerpt.txt`` and
+``power_2_0.rst`` (``make 2l-power``) come from layout L3, which run 14
+signed. The ECO stage's setup figure of L3 (+35.8 ps) was the flow's
+estimate; sign-off's is +51.7 ps.

@@ -8,21 +8,48 @@ recursive normal equations for each image order and solves them on a
 quarter-rate clock. Eight gains and eight skews of 16 bits go to the
 correction filter with a load strobe that is high for two `clk_adc` cycles.
 Registers sit behind AHB-Lite. The block is hardened flat in ASAP7 at
-1.125 GHz, with eleven SRAMs, one pair-search lane and about 55,700 placed
-standard cells, 1,106 of them spares. Release 1.5 adds a coefficient hold
-bit (`CTRL[1]`) as a metal-only change of release 1.4, built from 33 of its
-spare cells.
+1.125 GHz, with eleven SRAMs. It comes as two products. The one-lane
+releases 1.0 to 1.5 share one slot, with about 55,700 placed standard
+cells, 1,106 of them spares; release 1.5 adds a coefficient hold bit
+(`CTRL[1]`) as a metal-only change of release 1.4. Release 2.0 has two
+pair-search lanes, analyzes a frame every 2,582 `clk_d2` cycles instead of
+3,542, and has an outline of its own (224.370 x 149.580 um) with 62,996
+placed standard cells, 1,120 of them spares.
 
+<img src="runs/layout_2l_lanes.png" width="360" alt="Release 2.0 after placement, with the two pair-search lanes coloured">
 <img src="runs/layout_eco2.png" width="360" alt="Layout of release 1.5 with the spare groups marked">
 
 ## Targets and results
 
-The table gives release 1.5's figures from run 13
+Release 2.0's figures come from run 14 ([record](runs/23_release_2_0.rst)),
+a whole sign-off on the working build at commit `94779a1`, and the
+project's own checks on the same layout. The power and IR drop figures rest
+on typical-only SRAM views and are estimates.
+
+| Target | Limit | Release 2.0 | Run |
+|---|---|---|---|
+| Setup at SS, `func` / `shift` | >= 0 | +51.7 / +4,404.8 ps | 14 |
+| Hold at SS / TT / FF | >= 0 | +23.3 / +15.5 / +7.8 ps | 14 |
+| Insertion delay at SS, `clk_adc` after the tree / final, divided clocks final | 350 / 350 / 420 ps | 331.3 / 319.6 / 320.3 ps | own |
+| Skew at SS within a domain / across a crossing | 80 ps | 38.5 / 23.3 ps | own |
+| Crossings at SS, FF (second-slot map reads included), exceptions | >= 0, none | setup +183.3 ps, hold +15.1 ps, none | own ([excerpt](runs/crossings_2l_excerpt.txt)) |
+| Port skew at the `clk_adc` port registers | 44 ps | 23.6 ps | 14 |
+| Static IR drop (estimate) | 2.5% | 0.87% | 14 |
+| Power, workload run at TT (estimate) | none | 40.28 mW ([by unit](runs/power_2_0.rst)) | 14 |
+| Frame interval (`clk_d2` cycles), lanes | 2,700, 2 | 2,582 (ratio 0.956), 2 | 14 |
+| Die area | 33,561.3 um2 | 224.370 x 149.580 um | 14 |
+| Utilization outside the keep-out, start of placement / with spares | 53% / 56% | 53.03% / 54.58% | own |
+| Placed standard cells, SLVT share | 125,000, 28% | 62,996, 6.3% | 14, own |
+| Router violations, DRC markers beyond a stock block's | 0 | 0, 0 | 14 |
+| Line / branch coverage | 90% | 99.5% / 98.6% | 14 |
+| Mutants caught, all / control | 85% / 70% | 28 of 30 / 18 of 20 (25 of 30 without the odd-bin extra bench) | 14 |
+| Equivalence of the final netlist with the synthesized netlist / the RTL | equivalent | proved / `rtl` passes | 14 |
+
+The table below gives release 1.5's figures from run 13
 ([record](runs/21_release_1_5_signoff.rst)), a clean `make signoff` at
 commit `c3d834e`, and the project's own checks on its layout. Release 1.5 is
 not signed off: its sign-off ended `SIGNOFF OPEN` with `equiv` open (see
-Status). The power and IR drop figures rest on typical-only SRAM views and
-are estimates.
+Status).
 
 | Target | Limit | Release 1.5 | Run |
 |---|---|---|---|
@@ -44,7 +71,7 @@ are estimates.
 | Line / branch coverage | 90% | 99.5% / 98.6% | 13 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | 13 |
 | Unused spares complete and tied, farthest cell from a group | all, 15 um | 79 groups, 14.63 um | 13, own |
-| Equivalence of the final netlist with the resynthesized RTL / the RTL | equivalent | open: 45 accumulator bits undecided / `rtl` passes | 13 |
+| Equivalence of the final netlist with the resynthesized RTL / the RTL | equivalent | open: 46 accumulator bits undecided with release 1.3's operator record (45 in run 13) / `rtl` passes | [trial](runs/22_release_1_5_reference.rst), 13 |
 
 ## Releases
 
@@ -55,7 +82,8 @@ column (hand-offs without their GDS, whose writer stamps the date) against
 
 | Release | Sign-off configuration | Change | Signing run | Commit | Digests |
 |---|---|---|---|---|---|
-| 1.5 | `signoff/hopak_mmt_eco2.toml` | coefficient hold bit `CTRL[1]`, metal-only on release 1.4's spares | run 13, open (`equiv`) | `c3d834e` | none listed (not signed off) |
+| 2.0 | `signoff/hopak_mmt_2l.toml` | two pair-search lanes on an outline of its own | run 14 (`SIGNOFF PASS`); release run fails `mutants` | `94779a1` | none listed yet |
+| 1.5 | `signoff/hopak_mmt_eco2.toml` | coefficient hold bit `CTRL[1]`, metal-only on release 1.4's spares | run 13, open (`equiv`, a miss of the project) | `c3d834e` | none listed (not signed off) |
 | 1.4 | `signoff/hopak_mmt_spare.toml` | release 1.3 with 79 spare groups in the base layers | run 11 and its release run | `cc042a8` | final DEF, hand-off (its netlist is release 1.3's) |
 | 1.3 | `signoff/hopak_mmt_lp.toml` | gated macro and register clocks, 37.1 mW against 62.2 mW | run 10 and its release run | `2005608` | final DEF, hand-off, netlist |
 | 1.2 | `signoff/hopak_mmt_1250.toml` | speed grade, `clk_adc` at 1,250 MHz | run 9 and its release run | `3a5b9c8` | final DEF, hand-off, netlist |
@@ -64,33 +92,36 @@ column (hand-offs without their GDS, whose writer stamps the date) against
 
 ## Status
 
-Releases 1.1 to 1.4 are signed off. `make signoff` on a clean checkout of
-commit `c3d834e` (run 13) rebuilt releases 1.0 to 1.4, all five
-configurations ended `SIGNOFF PASS` with every own check passing, and their
-layouts, hand-offs and synthesized netlists matched the digests of runs 8
-to 11. Their release runs (runs 8 to 11) each passed 30 checks, with the
-record of 20 of 20. Nothing is open in their sign-off.
+Releases 1.1 to 1.4 are signed off. Run 13, `make signoff` on a clean
+checkout of `c3d834e`, rebuilt releases 1.0 to 1.4, all five ended
+`SIGNOFF PASS` with every own check passing, and their layouts, hand-offs
+and synthesized netlists matched the digests of runs 8 to 11. Their release
+runs (runs 8 to 11) each passed 30 checks. RUN15_STATUS
 
-Release 1.5 is laid out and checked but not signed off. Run 13 made it
-again with every new register at the RTL's polarity and the other wires
-held during the route, and ended `SIGNOFF OPEN` with 27 checks passing. One row is open in
-`signoff/pending`:
+Release 2.0 passes sign-off on the working build (run 14, `SIGNOFF PASS`,
+28 checks) and every own check, but its release run fails `mutants`: 25 of
+30 sign-off mutants are caught by the locked bench against 26. Three of the
+survivors sit in lane 1 and in the odd image address, and no locked case
+puts a tone on an odd bin, which lane 1 alone takes. The odd-bin case of the
+reference model catches them as the configuration's extra bench (28 of 30),
+but an extra bench does not count at a release and the bench holds twelve
+runs at most, so the release needs a locked odd-bin case. Release 2.0 is
+therefore not listed in `runs/release_digests.sha256`.
 
-- `equiv` (a `tool:` row): every register pairs, and ports, outputs,
-  clocks, resets and macros are proved equal to the resynthesized RTL, but
-  the next state of 45 bits of `u_solver.accumulator` stays undecided. Their
-  multiply-accumulate cone is outside the ECO's cone, and the layout's
-  synthesis (release 1.3's) and the resynthesis built it differently. The
-  same run with four times the patience left the same bits. `rtl` passes,
-  with those bits among the points that rest on its random runs. The
-  stand-in, `make eco2-equiv-map`, compares the netlist register by
-  register with the resynthesis, and ended undecided on 41 of the same bits
-  after 3,000 s.
+Release 1.5 is laid out and checked but not signed off. Its sign-off ends
+`SIGNOFF OPEN` with one row in `signoff/pending`, a miss of the project:
 
-The release run on run 13's build (`signoff run signoff/hopak_mmt_eco2.toml
---release`) ended `SIGNOFF FAIL` with 28 checks passing, the record of 20 of
-20 among them, and `equiv` failing, since a release allows no open row.
-`rtl` and `goals`, open in run 12, pass.
+- `equiv`: every register pairs, and ports, outputs, clocks, resets and
+  macros are proved equal to the resynthesized RTL, but the next state of 46
+  bits of `u_solver.accumulator` stays undecided. The reference now follows
+  release 1.3's operator record, taken from release 1.3's unchanged script
+  with its netlist's digest checked, for 81 of 83 operators. The two that it
+  does not follow are the solver's, whose module the ECO changes, and the
+  solver's multiply-accumulate is built differently from the layout's
+  (158.9 against 157.3 um2 as planned). A trial with every operator followed
+  built it the same way, so the record alone cannot give a reference built
+  like the layout ([record](runs/22_release_1_5_reference.rst)). `rtl`
+  passes, with those bits among the points that rest on its random runs.
 
 Weaknesses that still hold for the newest layout are listed below, and the
 release notes list those of every release.
@@ -99,8 +130,10 @@ release notes list those of every release.
   the power and IR drop figures, are estimates.
 - ASAP7 has no antenna rules and no LVS deck with devices. Sign-off traced
   metal and vias to the cells' pins.
-- Release 1.5's final netlist is not proved equal to its resynthesis in 45
+- Release 1.5's final netlist is not proved equal to its resynthesis in 46
   accumulator bits (above).
+- Release 2.0's release run fails `mutants` without an odd-bin case in the
+  locked bench (above).
 - Sign-off's comparison of the final netlist with the RTL is not a full
   proof, because multiplier bits (the butterfly's `high_result`, and in
   release 1.5 the solver's accumulator) rest on 20,000 random cycles (567
@@ -135,18 +168,19 @@ its spare stage, each with the floorplan checks, equivalence of the placed
 netlist with the RTL and the early constraint check. Release 1.1 gets the
 lock, design and bench checks of its patched copy, and releases 1.2 and 1.3
 those of their own. Release 1.5 gets its bench on its copy, the register-list
-comparison and the bad ECO netlists on the spare stage's layout. The own
-checks run with their bad inputs. The whole run took 38 minutes on a clean
-checkout of `c3d834e`, at a lower priority beside run 13 on the same
-machine.
+comparison and the bad ECO netlists on the spare stage's layout. Release
+2.0 goes through its spare stage with the floorplan check, equivalence of
+its placed netlist and its early check, and runs its RTL assertions at two
+lanes, its bench with the odd-bin case, the gate and bank check, the
+comparison with its ungated reference and its mutants. The own checks run
+with their bad inputs. CI_TIME
 
-`make signoff` builds releases 1.0 to 1.5 to GDS in order, with their
+`make signoff` builds releases 1.0 to 1.5 and 2.0 to GDS in order, with their
 pictures and hand-off views, runs the project's own checks and the whole
 sign-off command with each configuration, and holds the earlier releases
 against their digests. It runs every part whatever the others give, and
 fails if any fails. With `SIGNOFF_ARGS=--record` it also renews
-`runs/signoff.csv`. Run 13 took 222 minutes on 15 cores, with the CI run and a release run
-beside it for part of the time. A release run is
+`runs/signoff.csv`. RUN15_TIME A release run is
 `signoff run signoff/NAME.toml --release` on that build.
 
 The layout runs in stages (floorplan, place, cts, route, eco, final, and for
@@ -183,9 +217,10 @@ list the hand-off and other targets of every release. Results go to
 | `flow/` | layout scripts: set-up, floorplan, macros, pins, power grid, placement, scan, spare cells, clock tree, routing, ECO, final |
 | `eco/` | ECO patches of the RTL and bench, applied to copies in `build/`, and the scripts that carry a changed cone into a routed database |
 | `lp/` | release 1.3's own patches, one a unit, applied after ECO 1's to a copy in `build/lp` |
+| `2l/` | release 2.0's own patches, applied after release 1.5's to a copy in `build/2l` |
 | `scripts/`, `mk/` | the project's own checks and their make rules |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of releases 1.0 to 1.5 with their common part, the three locked limits files and the list of open items |
+| `signoff/` | sign-off configurations of releases 1.0 to 1.5 and 2.0 with their common part, the four locked limits files and the list of open items |
 | `doc/` | specification, interface notes, floorplan, integration notes, design review, release notes |
 | `runs/` | table and records of the runs that decided something, layout pictures, report excerpts, release digests |
 | `.ci/` | the CI script, which installs packages and runs `make ci` |
