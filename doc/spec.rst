@@ -1020,7 +1020,8 @@ The final netlist is compared after each used spare flop has been renamed
 from the register map of the ECO stage: register by register with the
 patched synthesized netlist, which proves the map and each spare's
 polarity, and with the patched RTL as a placed netlist is
-(``make eco2-equiv-map``).
+(``make eco2-equiv-map``, run by hand: it makes the comparison of sign-off's
+``equiv`` and leaves the same accumulator bits undecided).
 
 Release 2.0's copy adds two assertions, ``sums_taken_on_time`` in the solver
 and ``lane_bank_enabled`` in pair search (section Two-lane release 2.0).
