@@ -87,7 +87,7 @@ hopak_mmt_eco2,max_delays_ns,16.6667
 hopak_mmt_eco2,period_ns,0.888889
 hopak_mmt_eco2,power_mw,37.1015
 hopak_mmt_eco2,setup_slack_ns,0.087325
-hopak_mmt_eco2,synth_cells,49061
+hopak_mmt_eco2,synth_cells,48863
 hopak_mmt_eco2,timed_endpoints,46630
 hopak_mmt_eco2,wire_length_um,434355
 hopak_mmt_lp,bench_frame_cycles,3542

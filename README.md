@@ -96,10 +96,13 @@ Releases 1.1 to 1.4 are signed off. Run 13, `make signoff` on a clean
 checkout of `c3d834e`, rebuilt releases 1.0 to 1.4, all five ended
 `SIGNOFF PASS` with every own check passing, and their layouts, hand-offs
 and synthesized netlists matched the digests of runs 8 to 11. Their release
-runs (runs 8 to 11) each passed 30 checks. RUN15_STATUS
+runs (runs 8 to 11) each passed 30 checks. Run 15, `make signoff` on a clean checkout of `94779a1`
+([record](runs/24_clean_signoff_2_0.rst)), gave the same verdicts and
+digests for releases 1.0 to 1.4.
 
 Release 2.0 passes sign-off on the working build (run 14, `SIGNOFF PASS`,
-28 checks) and every own check, but its release run fails `mutants`: 25 of
+28 checks) and in run 15 from a clean checkout (27 checks, `lock` not
+applicable), with every own check, but its release run fails `mutants`: 25 of
 30 sign-off mutants are caught by the locked bench against 26. Three of the
 survivors sit in lane 1 and in the odd image address, and no locked case
 puts a tone on an odd bin, which lane 1 alone takes. The odd-bin case of the
@@ -173,14 +176,16 @@ comparison and the bad ECO netlists on the spare stage's layout. Release
 its placed netlist and its early check, and runs its RTL assertions at two
 lanes, its bench with the odd-bin case, the gate and bank check, the
 comparison with its ungated reference and its mutants. The own checks run
-with their bad inputs. CI_TIME
+with their bad inputs. The whole run took 68 minutes on a clean checkout of
+`94779a1`, at a lower priority beside run 15 on the same machine.
 
 `make signoff` builds releases 1.0 to 1.5 and 2.0 to GDS in order, with their
 pictures and hand-off views, runs the project's own checks and the whole
 sign-off command with each configuration, and holds the earlier releases
 against their digests. It runs every part whatever the others give, and
 fails if any fails. With `SIGNOFF_ARGS=--record` it also renews
-`runs/signoff.csv`. RUN15_TIME A release run is
+`runs/signoff.csv`. Run 15 took 198 minutes on 15 cores, with the CI run
+beside it for its first 68 minutes. A release run is
 `signoff run signoff/NAME.toml --release` on that build.
 
 The layout runs in stages (floorplan, place, cts, route, eco, final, and for
