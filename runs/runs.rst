@@ -386,3 +386,6 @@ which added release 2.0's rows to ``signoff.csv``, and of its release run.
 ``power_2_0.rst`` (``make 2l-power``) come from layout L3, which run 14
 signed. The ECO stage's setup figure of L3 (+35.8 ps) was the flow's
 estimate; sign-off's is +51.7 ps.
+``24_clean_signoff_2_0.rst`` is the record of run 15, ``make signoff`` on a
+clean checkout of ``94779a1`` with releases 1.0 to 2.0, which renewed every
+row of ``signoff.csv``.
