@@ -217,6 +217,38 @@ cases:
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
+# ODD-BIN CASE
+# The committed case must be what its generator writes, byte for byte. The bad case edits one line of a copy.
+ODD_BINS_DIR := $(BUILD)/cases/odd_bins
+ODD_BINS_GENERATOR := tests/lp_compare/odd_bins.py
+
+.PHONY: odd-bins-case odd-bins-case-bad
+
+# Argument: the copy of the case to compare
+define odd_bins_compare
+	rm -rf $(ODD_BINS_DIR)/written && mkdir -p $(ODD_BINS_DIR)/written \
+	  && python3 $(ODD_BINS_GENERATOR) $(ODD_BINS_DIR)/written > /dev/null \
+	  && diff -r $(1) $(ODD_BINS_DIR)/written/odd_bins
+endef
+
+odd-bins-case:
+	@mkdir -p $(ODD_BINS_DIR)
+	@$(call odd_bins_compare,tests/cases/odd_bins) > $(ODD_BINS_DIR)/compare.log 2>&1 \
+	  || { head -20 $(ODD_BINS_DIR)/compare.log; echo "$@: tests/cases/odd_bins is not what $(ODD_BINS_GENERATOR) writes"; exit 1; }
+	@echo "$@: $(ODD_BINS_GENERATOR) writes tests/cases/odd_bins again byte for byte"
+
+odd-bins-case-bad:
+	@rm -rf $(ODD_BINS_DIR)/edited && mkdir -p $(ODD_BINS_DIR)/edited
+	@cp -r tests/cases/odd_bins $(ODD_BINS_DIR)/edited/
+	@sed -i '3y/0123456789abcdef/123456789abcdef0/' $(ODD_BINS_DIR)/edited/odd_bins/expect.hex
+	@! cmp -s tests/cases/odd_bins/expect.hex $(ODD_BINS_DIR)/edited/odd_bins/expect.hex \
+	  || { echo "$@: the edit changed nothing"; exit 1; }
+	@if $(call odd_bins_compare,$(ODD_BINS_DIR)/edited/odd_bins) > $(ODD_BINS_DIR)/compare_bad.log 2>&1; then \
+	  echo "$@: the edited copy compared equal"; exit 1; fi
+	@grep -q '^diff -r .*expect.hex' $(ODD_BINS_DIR)/compare_bad.log \
+	  || { cat $(ODD_BINS_DIR)/compare_bad.log; echo "$@: expect.hex was not named"; exit 1; }
+	@echo "$@: the edited copy differs in expect.hex, as expected"
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
@@ -225,8 +257,8 @@ early: $(PNR_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/place.def --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-# Through global placement, with the floorplan, SLVT and four-state reset checks and their bad cases, equivalence
-# of the placed netlist and the early constraint check.
+# The odd-bin case against its generator, then through global placement, with the floorplan, SLVT and four-state reset
+# checks and their bad cases, equivalence of the placed netlist and the early constraint check.
 # The speed grade follows through global placement on release 1.0's floorplan, with the floorplan comparison and its
 # bad case, its bench, equivalence of its placed netlist and its early check.
 # Release 1.3 follows the same way, with its side-by-side comparison against release 1.1, the gate check, their bad
@@ -238,7 +270,7 @@ early: $(PNR_DIR)/place.odb
 # Release 2.0 follows through its spare stage, with the floorplan check, equivalence of its placed netlist, its early
 # check, its RTL assertions at two lanes with the slow-solver case, and its bench with the odd-bin case, the gate and
 # bank check, the comparison with its ungated reference and its mutants, each with its bad case.
-ci: model-test bench eco1-bench
+ci: model-test odd-bins-case odd-bins-case-bad bench eco1-bench
 	$(MAKE) assertions assertions-bad eco2-hold-reset-bad
 	$(MAKE) place check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-reset check-reset-bad
 	$(MAKE) equiv-placed PLACED_NETLIST=$(PNR_DIR)/$(DESIGN).place.v
@@ -260,7 +292,7 @@ ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 
 signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	@status=0; $(MAKE) -k checks check-floorplan check-final || status=1; \
-	  $(MAKE) -k assertions assertions-bad eco2-hold-reset-bad || status=1; \
+	  $(MAKE) -k odd-bins-case odd-bins-case-bad assertions assertions-bad eco2-hold-reset-bad || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	  $(MAKE) eco1-layout && $(MAKE) -k eco1-checks eco1-timing eco1-registers-bad eco1-bench-release || status=1; \
 	  signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_DIR)/signoff || status=1; \

@@ -13,15 +13,19 @@ L2_CONFIG := signoff/$(DESIGN)_2l.toml
 2l-source: $(L2_DIR)/design.json
 
 $(L2_DIR)/source.sha256: FORCE
-	$(call content_stamp,$(ECO_COPIED) $(wildcard model/*.py) $(L2_PATCHES) $(ECO2_MODEL_PATCH) scripts/eco_design.py,)
+	$(call content_stamp,$(ECO_COPIED) $(wildcard model/*.py) $(L2_PATCHES) $(ECO2_MODEL_PATCH) scripts/eco_design.py,$(L2_FOLDED_RUN))
 
-# The odd-bin case that the sign-off configuration's extra bench reads is written with the copy (mk/2l_bench.mk).
+# Lane 1 takes only odd bins, and every other bench case has its tones on even bins, so the folded run takes the
+# odd-bin case after its own, from reset (2l/04_bench_cases_in_turn.patch). The bench keeps twelve runs.
+L2_FOLDED_RUN := +test=folded +case=folded,odd_bins
+
 $(L2_DIR)/design.json: $(L2_DIR)/source.sha256
 	@rm -rf $(L2_SOURCE) && mkdir -p $(L2_SOURCE)
 	@cp -r rtl tb model $(L2_SOURCE)/
 	@for patch in $(L2_PATCHES) $(ECO2_MODEL_PATCH); do \
 	  patch -p1 -s --no-backup-if-mismatch -d $(L2_SOURCE) < $$patch || { echo "2l: $$patch does not apply"; exit 1; }; done
-	@python3 scripts/eco_design.py design.json $(L2_SOURCE) $(if $(ECO2_MODEL_PATCH),--model) > $@
+	@python3 scripts/eco_design.py design.json $(L2_SOURCE) $(if $(ECO2_MODEL_PATCH),--model) \
+	  --run "+test=folded" "$(L2_FOLDED_RUN)" > $@
 	@echo "2l: $(L2_PATCHES) $(ECO2_MODEL_PATCH) applied to $(L2_SOURCE)"
 
 # SYNTHESIS

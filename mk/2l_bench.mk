@@ -10,27 +10,18 @@ L2_BENCH_FRAME_CYCLES := 2700
 .PHONY: 2l-bench 2l-bench-figures 2l-bench-bad
 
 # ODD-BIN CASE
-# Lane 1 takes only odd bins, and every bench case has its tones on even bins, so lane 1 sees no tone in them. The
-# reference model writes a case with a tone in every image class of bins 1 to 63, and the two-lane runs add it to
-# the bench cases as a run of the folded test.
-L2_ODD_CASES := $(CURDIR)/$(L2_DIR)/cases
-L2_ODD_CASE := $(L2_DIR)/cases/odd_bins/frame.hex
-
-$(L2_ODD_CASE): tests/lp_compare/odd_bins.py $(wildcard model/*.py)
-	@rm -rf $(L2_DIR)/cases/odd_bins
-	@python3 tests/lp_compare/odd_bins.py $(L2_ODD_CASES)
-
-$(L2_DIR)/design.json: $(L2_ODD_CASE)
+# Lane 1 takes only odd bins, and every other bench case has its tones on even bins, so lane 1 sees no tone in them.
+# The folded run of the design file takes the committed odd-bin case after its own (mk/2l.mk), and the comparison,
+# mk/2l_lp.mk runs it in the comparison, the gate check and the mutants.
+L2_ODD_CASES := $(CURDIR)/tests/cases
+L2_ODD_CASE := tests/cases/odd_bins/frame.hex
 
 2l-bench: ASSERTIONS_JOBS := $(L2_SIM_JOBS)
 2l-bench: $(L2_DIR)/design.json $(L2_ODD_CASE)
 	$(call assertions_check,$(L2_BENCH_DIR),$(L2_BENCH_COPY))
-	@echo "$(L2_BENCH_DIR)/release_2.0 folded odd_bins $(L2_SOURCE) $(L2_ODD_CASES)" > $(L2_BENCH_DIR)/odd_bins.txt
-	$(call l2_simulate,$(L2_BENCH_DIR)/odd_bins.txt)
-	@log=$(L2_BENCH_DIR)/release_2.0/odd_bins.log; grep '^BENCH ' $$log | tail -1 | grep -q '^BENCH PASS$$' \
-	  && test "$$(cat $(L2_BENCH_DIR)/release_2.0/odd_bins.status)" = 0 \
-	  || { grep -E '^(ERROR|BENCH)' $$log | head -5; echo "$@: the odd-bin case failed, see $$log"; exit 1; }
-	@echo "release_2.0  odd_bins     pass"
+	@log=$(L2_BENCH_DIR)/release_2.0/folded.log; grep -q '^case folded: ' $$log && grep -q '^case odd_bins: ' $$log \
+	  || { echo "$@: the folded run did not take both cases, see $$log"; exit 1; }
+	@echo "release_2.0  folded       took the odd-bin case after its own"
 	@$(MAKE) --no-print-directory 2l-bench-figures
 
 # Both figures of a workload log, each printed and held to its goal.

@@ -83,3 +83,8 @@ figure = "lanes"                  # the workload run's LANES register: this prod
 value = "bench_lanes"
 min = 2
 max = 2
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"           # the outline fixed at release 2.0's first layout: 224.370 x 149.580 um
+max = 33561.3

@@ -27,7 +27,7 @@ def main():
 
     if not any(tone % 2 for tone in ODD_BINS.tones):
         sys.exit("odd_bins: no tone on an odd bin")
-    cases.generate(ODD_BINS, arguments.out)
+    cases.generate(ODD_BINS, arguments.out, "tests/lp_compare/odd_bins.py")
     print(f"odd_bins: {len(ODD_BINS.tones)} tones written to {arguments.out / ODD_BINS.name}")
 
 
