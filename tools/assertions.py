@@ -4,7 +4,7 @@
   assertions.py report RUNS EXPECTED.json
 
 SOURCE is the folder that holds the copy's rtl/ and tb/. A line of RUNS is one simulation: folder, case, clk_adc
-period in ns and the files in the simulator's order.
+period in ns, the files in the simulator's order and the run's further plusargs.
 """
 import json
 import re
@@ -24,12 +24,22 @@ def fail(text):
     sys.exit(f"assertions: {text}")
 
 
-def cases_of(design):
+def runs_of(design):
+    """Return each run as its test name and its further plusargs."""
     plusargs = design["bench"]["plusargs"]
-    cases = [argument[len("+test="):] for argument in plusargs if argument.startswith("+test=")]
-    if len(cases) != len(plusargs) or not cases:
-        fail(f"bench plusargs other than +test=NAME: {plusargs}")
-    return cases
+    runs = []
+    for argument in plusargs:
+        words = argument.split()
+        if not words or not words[0].startswith("+test=") or not all(word.startswith("+") for word in words):
+            fail(f"bench run other than +test=NAME and plusargs: {argument}")
+        runs.append((words[0][len("+test="):], words[1:]))
+    if not runs:
+        fail("no bench run")
+    return runs
+
+
+def cases_of(design):
+    return [name for name, _ in runs_of(design)]
 
 
 def period_of(design):
@@ -49,7 +59,8 @@ def write_runs(output, expected_path, copies):
         if not Path(design_path).is_file():
             fail(f"{name}: no design file {design_path}")
         design = json.loads(Path(design_path).read_text())
-        cases = cases_of(design)
+        runs = runs_of(design)
+        cases = [case for case, _ in runs]
         if sorted(cases) != sorted(expected):
             fail(f"{name}: bench cases {cases} differ from {expected}")
 
@@ -71,8 +82,8 @@ def write_runs(output, expected_path, copies):
                 fail(f"{name}: cannot read {path}")
 
         folder = Path(output) / name
-        for case in cases:
-            print(folder, case, period_of(design), *files)
+        for case, further in runs:
+            print(folder, case, period_of(design), *files, *further)
 
 
 def read_run(folder, case, period):
