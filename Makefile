@@ -285,9 +285,9 @@ ci: model-test odd-bins-case odd-bins-case-bad bench eco1-bench
 # Release 1.0, ECO 1, the speed grade 1250, the low-power release 1.3, release 1.4 with spare cells, release 1.5
 # with its metal-only ECO and the two-lane release 2.0, each with the project's own checks and the sign-off command,
 # one run at a time, and the assertion check on every release's RTL.
-# Release 1.1's layout is timed at 800 ps before the speed grade is built, and the layouts, hand-offs and synthesized
-# netlists of releases 1.0 to 1.4 are held against their digests once release 1.4 is built. Every part runs whatever
-# the others' verdicts; any failing fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
+# Release 1.1's layout is timed at 800 ps before the speed grade is built, and the released layouts, hand-offs and
+# synthesized netlists are held against their digests at the end. Every part runs whatever the others' verdicts; any
+# failing fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 
 signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
@@ -306,7 +306,6 @@ signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	  $(MAKE) lp-power || status=1; \
 	  $(MAKE) spare-layout && $(MAKE) -k spare-checks spare-reference-bad spare-handoff spare-equiv-final || status=1; \
 	  signoff run $(SPARE_CONFIG) $(SIGNOFF_ARGS) --out $(SPARE_DIR)/signoff || status=1; \
-	  $(MAKE) release-digests || status=1; \
 	  $(MAKE) eco2-layout && $(MAKE) -k eco2-checks eco2-reroute eco2-reroute-bad eco2-clock-leaves eco2-crossing-entry eco2-registers \
 	    eco2-registers-bad eco2-bind-bad eco2-bench-release eco2-check-spares eco2-check-spares-bad eco2-masks \
 	    eco2-masks-bad eco2-handoff || status=1; \
@@ -316,4 +315,5 @@ signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	    2l-gate-check-bad 2l-compare 2l-compare-bad 2l-mutants 2l-mutants-bad || status=1; \
 	  signoff run $(L2_CONFIG) $(SIGNOFF_ARGS) --out $(L2_DIR)/signoff || status=1; \
 	  $(MAKE) 2l-power || status=1; \
+	  $(MAKE) release-digests || status=1; \
 	  test $$status = 0 || echo "make signoff: an own check or the sign-off command failed"; exit $$status
