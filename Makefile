@@ -41,6 +41,7 @@ include $(wildcard mk/lp_*.mk)
 include mk/spare.mk
 include $(wildcard mk/eco2*.mk)
 include $(wildcard mk/2l*.mk)
+include $(wildcard mk/odd_bins.mk)
 
 # STAGE INPUTS
 # A stage runs again when the content of one of its inputs changes, whatever the dates.
@@ -271,7 +272,7 @@ early: $(PNR_DIR)/place.odb
 # check, its RTL assertions at two lanes with the slow-solver case, and its bench with the odd-bin case, the gate and
 # bank check, the comparison with its ungated reference and its mutants, each with its bad case.
 ci: model-test odd-bins-case odd-bins-case-bad bench eco1-bench
-	$(MAKE) assertions assertions-bad eco2-hold-reset-bad
+	$(MAKE) assertions assertions-bad eco2-hold-reset-bad odd-bins-releases odd-bins-releases-bad
 	$(MAKE) place check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-reset check-reset-bad
 	$(MAKE) equiv-placed PLACED_NETLIST=$(PNR_DIR)/$(DESIGN).place.v
 	$(MAKE) early
@@ -292,7 +293,8 @@ ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 
 signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	@status=0; $(MAKE) -k checks check-floorplan check-final || status=1; \
-	  $(MAKE) -k odd-bins-case odd-bins-case-bad assertions assertions-bad eco2-hold-reset-bad || status=1; \
+	  $(MAKE) -k odd-bins-case odd-bins-case-bad assertions assertions-bad eco2-hold-reset-bad odd-bins-releases \
+	    odd-bins-releases-bad || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	  $(MAKE) eco1-layout && $(MAKE) -k eco1-checks eco1-timing eco1-registers-bad eco1-bench-release || status=1; \
 	  signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_DIR)/signoff || status=1; \

@@ -424,7 +424,7 @@ Review of release 2.0 (two-lane derivative)
 
 The plan's sections on release 2.0 and on the equivalence reference after a
 metal ECO were reviewed against the requirements and the plan. The cases D1
-to D5 are this section's own. The reviewer's spare count (about 850) did not
+to D6 are this section's own. The reviewer's spare count (about 850) did not
 hold against release 1.4's measured 79 groups on a smaller die; release
 2.0's lattice gave 80 groups.
 
@@ -462,3 +462,8 @@ hold against release 1.4's measured 79 groups on a smaller die; release
      - minor
      - A step of release 1.5's build runs the unchanged script through a wrapper (``tools/synth_record.tcl``), writes the record and fails unless its netlist equals release 1.3's digest. Release 2.0 writes its record from the start.
      - ``make eco2-lp-record``; ``make release-digests`` (releases 1.0 to 1.4)
+   * - D6
+     - Every locked bench case has its tones on even bins, so points p and p + 256 of a frame hold the same samples. A stage 0 that reads the low capture word for both operands passes the bench of releases 1.0 to 1.5.
+     - minor
+     - The locked bench stays as it is. The odd-bin case (one tone in every image class of bins 1 to 63) runs as an own check on the RTL copy of each release at one lane, release 1.4 through release 1.3's copy.
+     - ``make odd-bins-releases``; ``make odd-bins-releases-bad`` (``tests/cases/odd_bins_butterfly_word.patch`` passes the locked ``folded`` case and fails three loads of the odd-bin case); ``make odd-bins-case``

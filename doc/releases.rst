@@ -949,7 +949,8 @@ Weaknesses of release 1.3:
   gated macros' held read data hide from every bench case, whose tones all
   lie on even bins (23, 104), and ``check-fft-done`` (95). The sixth (7) is
   release 1.1's first survivor and changes no port or access.
-- The odd-bin case runs only in ``make lp-mutants``, not in the locked bench.
+- The odd-bin case runs in ``make lp-mutants`` and ``make odd-bins-releases``,
+  not in the locked bench.
 - The comparison reads the ports at each rising edge of their clock, so a
   glitch between edges is not compared, and it checks one lane only. It
   compares read addresses and edges, not read data.
@@ -1300,6 +1301,16 @@ Weaknesses of release 1.0:
     by ``make check-fft-done``, which binds a checker for it into a build of
     its own and fails on this change (``check-fft-done-bad``).
 
+- Every locked bench case has its tones on even bins, so each frame repeats
+  after 512 samples and the capture words of points p and p + 256 are equal.
+  A fault that feeds the butterfly the wrong one of the two words passes the
+  sign-off bench of releases 1.0 to 1.5. The odd-bin case
+  (``tests/cases/odd_bins``) therefore runs as an own check on the RTL copy
+  of each release at one lane, in ``make ci`` and ``make signoff`` (``make
+  odd-bins-releases``, with release 1.4 through release 1.3's copy). Its bad
+  case (``make odd-bins-releases-bad``) is release 1.0 with stage 0 reading
+  the low capture word for both operands, which passes the locked ``folded``
+  case and fails three coefficient loads of the odd-bin case.
 - The path from the ``hclk`` segment of chain 0 into its ``clk_d2`` segment has
   no crossing entry, because the sign-off command finds no crossing there
   with ``scan_en`` at 0. It is bounded by the ``hclk`` to ``clk_d2`` max-delay.
