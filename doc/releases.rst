@@ -197,11 +197,12 @@ release 1.5's 0x484D_0002. ``LANES`` reads 2, and the hand-off goes to
 Function and size
 ~~~~~~~~~~~~~~~~~
 
-The source is release 1.5's copy with three patches of its own
+The source is release 1.5's copy with four patches of its own
 (``2l/``): the top's ``LANES`` default of 2, the previous-map bank enables
 written as the OR over the lanes with the assertion ``lane_bank_enabled``,
-and the solver's assertion ``sums_taken_on_time``. The last two leave the
-synthesized netlist unchanged, by digest. The frame interval is 2,582
+the solver's assertion ``sums_taken_on_time``, and the bench's folded run
+taking a list of cases in turn. The assertions leave the synthesized netlist
+unchanged, by digest. The frame interval is 2,582
 ``clk_d2`` cycles in the workload run against 3,542 at one lane, so a frame
 is analyzed 27% sooner.
 
@@ -230,10 +231,13 @@ Sign-off configuration
 ``signoff/hopak_mmt_2l.toml`` includes the locked limits of this product
 (``signoff/hopak_mmt_2l.limits.toml``: release 1.3's clocks, corners, port
 budgets and IR drop, 125,000 cells, the frame interval within 2,700
-``clk_d2`` cycles and two lanes) with a goal on the die area (33,561.3
-um2), and times both modes with release 1.3's constraints. The odd-bin case
-runs as an extra bench, since lane 1 takes only odd bins and every locked
-case has its tones on even bins.
+``clk_d2`` cycles and two lanes) and the outline as a goal on the die
+area (33,561.3 um2), and times both modes with release 1.3's constraints.
+Lane 1 takes only odd bins and every locked case has its tones on even
+bins, so the design file's folded run takes the odd-bin case after its own,
+from both resets, within the bench's twelve runs. All twelve runs take 5.0 s
+of simulation together against the bench's 40 s. The workload run still
+gives the ``FIGURE`` lines.
 
 Results
 ~~~~~~~
@@ -326,12 +330,16 @@ No power goal is set for this product.
 Weaknesses
 ~~~~~~~~~~
 
-- No locked bench case gives lane 1 a tone, since every case has its tones
-  on even bins. The odd-bin case runs in the project's own two-lane checks
-  and as the sign-off configuration's extra bench, which does not count at
-  a release. Three sign-off mutants in lane 1 and in the odd image address
-  survive the locked bench alone, so a release run fails ``mutants`` (25 of
-  30 against 26).
+- No locked bench case gives lane 1 a tone. The odd-bin case is the
+  project's own (``tests/cases/odd_bins``) and reaches sign-off only through
+  the design file's folded run.
+- Three sign-off mutants survive the design's bench. Survivors 14 (the test
+  enable of FFT bank 2's gate inverted) and 16 (bank 2 enabled in every read
+  slot) change only the power, and ``make 2l-mutants`` kills their two-lane
+  copies by the gate check and by the comparison. Survivor 95 (the last
+  output step of the transform inverted) is caught by ``check-fft-done`` in
+  ``make lp-mutants``; ``fft_control.sv`` is the same file in releases 1.3
+  and 2.0.
 - The power figures rest on typical-only SRAM views and are estimates, as
   for the one-lane releases.
 
@@ -532,6 +540,35 @@ trial with every operator followed built the solver's multiply-accumulate
 the same way, unlike release 1.3. The reference is therefore not built like
 the layout, and the row is a miss of the project. ``make eco2-equiv-map``
 left ``make ci`` and ``make signoff``.
+
+Release 1.5 is therefore not signed off. The attempts so far, each on the
+same final netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Reference
+     - Result
+   * - Run 12 and run 13
+     - release 1.5's resynthesis
+     - 45 accumulator bits undecided (1,125 s in run 13), also with four times the patience
+   * - ``make eco2-equiv-map``
+     - the same resynthesis, register by register
+     - 41 of the same bits undecided after 3,000 s
+   * - Record trial
+     - the resynthesis following release 1.3's operator record (81 of 83 operators)
+     - 46 bits undecided, 744 s
+   * - Record trial, every operator forced
+     - 83 of 83 operators followed
+     - the multiply-accumulate planned as before (158.9 um2), so no comparison was run
+   * - Run 15
+     - as the record trial
+     - 46 bits undecided, 1,057 s
+
+Release 2.0 carries the same hold function, since its source is release
+1.5's copy. It is built from RTL, so its reference is its own synthesis, and
+its ``equiv`` is proved in every run.
 
 Weaknesses
 ~~~~~~~~~~

@@ -1034,13 +1034,19 @@ enable drops lane 1's term fails ``lane_bank_enabled`` and the bench in every
 case. The macro's clock then stops after its last access as the current map,
 a write, and the model gives lane 1 unknown powers.
 
-Release 2.0 runs two lanes, and lane 1 takes only odd bins. Every bench case
-has its tones on even bins, so lane 1 sees no tone there, and the two-lane
-runs add a case that the reference model writes with a tone in every image
-class of bins 1 to 63 (``odd_bins``, run as the folded test).
-``make 2l-bench`` runs the bench cases with the assertions evaluated and the
-odd-bin case on the two-lane copy, and holds the workload run to the lane
-count and the frame-interval goal. ``make 2l-compare`` compares the gated
+Release 2.0 runs two lanes, and lane 1 takes only odd bins. Every locked
+bench case has its tones on even bins, so lane 1 sees no tone there. The
+odd-bin case (``tests/cases/odd_bins``, written by
+``tests/lp_compare/odd_bins.py`` from the reference model) has a tone in
+every image class of bins 1 to 63. In release 2.0's design file the folded
+run takes it after the folded case (``+case=folded,odd_bins``). Between the
+two cases the tracker is disabled and both resets fall as at time 0, so the
+bench keeps twelve runs and every stimulus of release 1.5's runs. The case
+is checked against its generator byte for byte (``make odd-bins-case``).
+``make 2l-bench`` runs the bench cases with the assertions evaluated on the
+two-lane copy, and holds the workload run to the lane count and the
+frame-interval goal. The one-lane releases keep the locked bench, and ``make
+odd-bins-releases`` runs the odd-bin case on the RTL copy of each of them. ``make 2l-compare`` compares the gated
 copy with an ungated reference of the same function, release 1.1's RTL with
 ECO 2's patches and the two-lane default, on every port and macro access as
 for release 1.3. At two lanes lane 0 reads the even bank and lane 1 the odd

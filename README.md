@@ -143,9 +143,11 @@ release notes list those of every release.
   of 34,328 compare points in release 1.5). Toggle
   coverage is not measured, and the sign-off bench runs without assertions
   (`make assertions` runs every bench case with them).
-- Five of the six mutants that survive the locked bench are caught only by
-  the project's own checks (`make lp-mutants`), two of them by an odd-bin
-  case that runs only there. Survivor 7 changes no port or access.
+- Five of the six mutants that survive release 1.3's locked bench are
+  caught only by the project's own checks (`make lp-mutants`), two of them
+  by the odd-bin case. The one-lane releases' bench has even-bin tones only,
+  so the odd-bin case runs on their RTL as an own check (`make
+  odd-bins-releases`). Survivor 7 changes no port or access.
 - Scan chain 0's path from its `hclk` segment into its `clk_d2` segment
   has no crossing entry, and only the `hclk` to `clk_d2` max-delay bounds it.
 - `clk_adc` reaches 348.9 ps after the tree against 350 ps, and hold at FF
@@ -163,8 +165,10 @@ release notes list those of every release.
 ## Building
 
 The test command is `make ci`. `.ci/run` installs what it needs and calls
-it. It runs the model tests, the testbench with coverage and mutants under
-the sign-off command and the assertion check on every release's RTL. For
+it. It runs the model tests, the check of the odd-bin case against its
+generator, the testbench with coverage and mutants under the sign-off
+command, and the assertion check and the odd-bin case on every release's
+RTL. For
 releases 1.0, 1.2 and 1.3 it runs synthesis and the layout through
 placement, and for release 1.4 the layout of release 1.3's netlist through
 its spare stage, each with the floorplan checks, equivalence of the placed
