@@ -23,18 +23,20 @@ releases built on it, unless a later section says otherwise.
 Sign-off
 --------
 
-Run 13 ran ``make signoff`` on a clean checkout of commit ``c3d834e``. It
+Run 16 ran ``make signoff`` on a clean checkout of commit ``935bef0``. It
 rebuilt release 1.0, made ECO 1 on its routed database, built the speed
-grade, the low-power release 1.3 and release 1.4 with spare cells, and made
-release 1.5 on release 1.4's routed database. The first five sign-off
-configurations ended ``SIGNOFF PASS``, and release 1.5's stays open:
+grade, the low-power release 1.3 and release 1.4 with spare cells, made
+release 1.5 on release 1.4's routed database and built release 2.0 from
+RTL. Release 2.0's sign-off run was made again on the same build after the
+disk had filled during the first (``runs/25_release_2_0_release.rst``).
+Release 1.5 is not signed off:
 
 .. list-table::
    :header-rows: 1
 
    * - Release
      - Configuration
-     - Verdict in run 13
+     - Verdict in run 16
    * - 1.0
      - ``signoff/hopak_mmt.toml``
      - ``SIGNOFF PASS``, 27 passed
@@ -53,14 +55,18 @@ configurations ended ``SIGNOFF PASS``, and release 1.5's stays open:
    * - 1.5 (coefficient hold)
      - ``signoff/hopak_mmt_eco2.toml``
      - ``SIGNOFF OPEN``, 27 passed, ``equiv`` open
+   * - 2.0 (two lanes)
+     - ``signoff/hopak_mmt_2l.toml``
+     - ``SIGNOFF PASS``, 27 passed; release run ``SIGNOFF PASS``, 29 passed
 
-Outside a release run the check ``record`` is not applicable, so each
-configuration counts one check fewer than in run 11. Every own check passed
-on all six layouts, the assertion check on the RTL of every release among
-them. The release runs of releases 1.1 to 1.4 (runs 8 to 11) each passed 30
-checks. Release 1.5's release run on run 13's build ended ``SIGNOFF FAIL``
-with ``equiv`` alone failing. Run 13 rebuilt the final DEFs of releases 1.0
-to 1.4, their hand-offs and the synthesized netlists of releases 1.0 to 1.3
+Outside a release run the check ``record`` is not applicable, and ``lock``
+is not applicable in a clone without the locked copy beside it. Every own
+check passed on all seven layouts. The release runs of releases 1.1 to 1.4
+(runs 8 to 11) each passed 30 checks, and release 2.0's release run on run
+16's build passed 29 (``frozen`` does not apply to it). Release 1.5's
+release run on run 13's build ended ``SIGNOFF FAIL`` with ``equiv`` alone
+failing. Run 16 rebuilt the final DEFs of releases 1.0 to 1.4 and 2.0,
+their hand-offs and the synthesized netlists of releases 1.0 to 1.3 and 2.0
 unchanged, and ``make release-digests`` holds them against
 ``runs/release_digests.sha256``.
 
@@ -235,8 +241,8 @@ budgets and IR drop, 125,000 cells, the frame interval within 2,700
 area (33,561.3 um2), and times both modes with release 1.3's constraints.
 Lane 1 takes only odd bins and every locked case has its tones on even
 bins, so the design file's folded run takes the odd-bin case after its own,
-from both resets, within the bench's twelve runs. All twelve runs take 5.0 s
-of simulation together against the bench's 40 s. The workload run still
+from both resets, within the bench's twelve runs. All twelve runs take 4.6 s
+of simulation together against the bench's 40 s (release run of run 16). The workload run still
 gives the ``FIGURE`` lines.
 
 Results
@@ -247,7 +253,7 @@ Results
 
    * - Figure
      - Limit
-     - Release 2.0, run 14
+     - Release 2.0, runs 14 and 16
    * - Setup at SS, ``func`` / ``shift``
      - >= 0
      - +51.7 / +4,404.8 ps
@@ -280,7 +286,7 @@ Results
      - 99.5% / 98.6%
    * - Mutants caught, all / control
      - 85% / 70%
-     - 28 / 18 of 30 / 20 with the odd-bin case, 25 of 30 without it
+     - 28 of 30 / 19 of 20 by the design's bench (release run of run 16)
 
 The second-slot reads of the previous map now carry data. Each bank's
 ``previous_second`` register takes the read of the second slot on
@@ -565,6 +571,9 @@ same final netlist:
    * - Run 15
      - as the record trial
      - 46 bits undecided, 1,057 s
+   * - Run 16
+     - as the record trial
+     - 46 bits undecided, 1,188 s
 
 Release 2.0 carries the same hold function, since its source is release
 1.5's copy. It is built from RTL, so its reference is its own synthesis, and

@@ -144,12 +144,13 @@ handoff-compare:
 	  exit $$status
 
 # RELEASES UNCHANGED
-# Against the digests in runs/release_digests.sha256: the final DEFs of releases 1.0 to 1.4, every file of the
-# hand-offs of releases 1.1 to 1.4 but the GDS (whose writer stamps the date; it is streamed from the DEF), and the
-# synthesized netlists of releases 1.0 to 1.3. Run 8's clean build gave releases 1.0 and 1.1, run 9's release 1.2,
-# run 10's release 1.3 and the netlists, and run 11's release 1.4. Any difference fails.
+# Against the digests in runs/release_digests.sha256: the final DEFs of releases 1.0 to 1.4 and 2.0, every file of the
+# hand-offs of releases 1.1 to 1.4 and 2.0 but the GDS (whose writer stamps the date; it is streamed from the DEF), and
+# the synthesized netlists of releases 1.0 to 1.3 and 2.0. Run 8's clean build gave releases 1.0 and 1.1, run 9's
+# release 1.2, run 10's release 1.3 and the netlists, run 11's release 1.4 and run 16's release 2.0. Any difference
+# fails.
 .PHONY: release-digests
 
 release-digests:
 	@sha256sum -c --strict runs/release_digests.sha256
-	@echo "release-digests: the layouts and hand-offs of releases 1.0 to 1.4 and the synthesized netlists are unchanged"
+	@echo "release-digests: the layouts, hand-offs and synthesized netlists of releases 1.0 to 1.4 and 2.0 are unchanged"

@@ -311,6 +311,15 @@ Runs
      - 0
      - 0
      - 9,782
+   * - sign-off run 16, ``make signoff`` from a clean checkout, and release 2.0's release run, ``SIGNOFF PASS``
+     - ``935bef0``
+     - releases 1.0 to 2.0: whole sign-off with ``--record`` and own checks; release 2.0's release run
+     - +51.7 ps (2.0)
+     - 0
+     - +7.8 ps (FF, 2.0)
+     - 0
+     - 0
+     - 9,782
 
 Records, one a run: ``01_trial_synthesis.rst`` (both trial syntheses),
 ``02_first_signoff.rst`` (run 1), ``03_second_signoff.rst`` (run 2),
@@ -389,3 +398,10 @@ estimate; sign-off's is +51.7 ps.
 ``24_clean_signoff_2_0.rst`` is the record of run 15, ``make signoff`` on a
 clean checkout of ``94779a1`` with releases 1.0 to 2.0, which renewed every
 row of ``signoff.csv``.
+``25_release_2_0_release.rst`` is the record of run 16, ``make signoff`` on a
+clean checkout of ``935bef0``, with release 2.0's bench taking the odd-bin
+case in its folded run, and of release 2.0's release run on its build.
+``release_2_0_excerpt.txt`` is that release run's list of checks.
+``release_digests.sha256`` now also holds run 16's digests of release 2.0's
+final DEF, synthesized netlist and hand-off. ``signoff.csv`` came out of run
+16 unchanged.

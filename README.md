@@ -23,7 +23,10 @@ placed standard cells, 1,120 of them spares.
 
 Release 2.0's figures come from run 14 ([record](runs/23_release_2_0.rst)),
 a whole sign-off on the working build at commit `94779a1`, and the
-project's own checks on the same layout. The power and IR drop figures rest
+project's own checks on the same layout. Run 16
+([record](runs/25_release_2_0_release.rst)), a clean `make signoff` at
+`935bef0`, rebuilt the same final DEF, gave the same recorded figures and
+signed the release. The power and IR drop figures rest
 on typical-only SRAM views and are estimates.
 
 | Target | Limit | Release 2.0 | Run |
@@ -42,7 +45,7 @@ on typical-only SRAM views and are estimates.
 | Placed standard cells, SLVT share | 125,000, 28% | 62,996, 6.3% | 14, own |
 | Router violations, DRC markers beyond a stock block's | 0 | 0, 0 | 14 |
 | Line / branch coverage | 90% | 99.5% / 98.6% | 14 |
-| Mutants caught, all / control | 85% / 70% | 28 of 30 / 18 of 20 (25 of 30 without the odd-bin extra bench) | 14 |
+| Mutants caught by the design's bench at a release, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 | 16, release run |
 | Equivalence of the final netlist with the synthesized netlist / the RTL | equivalent | proved / `rtl` passes | 14 |
 
 The table below gives release 1.5's figures from run 13
@@ -82,7 +85,7 @@ column (hand-offs without their GDS, whose writer stamps the date) against
 
 | Release | Sign-off configuration | Change | Signing run | Commit | Digests |
 |---|---|---|---|---|---|
-| 2.0 | `signoff/hopak_mmt_2l.toml` | two pair-search lanes on an outline of its own | run 14 (`SIGNOFF PASS`); release run fails `mutants` | `94779a1` | none listed yet |
+| 2.0 | `signoff/hopak_mmt_2l.toml` | two pair-search lanes on an outline of its own | run 16 and its release run | `935bef0` | final DEF, hand-off, netlist |
 | 1.5 | `signoff/hopak_mmt_eco2.toml` | coefficient hold bit `CTRL[1]`, metal-only on release 1.4's spares | run 13, open (`equiv`, a miss of the project) | `c3d834e` | none listed (not signed off) |
 | 1.4 | `signoff/hopak_mmt_spare.toml` | release 1.3 with 79 spare groups in the base layers | run 11 and its release run | `cc042a8` | final DEF, hand-off (its netlist is release 1.3's) |
 | 1.3 | `signoff/hopak_mmt_lp.toml` | gated macro and register clocks, 37.1 mW against 62.2 mW | run 10 and its release run | `2005608` | final DEF, hand-off, netlist |
@@ -92,24 +95,18 @@ column (hand-offs without their GDS, whose writer stamps the date) against
 
 ## Status
 
-Releases 1.1 to 1.4 are signed off. Run 13, `make signoff` on a clean
-checkout of `c3d834e`, rebuilt releases 1.0 to 1.4, all five ended
-`SIGNOFF PASS` with every own check passing, and their layouts, hand-offs
-and synthesized netlists matched the digests of runs 8 to 11. Their release
-runs (runs 8 to 11) each passed 30 checks. Run 15, `make signoff` on a clean checkout of `94779a1`
-([record](runs/24_clean_signoff_2_0.rst)), gave the same verdicts and
-digests for releases 1.0 to 1.4.
-
-Release 2.0 passes sign-off on the working build (run 14, `SIGNOFF PASS`,
-28 checks) and in run 15 from a clean checkout (27 checks, `lock` not
-applicable), with every own check, but its release run fails `mutants`: 25 of
-30 sign-off mutants are caught by the locked bench against 26. Three of the
-survivors sit in lane 1 and in the odd image address, and no locked case
-puts a tone on an odd bin, which lane 1 alone takes. The odd-bin case of the
-reference model catches them as the configuration's extra bench (28 of 30),
-but an extra bench does not count at a release and the bench holds twelve
-runs at most, so the release needs a locked odd-bin case. Release 2.0 is
-therefore not listed in `runs/release_digests.sha256`.
+Releases 1.1 to 1.4 and 2.0 are signed off. Run 16, `make signoff` on a
+clean checkout of `935bef0` ([record](runs/25_release_2_0_release.rst)),
+rebuilt releases 1.0 to 2.0. Releases 1.0 to 1.4 and 2.0 ended `SIGNOFF
+PASS` with every own check passing, and their layouts, hand-offs and
+synthesized netlists matched the digests of runs 8 to 11. The disk filled
+during release 2.0's sign-off run, which was made again on the same build
+and passed. Release 2.0's release run on run 16's build then passed 29
+checks, with 28 of 30 mutants caught by the design's own bench, because
+its folded run now takes the odd-bin case after the folded case. Its final
+DEF, netlist and hand-off equal those of runs 14 and 15 and are now listed
+in `runs/release_digests.sha256`. The release runs of releases 1.1 to 1.4
+(runs 8 to 11) each passed 30 checks.
 
 Release 1.5 is laid out and checked but not signed off. Its sign-off ends
 `SIGNOFF OPEN` with one row in `signoff/pending`, a miss of the project:
@@ -125,6 +122,10 @@ Release 1.5 is laid out and checked but not signed off. Its sign-off ends
   built it the same way, so the record alone cannot give a reference built
   like the layout ([record](runs/22_release_1_5_reference.rst)). `rtl`
   passes, with those bits among the points that rest on its random runs.
+  Run 16 left the same 46 bits undecided in 1,188 s (45 in run 13, 46 in
+  run 15). The release notes list every attempt.
+- Release 2.0 carries the same hold function, since its source is release
+  1.5's copy built from RTL, and its `equiv` is proved in every run.
 
 Weaknesses that still hold for the newest layout are listed below, and the
 release notes list those of every release.
@@ -135,8 +136,11 @@ release notes list those of every release.
   metal and vias to the cells' pins.
 - Release 1.5's final netlist is not proved equal to its resynthesis in 46
   accumulator bits (above).
-- Release 2.0's release run fails `mutants` without an odd-bin case in the
-  locked bench (above).
+- No locked bench case puts a tone on an odd bin. Release 2.0's folded run
+  takes the project's own odd-bin case, and the one-lane releases get it
+  only as an own check. Sign-off survivors 14, 16 and 95 change only the
+  power or the handshake and are caught by own checks (`make 2l-mutants`,
+  `make lp-mutants`).
 - Sign-off's comparison of the final netlist with the RTL is not a full
   proof, because multiplier bits (the butterfly's `high_result`, and in
   release 1.5 the solver's accumulator) rest on 20,000 random cycles (567
@@ -180,8 +184,8 @@ comparison and the bad ECO netlists on the spare stage's layout. Release
 its placed netlist and its early check, and runs its RTL assertions at two
 lanes, its bench with the odd-bin case, the gate and bank check, the
 comparison with its ungated reference and its mutants. The own checks run
-with their bad inputs. The whole run took 68 minutes on a clean checkout of
-`94779a1`, at a lower priority beside run 15 on the same machine.
+with their bad inputs. The whole run took 42 minutes on a clean checkout of
+`1ef22bb`, at a lower priority beside run 16 on the same machine.
 
 `make signoff` builds releases 1.0 to 1.5 and 2.0 to GDS in order, with their
 pictures and hand-off views, runs the project's own checks and the whole
@@ -189,7 +193,8 @@ sign-off command with each configuration, and holds the earlier releases
 against their digests. It runs every part whatever the others give, and
 fails if any fails. With `SIGNOFF_ARGS=--record` it also renews
 `runs/signoff.csv`. Run 15 took 198 minutes on 15 cores, with the CI run
-beside it for its first 68 minutes. A release run is
+beside it for its first 68 minutes; run 16 reached release 2.0's sign-off
+after about 190 minutes, and that sign-off run takes about 20 minutes. A release run is
 `signoff run signoff/NAME.toml --release` on that build.
 
 The layout runs in stages (floorplan, place, cts, route, eco, final, and for
