@@ -131,15 +131,16 @@ whole sign-off command with ``signoff/hopak_mmt_1250.toml``. Next it builds
 release 1.3 (``make lp-layout``), runs the own checks on it (``make
 lp-checks``), its floorplan bad case, its hand-off with the LEF comparison,
 the comparison with release 1.1, the gate check, their bad cases and the
-mutant checks, holds the final DEFs of releases 1.0 to 1.3, their hand-offs
-from release 1.1 on and their synthesized netlists against their digests
-(``make release-digests``), runs
+mutant checks, runs
 the whole sign-off command with ``signoff/hopak_mmt_lp.toml`` and writes the
 power table beside release 1.1's (``make lp-power``). Last it builds release
 1.4 (``make spare-layout``), runs release 1.3's own checks and the spare check
 on it (``make spare-checks``), its floorplan bad case, its hand-off with the
 spare map and the LEF comparison, the equivalence of its final netlist and
-the whole sign-off command with ``signoff/hopak_mmt_spare.toml``.
+the whole sign-off command with ``signoff/hopak_mmt_spare.toml``. Release
+1.5 and release 2.0 follow, each with its own checks and sign-off run, and
+at the end ``make release-digests`` holds the final DEFs, hand-offs and
+synthesized netlists of the signed releases against their digests.
 
 The hand-off of each release holds GDS, abstract LEF, Liberty at SS, TT and
 FF, the routed netlist, SPEF, the flat constraints of both modes and the
