@@ -43,12 +43,12 @@ Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output drives
      - out
      - south
      - ``clk_adc``
-     - gain error of sub-converter ``i`` in bits ``16*i +: 16``, signed, 16 fraction bits
+     - gain error of sub-converter ``i`` in bits ``16*i +: 16``, signed, 16 fraction bits, positive for a high gain
    * - ``coef_skew[127:0]``
      - out
      - south
      - ``clk_adc``
-     - timing error of sub-converter ``i`` in sample periods, bits ``16*i +: 16``, signed, 16 fraction bits
+     - timing error of sub-converter ``i`` in sample periods, bits ``16*i +: 16``, signed, 16 fraction bits, positive for a late sample
    * - ``coef_load``
      - out
      - south
@@ -242,7 +242,8 @@ ERROR response.
      -
      - [15:0] ``C[k]``, [31:16] ``S[k]``, see the specification
 
-A read of ``TWIDDLE*`` and any access to an unmapped offset gets ERROR.
+A read of ``TWIDDLE*`` and any access to an unmapped offset gets ERROR. A
+write to a read-only register completes with OKAY and changes nothing.
 Reads of the configuration registers return the values last written from
 the bus side, which the core uses once they have been applied. Reads never
 wait.
@@ -261,7 +262,7 @@ Configuration and twiddle writes
 --------------------------------
 
 A write to a configuration register (``CTRL`` to ``FREEZE``) updates the
-register and starts a configuration transfer, which copies all six
+register and starts a configuration transfer, which copies all five
 registers into a staging register on ``clk_d2``. The write itself completes
 without wait states. A further write to any configuration or twiddle
 register while the transfer is in flight is held with ``hreadyout`` low
@@ -334,9 +335,9 @@ Resets of one side
    * - ``adc_rst_n`` released
      - The core leaves reset with the reset configuration (tracker disabled) within 16 ``clk_adc`` cycles, and ``CORE_READY`` reads 1 within three ``hclk`` cycles after that. Software must write the configuration again. A configuration write in the first ``hclk`` cycle after ``CORE_READY`` reads 1 completes with OKAY and is applied.
    * - ``hresetn`` asserted
-     - From the first ``hclk`` edge after ``hresetn`` falls, ``hreadyout`` is 1, ``hresp`` is 0, ``hrdata`` is 0 and ``irq`` is 0, as the master samples them at that edge. These outputs follow the register-file reset, which its synchronizer asserts asynchronously, with no register in between. A transfer held with ``hreadyout`` low therefore ends at that edge. The register file and the status copy return to their reset values. The core keeps running on the configuration it last applied, an applied ``HOLD`` included, and keeps driving the coefficient pins. A transfer in flight is withdrawn. If the core had already copied it, the copy is complete and valid, because the bus that it reads is held in registers that ``hresetn`` does not clear.
+     - From the second ``hclk`` edge after ``hresetn`` falls, ``hreadyout`` is 1, ``hresp`` is 0, ``hrdata`` is 0 and ``irq`` is 0, as the master samples them at that edge. These outputs follow the register-file reset, which its synchronizer asserts asynchronously, with no register in between. A fall just before an edge leaves one period less the 2.0 ns output budget, so the path from ``hresetn`` to these outputs is timed to 2.0 ns. A transfer held with ``hreadyout`` low therefore ends at the first or the second edge. The register file and the status copy return to their reset values. The core keeps running on the configuration it last applied, an applied ``HOLD`` included, and keeps driving the coefficient pins. A transfer in flight is withdrawn. If the core had already copied it, the copy is complete and valid, because the bus that it reads is held in registers that ``hresetn`` does not clear.
    * - ``hresetn`` released
-     - The first transfer is accepted in the first cycle after the release. A configuration write then waits until any transfer withdrawn by the reset has ended on the core side, and then completes. The status copy is refreshed by the next analyzed frame.
+     - An address phase sampled at the first ``hclk`` edge after ``hresetn`` rises still gets the reset response (OKAY, read data 0, no effect), and transfers are taken from the second edge on. A configuration write then waits until any transfer withdrawn by the reset has ended on the core side, and then completes. The status copy is refreshed by the next analyzed frame.
 
 Crossings
 ---------
@@ -375,6 +376,8 @@ Requests that meet
      - ERROR
    * - Status update while the bus side reads a status register
      - the read returns either the old or the new copy of the whole bus
+   * - ``IRQ_STATUS`` written with 1 in the cycle in which a new status copy arrives
+     - ``UPDATE`` stays set
    * - Capture buffer requested by the transform and by pair search
      - never happens, ``frame_seq`` gives each buffer to one unit
    * - ``ENABLE`` cleared while frames are in flight

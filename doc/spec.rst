@@ -231,7 +231,9 @@ The sum never exceeds 32 bits. After the last frame of the period the
 current map becomes the previous map and the other map is rebuilt from the
 next frame on. A map is held in two macros, even bins in one and odd bins in
 the other, at address ``k >> 1``. The previous map is valid once one period
-has completed since the tracker was enabled.
+has completed since the tracker last left ``IDLE``. A new ``AVERAGE`` applied
+while frames run takes effect from the next transform. The map built across
+the change is not defined, and the next map follows the new value.
 
 Pair search
 ~~~~~~~~~~~
@@ -948,17 +950,22 @@ described in the interface notes.
 Known limitations
 -----------------
 
-The reference model shows three limits of the estimator as specified. We
-keep the arithmetic as it is and list them here, because each is met only by
-signals that a real converter does not produce or by settings that software
-can avoid.
+The reference model shows four limits of the estimator as specified. We
+keep the arithmetic as it is and list them here. The first three are met only
+by signals that a real converter does not produce or by settings that
+software can avoid, and the fourth by every converter's noise.
 
 * A bin that holds only rounding noise has a power of 1 or 2 after the
   spectrum shift, and it qualifies when its image is exactly 0, because the
   ratio test cannot reject it. It then gets about the weight of a real tone.
   With noise-free test tones one bin off a multiple of 8, 107 extra pairs
-  raised the gain error from 0.0004 to 0.0117. A converter's own noise fills
-  every image bin, so the ratio test rejects such bins in operation.
+  raised the gain error from 0.0004 to 0.0117. In operation a converter's own
+  noise fills every image bin, so bins of rounding noise alone no longer
+  qualify.
+* Noise-only bins whose map power beats their image's by ``RATIO`` qualify
+  and get the weight of a tone, so noise in the band biases the estimate
+  towards zero. This happens more often at a low ``RATIO`` and a short
+  ``AVERAGE``. No accuracy figure is promised.
 * The terms ``a1``, ``a2`` and ``b1`` are truncated after the shift by 9, so
   bins below about 16 lose precision. Two tones at bins 8 and 16 with the
   band set to 8 to 16 gave gain errors up to 0.0105. Software should keep
