@@ -1,8 +1,11 @@
 DESIGN := hopak_mmt
 BUILD := build
 NETLIST := $(BUILD)/synth/$(DESIGN).synth.v
-FLOW_SDC := constraints/flow.sdc
-SDC_SOURCES := $(wildcard constraints/*.sdc)
+# Releases 1.6 and 2.1 also read the clear arcs of the reset synchronizers (RESET_SDC), which the earlier releases'
+# stages never see.
+RESET_SDC ?=
+FLOW_SDC := $(strip constraints/flow.sdc $(RESET_SDC))
+SDC_SOURCES := $(wildcard constraints/*.sdc) $(RESET_SDC)
 PNR_DIR := $(BUILD)/pnr
 
 .PHONY: all floorplan place spare cts route eco eco-bad final gds picture check-floorplan check-floorplan-bad check-final FORCE
@@ -152,14 +155,14 @@ VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).
 views: $(VIEW_FILES)
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(PNR_DIR)/final.odb flow/views.tcl $(SDC_SOURCES) $(SETUP)
-	$(call pnr_view,views,$*,,$(VIEWS_SDC),views_$*)
+	$(call pnr_view,views,$*,,$(strip $(VIEWS_SDC) $(RESET_SDC)),views_$*)
 	@test -s $@ || { echo "views: $@ not written"; exit 1; }
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_ss.lib
 	@test -s $@ || { echo "views: $@ not written"; exit 1; }
 
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(PNR_DIR)/final.odb flow/handoff_sdc.tcl $(SDC_SOURCES) $(SETUP)
-	$(call pnr_view,handoff_sdc,ss,$*,constraints/$*.sdc,sdc_$*)
+	$(call pnr_view,handoff_sdc,ss,$*,$(strip constraints/$*.sdc $(RESET_SDC)),sdc_$*)
 
 # Everything the chip takes: layout, abstract, timing views, routed netlist, parasitics, constraints and scan chains.
 # The hand-off is release 1.1's, from the ECO build. Release 1.0's is built from its own database.
