@@ -45,6 +45,7 @@ include mk/spare.mk
 include $(wildcard mk/eco2*.mk)
 include $(wildcard mk/2l*.mk)
 include $(wildcard mk/odd_bins.mk)
+include mk/r16.mk mk/r21.mk mk/resets.mk
 
 # STAGE INPUTS
 # A stage runs again when the content of one of its inputs changes, whatever the dates.
@@ -273,7 +274,9 @@ early: $(PNR_DIR)/place.odb
 # assertions on the RTL of every release, with two bad cases (a broken consequent, and no reset of the applied hold).
 # Release 2.0 follows through its spare stage, with the floorplan check, equivalence of its placed netlist, its early
 # check, its RTL assertions at two lanes with the slow-solver case, and its bench with the odd-bin case, the gate and
-# bank check, the comparison with its ungated reference and its mutants, each with its bad case.
+# bank check, the comparison with its ungated reference and its mutants, each with its bad case. Releases 1.6 and 2.1
+# follow release 1.4's and release 2.0's way, on their reference floorplans, and their benches' tests of the mends
+# must fail on release 1.5's and release 2.0's function.
 ci: model-test odd-bins-case odd-bins-case-bad bench eco1-bench
 	$(MAKE) assertions assertions-bad eco2-hold-reset-bad odd-bins-releases odd-bins-releases-bad
 	$(MAKE) place check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-reset check-reset-bad
@@ -284,11 +287,14 @@ ci: model-test odd-bins-case odd-bins-case-bad bench eco1-bench
 	$(MAKE) spare-ci
 	$(MAKE) eco2-ci
 	$(MAKE) 2l-ci
+	$(MAKE) r16-ci
+	$(MAKE) r21-ci
 
 # SIGN-OFF
 # Release 1.0, ECO 1, the speed grade 1250, the low-power release 1.3, release 1.4 with spare cells, release 1.5
-# with its metal-only ECO and the two-lane release 2.0, each with the project's own checks and the sign-off command,
-# one run at a time, and the assertion check on every release's RTL.
+# with its metal-only ECO, the two-lane release 2.0, and releases 1.6 and 2.1 with the enable and reset mends, each
+# with the project's own checks and the sign-off command, one run at a time, and the assertion check on every
+# release's RTL.
 # Release 1.1's layout is timed at 800 ps before the speed grade is built, and the released layouts, hand-offs and
 # synthesized netlists are held against their digests at the end. Every part runs whatever the others' verdicts; any
 # failing fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
@@ -320,5 +326,12 @@ signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	    2l-gate-check-bad 2l-compare 2l-compare-bad 2l-mutants 2l-mutants-bad || status=1; \
 	  signoff run $(L2_CONFIG) $(SIGNOFF_ARGS) --out $(L2_DIR)/signoff || status=1; \
 	  $(MAKE) 2l-power || status=1; \
+	  $(MAKE) r16-layout && $(MAKE) -k r16-checks r16-check-floorplan r16-reference-bad r16-check-spares \
+	    r16-check-spares-bad r16-handoff r16-equiv-final r16-assertions resets-bench-before-1l || status=1; \
+	  signoff run $(R16_CONFIG) $(SIGNOFF_ARGS) --out $(R16_DIR)/signoff || status=1; \
+	  $(MAKE) r21-layout && $(MAKE) -k r21-checks r21-check-floorplan r21-floorplan-reference-bad r21-check-spares \
+	    r21-check-spares-bad r21-handoff r21-assertions r21-order-assertion-bad r21-bench r21-bench-bad r21-gate-check \
+	    r21-gate-check-bad r21-compare r21-compare-bad r21-mutants r21-mutants-bad resets-bench-before-2l || status=1; \
+	  signoff run $(R21_CONFIG) $(SIGNOFF_ARGS) --out $(R21_DIR)/signoff || status=1; \
 	  $(MAKE) release-digests || status=1; \
 	  test $$status = 0 || echo "make signoff: an own check or the sign-off command failed"; exit $$status

@@ -5,8 +5,12 @@
 L2_DIR := $(BUILD)/2l
 L2_SOURCE := $(L2_DIR)/source
 L2_OWN_PATCHES := $(sort $(wildcard 2l/*.patch))
-L2_PATCHES = $(ECO2_PATCHES) $(L2_OWN_PATCHES)
+L2_PATCHES = $(ECO2_PATCHES) $(L2_OWN_PATCHES) $(L2_LATER_PATCHES)
 L2_CONFIG := signoff/$(DESIGN)_2l.toml
+L2_RELEASE := release_2.0
+
+# Release 2.1 runs these rules in a folder of its own, with its patches after release 2.0's (mk/r21.mk).
+L2_LATER_PATCHES :=
 
 .PHONY: 2l-source 2l-synth 2l-netlist
 

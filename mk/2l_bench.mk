@@ -2,8 +2,8 @@
 # Every bench case of the two-lane copy with the RTL's assertions evaluated, at most four simulations at once. The
 # workload run must read LANES as 2 and keep the frame interval within the goal of the locked limits.
 L2_BENCH_DIR := $(L2_DIR)/bench
-L2_BENCH_COPY = release_2.0,$(L2_DIR)/design.json,$(L2_SOURCE)
-L2_BENCH_LOG := $(L2_BENCH_DIR)/release_2.0/workload.log
+L2_BENCH_COPY = $(L2_RELEASE),$(L2_DIR)/design.json,$(L2_SOURCE)
+L2_BENCH_LOG := $(L2_BENCH_DIR)/$(L2_RELEASE)/workload.log
 L2_BENCH_LANES := 2
 L2_BENCH_FRAME_CYCLES := 2700
 
@@ -19,9 +19,9 @@ L2_ODD_CASE := tests/cases/odd_bins/frame.hex
 2l-bench: ASSERTIONS_JOBS := $(L2_SIM_JOBS)
 2l-bench: $(L2_DIR)/design.json $(L2_ODD_CASE)
 	$(call assertions_check,$(L2_BENCH_DIR),$(L2_BENCH_COPY))
-	@log=$(L2_BENCH_DIR)/release_2.0/folded.log; grep -q '^case folded: ' $$log && grep -q '^case odd_bins: ' $$log \
+	@log=$(L2_BENCH_DIR)/$(L2_RELEASE)/folded.log; grep -q '^case folded: ' $$log && grep -q '^case odd_bins: ' $$log \
 	  || { echo "$@: the folded run did not take both cases, see $$log"; exit 1; }
-	@echo "release_2.0  folded       took the odd-bin case after its own"
+	@echo "$(L2_RELEASE)  folded       took the odd-bin case after its own"
 	@$(MAKE) --no-print-directory 2l-bench-figures
 
 # Both figures of a workload log, each printed and held to its goal.

@@ -2,7 +2,7 @@
 # Every bench case on the two-lane copy with the RTL's assertions evaluated, as make assertions does for the one-lane
 # releases. The simulations are tools/assertions.mk's.
 L2_ASSERTIONS_DIR = $(ASSERTIONS_DIR)/2l
-L2_ASSERTIONS_COPY = release_2.0,$(L2_DIR)/design.json,$(L2_SOURCE)
+L2_ASSERTIONS_COPY = $(L2_RELEASE),$(L2_DIR)/design.json,$(L2_SOURCE)
 
 .PHONY: 2l-assertions 2l-order-assertion-bad 2l-solver-schedule
 
@@ -33,14 +33,14 @@ L2_ORDER_BAD_SUMMARY = $(L2_ORDER_BAD_DIR)/check/summary.txt
 # spends on it, and for each frame the start of the inverse DFT and the output step.
 L2_SCHEDULE_DIR = $(ASSERTIONS_DIR)/2l_schedule
 L2_SCHEDULE_PROBE := tests/assertions/solver_schedule.sv
-L2_SCHEDULE_LOG = $(L2_SCHEDULE_DIR)/release_2.0/workload.log
+L2_SCHEDULE_LOG = $(L2_SCHEDULE_DIR)/$(L2_RELEASE)/workload.log
 
 2l-solver-schedule: 2l-source
 	@rm -rf $(L2_SCHEDULE_DIR) && mkdir -p $(L2_SCHEDULE_DIR)
 	@python3 tools/assertions.py runs $(L2_SCHEDULE_DIR) design.json $(L2_ASSERTIONS_COPY) \
 	  | awk '$$2 == "workload" { print $$0, "$(L2_SCHEDULE_PROBE)" }' > $(L2_SCHEDULE_DIR)/runs.txt
 	$(call assertions_simulate,$(L2_SCHEDULE_DIR)/runs.txt)
-	@test "$$(cat $(L2_SCHEDULE_DIR)/release_2.0/workload.status)" = 0 && grep -q '^BENCH PASS' $(L2_SCHEDULE_LOG) \
+	@test "$$(cat $(L2_SCHEDULE_DIR)/$(L2_RELEASE)/workload.status)" = 0 && grep -q '^BENCH PASS' $(L2_SCHEDULE_LOG) \
 	  && grep -q '^SCHEDULE_END' $(L2_SCHEDULE_LOG) \
 	  || { echo "$@: the workload run failed, see $(L2_SCHEDULE_LOG)"; exit 1; }
 	@grep -E '^SCHEDULE|^FIGURE frame_cycles' $(L2_SCHEDULE_LOG) > $(L2_SCHEDULE_DIR)/schedule.txt
