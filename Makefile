@@ -214,6 +214,7 @@ check-floorplan-bad: $(PNR_DIR)/place.odb
 
 # MODEL AND BENCH
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 
 .PHONY: cases model-test bench early signoff ci
 cases:
@@ -269,9 +270,8 @@ early: $(PNR_DIR)/place.odb
 # Release 1.3 follows the same way, with its side-by-side comparison against release 1.1, the gate check, their bad
 # cases and the checks of its mutant survivors, and release 1.4 through its spare stage, with the spare check and its
 # bad cases. Release 1.4's design file is release 1.3's, whose bench has run by then. Release 1.5 adds its bench on
-# its copy, the register-list comparison and its bad case, the ECO netlist's bad inputs, which must stop the binding
-# on the spare stage's layout, and the map equivalence's bad case. Every bench case also runs with the RTL's
-# assertions on the RTL of every release, with two bad cases (a broken consequent, and no reset of the applied hold).
+# its copy. Every bench case also runs with the RTL's assertions on the RTL of every release, with two bad cases (a
+# broken consequent, and no reset of the applied hold).
 # Release 2.0 follows through its spare stage, with the floorplan check, equivalence of its placed netlist, its early
 # check, its RTL assertions at two lanes with the slow-solver case, and its bench with the odd-bin case, the gate and
 # bank check, the comparison with its ungated reference and its mutants, each with its bad case. Releases 1.6 and 2.1
@@ -285,42 +285,32 @@ ci: model-test odd-bins-case odd-bins-case-bad bench eco1-bench
 	$(MAKE) sg1250-ci
 	$(MAKE) lp-ci lp-compare lp-compare-bad lp-gate-check lp-gate-check-bad lp-mutants
 	$(MAKE) spare-ci
-	$(MAKE) eco2-ci
+	$(MAKE) eco2-bench
 	$(MAKE) 2l-ci
 	$(MAKE) r16-ci
 	$(MAKE) r21-ci
 
 # SIGN-OFF
-# Release 1.0, ECO 1, the speed grade 1250, the low-power release 1.3, release 1.4 with spare cells, release 1.5
-# with its metal-only ECO, the two-lane release 2.0, and releases 1.6 and 2.1 with the enable and reset mends, each
-# with the project's own checks and the sign-off command, one run at a time, and the assertion check on every
-# release's RTL.
-# Release 1.1's layout is timed at 800 ps before the speed grade is built, and the released layouts, hand-offs and
+# Release 1.0, the speed grade 1250, the low-power release 1.3, release 1.4 with spare cells, the two-lane release
+# 2.0, and releases 1.6 and 2.1 with the enable and reset mends, each with the project's own checks and the sign-off
+# command, one run at a time, and the assertion check on every release's RTL. The released layouts, hand-offs and
 # synthesized netlists are held against their digests at the end. Every part runs whatever the others' verdicts; any
 # failing fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
-ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
+# Release 1.1's ECO on release 1.0's routed database and release 1.5's metal-only ECO are no longer built, since the
+# layouts of releases 1.6 and 2.1 need neither; their scripts stay in eco/, flow/, mk/ and scripts/ (README).
 
 signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	@status=0; $(MAKE) -k checks check-floorplan check-final || status=1; \
 	  $(MAKE) -k odd-bins-case odd-bins-case-bad assertions assertions-bad eco2-hold-reset-bad odd-bins-releases \
 	    odd-bins-releases-bad || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	  $(MAKE) eco1-layout && $(MAKE) -k eco1-checks eco1-timing eco1-registers-bad eco1-bench-release || status=1; \
-	  signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_DIR)/signoff || status=1; \
-	  $(MAKE) sg1250-opening || status=1; \
 	  $(MAKE) sg1250-layout && $(MAKE) -k sg1250-checks sg1250-reference-bad sg1250-handoff || status=1; \
 	  signoff run $(SG_CONFIG) $(SIGNOFF_ARGS) --out $(SG_DIR)/signoff || status=1; \
 	  $(MAKE) lp-layout && $(MAKE) -k lp-checks lp-reference-bad lp-handoff lp-compare lp-compare-bad lp-gate-check \
 	    lp-gate-check-bad lp-mutants || status=1; \
-	  $(MAKE) eco1-handoff || status=1; \
 	  signoff run $(LP_CONFIG) $(SIGNOFF_ARGS) --out $(LP_DIR)/signoff || status=1; \
-	  $(MAKE) lp-power || status=1; \
 	  $(MAKE) spare-layout && $(MAKE) -k spare-checks spare-reference-bad spare-handoff spare-equiv-final || status=1; \
 	  signoff run $(SPARE_CONFIG) $(SIGNOFF_ARGS) --out $(SPARE_DIR)/signoff || status=1; \
-	  $(MAKE) eco2-layout && $(MAKE) -k eco2-checks eco2-reroute eco2-reroute-bad eco2-clock-leaves eco2-crossing-entry eco2-registers \
-	    eco2-registers-bad eco2-bind-bad eco2-bench-release eco2-check-spares eco2-check-spares-bad eco2-masks \
-	    eco2-masks-bad eco2-handoff || status=1; \
-	  signoff run $(ECO2_CONFIG) $(SIGNOFF_ARGS) --out $(ECO2_DIR)/signoff || status=1; \
 	  $(MAKE) 2l-layout && $(MAKE) -k 2l-checks 2l-check-floorplan 2l-check-spares 2l-check-spares-bad 2l-handoff \
 	    2l-assertions 2l-order-assertion-bad 2l-solver-schedule 2l-bench 2l-bench-bad 2l-reference-bad 2l-gate-check \
 	    2l-gate-check-bad 2l-compare 2l-compare-bad 2l-mutants 2l-mutants-bad || status=1; \

@@ -144,13 +144,28 @@ handoff-compare:
 	  exit $$status
 
 # RELEASES UNCHANGED
-# Against the digests in runs/release_digests.sha256: the final DEFs of releases 1.0 to 1.4 and 2.0, every file of the
-# hand-offs of releases 1.1 to 1.4 and 2.0 but the GDS (whose writer stamps the date; it is streamed from the DEF), and
-# the synthesized netlists of releases 1.0 to 1.3 and 2.0. Run 8's clean build gave releases 1.0 and 1.1, run 9's
-# release 1.2, run 10's release 1.3 and the netlists, run 11's release 1.4 and run 16's release 2.0. Any difference
+# Against the digests in runs/release_digests.sha256: the final DEFs of releases 1.0 and 1.2 to 1.4 and 2.0, every
+# file of the hand-offs of releases 1.2 to 1.4 and 2.0 but the GDS (whose writer stamps the date; it is streamed from
+# the DEF), and the synthesized netlists of releases 1.0, 1.2, 1.3 and 2.0. Run 8's clean build gave release 1.0, run
+# 9's release 1.2, run 10's release 1.3 and the netlists, run 11's release 1.4 and run 16's release 2.0. Release 1.1's
+# lines stay in the file, since its ECO is no longer built; its LEF is the reference of the slot. Any difference
 # fails.
+RELEASE_DIGESTS_NOT_BUILT := build/eco1/
+RELEASE_1_1_LEF := build/eco1/handoff/$(DESIGN).lef
+
 .PHONY: release-digests
 
 release-digests:
-	@sha256sum -c --strict runs/release_digests.sha256
-	@echo "release-digests: the layouts, hand-offs and synthesized netlists of releases 1.0 to 1.4 and 2.0 are unchanged"
+	@mkdir -p $(BUILD)
+	@grep -v ' $(RELEASE_DIGESTS_NOT_BUILT)' runs/release_digests.sha256 > $(BUILD)/release_digests_built.sha256
+	@sha256sum -c --strict $(BUILD)/release_digests_built.sha256
+	@echo "release-digests: the layouts, hand-offs and synthesized netlists of releases 1.0, 1.2 to 1.4 and 2.0 are unchanged"
+
+# Arguments: the LEF, the target's name. The abstract of a release in release 1.1's slot must equal release 1.1's,
+# by the digest that run 8 recorded.
+define lef_as_release_1_1
+	@recorded=$$(awk '$$2 == "$(RELEASE_1_1_LEF)" {print $$1}' runs/release_digests.sha256); \
+	  test -n "$$recorded" || { echo "$(2): runs/release_digests.sha256 holds no $(RELEASE_1_1_LEF)"; exit 1; }; \
+	  if test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$recorded"; then echo "$(2): the LEF equals release 1.1's, by its digest"; \
+	  else echo "$(2): the LEF differs from release 1.1's"; exit 1; fi
+endef

@@ -86,8 +86,7 @@ lp-checks: lp-layout
 lp-handoff: lp-layout
 	@$(LP_CHECKS_MAKE) crossing-report handoff-views
 	cp $(LP_DIR)/checks/crossings.rst $(LP_DIR)/handoff/crossings.rst
-	@cmp $(LP_DIR)/handoff/$(DESIGN).lef $(ECO_DIR)/views/$(DESIGN).lef \
-	  && echo "lp-handoff: the LEF equals release 1.1's" || { echo "lp-handoff: the LEF differs from release 1.1's"; exit 1; }
+	$(call lef_as_release_1_1,$(LP_DIR)/handoff/$(DESIGN).lef,lp-handoff)
 
 # BENCH AND EARLY CHECKS
 lp-bench: $(LP_DIR)/design.json

@@ -89,8 +89,7 @@ sg1250-checks: sg1250-layout
 sg1250-handoff: sg1250-layout
 	@$(SG_CHECKS_MAKE) crossing-report handoff-views
 	cp $(SG_DIR)/checks/crossings.rst $(SG_DIR)/handoff/crossings.rst
-	@cmp $(SG_DIR)/handoff/$(DESIGN).lef $(ECO_DIR)/views/$(DESIGN).lef \
-	  && echo "sg1250-handoff: the LEF equals release 1.1's" || { echo "sg1250-handoff: the LEF differs from release 1.1's"; exit 1; }
+	$(call lef_as_release_1_1,$(SG_DIR)/handoff/$(DESIGN).lef,sg1250-handoff)
 
 # BENCH AND EARLY CHECKS
 sg1250-bench: $(SG_DIR)/design.json

@@ -85,8 +85,7 @@ check-spares-bad: $(SPARE_PNR)/$(SPARE_STAGE).odb
 spare-handoff: spare-layout
 	@$(SPARE_CHECKS_MAKE) crossing-report check-spares handoff-views
 	cp $(SPARE_DIR)/checks/crossings.rst $(SPARE_MAP) $(SPARE_DIR)/handoff/
-	@cmp $(SPARE_DIR)/handoff/$(DESIGN).lef $(ECO_DIR)/views/$(DESIGN).lef \
-	  && echo "spare-handoff: the LEF equals release 1.1's" || { echo "spare-handoff: the LEF differs from release 1.1's"; exit 1; }
+	$(call lef_as_release_1_1,$(SPARE_DIR)/handoff/$(DESIGN).lef,spare-handoff)
 
 # BENCH AND EARLY CHECKS
 spare-bench: spare-design
