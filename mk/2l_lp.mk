@@ -37,11 +37,12 @@ endef
 # Release 1.1's RTL and bench with ECO 2's patches and the lane patch: release 1.5's function at two lanes, with no
 # clock gate but the dividers and with release 1.1's map enables, which open both previous-map banks on every search
 # read. Of 2l/ only the lane patch is taken, so that a later patch of the copy that changes function shows as a
-# difference until it is added here. Every hunk must apply without fuzz.
+# difference until it is added here. A later release's own patches, which change function, are taken as well. Every
+# hunk must apply without fuzz.
 L2_REFERENCE_DIR := $(L2_DIR)/reference
 L2_REFERENCE := $(L2_REFERENCE_DIR)/source
 L2_REFERENCE_OWN := 2l/01_lanes.patch
-L2_REFERENCE_PATCHES = $(ECO_PATCHES) $(ECO2_RTL_PATCH) $(ECO2_BENCH_PATCH) $(L2_REFERENCE_OWN)
+L2_REFERENCE_PATCHES = $(ECO_PATCHES) $(ECO2_RTL_PATCH) $(ECO2_BENCH_PATCH) $(L2_REFERENCE_OWN) $(L2_LATER_PATCHES)
 L2_REFERENCE_DONE := $(L2_REFERENCE_DIR)/patches.txt
 
 # Argument: source folder. True when its only clock gates are the dividers' and the top's LANES default is 2.
