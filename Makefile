@@ -320,7 +320,7 @@ signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	    r16-check-spares-bad r16-handoff r16-equiv-final r16-assertions resets-bench-before-1l || status=1; \
 	  signoff run $(R16_CONFIG) $(SIGNOFF_ARGS) --out $(R16_DIR)/signoff || status=1; \
 	  $(MAKE) r21-layout && $(MAKE) -k r21-checks r21-check-floorplan r21-floorplan-reference-bad r21-check-spares \
-	    r21-check-spares-bad r21-handoff r21-assertions r21-order-assertion-bad r21-bench r21-bench-bad r21-gate-check \
+	    r21-check-spares-bad r21-handoff r21-handoff-lef r21-assertions r21-order-assertion-bad r21-bench r21-bench-bad r21-gate-check \
 	    r21-gate-check-bad r21-compare r21-compare-bad r21-mutants r21-mutants-bad resets-bench-before-2l || status=1; \
 	  signoff run $(R21_CONFIG) $(SIGNOFF_ARGS) --out $(R21_DIR)/signoff || status=1; \
 	  $(MAKE) release-digests || status=1; \

@@ -28,7 +28,7 @@ R21_RULES := source synth netlist floorplan place cts route layout checks check-
   handoff equiv-placed early signoff bench bench-bad assertions order-assertion-bad solver-schedule reference-bad \
   gate-check gate-check-bad compare compare-bad mutants mutants-bad
 
-.PHONY: $(addprefix r21-,$(R21_RULES)) r21-ci r21-floorplan-reference-bad
+.PHONY: $(addprefix r21-,$(R21_RULES)) r21-ci r21-floorplan-reference-bad r21-handoff-lef
 
 $(addprefix r21-,$(R21_RULES)): r21-%: $(R21_REFERENCE)
 	@$(R21_MAKE) 2l-$*
@@ -44,6 +44,16 @@ r21-floorplan-reference-bad: r21-place
 	@pin=$$(sed -n 's/^# expect: //p' $(SG_REFERENCE_BAD_CASE)); grep "^FAIL pin $$pin differs" $(R21_PIN_MOVED).log \
 	  | cut -c1-120 || { cat $(R21_PIN_MOVED).log; echo "$@: $$pin not named"; exit 1; }
 	@echo "$@: the floorplan comparison failed the moved pin as expected"
+
+# HAND-OFF ABSTRACT
+# Release 2.1 takes release 2.0's slot, so its abstract must equal release 2.0's, by the recorded digest.
+R21_SLOT_LEF := build/2l/handoff/$(DESIGN).lef
+
+r21-handoff-lef: r21-handoff
+	@recorded=$$(awk '$$2 == "$(R21_SLOT_LEF)" {print $$1}' runs/release_digests.sha256); \
+	  test -n "$$recorded" || { echo "$@: runs/release_digests.sha256 holds no $(R21_SLOT_LEF)"; exit 1; }; \
+	  if test "$$(sha256sum < $(R21_DIR)/handoff/$(DESIGN).lef | cut -d' ' -f1)" = "$$recorded"; then \
+	  echo "$@: the LEF equals release 2.0's, by its digest"; else echo "$@: the LEF differs from release 2.0's"; exit 1; fi
 
 # Release 2.0's continuous integration with the floorplan comparison's bad case, then the tests of the mends on
 # release 2.0's function.
