@@ -996,3 +996,21 @@ at the sample bus's entry into the capture channel (x 51 to 52 um, south
 edge), as in the one-lane releases. Detailed routing ended with no
 violation, and the ECO stage found nothing to repair: setup +35.8 ps at SS,
 hold +23.3 ps at SS and +7.9 ps at FF.
+
+Releases 1.6 and 2.1
+--------------------
+
+Both are laid out again from the RTL in the slot of the release that they
+replace, with that release's settings. Release 1.6 takes die, keep-out,
+macros, clock root fence and pins from release 1.0's floorplan and adds
+release 1.4's 79 spare groups after placement, as release 1.4 did. Release
+2.1 takes the same items from release 2.0's floorplan, with release 2.0's
+settings and its 80 spare groups. A first layout of release 2.1 that sized
+its pins from its own netlist placed 65 of them elsewhere than release 2.0,
+so the floorplan comparison now holds every pin to release 2.0's before
+placement starts.
+
+The flow also reads ``constraints/resets/clear_arcs.sdc``, which times the
+reset synchronizers' clear arcs, in every stage. The ECO stage found no violation on either layout: setup +85.2 ps at SS, hold
++21.6 ps at SS and +2.8 ps at FF for release 1.6, and +73.4 ps, +26.9 ps and
++8.4 ps for release 2.1, as the flow estimates them.

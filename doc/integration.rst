@@ -298,6 +298,32 @@ of them. With ``HOLD`` (release 1.5), coefficients stop loading within one
 frame interval, 2,700 ``clk_d2`` cycles at two lanes. Power and IR drop of
 release 2.0 are not measured yet.
 
+Releases 1.6 and 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.6 and 2.1 replace releases 1.5 and 2.0 in their slots. Release
+1.6's LEF is release 1.4's byte for byte, and release 2.1 keeps release
+2.0's die, pins and pin order. ``ID`` reads 0x484D_0003 in both, and
+``LANES`` still tells the products apart. The hand-offs go to
+``build/r16/handoff`` and ``build/r21/handoff``, with the same file names and
+the spare map of each layout.
+
+Their timing views carry a combinational arc from ``hresetn`` to
+``hreadyout``, ``hresp``, ``hrdata`` and ``irq``, and their flat constraints
+bound that path, since the outputs follow the register-file reset with no
+register in between. The chip must deliver the fall of ``hresetn`` so that
+the master sees the reset response from the second ``hclk`` edge after it.
+
+A driver written for the earlier releases keeps working, and can drop two
+workarounds. ``IDLE`` now follows ``ENABLE`` = 0 whether or not the
+converter sends samples, and a twiddle write that ends with OKAY has always
+written its entry, also across a converter reset. ``UPDATE`` is set once
+for every analyzed frame, the first after a converter reset included.
+
+At TT on the workload run release 1.6 draws 37.22 mW and release 2.1
+40.56 mW. Their static IR drop is 0.65% / 0.60% and 0.86% / 0.66% on VDD /
+VSS (runs 18 and 17).
+
 Placement in the chip
 ---------------------
 

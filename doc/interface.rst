@@ -154,6 +154,28 @@ loaded, and everything else at the ports and registers behaves as in
 release 1.4. The scan chains are release 1.4's, and the four registers that
 hold ``HOLD`` are on none of them.
 
+Releases 1.6 and 2.1
+--------------------
+
+Release 1.6 is release 1.5's function laid out again from the RTL in the
+same slot, with release 1.4's pins, pin order and abstract. Release 2.1 is
+release 2.0's function laid out again on release 2.0's outline. Both mend
+four faults of the register file and the frame sequencer, and ``ID`` reads
+0x484D_0003 in both. This note describes releases 1.6 and 2.1. Releases 1.0
+to 1.5 and 2.0 differ as follows:
+
+* An applied ``ENABLE`` = 0 does not stop a capture in progress, so ``IDLE``
+  waits until it has taken 64 consecutive valid cycles, and that frame is
+  then analyzed and loaded.
+* ``UPDATE`` is set only by a status update whose frame count differs from
+  the copy's, so the first solve after a converter reset can leave it 0.
+* With ``hresetn`` released before ``adc_rst_n``, the status registers and
+  ``UPDATE`` can take undefined values from the core before it leaves reset.
+* A twiddle write held when ``adc_rst_n`` falls ends with ERROR even when
+  the core has already written the entry.
+* The path from ``hresetn`` to ``hreadyout``, ``hresp``, ``hrdata`` and
+  ``irq`` is not timed.
+
 Registers
 ---------
 
@@ -174,8 +196,8 @@ ERROR response.
    * - 0x000
      - ``ID``
      - RO
-     - 0x484D_0002
-     - block identifier (0x484D_0001 in releases 1.0 to 1.4)
+     - 0x484D_0003
+     - block identifier (0x484D_0001 in releases 1.0 to 1.4, 0x484D_0002 in releases 1.5 and 2.0)
    * - 0x004
      - ``CTRL``
      - RW, core
@@ -210,7 +232,7 @@ ERROR response.
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - [0] ``UPDATE``, set when a status update with a new frame count arrives
+     - [0] ``UPDATE``, set by every status update, one for each analyzed frame
    * - 0x020
      - ``STATUS``
      - RO
@@ -271,8 +293,10 @@ staged configuration at the first cycle in which no transform runs, so
 before the next transform starts. Each unit latches the values it uses when
 it starts on a frame (the solver when it takes the sums of order 1), so a
 change reaches every stage of the frames whose transform starts after it.
-``ENABLE`` = 0 stops further captures, and frames already captured are
-completed.
+``ENABLE`` = 0 stops the captures. A capture still in progress when it is
+applied is stopped and its frame dropped, and frames already captured are
+completed. ``IDLE`` then follows whether or not the converter sends valid
+samples.
 
 Coefficient hold
 ----------------
@@ -310,17 +334,27 @@ write, which then gets ERROR, when it is not. Software loads the table after
 ``STATUS.IDLE`` reads 1 and before it sets ``ENABLE``.
 
 While the converter-side reset is asserted (``CORE_READY`` = 0) a
-configuration or twiddle write gets ERROR, and a write held in its data
-phase at that time ends with ERROR. The register itself is written only by
-writes that complete with OKAY.
+configuration or twiddle write gets ERROR. A configuration write held in its
+data phase when ``CORE_READY`` falls ends with ERROR. A twiddle write held
+then waits two more cycles for the core's answer, which the core keeps
+through its reset:
+
+* If the core had taken the write before the reset, the write ends with that
+  answer. OKAY means that the entry is written by the time ``CORE_READY``
+  reads 1 again, and ERROR that the core was not idle.
+* If the core had not taken it, the write ends with ERROR and the entry is
+  unchanged.
+
+A register or entry is written only by writes that complete with OKAY.
 
 Interrupt
 ---------
 
-``irq`` is ``IRQ_STATUS.UPDATE`` and ``IRQ_ENABLE.UPDATE``. ``UPDATE`` is set
-when the status copy on the bus side receives a new frame count, and cleared
-by writing 1. It is set during a coefficient hold as well, since the frame
-count advances with every solve.
+``irq`` is ``IRQ_STATUS.UPDATE`` and ``IRQ_ENABLE.UPDATE``. ``UPDATE`` is
+set by every status update that the bus side takes, one for each analyzed
+frame, and cleared by writing 1. The first solve after a converter reset
+sets it too, although the frame count has started again from 0. It is set
+during a coefficient hold as well, since every solve sends a status update.
 
 Resets of one side
 ------------------
@@ -331,13 +365,13 @@ Resets of one side
    * - Event
      - Outcome
    * - ``adc_rst_n`` asserted
-     - From the third ``clk_adc`` edge on, ``coef_load`` is 0 and ``coef_gain`` and ``coef_skew`` are 0. The solver's sums and solutions, the maps' validity, the frame count and the applied configuration return to their reset values. The register file keeps its values. Configuration and twiddle writes get ERROR, and a held one ends with ERROR. Reads complete normally, and the status registers keep their last copy.
+     - From the third ``clk_adc`` edge on, ``coef_load`` is 0 and ``coef_gain`` and ``coef_skew`` are 0. The solver's sums and solutions, the maps' validity, the frame count and the applied configuration return to their reset values. The register file keeps its values. Configuration and twiddle writes get ERROR, and a held one ends as described in section Configuration and twiddle writes. Reads complete normally, and the status registers keep their last copy. A status update that has not been taken when ``CORE_READY`` falls is lost.
    * - ``adc_rst_n`` released
      - The core leaves reset with the reset configuration (tracker disabled) within 16 ``clk_adc`` cycles, and ``CORE_READY`` reads 1 within three ``hclk`` cycles after that. Software must write the configuration again. A configuration write in the first ``hclk`` cycle after ``CORE_READY`` reads 1 completes with OKAY and is applied.
    * - ``hresetn`` asserted
      - From the second ``hclk`` edge after ``hresetn`` falls, ``hreadyout`` is 1, ``hresp`` is 0, ``hrdata`` is 0 and ``irq`` is 0, as the master samples them at that edge. These outputs follow the register-file reset, which its synchronizer asserts asynchronously, with no register in between. A fall just before an edge leaves one period less the 2.0 ns output budget, so the path from ``hresetn`` to these outputs is timed to 2.0 ns. A transfer held with ``hreadyout`` low therefore ends at the first or the second edge. The register file and the status copy return to their reset values. The core keeps running on the configuration it last applied, an applied ``HOLD`` included, and keeps driving the coefficient pins. A transfer in flight is withdrawn. If the core had already copied it, the copy is complete and valid, because the bus that it reads is held in registers that ``hresetn`` does not clear.
    * - ``hresetn`` released
-     - An address phase sampled at the first ``hclk`` edge after ``hresetn`` rises still gets the reset response (OKAY, read data 0, no effect), and transfers are taken from the second edge on. A configuration write then waits until any transfer withdrawn by the reset has ended on the core side, and then completes. The status copy is refreshed by the next analyzed frame.
+     - An address phase sampled at the first ``hclk`` edge after ``hresetn`` rises still gets the reset response (OKAY, read data 0, no effect), and transfers are taken from the second edge on. A configuration write then waits until any transfer withdrawn by the reset has ended on the core side, and then completes. If frames were analyzed while ``hresetn`` was low, the status copy holds the last of them and ``UPDATE`` is set within 40 ``hclk`` cycles after the release. Otherwise the copy is refreshed by the next analyzed frame.
 
 Crossings
 ---------
@@ -351,9 +385,14 @@ synchronized request is high and its acknowledge is low, then raises the
 acknowledge. A sender loads its held bus only while its request and the
 synchronized acknowledge are both low, and drops its request when the
 acknowledge arrives. Requests reset to 0, so a reset of either side alone
-never starts a transfer. The bus-side held registers are not cleared by
-``hresetn``. ``IDLE`` and ``CORE_READY`` cross as levels. Every synchronizer
-has two stages.
+never starts a transfer. The core's status request and bus hold their
+power-up values until the converter side leaves its reset, so the bus side
+takes no status update while ``CORE_READY`` is 0. After ``hresetn`` the
+status registers and ``UPDATE`` read 0 until the next status update. The
+core keeps the acknowledge and answer of a twiddle write through its reset,
+until the bus side drops the request. The bus-side held registers are not
+cleared by ``hresetn``. ``IDLE`` and ``CORE_READY`` cross as levels. Every
+synchronizer has two stages.
 
 The status bus holds the frame count, ``FROZEN``, ``EMPTY``, the seven pair
 counts and the eight coefficient words.
@@ -374,6 +413,8 @@ Requests that meet
      - the later write is held until the earlier transfer ends
    * - Configuration or twiddle write during the converter-side reset
      - ERROR
+   * - Twiddle write held when ``adc_rst_n`` falls
+     - the core's answer if it had taken the write, else ERROR with the entry unchanged
    * - Status update while the bus side reads a status register
      - the read returns either the old or the new copy of the whole bus
    * - ``IRQ_STATUS`` written with 1 in the cycle in which a new status copy arrives
@@ -381,7 +422,7 @@ Requests that meet
    * - Capture buffer requested by the transform and by pair search
      - never happens, ``frame_seq`` gives each buffer to one unit
    * - ``ENABLE`` cleared while frames are in flight
-     - frames already captured are transformed and searched, then ``IDLE`` is set
+     - a capture in progress is stopped and its frame dropped, frames already captured are transformed and searched, then ``IDLE`` is set
    * - ``HOLD`` applied while a solve is in progress
      - the solve loads if its output step comes before the applied value reaches the solver, and is dropped otherwise; software waits one frame interval after the write
    * - Configuration write to any register after ``hresetn`` during a hold

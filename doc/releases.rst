@@ -13,15 +13,38 @@ Release 1.5 is the first such change. From release 1.1 on, every release
 keeps release 1.1's outline, keep-out, pins and pin order, and its abstract
 LEF is release 1.1's byte for byte, so it drops into the same slot.
 Release 2.0 is a second product, with two pair-search lanes and an outline
-of its own, built from release 1.5's function as RTL.
+of its own, built from release 1.5's function as RTL. Releases 1.6 and 2.1
+mend four faults at the enable and the resets of releases 1.5 and 2.0, and
+are laid out again from the RTL in those releases' slots.
 
 Each release has its own sign-off configuration in ``signoff/``, and
 ``make signoff`` rebuilds and signs off every one of them from a clean
-checkout. The weaknesses listed under a release hold for the later
-releases built on it, unless a later section says otherwise.
+checkout, except releases 1.1 and 1.5. Their ECOs on routed databases are no
+longer built, since releases 1.6 and 2.1 need neither. Their scripts and
+netlists stay in ``eco/``, ``flow/``, ``mk/`` and ``scripts/``, and run at
+commit ``81962b3``, the last at which ``make signoff`` builds them; run 16,
+at ``935bef0``, last ran them. The weaknesses listed under a release hold
+for the later releases built on it, unless a later section says otherwise.
 
 Sign-off
 --------
+
+Releases 2.1 and 1.6 were signed off on the working build, each with a
+sign-off run that renewed its rows of ``runs/signoff.csv`` (runs 17 and 18)
+and a release run (``runs/26_releases_1_6_2_1.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Configuration
+     - Verdict
+   * - 2.1 (two lanes, mends)
+     - ``signoff/hopak_mmt_r21.toml``
+     - run 17 ``SIGNOFF PASS``, 29 passed; release run ``SIGNOFF PASS``, 30 passed
+   * - 1.6 (one lane, mends)
+     - ``signoff/hopak_mmt_r16.toml``
+     - run 18 ``SIGNOFF PASS``, 29 passed; release run ``SIGNOFF PASS``, 30 passed
 
 Run 16 ran ``make signoff`` on a clean checkout of commit ``935bef0``. It
 rebuilt release 1.0, made ECO 1 on its routed database, built the speed
@@ -114,33 +137,36 @@ and the checks of its mutant survivors (``make lp-compare lp-compare-bad
 lp-gate-check lp-gate-check-bad lp-mutants``). Release 1.4 follows through
 its spare stage (``make spare-ci``: the floorplan comparison and its bad case,
 the floorplan check with the spares in, the spare check and its bad cases,
-equivalence of the netlist with the spares and ``--early``).
+equivalence of the netlist with the spares and ``--early``). Release 1.5's
+bench runs on its copy (``make eco2-bench``), release 2.0 follows through its
+spare stage (``make 2l-ci``), and releases 1.6 and 2.1 the way of releases
+1.4 and 2.0 on their reference floorplans, with the tests of the mends on the
+function before them (``make r16-ci r21-ci``).
 
 ``make signoff`` builds release 1.0 to GDS, draws the pictures, writes the
 hand-off views, runs the project's own checks (``make checks``,
 ``check-floorplan``, ``check-final``) and the whole sign-off command with
 ``signoff/hopak_mmt.toml``. The assertion check runs after release 1.0's own
-checks. It then makes ECO 1 (``make eco1-layout``), runs the own checks on the
-ECO layout (``make eco1-checks``), the strobe's timing before and after
-(``make eco1-timing``), the two ECO bad cases, and the whole sign-off command
-with ``signoff/hopak_mmt_eco1.toml``. Then it times release 1.1's layout at
-800 ps (``make sg1250-opening``), builds the speed grade (``make
-sg1250-layout``), runs the own checks on it (``make sg1250-checks``), its
+checks. It then builds the speed grade (``make sg1250-layout``), runs the own checks on it (``make sg1250-checks``), its
 floorplan bad case and its hand-off with the LEF comparison, and runs the
 whole sign-off command with ``signoff/hopak_mmt_1250.toml``. Next it builds
 release 1.3 (``make lp-layout``), runs the own checks on it (``make
 lp-checks``), its floorplan bad case, its hand-off with the LEF comparison,
 the comparison with release 1.1, the gate check, their bad cases and the
-mutant checks, runs
-the whole sign-off command with ``signoff/hopak_mmt_lp.toml`` and writes the
-power table beside release 1.1's (``make lp-power``). Last it builds release
+mutant checks, and runs
+the whole sign-off command with ``signoff/hopak_mmt_lp.toml``. Then it builds release
 1.4 (``make spare-layout``), runs release 1.3's own checks and the spare check
 on it (``make spare-checks``), its floorplan bad case, its hand-off with the
 spare map and the LEF comparison, the equivalence of its final netlist and
-the whole sign-off command with ``signoff/hopak_mmt_spare.toml``. Release
-1.5 and release 2.0 follow, each with its own checks and sign-off run, and
-at the end ``make release-digests`` holds the final DEFs, hand-offs and
-synthesized netlists of the signed releases against their digests.
+the whole sign-off command with ``signoff/hopak_mmt_spare.toml``. Releases
+2.0, 1.6 and 2.1 follow, each with its own checks and sign-off run, and at
+the end ``make release-digests`` holds the final DEFs, hand-offs and
+synthesized netlists of the signed releases that it rebuilds against their
+digests. Release 1.1's ECO (``make eco1-layout``, ``eco1-checks``,
+``eco1-timing``), the timing of its layout at 800 ps (``make
+sg1250-opening``), the power table of releases 1.1 and 1.3 (``make
+lp-power``) and release 1.5's metal ECO (``make eco2-layout`` and its
+checks) are no longer part of it.
 
 The hand-off of each release holds GDS, abstract LEF, Liberty at SS, TT and
 FF, the routed netlist, SPEF, the flat constraints of both modes and the
@@ -167,6 +193,15 @@ chain report (integration notes, section Views):
    * - 1.4
      - ``make spare-handoff``, with the crossing report and the spare map
      - ``build/spare/handoff``
+   * - 2.0
+     - ``make 2l-handoff``, with the crossing report and the spare map
+     - ``build/2l/handoff``
+   * - 1.6
+     - ``make r16-handoff``, with the crossing report and the spare map
+     - ``build/r16/handoff``
+   * - 2.1
+     - ``make r21-handoff``, with the crossing report and the spare map
+     - ``build/r21/handoff``
 
 ``make handoff-compare HANDOFF_REFERENCE=DIR`` holds a hand-off against
 another. Other targets: ``make synth``, ``make place``, ``make final gds
@@ -182,8 +217,199 @@ and ``sg1250-signoff``, and for release 1.3 ``make lp-synth``, ``lp-place``,
 ``lp-mutants``, ``lp-power`` and ``lp-signoff``, and for release 1.4 ``make
 spare-place``, ``spare-layout``, ``spare-checks``, ``check-spares``,
 ``check-spares-bad``, ``spare-equiv-final``, ``spare-handoff`` and
-``spare-signoff``, and ``make assertions-trace`` (the edge table at the
-converter reset).
+``spare-signoff``, for releases 1.6 and 2.1 ``make r16-layout``,
+``r16-checks``, ``r16-signoff``, ``resets-bench-before-1l`` and each of
+release 2.0's targets as ``r21-NAME`` (``mk/r21.mk``), and ``make
+assertions-trace`` (the edge table at the converter reset).
+
+Releases 1.6 and 2.1: enable and reset mends
+--------------------------------------------
+
+.. image:: ../runs/layout_r21.png
+   :width: 480px
+   :alt: Layout of release 2.1
+
+Four faults of the register file and the frame sequencer, and one untimed
+path, hold in every earlier release. Releases 1.6 and 2.1 mend them in the
+one-lane and the two-lane product and are laid out again from the RTL. Each
+drops into the slot of the release it replaces: release 1.6 takes release
+1.0's floorplan with release 1.4's spare groups, like releases 1.3 to 1.5,
+and its LEF equals release 1.4's byte for byte; release 2.1 takes release
+2.0's floorplan. ``ID`` reads 0x484D_0003 in both (interface notes, section
+Releases 1.6 and 2.1).
+
+Function
+~~~~~~~~
+
+The source is release 1.5's copy (release 1.6) or release 2.0's (release
+2.1) with the patches in ``resets/``, one a mend:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the earlier releases
+     - Mend
+   * - ``ENABLE`` = 0 applied while a capture waits for 64 consecutive valid cycles: ``IDLE`` never comes with ``adc_valid`` low, and the next frame is captured and loaded
+     - ``frame_seq`` stops a capture that is in progress when the disable is applied, and the frame is dropped (``01_capture_stop.patch``)
+   * - The first solve after a converter reset raises no ``UPDATE`` when its frame count equals the copy's
+     - every status transfer sets ``UPDATE`` (``02_status_update.patch``)
+   * - With ``hresetn`` released first at power-up, the status registers and ``UPDATE`` take the core's undefined request and bus
+     - the status receiver takes nothing while ``CORE_READY`` is 0 (``02_status_update.patch``)
+   * - A twiddle write that the core has taken ends with ERROR when ``adc_rst_n`` falls, yet the entry is written
+     - the core keeps its answer through its reset, and the write ends with it (``03_twiddle_answer.patch``)
+   * - The path from ``hresetn`` through the synchronizer's clear arc to ``hreadyout``, ``hresp``, ``hrdata`` and ``irq`` is timed nowhere
+     - ``constraints/resets/clear_arcs.sdc`` times every clear arc, this path to 2.0 ns from pin to pin
+
+The bench of both releases (``05_bench.patch``) adds a test of each fault to
+an existing run, since the design file allows twelve:
+``idle_after_disable`` (``registers``), ``update_after_converter_reset``
+(``reset_adc``), ``status_at_power_up`` (``reset_ahb``) and
+``twiddle_at_converter_reset`` (``errors``, the fall of ``adc_rst_n`` swept
+from 0 to 48 ns after the write's address phase in 0.5 ns steps, with every
+entry checked by one frame of the odd-bin case afterwards). A fifth,
+``status_after_bus_reset`` (``reset_ahb``), holds ``hresetn`` across two
+frames, because run 18's mutant draw left a status sender that loses a solve
+behind a held transfer. ``make resets-bench-before-1l`` and
+``resets-bench-before-2l`` run the bench on release 1.5's and release 2.0's
+RTL with only the new identifier: each of the first four fails in its run,
+naming its tag, and the other eight runs pass. On the
+mended copies the sweep ends 80 writes with OKAY and 17 with ERROR (release
+1.6) and 81 and 16 (release 2.1), each entry as its answer says.
+
+The clear arcs also bring the fall of ``adc_rst_n`` through the clk_adc
+synchronizer into the phase counter and the domain reset registers. These
+paths are bounded so that a fall at any time reaches them by the second
+``clk_adc`` edge, and the path into the synchronizer's second stage keeps
+the one-period bound of every crossing, so it is now the worst setup path
+of release 2.1.
+
+Sign-off configurations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/hopak_mmt_r16.toml`` includes release 1.3's locked limits and
+``signoff/hopak_mmt_r21.toml`` release 2.0's. Both time ``func`` with
+``constraints/resets/clear_arcs.sdc`` after the mode's own constraints, and
+hold ports, pins, pin order and outline frozen against the release they
+replace (release 1.4's and release 2.0's final DEF). The first layout of
+release 2.1 placed 65 pins elsewhere than release 2.0, which ``frozen``
+failed, so its floorplan now comes from release 2.0's.
+
+Results
+~~~~~~~
+
+Runs 17 and 18 are the first sign-off runs of releases 2.1 and 1.6, with
+``--record``, on the working build (``runs/26_releases_1_6_2_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.6, run 18
+     - Release 2.1, run 17
+   * - Setup at SS, ``func``, all paths / register paths
+     - >= 0
+     - +97.4 / +97.4 ps
+     - +85.3 / +90.1 ps
+   * - Setup at SS, ``shift``
+     - >= 0
+     - +4,411.3 ps
+     - +4,425.1 ps
+   * - Hold at SS / TT / FF, both modes
+     - >= 0
+     - +24.3 / +13.3 / +7.3 ps
+     - +26.0 / +14.7 / +8.9 ps
+   * - ``hresetn`` to the AHB outputs at SS (new)
+     - >= 0
+     - +1,384.7 ps
+     - +1,440.7 ps
+   * - ``adc_rst_n`` through the synchronizer at SS (new)
+     - >= 0
+     - +335.3 ps
+     - +348.0 ps
+   * - ``clk_adc`` at SS after the tree / final, divided clocks final
+     - 350 / 350 / 420 ps
+     - 344.0 / 320.4 / 324.0 ps
+     - 337.9 / 333.1 / 323.6 ps
+   * - Skew at SS within a domain / across a crossing
+     - 80 ps
+     - 33.7 / 26.6 ps
+     - 41.8 / 23.1 ps
+   * - Crossings, worst setup at SS / hold at FF, exceptions
+     - >= 0, none
+     - +168.2 / +11.4 ps, none
+     - +215.1 / +14.3 ps, none
+   * - Port skew at the ``clk_adc`` port registers, SS
+     - 44 ps
+     - 6.7 ps
+     - 17.0 ps
+   * - Static IR drop, VDD / VSS (estimate)
+     - 2.5%
+     - 0.65% / 0.60%
+     - 0.86% / 0.66%
+   * - Power, workload run at TT (estimate)
+     - 45.0 mW / none
+     - 37.22 mW
+     - 40.56 mW
+   * - Frame interval (``clk_d2`` cycles)
+     - 3,584 / 2,700
+     - 3,542 (ratio 0.988)
+     - 2,582 (ratio 0.956)
+   * - Die
+     - release 1.1's / release 2.0's outline
+     - 217.512 x 144.990 um
+     - 224.370 x 149.580 um
+   * - Utilization outside the keep-out, start of placement / with spares
+     - 56%
+     - 52.97% / 54.51%
+     - 53.11% / 54.66%
+   * - Synthesized / placed standard cells, spares, SLVT share of the placed
+     - about 52,000 / 125,000, 28%
+     - 48,742 / 55,543, 1,106, 5.1%
+     - 55,535 / 63,593, 1,120, 4.0%
+   * - Router violations, DRC markers beyond a stock block's
+     - 0
+     - 0, 0
+     - 0, 0
+   * - Line / branch coverage
+     - 90%
+     - 99.5% / 98.6%
+     - 99.5% / 98.6%
+   * - Mutants caught, all / control (release run)
+     - 26 of 30 / 14 of 20
+     - 28 of 30 / 19 of 20
+     - 28 of 30 / 19 of 20
+   * - Equivalence of the final netlist with the synthesized netlist
+     - equivalent
+     - proved
+     - proved
+
+Both ended ``SIGNOFF PASS`` with 29 checks passed, and every own check of
+release 1.4 (release 1.6) and of release 2.0 (release 2.1) passed on their
+layouts. Release 1.6's hold is set at every corner by ``shift`` at the
+``adc_data`` port registers; in ``func`` it is +26.5 / +15.1 / +8.7 ps.
+Sign-off's comparison of the final netlist with the RTL leaves 797 of
+36,032 compare points of release 2.1 on random cycles, the butterfly's
+``high_result`` bits, as in release 2.0.
+
+Weaknesses
+~~~~~~~~~~
+
+- A status update that the bus side has not taken when ``CORE_READY``
+  falls is lost, so ``COEF0`` to ``COEF7`` may show the load before the
+  last one until the next frame. The coefficient pins are cleared by the
+  reset anyway.
+- The bench's power-up test reads the status registers after ``hresetn``
+  alone. A four-state simulator leaves the core's request at X there, which
+  the unmended RTL does not take, so the test fails the earlier releases
+  only through its second part, a status transfer frozen by a converter
+  reset. Sign-off's gate-level runs start from random states.
+- With a random two-state start, RTL assertions of ``frame_seq``, ``fft``,
+  ``fft_control`` and ``power_map`` fire on the first ``clk_d2`` edge after
+  the release, before ``d2_reset`` acts, in every release. The bench starts
+  from zeros, and the gate-level runs have no assertions.
+- The weaknesses of releases 1.4 and 2.0 hold, except those listed above
+  as mended.
 
 Release 2.0: two lanes
 ----------------------
@@ -349,6 +575,9 @@ Weaknesses
   and 2.0.
 - The power figures rest on typical-only SRAM views and are estimates, as
   for the one-lane releases.
+- The four faults at the enable and the resets, and the untimed path from
+  ``hresetn`` to the AHB outputs, that releases 1.6 and 2.1 mend (section
+  Releases 1.6 and 2.1, and interface notes, section Releases 1.6 and 2.1).
 
 Release 1.5: coefficient hold
 -----------------------------
@@ -617,6 +846,11 @@ Weaknesses
   for the detailed route. A route that cannot close without moving a
   neighbour would leave router violations, which the stage reports but does
   not stop on, and sign-off's routing and DRC checks would fail.
+- Release 1.5 is no longer rebuilt by ``make signoff`` (release 1.6 replaces
+  it in its slot), so its figures are run 16's.
+- The four faults at the enable and the resets, and the untimed path from
+  ``hresetn`` to the AHB outputs, that releases 1.6 and 2.1 mend (section
+  Releases 1.6 and 2.1, and interface notes, section Releases 1.6 and 2.1).
 
 Release 1.4: spare cells
 ------------------------
@@ -1367,3 +1601,6 @@ Weaknesses of release 1.0:
   the power and IR drop figures, are estimates.
 - ASAP7 has no antenna rules and no LVS deck with devices. Sign-off traced
   metal and vias to the cells' pins.
+- The four faults at the enable and the resets, and the untimed path from
+  ``hresetn`` to the AHB outputs, that releases 1.6 and 2.1 mend (section
+  Releases 1.6 and 2.1, and interface notes, section Releases 1.6 and 2.1).

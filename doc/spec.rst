@@ -402,16 +402,17 @@ While the applied ``HOLD`` is 1, the solver's output step loads neither its
 * Captures, transforms, pair search, the sums and the solves go on.
   ``FRAMES`` (count, ``FROZEN``, ``EMPTY``) and ``PAIRS1`` to ``PAIRS7``
   follow every frame.
-* The ``UPDATE`` interrupt is raised on every solve, because it follows the
-  frame count, and the solver's ``frame_toggle`` is not gated.
+* The ``UPDATE`` interrupt is raised on every solve, because every solve
+  sends a status update, and the solver's ``frame_toggle`` is not gated.
 
 Once the applied ``HOLD`` is 0 again, the next solve loads as before. A
 solve that finished during the hold is never loaded later. The solver reads
 the applied value at its output step, a ``clk_d2`` to ``clk_d4`` path timed
 single-cycle like the other paths between the synchronous domains.
 
-``ID`` reads 0x484D_0002 in release 1.5 and 0x484D_0001 in releases 1.0 to
-1.4, so that software can tell whether ``HOLD`` exists.
+``ID`` reads 0x484D_0002 in releases 1.5 and 2.0 and 0x484D_0001 in releases
+1.0 to 1.4, so that software can tell whether ``HOLD`` exists. Releases 1.6
+and 2.1 read 0x484D_0003 (section Enable and reset mends).
 
 Resets
 ~~~~~~
@@ -720,6 +721,41 @@ the odd bank's clock gate shut, and lane 1 would take that macro's last
 output. The assertion ``lane_bank_enabled`` in pair search fails when the
 bank of any lane's bin is not enabled while the lane reads.
 
+Enable and reset mends
+----------------------
+
+Releases 1.6 and 2.1 are releases 1.5 and 2.0 with four mends of the
+register file and the frame sequencer, laid out again from the RTL. Release
+1.6 keeps release 1.4's floorplan, pins and spare groups, and release 2.1
+release 2.0's outline. The source is each release's copy with the patches in
+``resets/``, and ``ID`` reads 0x484D_0003.
+
+* A capture waits for 64 consecutive valid cycles, so an applied
+  ``ENABLE`` = 0 could wait for ever behind it. ``frame_seq`` now raises
+  ``capture_stop`` while a capture is active and the applied ``ENABLE`` is 0.
+  ``capture`` then drops ``busy`` at its next ``clk_adc`` edge, and the frame
+  is not marked captured.
+* Every status transfer carries one solve, so ``ahb_regs`` sets ``UPDATE`` on
+  every take. A comparison of frame counts missed the first solve after a
+  converter reset, where the count starts again.
+* The status sender's request and bus are ``clk_d2`` registers that stand
+  still, with their power-up values, until the converter side leaves reset.
+  The status receiver therefore takes nothing while ``CORE_READY`` is 0, as
+  the acknowledges of the other two crossings are qualified.
+* A twiddle write that the core took just before a converter reset is
+  written at the latest on the first ``clk_d2`` edge after the release. The
+  core's twiddle acknowledge and answer are kept through its reset until the
+  request drops, the ``clk_adc`` reset bars a take on the first edges after
+  the release, before ``d2_reset`` acts, and the bus side holds its request
+  for two ``hclk`` cycles after ``CORE_READY`` falls before it reads the
+  acknowledge. The core stops with its clocks when its reset reaches the
+  bus side, so that reading is final.
+
+The path from ``hresetn`` through the reset synchronizer's clear arc to
+``hreadyout``, ``hresp``, ``hrdata`` and ``irq`` is timed to 2.0 ns, which a
+fall just before an ``hclk`` edge leaves until the second edge, with the
+output budget of 2.0 ns.
+
 Memories and slots
 ------------------
 
@@ -807,6 +843,9 @@ control pulses are one cycle of their own clock.
    * - ``start``, ``start_buffer``
      - in
      - ``clk_d2``: capture the next frame into this buffer
+   * - ``stop``
+     - in
+     - releases 1.6 and 2.1: ``clk_d2`` register, end the capture in progress without a frame
    * - ``busy``
      - out
      - ``clk_adc`` register, high from the read-slot edge after ``start`` until the edge that writes word 63
@@ -1062,3 +1101,24 @@ makes. ``make 2l-gate-check`` binds release 1.3's gate assertion and a check
 that each previous-map bank is enabled at exactly the edges at which some
 lane reads it. ``make 2l-mutants`` runs the two-lane mutants of
 ``tests/cases`` against these checks.
+
+Releases 1.6 and 2.1 add five tests to existing bench runs, each failing
+with its own tag (section Enable and reset mends). ``idle_after_disable``
+(``registers``) disables the tracker with ``adc_valid`` low, and with a
+capture partly written, and requires ``IDLE`` within 64 ``hclk`` cycles and
+no load from later bursts. ``update_after_converter_reset`` (``reset_adc``)
+requires ``UPDATE`` for the first solve after a converter reset that follows
+a one-frame run. ``status_at_power_up`` (``reset_ahb``) reads the status
+registers and ``UPDATE`` during a converter reset held from power-up with
+``hresetn`` released, and again with a status transfer frozen by a
+converter reset across a bus-side reset. ``twiddle_at_converter_reset``
+(``errors``) sweeps the fall of ``adc_rst_n`` across a twiddle write's wait
+states and checks every entry by one frame of the odd-bin case afterwards.
+``status_after_bus_reset`` (``reset_ahb``) holds ``hresetn`` across two
+frames and requires the last frame's status within 40 ``hclk`` cycles of the
+release. ``make resets-bench-before-1l`` and ``resets-bench-before-2l`` run
+the bench on the function of releases 1.5 and 2.0 with only the new
+identifier, where each of the first four tests must fail in its run and
+every other run must pass. On releases 1.6 and 2.1 ``make r16-assertions``
+and ``make r21-assertions`` run every case with the assertions evaluated,
+and the two-lane comparison's ungated reference takes the mends too.

@@ -320,6 +320,24 @@ Runs
      - 0
      - 0
      - 9,782
+   * - sign-off run 17, release 2.1, ``SIGNOFF PASS``, and its release run
+     - ``81962b3``, release run ``0e4bda3``
+     - GDS, whole sign-off with ``--record``, own checks
+     - +85.3 ps
+     - 0
+     - +8.9 ps (FF)
+     - 0
+     - 0
+     - 9,840
+   * - sign-off run 18, release 1.6, ``SIGNOFF PASS``, and its release run
+     - ``0ee571b``, release run ``0e4bda3``
+     - GDS, whole sign-off with ``--record``, own checks
+     - +97.4 ps
+     - 0
+     - +7.3 ps (``shift`` FF)
+     - 0
+     - 0
+     - 8,733
 
 Records, one a run: ``01_trial_synthesis.rst`` (both trial syntheses),
 ``02_first_signoff.rst`` (run 1), ``03_second_signoff.rst`` (run 2),
@@ -405,3 +423,11 @@ case in its folded run, and of release 2.0's release run on its build.
 ``release_digests.sha256`` now also holds run 16's digests of release 2.0's
 final DEF, synthesized netlist and hand-off. ``signoff.csv`` came out of run
 16 unchanged.
+``26_releases_1_6_2_1.rst`` is the record of releases 1.6 and 2.1, the
+enable and reset mends laid out again from the RTL, and of runs 17 and 18,
+their first sign-off runs with ``--record``, which added their rows to
+``signoff.csv``, and their release runs. ``release_1_6_excerpt.txt`` and
+``release_2_1_excerpt.txt`` are the release runs' lists of checks, and
+``layout_r16.png`` and ``layout_r21.png`` the final layouts with the spare
+groups. ``release_digests.sha256`` now also holds the final DEFs,
+hand-offs and synthesized netlists of releases 1.6 and 2.1.

@@ -108,6 +108,43 @@ hopak_mmt_lp,setup_slack_ns,0.088306
 hopak_mmt_lp,synth_cells,48378
 hopak_mmt_lp,timed_endpoints,46622
 hopak_mmt_lp,wire_length_um,427438
+hopak_mmt_r16,bench_frame_cycles,3542
+hopak_mmt_r16,bench_lanes,1
+hopak_mmt_r16,bench_steady_from_ns,31146
+hopak_mmt_r16,bench_steady_to_ns,81506
+hopak_mmt_r16,cell_area_um2,8732.79
+hopak_mmt_r16,core_area_um2,29989.7
+hopak_mmt_r16,die_area_um2,31537.1
+hopak_mmt_r16,excepted_endpoints,2168
+hopak_mmt_r16,exceptions,17
+hopak_mmt_r16,frame_interval_ratio,0.988281
+hopak_mmt_r16,hold_slack_ns,0.007286
+hopak_mmt_r16,max_delays_ns,23.9156
+hopak_mmt_r16,period_ns,0.888889
+hopak_mmt_r16,power_mw,37.2237
+hopak_mmt_r16,setup_slack_ns,0.097419
+hopak_mmt_r16,synth_cells,48742
+hopak_mmt_r16,timed_endpoints,46654
+hopak_mmt_r16,wire_length_um,430383
+hopak_mmt_r21,bench_frame_cycles,2582
+hopak_mmt_r21,bench_lanes,2
+hopak_mmt_r21,bench_steady_from_ns,26353
+hopak_mmt_r21,bench_steady_to_ns,63058
+hopak_mmt_r21,cell_area_um2,9839.72
+hopak_mmt_r21,core_area_um2,31964.5
+hopak_mmt_r21,die_area_um2,33561.3
+hopak_mmt_r21,excepted_endpoints,2168
+hopak_mmt_r21,exceptions,17
+hopak_mmt_r21,frame_interval_ratio,0.956296
+hopak_mmt_r21,hold_slack_ns,0.008901
+hopak_mmt_r21,lanes,2
+hopak_mmt_r21,max_delays_ns,23.9156
+hopak_mmt_r21,period_ns,0.888889
+hopak_mmt_r21,power_mw,40.5599
+hopak_mmt_r21,setup_slack_ns,0.085266
+hopak_mmt_r21,synth_cells,55535
+hopak_mmt_r21,timed_endpoints,48912
+hopak_mmt_r21,wire_length_um,468897
 hopak_mmt_spare,bench_frame_cycles,3542
 hopak_mmt_spare,bench_lanes,1
 hopak_mmt_spare,bench_steady_from_ns,31146
