@@ -271,7 +271,8 @@ early: $(PNR_DIR)/place.odb
 # cases and the checks of its mutant survivors, and release 1.4 through its spare stage, with the spare check and its
 # bad cases. Release 1.4's design file is release 1.3's, whose bench has run by then. Release 1.5 adds its bench on
 # its copy. Every bench case also runs with the RTL's assertions on the RTL of every release, with two bad cases (a
-# broken consequent, and no reset of the applied hold).
+# broken consequent, and no reset of the applied hold). Every sign-off configuration's [frozen] start must have a
+# target that make signoff builds before the run, with a bad case.
 # Release 2.0 follows through its spare stage, with the floorplan check, equivalence of its placed netlist, its early
 # check, its RTL assertions at two lanes with the slow-solver case, and its bench with the odd-bin case, the gate and
 # bank check, the comparison with its ungated reference and its mutants, each with its bad case. Releases 1.6 and 2.1
@@ -279,6 +280,7 @@ early: $(PNR_DIR)/place.odb
 # must fail on release 1.5's and release 2.0's function.
 ci: model-test odd-bins-case odd-bins-case-bad bench eco1-bench
 	$(MAKE) assertions assertions-bad eco2-hold-reset-bad odd-bins-releases odd-bins-releases-bad
+	$(MAKE) signoff-references signoff-references-bad
 	$(MAKE) place check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-reset check-reset-bad
 	$(MAKE) equiv-placed PLACED_NETLIST=$(PNR_DIR)/$(DESIGN).place.v
 	$(MAKE) early
@@ -296,32 +298,74 @@ ci: model-test odd-bins-case odd-bins-case-bad bench eco1-bench
 # command, one run at a time, and the assertion check on every release's RTL. The released layouts, hand-offs and
 # synthesized netlists are held against their digests at the end. Every part runs whatever the others' verdicts; any
 # failing fails. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
-# Release 1.1's ECO on release 1.0's routed database and release 1.5's metal-only ECO are no longer built, since the
-# layouts of releases 1.6 and 2.1 need neither; their scripts stay in eco/, flow/, mk/ and scripts/ (README).
+# Release 1.1's ECO on release 1.0's routed database is built to its final DEF only, the [frozen] start of releases
+# 1.2 to 1.4, without its checks, views and sign-off run. Release 1.5's metal-only ECO is not built, since release
+# 1.6 replaces it; its scripts stay in eco/, flow/, mk/ and scripts/ (README).
+
+# FROZEN REFERENCES
+# Each layout that a sign-off configuration's [frozen] section takes as its start, with the target that builds it.
+# Release 1.1's final DEF is the slot's reference for releases 1.2 to 1.4, release 1.4's for release 1.6 (and
+# release 1.5), release 2.0's for release 2.1, and release 1.0's for release 1.1.
+FROZEN_REFERENCES := build/pnr/final.def=final build/eco1/pnr/final.def=eco1-reference \
+  build/spare/pnr/final.def=spare-layout build/2l/pnr/final.def=2l-layout
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(SG_CONFIG) $(LP_CONFIG) $(SPARE_CONFIG) $(L2_CONFIG) $(R16_CONFIG) $(R21_CONFIG)
+
+# Arguments: the configuration, the output folder. Builds the layout that the configuration's [frozen] section names,
+# by the target listed above, and then runs the sign-off command; a start that no target builds fails before the run.
+signoff_run = { reference=$$(python3 scripts/frozen_reference.py $(1) $(FROZEN_REFERENCES)) \
+  && { test -z "$$reference" || { $(MAKE) --no-print-directory $${reference\#* } && test -s $${reference%% *}; } \
+    || { echo "make signoff: $${reference\#* } did not write $${reference%% *}, the [frozen] start of $(1)"; false; }; } \
+  && signoff run $(1) $(SIGNOFF_ARGS) --out $(2); }
+
+# Every configuration in signoff/ must name a [frozen] start that a listed target builds, and each listed target must
+# be a rule of this Makefile (from make's rule database, so that no recipe runs). The bad case names a start that no
+# target builds and must fail.
+.PHONY: signoff-references signoff-references-bad
+
+signoff-references:
+	@status=0; for config in $(wildcard signoff/$(DESIGN)*.toml); do \
+	  case $$config in *.limits.toml|*.common.toml) continue;; esac; \
+	  reference=$$(python3 scripts/frozen_reference.py $$config $(FROZEN_REFERENCES)) || { status=1; continue; }; \
+	  echo "$$config: $${reference:-no [frozen] section}"; done; \
+	  rules=$$($(MAKE) --no-print-directory -pq signoff-references-none 2>/dev/null | sed -n 's/^\([A-Za-z0-9_.-]*\):.*/\1/p'); \
+	  test -n "$$rules" || { echo "signoff-references: make printed no rule database"; exit 1; }; \
+	  for pair in $(FROZEN_REFERENCES); do target=$${pair#*=}; \
+	    echo "$$rules" | grep -qx -- "$$target" || { echo "signoff-references: $$target is not a rule"; status=1; }; done; \
+	  for config in $(SIGNOFF_CONFIGS); do test -f $$config || { echo "signoff-references: $$config is missing"; status=1; }; done; \
+	  test $$status = 0 && echo "signoff-references: every [frozen] start has a target, and make signoff builds it before its run"
+
+signoff-references-bad:
+	@if python3 scripts/frozen_reference.py tests/cases/frozen_start_unbuilt.toml $(FROZEN_REFERENCES) \
+	    > $(BUILD)/frozen_start_unbuilt.log 2>&1; then \
+	  echo "signoff-references-bad: a start that no target builds passed"; exit 1; fi
+	@grep -q 'no target builds its \[frozen\] start build/eco9/pnr/final.def' $(BUILD)/frozen_start_unbuilt.log \
+	  || { cat $(BUILD)/frozen_start_unbuilt.log; echo "signoff-references-bad: failed without naming the start"; exit 1; }
+	@echo "signoff-references-bad: the start that no target builds failed, as it should"
 
 signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	@status=0; $(MAKE) -k checks check-floorplan check-final || status=1; \
 	  $(MAKE) -k odd-bins-case odd-bins-case-bad assertions assertions-bad eco2-hold-reset-bad odd-bins-releases \
-	    odd-bins-releases-bad || status=1; \
-	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	    odd-bins-releases-bad signoff-references signoff-references-bad \
+	    || status=1; \
+	  $(call signoff_run,$(SIGNOFF_CONFIG),$(BUILD)/signoff/$(DESIGN)) || status=1; \
 	  $(MAKE) sg1250-layout && $(MAKE) -k sg1250-checks sg1250-reference-bad sg1250-handoff || status=1; \
-	  signoff run $(SG_CONFIG) $(SIGNOFF_ARGS) --out $(SG_DIR)/signoff || status=1; \
+	  $(call signoff_run,$(SG_CONFIG),$(SG_DIR)/signoff) || status=1; \
 	  $(MAKE) lp-layout && $(MAKE) -k lp-checks lp-reference-bad lp-handoff lp-compare lp-compare-bad lp-gate-check \
 	    lp-gate-check-bad lp-mutants || status=1; \
-	  signoff run $(LP_CONFIG) $(SIGNOFF_ARGS) --out $(LP_DIR)/signoff || status=1; \
+	  $(call signoff_run,$(LP_CONFIG),$(LP_DIR)/signoff) || status=1; \
 	  $(MAKE) spare-layout && $(MAKE) -k spare-checks spare-reference-bad spare-handoff spare-equiv-final || status=1; \
-	  signoff run $(SPARE_CONFIG) $(SIGNOFF_ARGS) --out $(SPARE_DIR)/signoff || status=1; \
+	  $(call signoff_run,$(SPARE_CONFIG),$(SPARE_DIR)/signoff) || status=1; \
 	  $(MAKE) 2l-layout && $(MAKE) -k 2l-checks 2l-check-floorplan 2l-check-spares 2l-check-spares-bad 2l-handoff \
 	    2l-assertions 2l-order-assertion-bad 2l-solver-schedule 2l-bench 2l-bench-bad 2l-reference-bad 2l-gate-check \
 	    2l-gate-check-bad 2l-compare 2l-compare-bad 2l-mutants 2l-mutants-bad || status=1; \
-	  signoff run $(L2_CONFIG) $(SIGNOFF_ARGS) --out $(L2_DIR)/signoff || status=1; \
+	  $(call signoff_run,$(L2_CONFIG),$(L2_DIR)/signoff) || status=1; \
 	  $(MAKE) 2l-power || status=1; \
 	  $(MAKE) r16-layout && $(MAKE) -k r16-checks r16-check-floorplan r16-reference-bad r16-check-spares \
 	    r16-check-spares-bad r16-handoff r16-equiv-final r16-assertions resets-bench-before-1l || status=1; \
-	  signoff run $(R16_CONFIG) $(SIGNOFF_ARGS) --out $(R16_DIR)/signoff || status=1; \
+	  $(call signoff_run,$(R16_CONFIG),$(R16_DIR)/signoff) || status=1; \
 	  $(MAKE) r21-layout && $(MAKE) -k r21-checks r21-check-floorplan r21-floorplan-reference-bad r21-check-spares \
 	    r21-check-spares-bad r21-handoff r21-handoff-lef r21-assertions r21-order-assertion-bad r21-bench r21-bench-bad r21-gate-check \
 	    r21-gate-check-bad r21-compare r21-compare-bad r21-mutants r21-mutants-bad resets-bench-before-2l || status=1; \
-	  signoff run $(R21_CONFIG) $(SIGNOFF_ARGS) --out $(R21_DIR)/signoff || status=1; \
+	  $(call signoff_run,$(R21_CONFIG),$(R21_DIR)/signoff) || status=1; \
 	  $(MAKE) release-digests || status=1; \
 	  test $$status = 0 || echo "make signoff: an own check or the sign-off command failed"; exit $$status

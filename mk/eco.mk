@@ -68,6 +68,13 @@ eco1-layout: eco1-synth
 
 eco1: eco1-layout
 
+# Release 1.1's final DEF alone, without its GDS, views or picture: the [frozen] start of releases 1.2 to 1.4
+# (Makefile, FROZEN REFERENCES), which make signoff builds before their sign-off runs.
+.PHONY: eco1-reference
+eco1-reference: eco1-netlist
+	@$(MAKE) --no-print-directory $(ECO_PNR)/route.odb
+	@$(ECO_LAYOUT_MAKE) final
+
 # REGISTER COMPARISON TEST
 # The case's copy holds the strobe by a conditional assignment, and the ECO must stop at the
 # register comparison and write no database.
@@ -144,13 +151,14 @@ handoff-compare:
 	  exit $$status
 
 # RELEASES UNCHANGED
-# Against the digests in runs/release_digests.sha256: the final DEFs of releases 1.0, 1.2 to 1.4, 2.0, 1.6 and 2.1,
-# every file of the hand-offs of releases 1.2 to 1.4, 2.0, 1.6 and 2.1 but the GDS (whose writer stamps the date; it
-# is streamed from the DEF), and the synthesized netlists of releases 1.0, 1.2, 1.3, 2.0, 1.6 and 2.1. Run 8's clean
-# build gave release 1.0, run 9's release 1.2, run 10's release 1.3 and the netlists, run 11's release 1.4, run 16's
-# release 2.0, and the build of runs 17 and 18 releases 2.1 and 1.6. Release 1.1's lines stay in the file, since its
-# ECO is no longer built; its LEF is the reference of the slot. Any difference fails.
-RELEASE_DIGESTS_NOT_BUILT := build/eco1/
+# Against the digests in runs/release_digests.sha256: the final DEFs of releases 1.0 to 1.4, 2.0, 1.6 and 2.1, every
+# file of the hand-offs of releases 1.2 to 1.4, 2.0, 1.6 and 2.1 but the GDS (whose writer stamps the date; it is
+# streamed from the DEF), and the synthesized netlists of releases 1.0 to 1.3, 2.0, 1.6 and 2.1. Run 8's clean build
+# gave releases 1.0 and 1.1, run 9's release 1.2, run 10's release 1.3 and the netlists, run 11's release 1.4, run
+# 16's release 2.0, and the build of runs 17 and 18 releases 2.1 and 1.6. Release 1.1's final DEF and netlist are
+# built by make signoff as the [frozen] start of releases 1.2 to 1.4; its hand-off is not built, and its lines stay
+# in the file, since its LEF is the reference of the slot. Any difference fails.
+RELEASE_DIGESTS_NOT_BUILT := build/eco1/handoff/
 RELEASE_1_1_LEF := build/eco1/handoff/$(DESIGN).lef
 
 .PHONY: release-digests
@@ -159,7 +167,7 @@ release-digests:
 	@mkdir -p $(BUILD)
 	@grep -v ' $(RELEASE_DIGESTS_NOT_BUILT)' runs/release_digests.sha256 > $(BUILD)/release_digests_built.sha256
 	@sha256sum -c --strict $(BUILD)/release_digests_built.sha256
-	@echo "release-digests: the layouts, hand-offs and synthesized netlists of releases 1.0, 1.2 to 1.4, 2.0, 1.6 and 2.1 are unchanged"
+	@echo "release-digests: the layouts and synthesized netlists of releases 1.0 to 1.4, 2.0, 1.6 and 2.1 and the hand-offs of releases 1.2 to 1.4, 2.0, 1.6 and 2.1 are unchanged"
 
 # Arguments: the LEF, the target's name. The abstract of a release in release 1.1's slot must equal release 1.1's,
 # by the digest that run 8 recorded.
