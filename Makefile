@@ -45,6 +45,7 @@ include mk/spare.mk
 include $(wildcard mk/eco2*.mk)
 include $(wildcard mk/2l*.mk)
 include $(wildcard mk/odd_bins.mk)
+include mk/saturation.mk
 include mk/r16.mk mk/r21.mk mk/resets.mk
 
 # STAGE INPUTS
@@ -280,7 +281,7 @@ early: $(PNR_DIR)/place.odb
 # must fail on release 1.5's and release 2.0's function.
 ci: model-test odd-bins-case odd-bins-case-bad bench eco1-bench
 	$(MAKE) assertions assertions-bad eco2-hold-reset-bad odd-bins-releases odd-bins-releases-bad
-	$(MAKE) signoff-references signoff-references-bad
+	$(MAKE) saturation-releases saturation-releases-bad signoff-references signoff-references-bad
 	$(MAKE) place check-floorplan check-floorplan-bad check-slvt check-slvt-bad check-reset check-reset-bad
 	$(MAKE) equiv-placed PLACED_NETLIST=$(PNR_DIR)/$(DESIGN).place.v
 	$(MAKE) early
@@ -345,7 +346,7 @@ signoff-references-bad:
 signoff: final gds picture views $(VIEWS_DIR)/$(DESIGN).lef
 	@status=0; $(MAKE) -k checks check-floorplan check-final || status=1; \
 	  $(MAKE) -k odd-bins-case odd-bins-case-bad assertions assertions-bad eco2-hold-reset-bad odd-bins-releases \
-	    odd-bins-releases-bad signoff-references signoff-references-bad \
+	    odd-bins-releases-bad saturation-releases saturation-releases-bad signoff-references signoff-references-bad \
 	    || status=1; \
 	  $(call signoff_run,$(SIGNOFF_CONFIG),$(BUILD)/signoff/$(DESIGN)) || status=1; \
 	  $(MAKE) sg1250-layout && $(MAKE) -k sg1250-checks sg1250-reference-bad sg1250-handoff || status=1; \

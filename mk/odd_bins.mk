@@ -19,7 +19,7 @@ define odd_bins_runs
 	@test "$$(wc -l < $(1)/runs.txt)" = $(words $(2)) || { echo "$@: no single folded run for each copy in $(1)"; exit 1; }
 endef
 
-# Arguments: folder and case, and a third to return without failing. A run passes with exit status 0, BENCH PASS as
+# Arguments: folder and case, and a third to return without failing (mk/saturation.mk uses it too). A run passes with exit status 0, BENCH PASS as
 # its last bench line, the case taken at the listed period and no load or status copy of the case differing.
 define odd_bins_verdict
 	@failed=0; total=0; while read folder name period rest; do total=$$((total + 1)); \
@@ -39,8 +39,8 @@ define odd_bins_verdict
 	  else result="pass  case $(2), $$loads loads"; fi; \
 	  printf '%-15s %-9s %-11s %s\n' $$(basename $$folder) $$name "$$period ns" "$$result"; \
 	  done < $(1)/runs.txt > $(1)/summary.txt; \
-	  if test $$failed = 0; then echo "ODD BINS PASS: case $(2), $$total runs"; \
-	  else echo "ODD BINS FAIL: case $(2), $$failed of $$total runs failed"; fi >> $(1)/summary.txt; \
+	  if test $$failed = 0; then echo "CASE PASS: case $(2), $$total runs"; \
+	  else echo "CASE FAIL: case $(2), $$failed of $$total runs failed"; fi >> $(1)/summary.txt; \
 	  cat $(1)/summary.txt; \
 	  test $$failed = 0 || test -n "$(3)" || { echo "$@: failed, logs in $(1)"; exit 1; }
 endef
@@ -66,7 +66,7 @@ odd-bins-releases-bad:
 	$(call assertions_simulate,$(ODD_BINS_BAD_DIR)/runs.txt)
 	$(call odd_bins_verdict,$(ODD_BINS_BAD_DIR)/locked,folded)
 	$(call odd_bins_verdict,$(ODD_BINS_BAD_DIR)/odd,$(ODD_BINS_CASE),expect failure)
-	@if grep -q '^ODD BINS PASS' $(ODD_BINS_BAD_SUMMARY); then echo "$@: the odd-bin case passed the bad copy"; exit 1; fi
+	@if grep -q '^CASE PASS' $(ODD_BINS_BAD_SUMMARY); then echo "$@: the odd-bin case passed the bad copy"; exit 1; fi
 	@log=$(ODD_BINS_BAD_DIR)/odd/butterfly_word/folded.log; \
 	  grep -qE '^butterfly_word +folded .* FAIL  BENCH FAIL, [0-9]+ loads or status copies of case $(ODD_BINS_CASE) differ$$' \
 	    $(ODD_BINS_BAD_SUMMARY) && differ=$$(grep -cE 'load [0-9]+ of case $(ODD_BINS_CASE):' $$log) \

@@ -25,6 +25,7 @@ class Case:
     peak: float = 1800.0
     seed: int = 1
     tolerance: tuple = None     # gain and skew, against truth, at every load
+    any_bin: bool = False       # RATIO 0 lets every bin with power qualify, tone or not
 
 
 # Every live bin must hold a tone or one of its images, because a bin with
@@ -75,6 +76,7 @@ def flat_mismatch(seed, gain_term, skew_term):
 CONVERGE_GAINS, CONVERGE_SKEWS = flat_mismatch(21, 0.003, 0.0015)
 FOLDED_GAINS, FOLDED_SKEWS = flat_mismatch(22, 0.003, 0.0015)
 WORKLOAD_GAINS, WORKLOAD_SKEWS = flat_mismatch(23, 0.003, 0.0015)
+SATURATION_GAINS, SATURATION_SKEWS = flat_mismatch(220, 0.001, 0.0005)
 
 CASES = [
     Case("workload",
@@ -127,6 +129,18 @@ CASES = [
          tones=[48, 368],
          config=model.Config(low=1, high=511, ratio=0x8000, average=0, forget=3, shift=4, fraction=0x5F2D),
          loads=3, gains=CONVERGE_GAINS, skews=CONVERGE_SKEWS, seed=5, tolerance=(0.0006, 0.0004)),
+    # With RATIO 0 the ratio test passes every bin with power, so bins whose image is the tone
+    # qualify with the tone as image, and their weighted cross terms lie far beyond 25 bits. The
+    # solver's sums then hold values saturated at both bounds of both parts, and among the 16
+    # loads each bound of each part decides at least four coefficient loads bit for bit. The
+    # coefficients are those of the rule, not an estimate of the mismatch.
+    Case("saturation",
+         "1 tone at bin 504, small mismatch on every sub-converter, full band, RATIO 0: every bin "
+         "with power qualifies, and the pairs that have the tone as image saturate the weighted "
+         "cross term at both bounds of both parts in orders 1 to 4.",
+         tones=[504],
+         config=model.Config(low=1, high=511, ratio=0, average=0, forget=5, shift=5, fraction=0),
+         loads=16, gains=SATURATION_GAINS, skews=SATURATION_SKEWS, seed=640, any_bin=True),
 ]
 
 
@@ -176,7 +190,7 @@ def check_case(case, samples, loads):
     if model.saturated_bins(bins, case.config.shift):
         raise ValueError(f"{case.name}: spectrum saturates with SHIFT {case.config.shift}")
     stray = sorted({p.k for load in loads for p in load.pairs} - set(case.tones))
-    if stray:
+    if stray and not case.any_bin:
         raise ValueError(f"{case.name}: pairs qualify at non-tone bins {stray[:8]}")
 
 
@@ -195,8 +209,10 @@ def describe(case, amplitude, phases, samples, loads, truth):
         convergence = (f"tolerance against truth at every load: gain {gain_tolerance} "
                        f"({round(gain_tolerance * 65536)} LSB), skew {skew_tolerance} "
                        f"({round(skew_tolerance * 65536)} LSB)")
-    else:
+    elif all(value == 0 for load in loads for value in load.gains + load.skews):
         convergence = "no convergence check: the coefficients stay 0"
+    else:
+        convergence = "no convergence check: the coefficients follow the rule bit for bit, not the truth"
     lines = [
         case.summary,
         "",

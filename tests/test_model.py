@@ -122,6 +122,66 @@ def test_single_tone_is_frozen_by_determinant():
     assert tracker.solver.divisions == 0
 
 
+# The saturation case: the weighted cross term saturates at both bounds of both parts, and a
+# bound moved by one LSB in one part changes at least four of the case's coefficient loads.
+CROSS_LOW, CROSS_HIGH = -(1 << 24), (1 << 24) - 1
+
+
+def run_with_cross_bounds(case, part=None, low=CROSS_LOW, high=CROSS_HIGH, seen=None):
+    """Runs the case with the bounds of one part's weighted cross term (0 real, 1 imaginary) replaced.
+    The pair search saturates the real part and then the imaginary part of each pair, and nothing
+    else in it saturates to 25 bits, so the calls alternate between the two parts."""
+    search = model.pair_search
+    calls = [0]
+
+    def cross_saturate(value, bits):
+        assert bits == 25
+        which = calls[0] % 2
+        calls[0] += 1
+        if seen is not None:
+            seen.append((which, value))
+        if which == part:
+            return max(low, min(high, value))
+        return model_saturate(value, bits)
+
+    def altered_search(*args, **kwargs):
+        model.saturate = cross_saturate
+        try:
+            return search(*args, **kwargs)
+        finally:
+            model.saturate = model_saturate
+
+    model_saturate = model.saturate
+    model.pair_search = altered_search
+    try:
+        tracker = model.Tracker(case.config, TABLE)
+        loads = tracker.run(make_cases.make_samples(case)[0], case.loads)
+    finally:
+        model.pair_search = search
+    assert calls[0] % 2 == 0
+    return [load.coefficient_line() for load in loads]
+
+
+def test_saturation_case_reaches_both_bounds_of_both_parts():
+    case = find_case("saturation")
+    seen = []
+    lines = run_with_cross_bounds(case, seen=seen)
+    assert lines == read_hex(ROOT / "tests" / "cases" / "saturation" / "expect.hex")
+    for part in (0, 1):
+        assert any(value < CROSS_LOW for which, value in seen if which == part)
+        assert any(value > CROSS_HIGH for which, value in seen if which == part)
+
+
+@pytest.mark.parametrize("part", [0, 1])
+@pytest.mark.parametrize("bound", ["low", "high"])
+def test_saturation_case_depends_on_each_bound(part, bound):
+    case = find_case("saturation")
+    committed = read_hex(ROOT / "tests" / "cases" / "saturation" / "expect.hex")
+    moved = {"low": {"low": CROSS_LOW + 1}, "high": {"high": CROSS_HIGH - 1}}[bound]
+    lines = run_with_cross_bounds(case, part=part, **moved)
+    assert sum(a != b for a, b in zip(lines, committed)) >= 4
+
+
 def test_silent_frames_keep_sums_and_solution():
     case, tracker, _ = run_case("converge")
     sums = [list(order) for order in tracker.solver.sums]
