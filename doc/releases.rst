@@ -141,7 +141,11 @@ equivalence of the netlist with the spares and ``--early``). Release 1.5's
 bench runs on its copy (``make eco2-bench``), release 2.0 follows through its
 spare stage (``make 2l-ci``), and releases 1.6 and 2.1 the way of releases
 1.4 and 2.0 on their reference floorplans, with the tests of the mends on the
-function before them (``make r16-ci r21-ci``).
+function before them (``make r16-ci r21-ci``). The saturation case runs on
+the RTL of every release (``make saturation-releases``, with its bad case;
+specification, section Verification), and every sign-off configuration's
+``[frozen]`` start must have a target that builds it (``make
+signoff-references``, with its bad case).
 
 ``make signoff`` builds release 1.0 to GDS, draws the pictures, writes the
 hand-off views, runs the project's own checks (``make checks``,
@@ -162,11 +166,17 @@ the whole sign-off command with ``signoff/hopak_mmt_spare.toml``. Releases
 2.0, 1.6 and 2.1 follow, each with its own checks and sign-off run, and at
 the end ``make release-digests`` holds the final DEFs, hand-offs and
 synthesized netlists of the signed releases that it rebuilds against their
-digests. Release 1.1's ECO (``make eco1-layout``, ``eco1-checks``,
-``eco1-timing``), the timing of its layout at 800 ps (``make
-sg1250-opening``), the power table of releases 1.1 and 1.3 (``make
-lp-power``) and release 1.5's metal ECO (``make eco2-layout`` and its
-checks) are no longer part of it.
+digests. Before each sign-off run it builds the layout that the
+configuration's ``[frozen]`` section takes as reference, by the target that
+``FROZEN_REFERENCES`` in the Makefile lists: release 1.1's final DEF for
+releases 1.2 to 1.4 (``make eco1-reference``, the ECO on release 1.0's
+routed database through the final stage), release 1.4's for release 1.6 and
+release 2.0's for release 2.1. Release 1.1's final DEF and netlist are held
+against their digests with the others. Release 1.1's own checks, views and
+sign-off run (``make eco1-layout``, ``eco1-checks``, ``eco1-timing``), the
+timing of its layout at 800 ps (``make sg1250-opening``), the power table of
+releases 1.1 and 1.3 (``make lp-power``) and release 1.5's metal ECO (``make
+eco2-layout`` and its checks) are no longer part of it.
 
 The hand-off of each release holds GDS, abstract LEF, Liberty at SS, TT and
 FF, the routed netlist, SPEF, the flat constraints of both modes and the
@@ -408,6 +418,12 @@ Weaknesses
   ``fft_control`` and ``power_map`` fire on the first ``clk_d2`` edge after
   the release, before ``d2_reset`` acts, in every release. The bench starts
   from zeros, and the gate-level runs have no assertions.
+- No locked bench case saturates the weighted cross term of the pair
+  search, so the sign-off bench and its mutants reach neither bound of it,
+  in any release. The saturation case runs as an own check on the RTL of
+  every release (``make saturation-releases``), not in the sign-off bench,
+  whose twelve runs are taken; its coefficients follow the rule bit for bit
+  and are no estimate of the mismatch.
 - The weaknesses of releases 1.4 and 2.0 hold, except those listed above
   as mended.
 

@@ -1122,3 +1122,23 @@ identifier, where each of the first four tests must fail in its run and
 every other run must pass. On releases 1.6 and 2.1 ``make r16-assertions``
 and ``make r21-assertions`` run every case with the assertions evaluated,
 and the two-lane comparison's ungated reference takes the mends too.
+
+No locked bench case saturates the weighted cross term ``cw``. Their frames
+repeat, so ``P[k]`` is the frame's own power up to the floor of the
+averaging, and with ``RATIO`` of 1/256 or more a qualified pair has
+``|I|`` within about ``16*|S|``, which keeps ``(c << 16) >> e`` within
+about 2^22 in each part, far inside 25 bits; the model finds no saturated
+part in any locked case.
+The saturation case (``tests/cases/saturation``, written by
+``model/make_cases.py``) has one tone at bin 504, a small mismatch on every
+sub-converter and ``RATIO`` 0, so every bin with power qualifies, among them
+the tone's images with the tone as image. 160 of its 6,496 weighted parts
+saturate, at both bounds of both parts, in orders 1 to 4, and a bound moved
+by one LSB changes 4 to 9 of its 16 coefficient loads; the model tests check
+both. Its coefficients follow the rules above bit for bit and estimate
+nothing. ``make saturation-releases`` runs it in the folded run of the RTL
+copy of every release at the copy's own period, and ``make
+saturation-releases-bad`` must see release 1.0's copy with the real part's
+negative bound at -2^24 + 1 pass the locked folded case and fail the
+saturation case on its coefficient loads. The locked bench keeps its twelve
+runs, so the case is not part of the sign-off bench or its mutants.

@@ -76,7 +76,10 @@ column (hand-offs without their GDS, whose writer stamps the date) against
 
 Releases 1.1 and 1.5 were made by ECOs on routed databases, which the
 layouts of releases 1.6 and 2.1 do not need, so `make ci` and `make signoff`
-no longer build them. Their scripts, ECO netlist and mask checks stay in
+no longer check or sign them off. `make signoff` still builds release 1.1's
+final DEF (`make eco1-reference`), since the sign-off runs of releases 1.2
+to 1.4 hold their ports, pins, pin order and outline to it, and holds it to
+its digest. Their own checks, views, sign-off runs and mask checks stay in
 `eco/`, `flow/metal_eco.tcl`, `mk/eco.mk`, `mk/eco2*.mk`, `tools/eco*.mk`
 and `scripts/`, and run at commit `81962b3`, the last at which `make
 signoff` builds them; run 16 (`935bef0`) last ran them. Their source patches
@@ -116,6 +119,12 @@ release notes list those of every release.
   the power and IR drop figures, are estimates.
 - ASAP7 has no antenna rules and no LVS deck with devices. Sign-off traced
   metal and vias to the cells' pins.
+- No locked bench case saturates the weighted cross term of the pair
+  search, so the sign-off bench and its mutants reach neither bound of it.
+  The project's saturation case (RATIO 0) reaches both bounds of both parts
+  and runs as an own check on every release's RTL (`make
+  saturation-releases`), not in the sign-off bench, whose twelve runs are
+  taken.
 - No locked bench case puts a tone on an odd bin. The two-lane releases'
   folded run takes the project's own odd-bin case, and the one-lane releases
   get it only as an own check (`make odd-bins-releases`). Sign-off survivors
@@ -152,8 +161,9 @@ release notes list those of every release.
 The test command is `make ci`. `.ci/run` installs what it needs and calls
 it. It runs the model tests, the check of the odd-bin case against its
 generator, the testbench with coverage and mutants under the sign-off
-command, and the assertion check and the odd-bin case on every release's
-RTL. For
+command, the assertion check and the odd-bin and saturation cases on every
+release's RTL, and the check that every sign-off configuration's `[frozen]`
+reference has a target that builds it (`make signoff-references`). For
 releases 1.0, 1.2 and 1.3 it runs synthesis and the layout through
 placement, and for release 1.4 the layout of release 1.3's netlist through
 its spare stage, each with the floorplan checks, equivalence of the placed
@@ -174,7 +184,9 @@ environment, at a lower priority beside a sign-off run on the same machine.
 `make signoff` builds releases 1.0, 1.2 to 1.4, 2.0, 1.6 and 2.1 to GDS in
 order, with their pictures and hand-off views, runs the project's own checks
 and the whole sign-off command with each configuration, and holds the
-earlier releases against their digests. It runs every part whatever the
+earlier releases against their digests. Before each sign-off run it builds
+the layout that the configuration's `[frozen]` section takes as reference
+(`FROZEN_REFERENCES` in the Makefile), release 1.1's final DEF among them. It runs every part whatever the
 others give, and fails if any fails. With `SIGNOFF_ARGS=--record` it also
 renews `runs/signoff.csv`. Run 16, with releases 1.1 and 1.5 still in it,
 reached release 2.0's sign-off after about 190 minutes on 15 cores; a
