@@ -82,7 +82,17 @@ Release 1.5 is not signed off:
      - ``signoff/hopak_mmt_2l.toml``
      - ``SIGNOFF PASS``, 27 passed; release run ``SIGNOFF PASS``, 29 passed
 
-Outside a release run the check ``record`` is not applicable, and ``lock``
+Run 19 ran ``make signoff`` on a working build at commit ``1a7f624``,
+after the sign-off runs of releases 1.2 to 1.4 had failed ``frozen`` in
+``make signoff`` at ``8ea7b5b`` for want of release 1.1's final DEF. Its
+build held every release's layout, rebuilt from empty that day to the final
+DEF of its digest, and release 1.1's final DEF as their reference. It ended ``SIGNOFF PASS`` for
+releases 1.0 (29 passed), 1.2 to 1.4 (30 each, ``frozen`` against release
+1.1 among them), 2.0 (29), 1.6 and 2.1 (30 each), with every own check
+passing (``runs/27_make_signoff_references.rst``). No release run was made
+again.
+
+In run 16, outside a release run, the check ``record`` was not applicable, and ``lock``
 is not applicable in a clone without the locked copy beside it. Every own
 check passed on all seven layouts. The release runs of releases 1.1 to 1.4
 (runs 8 to 11) each passed 30 checks, and release 2.0's release run on run

@@ -338,6 +338,15 @@ Runs
      - 0
      - 0
      - 8,733
+   * - sign-off run 19, ``make signoff`` on the working build, releases 1.0, 1.2 to 1.4, 2.0, 1.6 and 2.1 ``SIGNOFF PASS``
+     - ``1a7f624``
+     - releases 1.0 to 2.1: whole sign-off and own checks, release 1.1's final DEF as reference
+     - +51.7 ps (2.0)
+     - 0
+     - +3.0 ps (1.4)
+     - 0
+     - 0
+     - as runs 16 to 18
 
 Records, one a run: ``01_trial_synthesis.rst`` (both trial syntheses),
 ``02_first_signoff.rst`` (run 1), ``03_second_signoff.rst`` (run 2),

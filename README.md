@@ -97,8 +97,16 @@ and 2.0 were signed off before (run 16, a clean `make signoff` of
 `935bef0`, [record](runs/25_release_2_0_release.rst)). The working build of
 runs 17 and 18 rebuilt releases 1.4 and 2.0, the references of the new
 releases' slots, and their final DEFs, release 1.4's LEF and release 2.0's
-synthesized netlist equal their digests. It did not rebuild releases 1.0 to
-1.3.
+synthesized netlist equal their digests.
+
+Run 19, `make signoff` at `1a7f624` on a working build whose layouts had
+been rebuilt from empty that day to the final DEFs of their digests, ended
+`SIGNOFF PASS` for releases 1.0, 1.2 to 1.4, 2.0, 1.6 and 2.1, with 29 or 30 checks
+passed each, and every own check passed, the saturation case on every
+release's RTL among them ([record](runs/27_make_signoff_references.rst)).
+The `frozen` check of releases 1.2 to 1.4, which had failed in `make
+signoff` at `8ea7b5b` because release 1.1's final DEF was no longer built,
+passed against it. The release runs were not made again.
 
 Release 1.5 is not signed off and is no longer built. Its sign-off ended
 `SIGNOFF OPEN` with one row in `signoff/pending`, a miss of the project:
